@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile    Build, test, sign-off and hand-off targets
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+PYTHON       ?= python3
+CONFIG       := signoff/ctx_cache.toml
+JOBS         ?= 8
+export NUM_CORES ?= $(JOBS)
+
+.PHONY: ci check-function check-model model signoff signoff-function early clean
+
+# ----------------------------------------------------------------------------
+# CI entry point
+# ----------------------------------------------------------------------------
+
+ci: check-function check-model ci-flow
+
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+check-model:
+	$(PYTHON) -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model all
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: final
+	signoff run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,175 @@
+===================================
+Context staging cache design review
+===================================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements before any design
+work, by working concrete cases through it. The cases covered ordinary
+operation, limits, errors and resets, and the area, pin, timing and power
+budgets. Each finding was shown with a failing case, and the architecture was
+fixed before the RTL was written. Later changes to the architecture were
+reviewed the same way, which gave the cases N1 to N6. The fixes are part of
+the Context staging cache specification.
+
+Bench runs are runs of the testbench with ``+test=NAME``. The Murphi models
+are run by ``make model``. "Placed timing at SS" is the flow run through
+placement, and "floorplan check" is ``scripts/check_floorplan.py``.
+
+The findings, their fixes and the runs that cover them are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A claim of way 2 for Y writes its tag two cycles after A3. An acquire of
+       the evicted X that reads the set in between hits way 2, finds it
+       FILLING, and is answered with Y's slot. A second claim in the set can
+       also write back a stale word and restore an evicted tag.
+     - high
+     - The tag write is registered out of A3 and issued in A4, taking that
+       cycle's A1 slot. The last two claims are applied to the hit decision in
+       A2 and A3 and merged into the written word.
+     - ``+test=review``, cycle-level model (claims at distance one and two)
+   * - O2
+     - A fill completes in the same cycle as an acquire of that connection
+       reads FILLING in A3. The acquire takes a reference and waits for a
+       change to VALID that has already happened, so it is never answered and
+       the slot is never freed. Same-cycle updates of one slot also lose one
+       of them.
+     - high
+     - Fill completion is forwarded into A3, a waiting acquire is answered
+       whenever its slot is VALID, and every update of one slot in one cycle
+       is merged.
+     - ``+test=review``, cycle-level model
+   * - O3
+     - An acquire of Y finds its slot EVICTING. Taken as a hit it returns old
+       rows, and taken as a miss it claims a second way.
+     - medium
+     - EVICTING is treated as FILLING. A hint is dropped, and an acquire takes
+       a reference and is answered when the slot is VALID.
+     - ``+test=review``
+   * - L1
+     - Row 1 of a hinted fetch returns SLVERR first, the slot goes INVALID and
+       is claimed for Z, and row 0 of the old fetch then lands in Z's slot.
+     - high
+     - A slot leaves FILLING only after both tracker entries have returned.
+       A failed fetch then returns the slot to INVALID with its references
+       dropped, and every acquire that held one is answered with an error.
+     - ``+test=review``, ``+test=errors``
+   * - L2
+     - TX holds every way of a set and sends more acquires to it than its
+       replay queue holds, then releases one way. The release is stuck behind
+       the blocked acquire, and the port deadlocks. A saturated count does
+       the same.
+     - high
+     - Releases have their own channel, held only behind the same engine's
+       earlier requests.
+     - ``+test=review``, ``+test=saturate``
+   * - L3
+     - A core reset with reads outstanding and a write burst half sent leaves
+       the burst broken on the shared host fabric, and an old R beat lands in
+       the first new fetch.
+     - high
+     - The host interface keeps its state through a core reset alone,
+       completes a started burst, discards old responses and reuses no ID
+       until its response has returned.
+     - ``+test=resets``
+   * - L4
+     - A write-back of X ends with SLVERR, its entry is retired, and the next
+       acquire of X refetches the older host copy without an error.
+     - medium
+     - The entry is kept, marked failed. Every acquire of X is answered with
+       an error until software clears the entry.
+     - ``+test=review``, ``+test=errors``
+   * - B1
+     - Eight macros, four channels and a fixed 25 um gap take 206.8 to
+       214.8 um against a core of about 210 um. A 12 um channel gives its 534
+       pins only 770 vertical tracks.
+     - high
+     - Channels of 14 um (897 tracks). The gap and a 2 um side clearance are
+       derived from the synthesized width, and north pins that do not fit the
+       gap are placed over the north macros on M5 and M7.
+     - Floorplan check. The floorplan script derives a row width of
+       189.76 um, takes the gap from the synthesized core width and stops
+       below 8 um. The measured gap and channel use come from the first full
+       pass, which is open.
+   * - B2
+     - Clocks entering on the north edge reach registers about 420 um away.
+       The insertion is 347 to 410 ps, and the kit update adds about 16 ps at
+       the far sinks.
+     - medium
+     - Clocks enter at the middle of the west edge (about 370 um to the
+       farthest register). The trunk runs on M6 and M7 with LVT buffers, and
+       only the last leaf level uses M4 and M5.
+     - Floorplan check, for the pin sides of the clocks. The measured insertion and skew
+       come from the first full pass, which is open.
+   * - B3
+     - A path closed at 40 ps of slack loses about 55 ps to the kit update's
+       capacitance alone. Clock-pin slew of 57 ps at TT rises to about 61 ps,
+       over the 60 ps bar.
+     - medium
+     - The pre-update database also holds non-negative setup slack in an SS
+       run with M2 to M5 capacitance raised by 15%, and keeps clock-pin slew
+       at or under 55 ps at TT. Banning the cells early was not taken,
+       because the update is applied by ECO to the database closed with the
+       kit as installed.
+     - Placed timing at SS, for the setup margin before the clock tree. The
+       what-if run and the slew come from the first full pass, which is open.
+   * - N1
+     - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
+       interface while the shared host fabric still held its transactions.
+     - high
+     - A separate ``host_rst_n`` clears the host interface, and it is asserted
+       only with the host fabric's reset. ``core_rst_n`` and ``ctl_rst_n``,
+       alone or together, never clear it.
+     - ``+test=resets``
+   * - N2
+     - An engine releases a handle while its own read of that slot still
+       waits for the bank. The slot is evicted and refilled, and the read
+       returns another connection's rows.
+     - high
+     - A release also waits until both rows of every earlier read of the same
+       engine have been read from the bank.
+     - ``+test=newcases``
+   * - N3
+     - An error response sometimes carried a reference and sometimes did not,
+       so an engine could not know whether to release.
+     - medium
+     - No error response carries a reference. The controller drops the
+       references of a failed fetch itself, and an engine never releases
+       after an error.
+     - ``+test=newcases``
+   * - N4
+     - A core reset alone left write-back entries whose rows were never read
+       into the buffer. Their connections could never be fetched again.
+     - high
+     - The AW is sent only when both rows are buffered. A core reset deletes
+       entries whose rows are not both buffered and empties a half-filled
+       buffer.
+     - ``+test=newcases``
+   * - N5
+     - A write-back of X ended with an error while an acquire of X had
+       already claimed a slot and waited to fetch X. The acquire was never
+       answered.
+     - high
+     - The waiting fetch is cancelled once its slot is FILLING and ends as a
+       failed fetch. Its unissued tracker entries are freed and its acquires
+       are answered with an error.
+     - ``+test=newcases``
+   * - N6
+     - Paths between ``core_clk`` and ``ctl_clk`` were timed with no
+       allowance for skew between the two clock ports at the block boundary.
+     - medium
+     - The integration notes limit that skew to 30 ps, and the SDC adds it to
+       the uncertainty between the clocks (70 ps setup, 40 ps hold).
+     - Placed timing at SS for setup. Hold at FF comes from the first full
+       pass, which is open.
