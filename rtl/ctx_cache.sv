@@ -220,13 +220,16 @@ module ctx_cache #(
   logic [23:0]  a1_conn;
   logic [6:0]   a1_set;
 
+  // A2 set
+  logic [6:0]   a2_set;
+  logic [127:0] a2_set_select;
+
   // A3 request
   logic         a3_valid;
   logic         a3_hint;
   logic         a3_port;
   logic [23:0]  a3_conn;
   logic [6:0]   a3_set;
-  logic [127:0] a3_set_select;
   logic [3:0]   a3_match;
   logic [95:0]  a3_tags;
   logic         a3_prev_set_equal;
@@ -489,12 +492,13 @@ module ctx_cache #(
     .wb_pending         (wb_pending),
     .wb_failed          (wb_failed),
     .wb_conn            (wb_conn),
+    .a2_set             (a2_set),
+    .a2_set_select      (a2_set_select),
     .a3_valid           (a3_valid),
     .a3_hint            (a3_hint),
     .a3_port            (a3_port),
     .a3_conn            (a3_conn),
     .a3_set             (a3_set),
-    .a3_set_select      (a3_set_select),
     .a3_match           (a3_match),
     .a3_tags            (a3_tags),
     .a3_prev_set_equal  (a3_prev_set_equal),
@@ -508,12 +512,13 @@ module ctx_cache #(
   ) u_slot_controller (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .a2_set             (a2_set),
+    .a2_set_select      (a2_set_select),
     .a3_valid           (a3_valid),
     .a3_hint            (a3_hint),
     .a3_port            (a3_port),
     .a3_conn            (a3_conn),
     .a3_set             (a3_set),
-    .a3_set_select      (a3_set_select),
     .a3_match           (a3_match),
     .a3_tags            (a3_tags),
     .a3_prev_set_equal  (a3_prev_set_equal),

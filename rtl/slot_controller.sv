@@ -8,13 +8,16 @@ module slot_controller #(
   input  logic         clk,
   input  logic         rst_n,
 
+  // A2 set
+  input  logic [6:0]   a2_set,
+  input  logic [127:0] a2_set_select,
+
   // A3 request
   input  logic         a3_valid,
   input  logic         a3_hint,
   input  logic         a3_port,
   input  logic [23:0]  a3_conn,
   input  logic [6:0]   a3_set,
-  input  logic [127:0] a3_set_select,
   input  logic [3:0]   a3_match,
   input  logic [95:0]  a3_tags,
   input  logic         a3_prev_set_equal,
@@ -95,18 +98,22 @@ module slot_controller #(
   // Event decode registers
   // --------------------------------------------------------------------------
 
-  // Handles decoded to set and way one-hot
-  logic         fill_pending;
-  logic [8:0]   fill_handle;
-  logic         fill_error;
-  logic [127:0] fill_set_hot;
-  logic [3:0]   fill_way_hot;
-  logic [127:0] buffered_set_hot;
-  logic [3:0]   buffered_way_hot;
-  logic         release_pending;
-  logic [8:0]   release_slot;
-  logic [127:0] release_set_hot;
-  logic [3:0]   release_way_hot;
+  // Handles kept both binary and decoded to set and way one-hot
+  logic              fill_pending;
+  logic [8:0]        fill_handle;
+  logic              fill_error;
+  logic [127:0]      fill_set_hot;
+  logic [3:0]        fill_way_hot;
+  logic              buffered_pending;
+  logic [8:0]        buffered_slot;
+  logic [127:0]      buffered_set_hot;
+  logic [3:0]        buffered_way_hot;
+  logic              release_pending;
+  logic [8:0]        release_slot;
+  logic [127:0]      release_set_hot;
+  logic [3:0]        release_way_hot;
+  logic [1:0]        dirty_pending;
+  logic [1:0][8:0]   dirty_slot;
   logic [1:0][127:0] dirty_set_hot;
   logic [1:0][3:0]   dirty_way_hot;
 
@@ -125,14 +132,18 @@ module slot_controller #(
   endfunction
 
   // Release arbitration
-  logic       release_turn_rx;
-  logic       release_any;
-  logic [8:0] release_handle;
+  logic         release_turn_rx;
+  logic         release_any;
+  logic [8:0]   release_handle;
+  logic [127:0] release_set_next;
+  logic [3:0]   release_way_next;
 
   assign rx_release_ready = rx_release_valid && (release_turn_rx || !tx_release_valid);
   assign tx_release_ready = tx_release_valid && !rx_release_ready;
   assign release_any      = tx_release_valid || rx_release_valid;
   assign release_handle   = rx_release_ready ? rx_release_handle : tx_release_handle;
+  assign release_set_next = set_decode(release_any, release_handle[6:0]);
+  assign release_way_next = way_decode(release_handle[8:7]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,30 +157,37 @@ module slot_controller #(
     if (!rst_n) begin
       fill_pending     <= 1'b0;
       fill_set_hot     <= '0;
+      buffered_pending <= 1'b0;
       buffered_set_hot <= '0;
-      release_pending  <= '0;
+      release_pending  <= 1'b0;
       release_set_hot  <= '0;
+      dirty_pending    <= '0;
       dirty_set_hot    <= '0;
     end else begin
-      fill_pending        <= fill_done_valid;
-      fill_set_hot        <= set_decode(fill_done_valid, fill_done_handle[6:0]);
-      buffered_set_hot    <= set_decode(wb_buffered_valid, wb_buffered_handle[6:0]);
-      release_pending     <= release_any;
-      release_set_hot     <= set_decode(release_any, release_handle[6:0]);
-      dirty_set_hot[0]    <= set_decode(tx_dirty_valid, tx_dirty_handle[6:0]);
-      dirty_set_hot[1]    <= set_decode(rx_dirty_valid, rx_dirty_handle[6:0]);
+      fill_pending     <= fill_done_valid;
+      fill_set_hot     <= set_decode(fill_done_valid, fill_done_handle[6:0]);
+      buffered_pending <= wb_buffered_valid;
+      buffered_set_hot <= set_decode(wb_buffered_valid, wb_buffered_handle[6:0]);
+      release_pending  <= release_any;
+      release_set_hot  <= release_set_next;
+      dirty_pending    <= {rx_dirty_valid, tx_dirty_valid};
+      dirty_set_hot[0] <= set_decode(tx_dirty_valid, tx_dirty_handle[6:0]);
+      dirty_set_hot[1] <= set_decode(rx_dirty_valid, rx_dirty_handle[6:0]);
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_handle        <= fill_done_handle;
-    fill_error         <= fill_done_error;
-    fill_way_hot       <= way_decode(fill_done_handle[8:7]);
-    buffered_way_hot   <= way_decode(wb_buffered_handle[8:7]);
-    release_slot       <= release_handle;
-    release_way_hot    <= way_decode(release_handle[8:7]);
-    dirty_way_hot[0]   <= way_decode(tx_dirty_handle[8:7]);
-    dirty_way_hot[1]   <= way_decode(rx_dirty_handle[8:7]);
+    fill_handle      <= fill_done_handle;
+    fill_error       <= fill_done_error;
+    fill_way_hot     <= way_decode(fill_done_handle[8:7]);
+    buffered_slot    <= wb_buffered_handle;
+    buffered_way_hot <= way_decode(wb_buffered_handle[8:7]);
+    release_slot     <= release_handle;
+    release_way_hot  <= release_way_next;
+    dirty_slot[0]    <= tx_dirty_handle;
+    dirty_slot[1]    <= rx_dirty_handle;
+    dirty_way_hot[0] <= way_decode(tx_dirty_handle[8:7]);
+    dirty_way_hot[1] <= way_decode(rx_dirty_handle[8:7]);
   end
 
   assign fill_event_valid  = fill_pending;
@@ -186,46 +204,180 @@ module slot_controller #(
   logic [WAYS-1:0][127:0]      slot_dirty;
   logic [127:0][2:0]           set_plru;
 
-  // Per-slot flags ahead of the set read
-  logic [WAYS-1:0][127:0]      slot_candidate;
-  logic [WAYS-1:0][127:0]      slot_full;
+  // A3 write enables, one copy of the set select per way, so each way's late
+  // enables meet a local register. The keep on the block stops synthesis
+  // from merging the copies back into one.
+  logic [WAYS-1:0][127:0] write_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      write_select[w] <= a2_set_select;
+    end
+  end
+
+  // A3 written values, held for the next request and the next release
+  logic [3:0]      written_way;
+  logic [3:0][4:0] written_count;
+  logic            touched;
+  logic [2:0]      touched_plru;
 
   // --------------------------------------------------------------------------
-  // A3 set read
+  // Release count
   // --------------------------------------------------------------------------
 
-  // One-hot AND-OR read
-  logic [3:0][1:0] read_state;
-  logic [3:0]      read_candidate;
-  logic [3:0]      read_full;
-  logic [3:0][4:0] read_count;
-  logic [3:0]      read_dirty;
-  logic [2:0]      read_plru;
+  // The released slot is read in the cycle the release is taken, with that
+  // cycle's fill error and release merged in. The A3 write of the same cycle
+  // is too late for this read and is applied from its A4 copy instead.
+  logic [4:0] release_early;
+  logic       release_fill_error;
+  logic       release_again;
+  logic [4:0] release_base;
+  logic       release_rewrite;
+  logic [4:0] release_rewrite_count;
+  logic [4:0] release_read;
+  logic       release_apply;
+  logic [4:0] release_next;
 
   always_comb begin
-    read_state     = '0;
-    read_candidate = '0;
-    read_full      = '0;
-    read_count     = '0;
-    read_dirty     = '0;
-    read_plru      = '0;
+    release_early = '0;
     for (int w = 0; w < WAYS; w++) begin
       for (int s = 0; s < 128; s++) begin
-        read_state[w]     = read_state[w] | ({2{a3_set_select[s]}} & slot_state[w][s]);
-        read_candidate[w] = read_candidate[w] | (a3_set_select[s] & slot_candidate[w][s]);
-        read_full[w]      = read_full[w] | (a3_set_select[s] & slot_full[w][s]);
-        read_count[w]     = read_count[w] | ({5{a3_set_select[s]}} & slot_count[w][s]);
-        read_dirty[w]     = read_dirty[w] | (a3_set_select[s] & slot_dirty[w][s]);
+        release_early = release_early | ({5{release_way_next[w] && release_set_next[s]}} & slot_count[w][s]);
+      end
+    end
+  end
+
+  assign release_fill_error = fill_pending && fill_error && fill_handle == release_handle;
+  assign release_again      = release_pending && release_slot == release_handle;
+
+  always_ff @(posedge clk) begin
+    if (release_fill_error) begin
+      release_base <= 5'd0;
+    end else if (release_again) begin
+      release_base <= release_next;
+    end else begin
+      release_base <= release_early;
+    end
+  end
+
+  always_comb begin
+    release_rewrite_count = '0;
+    for (int w = 0; w < 4; w++) begin
+      release_rewrite_count = release_rewrite_count | ({5{release_way_hot[w]}} & written_count[w]);
+    end
+  end
+
+  assign release_rewrite = |(release_way_hot & written_way) && release_slot[6:0] == claim_set;
+  assign release_read    = release_rewrite ? release_rewrite_count : release_base;
+  assign release_apply   = release_pending && release_read != 5'd0;
+
+  // A release of a zero count is refused, so it writes zero back
+  assign release_next = release_read == 5'd0 ? 5'd0 : release_read - 5'd1;
+
+  // --------------------------------------------------------------------------
+  // A2 set read
+  // --------------------------------------------------------------------------
+
+  logic [3:0][1:0] a2_state;
+  logic [3:0][4:0] a2_count;
+  logic [3:0]      a2_dirty;
+  logic [2:0]      a2_plru;
+
+  always_comb begin
+    a2_state = '0;
+    a2_count = '0;
+    a2_dirty = '0;
+    a2_plru  = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int s = 0; s < 128; s++) begin
+        a2_state[w] = a2_state[w] | ({2{a2_set_select[s]}} & slot_state[w][s]);
+        a2_count[w] = a2_count[w] | ({5{a2_set_select[s]}} & slot_count[w][s]);
+        a2_dirty[w] = a2_dirty[w] | (a2_set_select[s] & slot_dirty[w][s]);
       end
     end
     for (int s = 0; s < 128; s++) begin
-      read_plru = read_plru | ({3{a3_set_select[s]}} & set_plru[s]);
+      a2_plru = a2_plru | ({3{a2_set_select[s]}} & set_plru[s]);
     end
+  end
+
+  // Events on the A2 set, merged as the slots merge them at this edge
+  logic [3:0][1:0] merged_state;
+  logic [3:0][4:0] merged_count;
+  logic [3:0]      merged_dirty;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic [8:0] slot;
+      logic       fill_on;
+      logic       buffered_on;
+      logic       release_on;
+      logic       dirty_on;
+
+      slot        = {2'(w), a2_set};
+      fill_on     = fill_pending && fill_handle == slot;
+      buffered_on = buffered_pending && buffered_slot == slot;
+      release_on  = release_pending && release_slot == slot;
+      dirty_on    = (dirty_pending[0] && dirty_slot[0] == slot)
+                 || (dirty_pending[1] && dirty_slot[1] == slot);
+
+      merged_state[w] = a2_state[w];
+      if (fill_on) begin
+        merged_state[w] = fill_error ? INVALID : VALID;
+      end else if (buffered_on) begin
+        merged_state[w] = FILLING;
+      end
+
+      merged_count[w] = a2_count[w];
+      if (fill_on && fill_error) begin
+        merged_count[w] = 5'd0;
+      end else if (release_on) begin
+        merged_count[w] = release_next;
+      end
+
+      merged_dirty[w] = (a2_dirty[w] || dirty_on) && !fill_on;
+    end
+  end
+
+  logic [3:0][1:0] copy_state;
+  logic [3:0][4:0] copy_count;
+  logic [3:0]      copy_dirty;
+  logic [2:0]      copy_plru;
+
+  always_ff @(posedge clk) begin
+    copy_state <= merged_state;
+    copy_count <= merged_count;
+    copy_dirty <= merged_dirty;
+    copy_plru  <= a2_plru;
   end
 
   // --------------------------------------------------------------------------
   // A3 forwarding
   // --------------------------------------------------------------------------
+
+  // The copy lacks only the write of the request now in A4
+  logic [3:0][1:0] read_state;
+  logic [3:0][4:0] read_count;
+  logic [3:0]      read_dirty;
+  logic [2:0]      read_plru;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic rewritten;
+      logic reclaimed;
+
+      rewritten = a3_prev_set_equal && written_way[w];
+      reclaimed = a3_prev_set_equal && claim_valid && claim_way == 2'(w);
+
+      read_state[w] = copy_state[w];
+      if (reclaimed) begin
+        read_state[w] = claim_dirty ? EVICTING : FILLING;
+      end
+      read_count[w] = rewritten ? written_count[w] : copy_count[w];
+      read_dirty[w] = copy_dirty[w] && !reclaimed;
+    end
+    read_plru = a3_prev_set_equal && touched ? touched_plru : copy_plru;
+  end
 
   logic [3:0][23:0] tags_in;
   logic [3:0][23:0] tags;
@@ -259,6 +411,8 @@ module slot_controller #(
   // A3 hit and victim pick
   // --------------------------------------------------------------------------
 
+  logic [3:0] candidate;
+  logic [3:0] full;
   logic [3:0] hit_way;
   logic       hit;
   logic       hit_failed;
@@ -278,6 +432,13 @@ module slot_controller #(
   logic       can_claim;
 
   always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      candidate[w] = w < WAYS && (read_state[w] == INVALID || (read_state[w] == VALID && read_count[w] == 5'd0));
+      full[w]      = read_count[w] == 5'd31;
+    end
+  end
+
+  always_comb begin
     hit_failed    = 1'b0;
     hit_ready     = 1'b0;
     hit_saturated = 1'b0;
@@ -287,7 +448,7 @@ module slot_controller #(
       if (hit_way[w]) begin
         hit_failed    = fill_here[w] && fill_error;
         hit_ready     = read_state[w] == VALID || (fill_here[w] && !fill_error);
-        hit_saturated = read_full[w];
+        hit_saturated = full[w];
         hit_index     = 2'(w);
       end
     end
@@ -298,7 +459,7 @@ module slot_controller #(
   // is taken in its place.
   assign tracker_ok = claim_valid ? tracker_free_two : tracker_free_one;
   assign wb_ok      = claim_valid && claim_dirty ? wb_free_two : wb_free_one;
-  assign claimable  = read_candidate & (~read_dirty | {4{wb_ok}});
+  assign claimable  = candidate & (~read_dirty | {4{wb_ok}});
 
   // Tree pseudo-LRU over the claimable ways: bit 0 picks the pair, bits 1
   // and 2 pick within the low and high pair, each pointing at the older side.
@@ -377,13 +538,29 @@ module slot_controller #(
   // Slot update
   // --------------------------------------------------------------------------
 
-  logic [3:0] claim_now;
-  logic [3:0] write_now;
-  logic [2:0] plru_next;
+  // Written counts are formed per way ahead of the pick, so only the
+  // enables below wait for the decision.
+  logic [4:0]      claim_count;
+  logic [3:0]      release_same;
+  logic [3:0][4:0] increment_count;
+  logic [3:0]      claim_now;
+  logic [3:0]      increment_now;
+  logic [3:0]      write_now;
+  logic [2:0]      plru_next;
+
+  assign claim_count = a3_hint ? 5'd0 : 5'd1;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      release_same[w]    = release_apply && release_way_hot[w] && release_slot[6:0] == a3_set;
+      increment_count[w] = release_same[w] ? read_count[w] : read_count[w] + 5'd1;
+    end
+  end
 
   always_comb begin
     claim_now     = {4{do_claim}} & victim_hot;
-    write_now     = claim_now | ({4{do_increment}} & hit_way);
+    increment_now = {4{do_increment}} & hit_way;
+    write_now     = claim_now | increment_now;
     plru_next     = read_plru;
     plru_next[0]  = !touch_way[1];
     if (touch_way[1]) begin
@@ -393,82 +570,40 @@ module slot_controller #(
     end
   end
 
-  // Released slot count
-  logic [4:0] release_read;
-  logic       release_apply;
-  logic [4:0] release_count;
-
-  always_comb begin
-    release_read = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      for (int s = 0; s < 128; s++) begin
-        release_read = release_read | ({5{release_way_hot[w] && release_set_hot[s]}} & slot_count[w][s]);
-      end
-    end
-  end
-
-  assign release_apply = release_pending && release_read != 5'd0;
-  assign release_count = release_read - 5'd1;
-
-  // Count written by A3, merged with a release of the same slot
-  logic       release_same;
-  logic [4:0] hit_count;
-  logic [4:0] write_count;
-
-  assign release_same = release_apply && release_slot == {hit_index, a3_set};
-  assign hit_count    = read_count[hit_index];
-
-  always_comb begin
-    if (do_claim) begin
-      write_count = a3_hint ? 5'd0 : 5'd1;
-    end else if (release_same) begin
-      write_count = hit_count;
-    end else begin
-      write_count = hit_count + 5'd1;
-    end
-  end
-
-  // The late A3 result only drives the last select of each slot
+  // The late A3 enables only drive the last select of each slot
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     for (genvar s = 0; s < 128; s++) begin : g_slot
       logic       claim_here;
-      logic       write_here;
+      logic       increment_here;
       logic       fill_done_here;
       logic       buffered_here;
       logic       release_here;
       logic       dirty_here;
-      logic [1:0] state;
-      logic [4:0] count;
       logic [1:0] state_base;
       logic [4:0] count_base;
       logic       dirty_base;
 
-      assign state          = slot_state[w][s];
-      assign count          = slot_count[w][s];
-      assign claim_here     = claim_now[w] && a3_set_select[s];
-      assign write_here     = write_now[w] && a3_set_select[s];
+      assign claim_here     = claim_now[w] && write_select[w][s];
+      assign increment_here = increment_now[w] && write_select[w][s];
       assign fill_done_here = fill_way_hot[w] && fill_set_hot[s];
       assign buffered_here  = buffered_way_hot[w] && buffered_set_hot[s];
-      assign release_here   = release_way_hot[w] && release_set_hot[s] && release_apply;
+      assign release_here   = release_way_hot[w] && release_set_hot[s];
       assign dirty_here     = (dirty_way_hot[0][w] && dirty_set_hot[0][s])
                            || (dirty_way_hot[1][w] && dirty_set_hot[1][s]);
 
-      assign slot_candidate[w][s] = state == INVALID || (state == VALID && count == 5'd0);
-      assign slot_full[w][s]      = count == 5'd31;
-
       always_comb begin
-        state_base = state;
+        state_base = slot_state[w][s];
         if (fill_done_here) begin
           state_base = fill_error ? INVALID : VALID;
         end else if (buffered_here) begin
           state_base = FILLING;
         end
 
-        count_base = count;
+        count_base = slot_count[w][s];
         if (fill_done_here && fill_error) begin
           count_base = 5'd0;
         end else if (release_here) begin
-          count_base = release_count;
+          count_base = release_next;
         end
 
         dirty_base = (slot_dirty[w][s] || dirty_here) && !fill_done_here;
@@ -480,8 +615,20 @@ module slot_controller #(
           slot_count[w][s] <= 5'd0;
           slot_dirty[w][s] <= 1'b0;
         end else begin
-          slot_state[w][s] <= claim_here ? (slot_dirty[w][s] ? EVICTING : FILLING) : state_base;
-          slot_count[w][s] <= write_here ? write_count : count_base;
+          if (claim_here) begin
+            slot_state[w][s] <= slot_dirty[w][s] ? EVICTING : FILLING;
+          end else begin
+            slot_state[w][s] <= state_base;
+          end
+
+          if (claim_here) begin
+            slot_count[w][s] <= claim_count;
+          end else if (increment_here) begin
+            slot_count[w][s] <= increment_count[w];
+          end else begin
+            slot_count[w][s] <= count_base;
+          end
+
           slot_dirty[w][s] <= dirty_base && !claim_here;
         end
       end
@@ -492,7 +639,7 @@ module slot_controller #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         set_plru[s] <= 3'd0;
-      end else if (do_touch && a3_set_select[s]) begin
+      end else if (do_touch && write_select[0][s]) begin
         set_plru[s] <= plru_next;
       end
     end
@@ -505,6 +652,8 @@ module slot_controller #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_valid      <= 1'b0;
+      written_way      <= '0;
+      touched          <= 1'b0;
       result_tx_valid  <= 1'b0;
       result_rx_valid  <= 1'b0;
       ev_acq_hit       <= 1'b0;
@@ -515,6 +664,8 @@ module slot_controller #(
       ev_release_error <= 1'b0;
     end else begin
       claim_valid      <= do_claim;
+      written_way      <= write_now;
+      touched          <= do_touch;
       result_tx_valid  <= a3_valid && !a3_hint && !a3_port;
       result_rx_valid  <= a3_valid && !a3_hint && a3_port;
       ev_acq_hit       <= count_hit;
@@ -527,6 +678,10 @@ module slot_controller #(
   end
 
   always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      written_count[w] <= claim_now[w] ? claim_count : increment_count[w];
+    end
+    touched_plru   <= plru_next;
     claim_set      <= a3_set;
     claim_way      <= victim;
     claim_conn     <= a3_conn;

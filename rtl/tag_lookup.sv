@@ -28,13 +28,16 @@ module tag_lookup #(
   input  logic [7:0]    wb_failed,
   input  logic [191:0]  wb_conn,
 
+  // A2 set, selected one-hot for the slot read
+  output logic [6:0]    a2_set,
+  output logic [127:0]  a2_set_select,
+
   // A3 request
   output logic          a3_valid,
   output logic          a3_hint,
   output logic          a3_port,
   output logic [23:0]   a3_conn,
   output logic [6:0]    a3_set,
-  output logic [127:0]  a3_set_select,
   output logic [3:0]    a3_match,
   output logic [95:0]   a3_tags,
   output logic          a3_prev_set_equal,
@@ -85,13 +88,16 @@ module tag_lookup #(
   logic        a2_hint;
   logic        a2_port;
   logic [23:0] a2_conn;
-  logic [6:0]  a2_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a2_valid <= 1'b0;
+      a2_valid      <= 1'b0;
+      a2_set_select <= '0;
     end else begin
       a2_valid <= a1_valid;
+      for (int s = 0; s < 128; s++) begin
+        a2_set_select[s] <= a1_valid && a1_set == 7'(s);
+      end
     end
   end
 
@@ -155,13 +161,9 @@ module tag_lookup #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a3_valid      <= 1'b0;
-      a3_set_select <= '0;
+      a3_valid <= 1'b0;
     end else begin
       a3_valid <= a2_valid;
-      for (int s = 0; s < 128; s++) begin
-        a3_set_select[s] <= a2_valid && a2_set == 7'(s);
-      end
     end
   end
 
