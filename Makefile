@@ -15,7 +15,7 @@ export NUM_CORES ?= $(JOBS)
 # CI entry point
 # ----------------------------------------------------------------------------
 
-ci: check-function check-model ci-flow
+ci: check-function check-model ci-flow early
 
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
@@ -39,6 +39,10 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# Constraints and taps of the globally placed database, every mode and corner
+early: ci-flow
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS)

@@ -1,0 +1,73 @@
+# ============================================================================
+# config.mk    ORFS settings for the ctx_cache block
+# ============================================================================
+
+BLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export BLOCK_ROOT
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = ctx_cache
+export DESIGN_NICKNAME = ctx_cache
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT. SLVT is added last
+# and only if timing needs it, because it is capped at 25% of the cells.
+export ASAP7_USE_VT = LVT RVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES          = $(sort $(wildcard $(BLOCK_ROOT)/rtl/*.sv))
+export SDC_FILE               = $(BLOCK_ROOT)/flow/ctx_cache_flow.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export VERILOG_TOP_PARAMS     = WAYS 4
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# The stock adder map (FAx1, HAxp5) and the synth pass's own ABC give slower
+# logic at this clock, so adders are left to the later ABC run on gates.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export POST_FLOORPLAN_TCL      = $(BLOCK_ROOT)/flow/scan_swap.tcl
+export PDN_TCL                 = $(BLOCK_ROOT)/flow/pdn.tcl
+
+# Drop the ABC buffers instead of the stock floorplan repair, which stalled
+# for over ten minutes at about -190 ps with no wires to size for.
+export REMOVE_ABC_BUFFERS      = 1
+
+# Die and core, derived from the synthesized area by floorplan.py
+-include $(WORK_HOME)/floorplan_area.mk
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(BLOCK_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(BLOCK_ROOT)/flow/connect_supplies.tcl
+export SKIP_REPORT_METRICS    = 1

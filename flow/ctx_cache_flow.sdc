@@ -1,0 +1,9 @@
+# ============================================================================
+# ctx_cache_flow.sdc    Flow constraints, functional with scan enable free
+# ============================================================================
+
+source $::env(BLOCK_ROOT)/constraints/ctx_cache_func.sdc
+
+# Release scan_en in the flow so that the shift paths get hold repair as
+# well. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,112 @@
+# ============================================================================
+# flow.mk    Make rules from synthesis through placement
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_BUILD   := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/ctx_cache/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/ctx_cache/base
+FLOW_STAGE   := scripts/flow_stage.sh
+FLOW_PYTHON  := openroad -python -exit -threads $(FLOW_THREADS)
+FLOW_TCL     := openroad -exit -no_init -threads $(FLOW_THREADS)
+
+export FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
+# whole list is given on the command line.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_BUILD) \
+       NUM_CORES=$(FLOW_THREADS) \
+       DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
+
+.PHONY: place ci-flow flow-synth flow-floorplan flow-macros flow-taps \
+        flow-pdn flow-global-place flow-resize flow-detail-place \
+        flow-check-global flow-check-detail
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+flow-synth:
+	$(FLOW_STAGE) synth $(FLOW_RESULTS)/1_synth.odb \
+	  $(FLOW_RTL) $(FLOW_SDC) flow/config.mk -- \
+	  '$(ORFS) do-yosys-canonicalize do-yosys do-1_synth'
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros and pins, taps, power grid
+# ----------------------------------------------------------------------------
+
+flow-floorplan: flow-synth
+	$(FLOW_STAGE) floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
+	  $(FLOW_STAMPS)/synth.sha flow/floorplan.py flow/scan_swap.tcl -- \
+	  '$(FLOW_PYTHON) flow/floorplan.py size $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/floorplan_area.mk \
+	   && $(ORFS) do-2_1_floorplan'
+
+flow-macros: flow-floorplan
+	$(FLOW_STAGE) macros $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
+	  $(FLOW_STAMPS)/floorplan.sha flow/floorplan.py -- \
+	  '$(FLOW_PYTHON) flow/floorplan.py place $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb'
+
+flow-taps: flow-macros
+	$(FLOW_STAGE) taps $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb \
+	  $(FLOW_STAMPS)/macros.sha -- \
+	  '$(ORFS) do-2_3_floorplan_tapcell'
+
+flow-pdn: flow-taps
+	$(FLOW_STAGE) pdn $(FLOW_RESULTS)/2_floorplan.odb \
+	  $(FLOW_STAMPS)/taps.sha flow/pdn.tcl -- \
+	  '$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Pins are placed with the floorplan, so the stock pin placement step is
+# replaced by a copy to keep them where they are.
+flow-global-place: flow-pdn
+	$(FLOW_STAGE) global-place $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_STAMPS)/pdn.sha flow/scan_stitch.tcl flow/connect_supplies.tcl -- \
+	  '$(ORFS) do-3_1_place_gp_skip_io \
+	   && cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb \
+	   && $(ORFS) do-3_3_place_gp'
+
+flow-resize: flow-global-place
+	$(FLOW_STAGE) resize $(FLOW_RESULTS)/3_4_place_resized.odb \
+	  $(FLOW_STAMPS)/global-place.sha flow/connect_supplies.tcl -- \
+	  '$(ORFS) do-3_4_place_resized'
+
+flow-detail-place: flow-resize
+	$(FLOW_STAGE) detail-place $(FLOW_RESULTS)/3_place.odb \
+	  $(FLOW_STAMPS)/resize.sha flow/connect_supplies.tcl -- \
+	  '$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc'
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+FLOW_ENV := FLOW_HOME=$(FLOW_HOME) BLOCK_ROOT=$(CURDIR)
+
+flow-check-global: flow-global-place
+	$(FLOW_ENV) FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_MODE=func \
+	  FLOW_SDC=constraints/ctx_cache_func.sdc $(FLOW_TCL) flow/check_flow.tcl
+	$(FLOW_ENV) FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_MODE=shift \
+	  FLOW_SDC=constraints/ctx_cache_shift.sdc $(FLOW_TCL) flow/check_flow.tcl
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_RESULTS)/1_synth.odb flow/config.mk
+
+flow-check-detail: flow-detail-place
+	$(FLOW_ENV) FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=func \
+	  FLOW_SDC=constraints/ctx_cache_func.sdc $(FLOW_TCL) flow/check_flow.tcl
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb \
+	  $(FLOW_RESULTS)/1_synth.odb flow/config.mk
+	$(FLOW_ENV) FLOW_DB=$(FLOW_RESULTS)/3_place.odb \
+	  FLOW_REPORT=$(FLOW_REPORTS)/3_place_timing_ss.rpt $(FLOW_TCL) flow/report_place.tcl
+
+ci-flow: flow-check-global
+
+place: flow-check-detail
