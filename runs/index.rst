@@ -7,22 +7,24 @@ Flow runs
 
 Every run of the flow that decided something is listed below, with its
 record. Timing is at SS (0.63 V, 100 C) with the SDC's derates, ideal clocks
-and placement parasitics unless the record says otherwise. Hold is not
-reported before the clock tree is built.
+and placement parasitics unless the record says otherwise. Hold, overflow and
+DRC are given once the run reaches the clock tree, global route and detailed
+route.
 
-=========  ===========  ===============  ==========  =============  ========  ==========  =========  =================  ================
-Run        RTL commit  Stage reached    WNS (ps)    TNS (ns)       Hold      Overflow    DRC        Cells (placed)     Cell area (um2)
-=========  ===========  ===============  ==========  =============  ========  ==========  =========  =================  ================
-place-1    pre-d1b6135 detailed place   -730        -3,815 [1]_    n/a       n/a         n/a        127,769            17,399
-=========  ==========  ===============  ==========  =============  ========  ==========  =========  =================  ================
+=======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
+Run      RTL commit    Stage reached   WNS (ps)  TNS (ns)      Hold  Overflow  DRC  Cells    Area (um2)
+=======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
+place-1  pre-d1b6135   detailed place  -730      -3,815 [1]_   n/a   n/a       n/a  127,769  17,399
+place-2  ac62d6e       detailed place  -533      -298          n/a   n/a       n/a  110,883  16,193
+=======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
 
-.. [1] TNS of place-1 with the reset ports left out of the analysis, so that
-   the A3 paths could be read behind the reset paths. WNS with them in was
-   -730 ps.
+Cells and area are the placed standard cells, taps and fill aside.
+
+.. [1] With the reset ports left out of the analysis, so that the A3 paths
+   could be read behind the reset paths.
 
 2 Records
 =========
 
-.. toctree::
-
-   place-1
+The record of each run is a file of the run's name in this folder:
+``place-1.rst`` and ``place-2.rst``.
