@@ -66,13 +66,24 @@ module context_bank #(
   assign tx_rd_here = tx_rd_request && tx_rd_handle[8:7] == BANK_INDEX;
   assign rx_rd_here = rx_rd_request && rx_rd_handle[8:7] == BANK_INDEX;
 
-  // Fill is never refused, so it needs no grant
-  assign wbrd_grant  = wbrd_here  && !fill_here;
-  assign tx_wr_grant = tx_wr_here && !fill_here && !wbrd_here;
-  assign rx_wr_grant = rx_wr_here && !fill_here && !wbrd_here && !tx_wr_here;
-  assign tx_rd_grant = tx_rd_here && !fill_here && !wbrd_here && !tx_wr_here && !rx_wr_here;
-  assign rx_rd_grant = rx_rd_here && !fill_here && !wbrd_here && !tx_wr_here && !rx_wr_here
-                    && !tx_rd_here;
+  // The write-back read request arrives late, so each engine grant is formed
+  // from the other requests first and the write-back term is applied last.
+  // Fill is never refused, so it needs no grant.
+  logic tx_wr_clear;
+  logic rx_wr_clear;
+  logic tx_rd_clear;
+  logic rx_rd_clear;
+
+  assign tx_wr_clear = tx_wr_here && !fill_here;
+  assign rx_wr_clear = rx_wr_here && !fill_here && !tx_wr_here;
+  assign tx_rd_clear = tx_rd_here && !fill_here && !tx_wr_here && !rx_wr_here;
+  assign rx_rd_clear = rx_rd_here && !fill_here && !tx_wr_here && !rx_wr_here && !tx_rd_here;
+
+  assign wbrd_grant  = wbrd_here && !fill_here;
+  assign tx_wr_grant = tx_wr_clear && !wbrd_here;
+  assign rx_wr_grant = rx_wr_clear && !wbrd_here;
+  assign tx_rd_grant = tx_rd_clear && !wbrd_here;
+  assign rx_rd_grant = rx_rd_clear && !wbrd_here;
 
   // --------------------------------------------------------------------------
   // Macro access

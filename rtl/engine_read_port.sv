@@ -61,38 +61,42 @@ module engine_read_port #(
   assign grant      = |bank_grant;
   assign head_leave = grant && head_row;
 
-  logic       head_valid_d;
-  logic [8:0] head_handle_d;
-  logic       head_row_d;
-  logic       next_valid_d;
-  logic [8:0] next_handle_d;
+  // The grant arrives late from the bank arbiters, so the next state is
+  // worked out for both outcomes and the grant only drives the last mux.
+  logic [1:0]       head_valid_case;
+  logic [1:0][8:0]  head_handle_case;
+  logic [1:0]       head_row_case;
+  logic [1:0]       next_valid_case;
+  logic [1:0][8:0]  next_handle_case;
 
   always_comb begin
-    head_valid_d  = head_valid;
-    head_handle_d = head_handle;
-    head_row_d    = head_row;
-    next_valid_d  = next_valid;
-    next_handle_d = next_handle;
+    for (int granted = 0; granted < 2; granted++) begin
+      head_valid_case[granted]  = head_valid;
+      head_handle_case[granted] = head_handle;
+      head_row_case[granted]    = head_row;
+      next_valid_case[granted]  = next_valid;
+      next_handle_case[granted] = next_handle;
 
-    if (grant) begin
-      head_row_d = 1'b1;
-    end
+      if (granted == 1) begin
+        head_row_case[granted] = 1'b1;
+      end
 
-    if (head_leave) begin
-      head_valid_d  = next_valid;
-      head_handle_d = next_handle;
-      head_row_d    = 1'b0;
-      next_valid_d  = 1'b0;
-    end
+      if (granted == 1 && head_row) begin
+        head_valid_case[granted]  = next_valid;
+        head_handle_case[granted] = next_handle;
+        head_row_case[granted]    = 1'b0;
+        next_valid_case[granted]  = 1'b0;
+      end
 
-    if (accept) begin
-      if (!head_valid_d) begin
-        head_valid_d  = 1'b1;
-        head_handle_d = rd_req_handle;
-        head_row_d    = 1'b0;
-      end else begin
-        next_valid_d  = 1'b1;
-        next_handle_d = rd_req_handle;
+      if (accept) begin
+        if (!head_valid_case[granted]) begin
+          head_valid_case[granted]  = 1'b1;
+          head_handle_case[granted] = rd_req_handle;
+          head_row_case[granted]    = 1'b0;
+        end else begin
+          next_valid_case[granted]  = 1'b1;
+          next_handle_case[granted] = rd_req_handle;
+        end
       end
     end
   end
@@ -104,16 +108,16 @@ module engine_read_port #(
       next_valid <= 1'b0;
       ready      <= 1'b0;
     end else begin
-      head_valid <= head_valid_d;
-      head_row   <= head_row_d;
-      next_valid <= next_valid_d;
-      ready      <= !next_valid_d;
+      head_valid <= head_valid_case[grant];
+      head_row   <= head_row_case[grant];
+      next_valid <= next_valid_case[grant];
+      ready      <= !next_valid_case[grant];
     end
   end
 
   always_ff @(posedge clk) begin
-    head_handle <= head_handle_d;
-    next_handle <= next_handle_d;
+    head_handle <= head_handle_case[grant];
+    next_handle <= next_handle_case[grant];
   end
 
   assign rd_req_ready = ready;
@@ -125,8 +129,8 @@ module engine_read_port #(
 
   // A write of the same slot still in the write port's second entry was
   // accepted no later than this read, unless it is flagged as younger.
-  logic blocked;
-  logic credit;
+  logic       blocked;
+  logic       credit;
   logic [2:0] credit_used;
 
   assign blocked = write_next_valid && write_next_handle == head_handle && !write_next_after_read;
@@ -151,61 +155,80 @@ module engine_read_port #(
   end
 
   // --------------------------------------------------------------------------
-  // Response buffer
+  // Row return and credits
   // --------------------------------------------------------------------------
 
-  // A granted row reaches the buffer two edges after its grant. Every granted
-  // row holds a credit until the engine takes it, so the buffer never overflows.
-  logic arrive_macro;
-  logic arrive_crossbar;
-  logic take;
+  // A granted row reaches the port two edges after its grant. Every granted
+  // row holds a credit until the engine takes it, so the output register and
+  // the buffer behind it never overflow.
+  logic       arrive_macro;
+  logic       arrive_crossbar;
+  logic       take;
+  logic [2:0] credit_taken;
 
-  assign take = rd_rsp_valid && rd_rsp_ready;
+  assign take         = rd_rsp_valid && rd_rsp_ready;
+  assign credit_taken = credit_used - 3'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrive_macro    <= 1'b0;
       arrive_crossbar <= 1'b0;
+      credit_used     <= 3'd0;
     end else begin
       arrive_macro    <= grant;
       arrive_crossbar <= arrive_macro;
+      credit_used     <= grant ? credit_taken + 3'd1 : credit_taken;
     end
   end
 
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] occupancy;
+  // --------------------------------------------------------------------------
+  // Response buffer
+  // --------------------------------------------------------------------------
+
+  // Rows queue here only while the output register is held. The pointers
+  // are one-hot so that the read select is a single AND-OR level.
+  localparam int BUFFER_DEPTH = DEPTH - 1;
+
+  logic                           buffer_empty;
+  logic [1:0]                     buffer_count;
+  logic [BUFFER_DEPTH-1:0]        write_select;
+  logic [BUFFER_DEPTH-1:0]        read_select;
+  logic [BUFFER_DEPTH-1:0][511:0] buffer_data;
+  logic [511:0]                   buffer_head;
+
+  logic output_free;
+  logic output_load;
+  logic buffer_write;
+  logic buffer_read;
+
+  assign buffer_empty = buffer_count == 2'd0;
+  assign output_free  = !rd_rsp_valid || rd_rsp_ready;
+  assign output_load  = output_free && (!buffer_empty || arrive_crossbar);
+  assign buffer_read  = output_free && !buffer_empty;
+  assign buffer_write = arrive_crossbar && !(output_free && buffer_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      occupancy     <= 3'd0;
-      credit_used   <= 3'd0;
-      rd_rsp_row    <= 1'b0;
+      buffer_count <= 2'd0;
+      write_select <= BUFFER_DEPTH'(1);
+      read_select  <= BUFFER_DEPTH'(1);
     end else begin
-      if (arrive_crossbar) begin
-        write_pointer <= write_pointer + 2'd1;
+      buffer_count <= buffer_count + 2'(buffer_write) - 2'(buffer_read);
+      if (buffer_write) begin
+        write_select <= {write_select[BUFFER_DEPTH-2:0], write_select[BUFFER_DEPTH-1]};
       end
-      if (take) begin
-        read_pointer <= read_pointer + 2'd1;
-        rd_rsp_row   <= !rd_rsp_row;
+      if (buffer_read) begin
+        read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
       end
-      occupancy   <= occupancy + 3'(arrive_crossbar) - 3'(take);
-      credit_used <= credit_used + 3'(grant) - 3'(take);
     end
   end
 
-  assign rd_rsp_valid = occupancy != 3'd0;
-
-  logic [DEPTH-1:0][511:0] entry_data;
-
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
     logic entry_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (arrive_crossbar && write_pointer == 2'(e)),
+      .enable      (buffer_write && write_select[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -216,9 +239,45 @@ module engine_read_port #(
       stored <= crossbar_data;
     end
 
-    assign entry_data[e] = stored;
+    assign buffer_data[e] = stored;
   end
 
-  assign rd_rsp_data = entry_data[read_pointer];
+  always_comb begin
+    buffer_head = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      buffer_head = buffer_head | (buffer_data[e] & {512{read_select[e]}});
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  // The head row is held in flops so that the engine port sees no logic. A
+  // row from the crossbar goes straight in when nothing is queued ahead of it.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rd_rsp_data <= buffer_empty ? crossbar_data : buffer_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_rsp_valid <= 1'b0;
+      rd_rsp_row   <= 1'b0;
+    end else begin
+      rd_rsp_valid <= output_load || (rd_rsp_valid && !rd_rsp_ready);
+      if (take) begin
+        rd_rsp_row <= !rd_rsp_row;
+      end
+    end
+  end
 
 endmodule

@@ -69,69 +69,105 @@ module engine_write_port #(
   assign grant  = |bank_grant;
 
   // --------------------------------------------------------------------------
-  // Order against reads
+  // Next state for each grant outcome
   // --------------------------------------------------------------------------
 
-  // Flags move up one place when the read head leaves
+  // Both the own grant and the read head's departure come late from the bank
+  // arbiters. Every outcome is worked out from early signals, and the two
+  // late signals only select among them at the end.
+  logic [1:0]      head_valid_case;
+  logic [1:0]      next_valid_case;
+  logic [1:0]      head_load_case;
+  logic [1:0]      next_load_case;
+  logic [1:0][1:0] head_after_head_case;
+  logic [1:0][1:0] head_after_next_case;
+  logic [1:0][1:0] next_after_head_case;
+  logic [1:0][1:0] next_after_next_case;
+
   logic new_after_head;
   logic new_after_next;
   logic head_after_head_shift;
   logic head_after_next_shift;
   logic next_after_head_shift;
   logic next_after_next_shift;
-
-  always_comb begin
-    if (read_head_done) begin
-      new_after_head        = read_next_valid && read_next_handle == wr_handle;
-      new_after_next        = 1'b0;
-      head_after_head_shift = head_after_next;
-      head_after_next_shift = 1'b0;
-      next_after_head_shift = next_after_next;
-      next_after_next_shift = 1'b0;
-    end else begin
-      new_after_head        = read_head_valid && read_head_handle == wr_handle;
-      new_after_next        = read_next_valid && read_next_handle == wr_handle;
-      head_after_head_shift = head_after_head;
-      head_after_next_shift = head_after_next;
-      next_after_head_shift = next_after_head;
-      next_after_next_shift = next_after_next;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Entry update
-  // --------------------------------------------------------------------------
-
-  logic head_load;
   logic head_from_next;
+  logic head_load;
   logic next_load;
-  logic head_valid_d;
-  logic next_valid_d;
 
   always_comb begin
-    head_load      = 1'b0;
-    head_from_next = 1'b0;
-    next_load      = 1'b0;
-    head_valid_d   = head_valid;
-    next_valid_d   = next_valid;
+    for (int granted = 0; granted < 2; granted++) begin
+      for (int read_done = 0; read_done < 2; read_done++) begin
 
-    if (grant) begin
-      head_valid_d   = next_valid;
-      head_from_next = next_valid;
-      head_load      = next_valid;
-      next_valid_d   = 1'b0;
-    end
+        // Flags move up one place when the read head leaves
+        if (read_done == 1) begin
+          new_after_head        = read_next_valid && read_next_handle == wr_handle;
+          new_after_next        = 1'b0;
+          head_after_head_shift = head_after_next;
+          head_after_next_shift = 1'b0;
+          next_after_head_shift = next_after_next;
+          next_after_next_shift = 1'b0;
+        end else begin
+          new_after_head        = read_head_valid && read_head_handle == wr_handle;
+          new_after_next        = read_next_valid && read_next_handle == wr_handle;
+          head_after_head_shift = head_after_head;
+          head_after_next_shift = head_after_next;
+          next_after_head_shift = next_after_head;
+          next_after_next_shift = next_after_next;
+        end
 
-    if (accept) begin
-      if (!head_valid_d) begin
-        head_valid_d = 1'b1;
-        head_load    = 1'b1;
-      end else begin
-        next_valid_d = 1'b1;
-        next_load    = 1'b1;
+        // Entry moves
+        head_load                = 1'b0;
+        head_from_next           = 1'b0;
+        next_load                = 1'b0;
+        head_valid_case[granted] = head_valid;
+        next_valid_case[granted] = next_valid;
+
+        if (granted == 1) begin
+          head_valid_case[granted] = next_valid;
+          head_from_next           = next_valid;
+          head_load                = next_valid;
+          next_valid_case[granted] = 1'b0;
+        end
+
+        if (accept) begin
+          if (!head_valid_case[granted]) begin
+            head_valid_case[granted] = 1'b1;
+            head_load                = 1'b1;
+          end else begin
+            next_valid_case[granted] = 1'b1;
+            next_load                = 1'b1;
+          end
+        end
+
+        head_load_case[granted] = head_load;
+        next_load_case[granted] = next_load;
+
+        // Flags
+        if (head_from_next) begin
+          head_after_head_case[granted][read_done] = next_after_head_shift;
+          head_after_next_case[granted][read_done] = next_after_next_shift;
+        end else if (head_load) begin
+          head_after_head_case[granted][read_done] = new_after_head;
+          head_after_next_case[granted][read_done] = new_after_next;
+        end else begin
+          head_after_head_case[granted][read_done] = head_after_head_shift;
+          head_after_next_case[granted][read_done] = head_after_next_shift;
+        end
+
+        if (next_load) begin
+          next_after_head_case[granted][read_done] = new_after_head;
+          next_after_next_case[granted][read_done] = new_after_next;
+        end else begin
+          next_after_head_case[granted][read_done] = next_after_head_shift;
+          next_after_next_case[granted][read_done] = next_after_next_shift;
+        end
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Entry registers
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,40 +179,31 @@ module engine_write_port #(
       next_after_next <= 1'b0;
       ready           <= 1'b0;
     end else begin
-      head_valid <= head_valid_d;
-      next_valid <= next_valid_d;
-      ready      <= !next_valid_d;
-
-      if (head_from_next) begin
-        head_after_head <= next_after_head_shift;
-        head_after_next <= next_after_next_shift;
-      end else if (head_load) begin
-        head_after_head <= new_after_head;
-        head_after_next <= new_after_next;
-      end else begin
-        head_after_head <= head_after_head_shift;
-        head_after_next <= head_after_next_shift;
-      end
-
-      if (next_load) begin
-        next_after_head <= new_after_head;
-        next_after_next <= new_after_next;
-      end else begin
-        next_after_head <= next_after_head_shift;
-        next_after_next <= next_after_next_shift;
-      end
+      head_valid      <= head_valid_case[grant];
+      next_valid      <= next_valid_case[grant];
+      ready           <= !next_valid_case[grant];
+      head_after_head <= head_after_head_case[grant][read_head_done];
+      head_after_next <= head_after_next_case[grant][read_head_done];
+      next_after_head <= next_after_head_case[grant][read_head_done];
+      next_after_next <= next_after_next_case[grant][read_head_done];
     end
   end
 
+  // The next entry is only ever filled behind a valid head, so a head load
+  // takes the next entry whenever it is valid. The source select then needs
+  // no grant, and only the load enable waits for it.
+  logic entry_head_load;
+  logic entry_next_load;
+
+  assign entry_head_load = head_load_case[grant];
+  assign entry_next_load = next_load_case[grant];
+
   always_ff @(posedge clk) begin
-    if (head_from_next) begin
-      head_handle <= next_handle;
-      head_row    <= next_row;
-    end else if (head_load) begin
-      head_handle <= wr_handle;
-      head_row    <= wr_row;
+    if (entry_head_load) begin
+      head_handle <= next_valid ? next_handle : wr_handle;
+      head_row    <= next_valid ? next_row : wr_row;
     end
-    if (next_load) begin
+    if (entry_next_load) begin
       next_handle <= wr_handle;
       next_row    <= wr_row;
     end
@@ -191,20 +218,20 @@ module engine_write_port #(
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (entry_head_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (next_load),
+    .enable      (entry_next_load),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= head_from_next ? next_data : wr_data;
+    head_data <= next_valid ? next_data : wr_data;
   end
 
   always_ff @(posedge next_clk) begin
