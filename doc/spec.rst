@@ -14,8 +14,8 @@ written back when a dirty slot is reused. The transmit scheduler and the
 receive parser send prefetch hints, so that most acquires hit. The chip
 carries two instances of the block, one for each 200G port.
 
-The block is built in ASAP7 for 800 MHz, with about 52,000 standard cells and
-18 SRAM macros. It is implemented flat as one level named ``ctx_cache``, so
+The block is built in ASAP7 for 800 MHz, with about 95,000 standard cells at
+synthesis and 18 SRAM macros. It is implemented flat as one level named ``ctx_cache``, so
 no partition is hardened and flat timing across a hierarchy does not apply.
 
 What the ports and registers show is specified in the Context staging cache
@@ -106,9 +106,32 @@ the core area, so the core is sized as follows.
 * Core width = square root of (core area / 1.5)
 * Core height = 1.5 x core width
 
-The cell area is set from the first synthesis, and the outline is fixed at
-RTL freeze. The planning estimate is a core of about 210 um by 315 um, and
-the floorplan figures below are quoted at that size.
+The cell area is set from the synthesized netlist, and the outline is fixed
+at RTL freeze. The planning estimate was a core of about 210 um by 315 um, and
+the floorplan figures below are quoted at that size. The synthesized RTL of
+commit ``ac62d6e`` gives a core of 224.2 um by 337.0 um (run place-2).
+
+2.5 Cell count
+--------------
+
+The plan estimated about 52,000 cells. The synthesized netlist at
+``WAYS = 4`` is larger, and the planned size is corrected to the figures in
+the following table (run place-2, commit ``ac62d6e``).
+
+=============================  ==========
+Figure                         Value
+=============================  ==========
+Cells after synthesis          94,033
+Flip-flops                     18,983
+Cell area after synthesis      12,459 um2
+Cells after placement          110,883
+Cell area after placement      16,193 um2
+=============================  ==========
+
+About 5,300 of the flip-flops hold the slot states, counts and dirty bits,
+and about 8,800 hold data path rows (bank output registers, read response
+buffers, row update registers and the write-back buffer). The synthesized
+count stays within 1.5 times the sign-off size limit of 104,000 cells.
 
 3 Units
 =======
