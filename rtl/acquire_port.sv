@@ -30,9 +30,11 @@ module acquire_port #(
   // requests toward A1
   output logic        new_valid,
   output logic [23:0] new_conn,
+  output logic [6:0]  new_set,
   input  logic        new_take,
   output logic        replay_valid,
   output logic [23:0] replay_conn,
+  output logic [6:0]  replay_set,
   input  logic        replay_take,
 
   // A4 result for this port
@@ -65,6 +67,11 @@ module acquire_port #(
   localparam logic [1:0] READY   = 2'd3;
 
   localparam int INDEX_BITS = $clog2(CREDITS);
+
+  // The set index travels with each request, so that A1 only selects it
+  function automatic logic [6:0] set_hash(input logic [23:0] conn);
+    return conn[6:0] ^ conn[13:7] ^ conn[20:14] ^ {4'd0, conn[23:21]};
+  endfunction
 
   logic running;
 
@@ -100,6 +107,7 @@ module acquire_port #(
   // --------------------------------------------------------------------------
 
   logic [1:0][23:0] input_entry;
+  logic [1:0][6:0]  input_set;
   logic             input_head;
   logic             input_tail;
   logic [1:0]       input_count;
@@ -107,6 +115,7 @@ module acquire_port #(
   assign acq_req_ready = running && input_count != 2'd2 && outstanding != (INDEX_BITS+1)'(CREDITS);
   assign new_valid     = input_count != 2'd0;
   assign new_conn      = input_entry[input_head];
+  assign new_set       = input_set[input_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,6 +136,7 @@ module acquire_port #(
   always_ff @(posedge clk) begin
     if (request_accept) begin
       input_entry[input_tail] <= acq_req_conn_id;
+      input_set[input_tail]   <= set_hash(acq_req_conn_id);
     end
   end
 
@@ -187,52 +197,68 @@ module acquire_port #(
   // Response output
   // --------------------------------------------------------------------------
 
-  logic                  offer_locked;
-  logic [INDEX_BITS-1:0] offer_index;
+  // The port is driven by the output register, or by the A4 result registers
+  // while the output register is empty. A result shown that way and not taken
+  // moves into the output register, so the payload holds until taken.
+  logic                  out_valid;
+  logic [23:0]           out_conn;
+  logic [8:0]            out_handle;
+  logic                  out_error;
   logic [INDEX_BITS-1:0] ready_last;
   logic [INDEX_BITS-1:0] ready_pick;
   logic                  ready_any;
   logic                  result_respond;
-  logic                  from_table;
-  logic [INDEX_BITS-1:0] table_index;
+  logic                  result_shown;
+  logic                  result_hold;
+  logic                  output_free;
+  logic                  table_load;
 
   assign ready_any      = |is_ready;
   assign ready_pick     = rotate_pick(is_ready, ready_last);
   assign result_respond = result_valid && result_action == RESPOND;
-  assign from_table     = offer_locked || ready_any;
-  assign table_index    = offer_locked ? offer_index : ready_pick;
+  assign result_shown   = result_respond && !out_valid;
 
-  always_comb begin
-    acq_rsp_valid   = from_table || result_respond;
-    acq_rsp_conn_id = result_conn;
-    acq_rsp_handle  = result_error ? 9'd0 : result_handle;
-    acq_rsp_error   = result_error;
-    if (from_table) begin
-      acq_rsp_conn_id = entry_conn[table_index];
-      acq_rsp_handle  = entry_handle[table_index];
-      acq_rsp_error   = entry_error[table_index];
-    end
-  end
+  assign acq_rsp_valid   = out_valid || result_respond;
+  assign acq_rsp_conn_id = out_valid ? out_conn : result_conn;
+  assign acq_rsp_handle  = out_valid ? out_handle : result_handle;
+  assign acq_rsp_error   = out_valid ? out_error : result_error;
 
-  // A result that is not handed out at once goes into the table
-  logic result_store;
+  assign output_free = !acq_rsp_valid || acq_rsp_ready;
+  assign result_hold = result_shown && !acq_rsp_ready;
+  assign table_load  = ready_any && output_free;
 
-  assign result_store = result_valid && !(result_respond && !from_table && acq_rsp_ready);
-
-  // The offered response stays fixed until it is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_locked <= 1'b0;
-      offer_index  <= '0;
-      ready_last   <= '0;
+      out_valid  <= 1'b0;
+      ready_last <= '0;
     end else begin
-      offer_locked <= acq_rsp_valid && !acq_rsp_ready;
-      offer_index  <= from_table ? table_index : free_index;
-      if (response_accept && from_table) begin
-        ready_last <= table_index;
+      if (result_hold) begin
+        out_valid <= 1'b1;
+      end else if (output_free) begin
+        out_valid <= ready_any;
+      end
+      if (table_load) begin
+        ready_last <= ready_pick;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (result_hold) begin
+      out_conn   <= result_conn;
+      out_handle <= result_handle;
+      out_error  <= result_error;
+    end else if (table_load) begin
+      out_conn   <= entry_conn[ready_pick];
+      out_handle <= entry_handle[ready_pick];
+      out_error  <= entry_error[ready_pick];
+    end
+  end
+
+  // Every result not shown at once goes into the table
+  logic result_store;
+
+  assign result_store = result_valid && !result_shown;
 
   // --------------------------------------------------------------------------
   // Replay output
@@ -262,6 +288,7 @@ module acquire_port #(
   always_ff @(posedge clk) begin
     if (replay_load) begin
       replay_conn <= entry_conn[replay_pick];
+      replay_set  <= set_hash(entry_conn[replay_pick]);
     end
   end
 
@@ -281,7 +308,7 @@ module acquire_port #(
       for (int i = 0; i < CREDITS; i++) begin
 
         // leaving the table
-        if (response_accept && from_table && table_index == INDEX_BITS'(i)) begin
+        if (table_load && ready_pick == INDEX_BITS'(i)) begin
           entry_state[i] <= FREE;
         end
         if (replay_load && replay_pick == INDEX_BITS'(i)) begin

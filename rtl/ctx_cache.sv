@@ -163,6 +163,27 @@ module ctx_cache #(
     host_reset_n <= host_rst_n;
   end
 
+  // Each protocol unit gets its own copy of the core reset register to keep
+  // the fan-out of each copy local. The keep stops synthesis from merging them.
+  logic tx_acquire_rst_n;
+  logic rx_acquire_rst_n;
+  logic arbiter_rst_n;
+  logic lookup_rst_n;
+  logic slot_rst_n;
+  logic tracker_rst_n;
+  logic writeback_rst_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    tx_acquire_rst_n <= core_rst_n && host_rst_n;
+    rx_acquire_rst_n <= core_rst_n && host_rst_n;
+    arbiter_rst_n    <= core_rst_n && host_rst_n;
+    lookup_rst_n     <= core_rst_n && host_rst_n;
+    slot_rst_n       <= core_rst_n && host_rst_n;
+    tracker_rst_n    <= core_rst_n && host_rst_n;
+    writeback_rst_n  <= core_rst_n && host_rst_n;
+  end
+
   assign scan_out = 16'd0;
 
   // --------------------------------------------------------------------------
@@ -189,15 +210,19 @@ module ctx_cache #(
   // acquire port requests and results
   logic         tx_new_valid;
   logic [23:0]  tx_new_conn;
+  logic [6:0]   tx_new_set;
   logic         tx_new_take;
   logic         tx_replay_valid;
   logic [23:0]  tx_replay_conn;
+  logic [6:0]   tx_replay_set;
   logic         tx_replay_take;
   logic         rx_new_valid;
   logic [23:0]  rx_new_conn;
+  logic [6:0]   rx_new_set;
   logic         rx_new_take;
   logic         rx_replay_valid;
   logic [23:0]  rx_replay_conn;
+  logic [6:0]   rx_replay_set;
   logic         rx_replay_take;
   logic         result_tx_valid;
   logic         result_rx_valid;
@@ -277,6 +302,8 @@ module ctx_cache #(
   logic [4:0]   ar_id;
   logic [23:0]  ar_conn;
   logic         ar_take;
+  logic         beat_valid;
+  logic [4:0]   beat_id;
   logic         r_valid;
   logic [4:0]   r_id;
   logic         r_error;
@@ -368,7 +395,7 @@ module ctx_cache #(
 
   acquire_port u_tx_acquire (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (tx_acquire_rst_n),
     .acq_req_valid     (tx_acq_req_valid),
     .acq_req_ready     (tx_acq_req_ready),
     .acq_req_conn_id   (tx_acq_req_conn_id),
@@ -386,9 +413,11 @@ module ctx_cache #(
     .rd_done           (tx_rd_done),
     .new_valid         (tx_new_valid),
     .new_conn          (tx_new_conn),
+    .new_set           (tx_new_set),
     .new_take          (tx_new_take),
     .replay_valid      (tx_replay_valid),
     .replay_conn       (tx_replay_conn),
+    .replay_set        (tx_replay_set),
     .replay_take       (tx_replay_take),
     .result_valid      (result_tx_valid),
     .result_action     (result_action),
@@ -407,7 +436,7 @@ module ctx_cache #(
 
   acquire_port u_rx_acquire (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (rx_acquire_rst_n),
     .acq_req_valid     (rx_acq_req_valid),
     .acq_req_ready     (rx_acq_req_ready),
     .acq_req_conn_id   (rx_acq_req_conn_id),
@@ -425,9 +454,11 @@ module ctx_cache #(
     .rd_done           (rx_rd_done),
     .new_valid         (rx_new_valid),
     .new_conn          (rx_new_conn),
+    .new_set           (rx_new_set),
     .new_take          (rx_new_take),
     .replay_valid      (rx_replay_valid),
     .replay_conn       (rx_replay_conn),
+    .replay_set        (rx_replay_set),
     .replay_take       (rx_replay_take),
     .result_valid      (result_rx_valid),
     .result_action     (result_action),
@@ -446,7 +477,7 @@ module ctx_cache #(
 
   hint_arbiter u_hint_arbiter (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (arbiter_rst_n),
     .sched_hint_valid   (sched_hint_valid),
     .sched_hint_ready   (sched_hint_ready),
     .sched_hint_conn_id (sched_hint_conn_id),
@@ -455,15 +486,19 @@ module ctx_cache #(
     .parse_hint_conn_id (parse_hint_conn_id),
     .tx_replay_valid    (tx_replay_valid),
     .tx_replay_conn     (tx_replay_conn),
+    .tx_replay_set      (tx_replay_set),
     .tx_replay_take     (tx_replay_take),
     .rx_replay_valid    (rx_replay_valid),
     .rx_replay_conn     (rx_replay_conn),
+    .rx_replay_set      (rx_replay_set),
     .rx_replay_take     (rx_replay_take),
     .tx_new_valid       (tx_new_valid),
     .tx_new_conn        (tx_new_conn),
+    .tx_new_set         (tx_new_set),
     .tx_new_take        (tx_new_take),
     .rx_new_valid       (rx_new_valid),
     .rx_new_conn        (rx_new_conn),
+    .rx_new_set         (rx_new_set),
     .rx_new_take        (rx_new_take),
     .tag_write_busy     (claim_valid),
     .a1_valid           (a1_valid),
@@ -477,7 +512,7 @@ module ctx_cache #(
     .WAYS (WAYS)
   ) u_tag_lookup (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (lookup_rst_n),
     .a1_valid           (a1_valid),
     .a1_hint            (a1_hint),
     .a1_port            (a1_port),
@@ -511,7 +546,7 @@ module ctx_cache #(
     .WAYS (WAYS)
   ) u_slot_controller (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (slot_rst_n),
     .a2_set             (a2_set),
     .a2_set_select      (a2_set_select),
     .a3_valid           (a3_valid),
@@ -580,7 +615,7 @@ module ctx_cache #(
 
   fetch_tracker u_fetch_tracker (
     .clk              (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (tracker_rst_n),
     .host_rst_n       (host_reset_n),
     .claim_valid      (claim_valid),
     .claim_set        (claim_set),
@@ -596,6 +631,8 @@ module ctx_cache #(
     .ar_id            (ar_id),
     .ar_conn          (ar_conn),
     .ar_take          (ar_take),
+    .beat_valid       (beat_valid),
+    .beat_id          (beat_id),
     .r_valid          (r_valid),
     .r_id             (r_id),
     .r_error          (r_error),
@@ -613,7 +650,7 @@ module ctx_cache #(
 
   writeback_unit u_writeback_unit (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (writeback_rst_n),
     .host_rst_n      (host_reset_n),
     .scan_en         (scan_en),
     .claim_valid     (claim_valid),
@@ -696,6 +733,8 @@ module ctx_cache #(
     .ar_id         (ar_id),
     .ar_conn       (ar_conn),
     .ar_take       (ar_take),
+    .beat_valid    (beat_valid),
+    .beat_id       (beat_id),
     .r_valid       (r_valid),
     .r_id          (r_id),
     .r_error       (r_error),

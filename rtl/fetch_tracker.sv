@@ -27,7 +27,9 @@ module fetch_tracker (
   output logic [23:0]  ar_conn,
   input  logic         ar_take,
 
-  // read data beat
+  // read data beat at the port and registered
+  input  logic         beat_valid,
+  input  logic [4:0]   beat_id,
   input  logic         r_valid,
   input  logic [4:0]   r_id,
   input  logic         r_error,
@@ -126,32 +128,72 @@ module fetch_tracker (
   end
 
   // --------------------------------------------------------------------------
-  // Read address candidate
+  // Read address pick
   // --------------------------------------------------------------------------
 
+  // The picked entry is registered with its connection and counts as issued
+  // from then on. The host master sends it even through a core reset.
   logic [ENTRIES-1:0] issue_ready;
+  logic [4:0]         issue_id;
+  logic               issue_load;
 
   always_comb begin
-    ar_id = 5'd0;
+    issue_id = 5'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       issue_ready[e] = entry_ready[e] && entry_state[e] == PENDING;
     end
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (issue_ready[e]) begin
-        ar_id = 5'(e);
+        issue_id = 5'(e);
       end
     end
-    ar_valid = |issue_ready && rst_n;
-    ar_conn  = pair_conn[ar_id[4:1]];
+  end
+
+  assign issue_load = |issue_ready && rst_n && (!ar_valid || ar_take);
+
+  always_ff @(posedge clk) begin
+    if (!host_rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (issue_load) begin
+      ar_valid <= 1'b1;
+    end else if (ar_take) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      ar_id   <= issue_id;
+      ar_conn <= pair_conn[issue_id[4:1]];
+    end
   end
 
   // --------------------------------------------------------------------------
   // Fill path
   // --------------------------------------------------------------------------
 
-  assign fill_valid  = r_valid && entry_state[r_id] == ISSUED && rst_n;
-  assign fill_handle = pair_handle[r_id[4:1]];
-  assign fill_row    = r_id[0];
+  // The slot is looked up from the port ID while the beat is captured, so the
+  // fill leaves registers. A beat of a draining entry is never a fill.
+  logic [ENTRIES-1:0] entry_issued;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_issued[e] = entry_state[e] == ISSUED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!host_rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= beat_valid && entry_issued[beat_id] && rst_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_handle <= pair_handle[beat_id[4:1]];
+    fill_row    <= beat_id[0];
+  end
 
   // --------------------------------------------------------------------------
   // Entry update
@@ -173,9 +215,9 @@ module fetch_tracker (
       state_next[2*alloc_pair+1] = PENDING;
     end
 
-    // address taken by the host master
-    if (ar_take) begin
-      state_next[ar_id] = ISSUED;
+    // address picked for the host master
+    if (issue_load) begin
+      state_next[issue_id] = ISSUED;
     end
 
     // read data

@@ -17,17 +17,21 @@ module hint_arbiter (
   // replayed acquires
   input  logic        tx_replay_valid,
   input  logic [23:0] tx_replay_conn,
+  input  logic [6:0]  tx_replay_set,
   output logic        tx_replay_take,
   input  logic        rx_replay_valid,
   input  logic [23:0] rx_replay_conn,
+  input  logic [6:0]  rx_replay_set,
   output logic        rx_replay_take,
 
   // new acquires
   input  logic        tx_new_valid,
   input  logic [23:0] tx_new_conn,
+  input  logic [6:0]  tx_new_set,
   output logic        tx_new_take,
   input  logic        rx_new_valid,
   input  logic [23:0] rx_new_conn,
+  input  logic [6:0]  rx_new_set,
   output logic        rx_new_take,
 
   // claim tag write in A4 takes the A1 slot
@@ -47,11 +51,17 @@ module hint_arbiter (
 
   localparam int DEPTH = 4;
 
+  // The set index is formed as a hint is queued, so that A1 only selects it
+  function automatic logic [6:0] set_hash(input logic [23:0] conn);
+    return conn[6:0] ^ conn[13:7] ^ conn[20:14] ^ {4'd0, conn[23:21]};
+  endfunction
+
   logic [1:0]        in_valid;
   logic [1:0][23:0]  in_conn;
   logic [1:0]        in_ready;
   logic [1:0]        out_valid;
   logic [1:0][23:0]  out_conn;
+  logic [1:0][6:0]   out_set;
   logic [1:0]        out_take;
 
   assign in_valid         = {parse_hint_valid, sched_hint_valid};
@@ -61,6 +71,7 @@ module hint_arbiter (
 
   for (genvar q = 0; q < 2; q++) begin : g_queue
     logic [DEPTH-1:0][23:0] entry;
+    logic [DEPTH-1:0][6:0]  entry_set;
     logic [1:0]             head;
     logic [1:0]             tail;
     logic [2:0]             count;
@@ -73,6 +84,7 @@ module hint_arbiter (
     assign pop          = out_take[q];
     assign out_valid[q] = count != 3'd0;
     assign out_conn[q]  = entry[head];
+    assign out_set[q]   = entry_set[head];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -94,22 +106,27 @@ module hint_arbiter (
 
     always_ff @(posedge clk) begin
       if (push) begin
-        entry[tail] <= in_conn[q];
+        entry[tail]     <= in_conn[q];
+        entry_set[tail] <= set_hash(in_conn[q]);
       end
     end
   end
 
   logic        sched_valid;
   logic [23:0] sched_conn;
+  logic [6:0]  sched_set;
   logic        sched_take;
   logic        parse_valid;
   logic [23:0] parse_conn;
+  logic [6:0]  parse_set;
   logic        parse_take;
 
   assign sched_valid = out_valid[0];
   assign sched_conn  = out_conn[0];
+  assign sched_set   = out_set[0];
   assign parse_valid = out_valid[1];
   assign parse_conn  = out_conn[1];
+  assign parse_set   = out_set[1];
   assign out_take    = {parse_take, sched_take};
 
   // --------------------------------------------------------------------------
@@ -163,7 +180,7 @@ module hint_arbiter (
   end
 
   // --------------------------------------------------------------------------
-  // A1 request and set hash
+  // A1 request
   // --------------------------------------------------------------------------
 
   always_comb begin
@@ -171,16 +188,19 @@ module hint_arbiter (
     a1_hint  = grant_hint;
     a1_port  = 1'b0;
     a1_conn  = 24'd0;
+    a1_set   = 7'd0;
     if (grant_replay) begin
       a1_port = pick_replay_rx;
       a1_conn = pick_replay_rx ? rx_replay_conn : tx_replay_conn;
+      a1_set  = pick_replay_rx ? rx_replay_set : tx_replay_set;
     end else if (grant_new) begin
       a1_port = pick_new_rx;
       a1_conn = pick_new_rx ? rx_new_conn : tx_new_conn;
+      a1_set  = pick_new_rx ? rx_new_set : tx_new_set;
     end else if (grant_hint) begin
       a1_conn = pick_hint_parse ? parse_conn : sched_conn;
+      a1_set  = pick_hint_parse ? parse_set : sched_set;
     end
-    a1_set = a1_conn[6:0] ^ a1_conn[13:7] ^ a1_conn[20:14] ^ {4'd0, a1_conn[23:21]};
   end
 
 endmodule

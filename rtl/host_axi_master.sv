@@ -57,6 +57,8 @@ module host_axi_master (
   input  logic [4:0]    ar_id,
   input  logic [23:0]   ar_conn,
   output logic          ar_take,
+  output logic          beat_valid,
+  output logic [4:0]    beat_id,
   output logic          r_valid,
   output logic [4:0]    r_id,
   output logic          r_error,
@@ -105,22 +107,38 @@ module host_axi_master (
   // Read address
   // --------------------------------------------------------------------------
 
-  assign ar_take = ar_valid && (!m_axi_arvalid || m_axi_arready);
+  // The address leaves a register with a skid entry behind it, so that
+  // m_axi_arready reaches only these registers and never the tracker.
+  logic        skid_valid;
+  logic [4:0]  skid_id;
+  logic [63:0] skid_address;
+  logic [63:0] ar_address;
+  logic        ar_free;
+
+  assign ar_address = {cfg_ctx_base + 57'(ar_conn), ar_id[0], 6'd0};
+  assign ar_take    = ar_valid && !skid_valid;
+  assign ar_free    = !m_axi_arvalid || m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
       m_axi_arvalid <= 1'b0;
+      skid_valid    <= 1'b0;
+    end else if (ar_free) begin
+      m_axi_arvalid <= skid_valid || ar_take;
+      skid_valid    <= 1'b0;
     end else if (ar_take) begin
-      m_axi_arvalid <= 1'b1;
-    end else if (m_axi_arready) begin
-      m_axi_arvalid <= 1'b0;
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_take) begin
-      m_axi_arid   <= ar_id;
-      m_axi_araddr <= {cfg_ctx_base + 57'(ar_conn), ar_id[0], 6'd0};
+    if (ar_free) begin
+      m_axi_arid   <= skid_valid ? skid_id : ar_id;
+      m_axi_araddr <= skid_valid ? skid_address : ar_address;
+    end
+    if (!ar_free && ar_take) begin
+      skid_id      <= ar_id;
+      skid_address <= ar_address;
     end
   end
 
@@ -133,6 +151,8 @@ module host_axi_master (
 
   assign m_axi_rready = running;
   assign r_accept     = m_axi_rvalid && m_axi_rready;
+  assign beat_valid   = r_accept;
+  assign beat_id      = m_axi_rid;
 
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
@@ -170,7 +190,16 @@ module host_axi_master (
   assign aw_take     = aw_valid && !m_axi_awvalid && !w_active;
   assign w_row       = m_axi_wlast;
   assign m_axi_wdata = w_data;
-  assign w_done      = m_axi_wvalid && m_axi_wready && m_axi_wlast;
+
+  // The end of a burst reaches the write-back unit a cycle after the last
+  // beat, so m_axi_wready stops at these registers. B cannot overtake it.
+  always_ff @(posedge clk) begin
+    if (!host_rst_n) begin
+      w_done <= 1'b0;
+    end else begin
+      w_done <= m_axi_wvalid && m_axi_wready && m_axi_wlast;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin

@@ -132,7 +132,11 @@ module slot_controller #(
   endfunction
 
   // Release arbitration
+  //
+  // The arbitrated release is registered before the slot count is read, so
+  // a release takes effect one cycle after the port hands it over.
   logic         release_turn_rx;
+  logic         release_offer;
   logic         release_any;
   logic [8:0]   release_handle;
   logic [127:0] release_set_next;
@@ -140,18 +144,26 @@ module slot_controller #(
 
   assign rx_release_ready = rx_release_valid && (release_turn_rx || !tx_release_valid);
   assign tx_release_ready = tx_release_valid && !rx_release_ready;
-  assign release_any      = tx_release_valid || rx_release_valid;
-  assign release_handle   = rx_release_ready ? rx_release_handle : tx_release_handle;
-  assign release_set_next = set_decode(release_any, release_handle[6:0]);
-  assign release_way_next = way_decode(release_handle[8:7]);
+  assign release_offer    = tx_release_valid || rx_release_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_turn_rx <= 1'b0;
-    end else if (release_any) begin
-      release_turn_rx <= !rx_release_ready;
+      release_any     <= 1'b0;
+    end else begin
+      if (release_offer) begin
+        release_turn_rx <= !rx_release_ready;
+      end
+      release_any <= release_offer;
     end
   end
+
+  always_ff @(posedge clk) begin
+    release_handle <= rx_release_ready ? rx_release_handle : tx_release_handle;
+  end
+
+  assign release_set_next = set_decode(release_any, release_handle[6:0]);
+  assign release_way_next = way_decode(release_handle[8:7]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -690,7 +702,7 @@ module slot_controller #(
     claim_old_conn <= tags[victim];
     result_action  <= action;
     result_conn    <= a3_conn;
-    result_handle  <= {do_claim ? victim : hit_index, a3_set};
+    result_handle  <= respond_error ? 9'd0 : {do_claim ? victim : hit_index, a3_set};
     result_error   <= respond_error;
     result_wake    <= wake;
   end
