@@ -422,8 +422,11 @@ waiting, it serves them in the following order of priority:
 6. RX read
 
 A request that loses waits at its port and competes again in the next cycle.
-Requests of one channel reach the bank in the order in which they were
-accepted. A row update and a read that are accepted at the same edge, with
+The priority is fixed, so a read can wait for as long as requests of higher
+priority keep its bank busy in every cycle. Requests of one channel reach the
+bank in the order in which they were accepted. A row update never waits for a
+read of the same engine, while a read waits for every row update of the same
+engine and slot that was accepted before it or at the same edge. A row update and a read that are accepted at the same edge, with
 no other request for the bank, reach the bank in the same cycle.
 
 7 Host memory interface

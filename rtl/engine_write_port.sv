@@ -44,15 +44,15 @@ module engine_write_port #(
   // --------------------------------------------------------------------------
 
   // The head entry is offered to the bank and the next entry absorbs an update
-  // that arrives while the head waits. Each entry remembers which reads of the
-  // same slot were already held by the read port when it was accepted, and it
-  // is not offered before those reads have left.
+  // that arrives while the head waits. An update is not held for an earlier
+  // read of its slot, because that read can lose every bank arbitration to the
+  // other engine and would pull the update down to its own priority. The next
+  // entry records which reads of its slot were already held when it was
+  // accepted, so that a read waits only for older updates.
   logic         head_valid;
   logic [8:0]   head_handle;
   logic         head_row;
   logic [511:0] head_data;
-  logic         head_after_head;
-  logic         head_after_next;
 
   logic         next_valid;
   logic [8:0]   next_handle;
@@ -79,79 +79,56 @@ module engine_write_port #(
   logic [1:0]      next_valid_case;
   logic [1:0]      head_load_case;
   logic [1:0]      next_load_case;
-  logic [1:0][1:0] head_after_head_case;
-  logic [1:0][1:0] head_after_next_case;
   logic [1:0][1:0] next_after_head_case;
   logic [1:0][1:0] next_after_next_case;
 
   logic new_after_head;
   logic new_after_next;
-  logic head_after_head_shift;
-  logic head_after_next_shift;
   logic next_after_head_shift;
   logic next_after_next_shift;
-  logic head_from_next;
   logic head_load;
   logic next_load;
 
   always_comb begin
     for (int granted = 0; granted < 2; granted++) begin
-      for (int read_done = 0; read_done < 2; read_done++) begin
 
-        // Flags move up one place when the read head leaves
+      // Entry moves
+      head_load                = 1'b0;
+      next_load                = 1'b0;
+      head_valid_case[granted] = head_valid;
+      next_valid_case[granted] = next_valid;
+
+      if (granted == 1) begin
+        head_valid_case[granted] = next_valid;
+        head_load                = next_valid;
+        next_valid_case[granted] = 1'b0;
+      end
+
+      if (accept) begin
+        if (!head_valid_case[granted]) begin
+          head_valid_case[granted] = 1'b1;
+          head_load                = 1'b1;
+        end else begin
+          next_valid_case[granted] = 1'b1;
+          next_load                = 1'b1;
+        end
+      end
+
+      head_load_case[granted] = head_load;
+      next_load_case[granted] = next_load;
+
+      // Read order flags of the next entry
+      for (int read_done = 0; read_done < 2; read_done++) begin
         if (read_done == 1) begin
           new_after_head        = read_next_valid && read_next_handle == wr_handle;
           new_after_next        = 1'b0;
-          head_after_head_shift = head_after_next;
-          head_after_next_shift = 1'b0;
           next_after_head_shift = next_after_next;
           next_after_next_shift = 1'b0;
         end else begin
           new_after_head        = read_head_valid && read_head_handle == wr_handle;
           new_after_next        = read_next_valid && read_next_handle == wr_handle;
-          head_after_head_shift = head_after_head;
-          head_after_next_shift = head_after_next;
           next_after_head_shift = next_after_head;
           next_after_next_shift = next_after_next;
-        end
-
-        // Entry moves
-        head_load                = 1'b0;
-        head_from_next           = 1'b0;
-        next_load                = 1'b0;
-        head_valid_case[granted] = head_valid;
-        next_valid_case[granted] = next_valid;
-
-        if (granted == 1) begin
-          head_valid_case[granted] = next_valid;
-          head_from_next           = next_valid;
-          head_load                = next_valid;
-          next_valid_case[granted] = 1'b0;
-        end
-
-        if (accept) begin
-          if (!head_valid_case[granted]) begin
-            head_valid_case[granted] = 1'b1;
-            head_load                = 1'b1;
-          end else begin
-            next_valid_case[granted] = 1'b1;
-            next_load                = 1'b1;
-          end
-        end
-
-        head_load_case[granted] = head_load;
-        next_load_case[granted] = next_load;
-
-        // Flags
-        if (head_from_next) begin
-          head_after_head_case[granted][read_done] = next_after_head_shift;
-          head_after_next_case[granted][read_done] = next_after_next_shift;
-        end else if (head_load) begin
-          head_after_head_case[granted][read_done] = new_after_head;
-          head_after_next_case[granted][read_done] = new_after_next;
-        end else begin
-          head_after_head_case[granted][read_done] = head_after_head_shift;
-          head_after_next_case[granted][read_done] = head_after_next_shift;
         end
 
         if (next_load) begin
@@ -172,8 +149,6 @@ module engine_write_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid      <= 1'b0;
-      head_after_head <= 1'b0;
-      head_after_next <= 1'b0;
       next_valid      <= 1'b0;
       next_after_head <= 1'b0;
       next_after_next <= 1'b0;
@@ -182,8 +157,6 @@ module engine_write_port #(
       head_valid      <= head_valid_case[grant];
       next_valid      <= next_valid_case[grant];
       ready           <= !next_valid_case[grant];
-      head_after_head <= head_after_head_case[grant][read_head_done];
-      head_after_next <= head_after_next_case[grant][read_head_done];
       next_after_head <= next_after_head_case[grant][read_head_done];
       next_after_next <= next_after_next_case[grant][read_head_done];
     end
@@ -242,7 +215,7 @@ module engine_write_port #(
   // Bank request and events
   // --------------------------------------------------------------------------
 
-  assign bank_request = head_valid && !head_after_head && !head_after_next;
+  assign bank_request = head_valid;
   assign bank_handle  = head_handle;
   assign bank_row     = head_row;
   assign bank_data    = head_data;
