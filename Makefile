@@ -28,6 +28,7 @@ check-model:
 # ----------------------------------------------------------------------------
 
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model all
 
 # ----------------------------------------------------------------------------

@@ -172,9 +172,12 @@ module fetch_tracker (
   // Fill path
   // --------------------------------------------------------------------------
 
-  // The slot is looked up from the port ID while the beat is captured, so the
-  // fill leaves registers. A beat of a draining entry is never a fill.
+  // Only a decode of the port ID is registered with the beat, and the slot
+  // is looked up from it in the next cycle, when the beat data is written.
+  // A beat of a draining entry is never a fill.
   logic [ENTRIES-1:0] entry_issued;
+  logic [ENTRIES-1:0] fill_entry_hot;
+  logic [PAIRS-1:0]   fill_pair_hot;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -184,16 +187,29 @@ module fetch_tracker (
 
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
-      fill_valid <= 1'b0;
+      fill_entry_hot <= '0;
     end else begin
-      fill_valid <= beat_valid && entry_issued[beat_id] && rst_n;
+      for (int e = 0; e < ENTRIES; e++) begin
+        fill_entry_hot[e] <= beat_valid && rst_n && entry_issued[e] && beat_id == 5'(e);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_handle <= pair_handle[beat_id[4:1]];
-    fill_row    <= beat_id[0];
+    for (int p = 0; p < PAIRS; p++) begin
+      fill_pair_hot[p] <= beat_id[4:1] == 4'(p);
+    end
+    fill_row <= beat_id[0];
   end
+
+  always_comb begin
+    fill_handle = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      fill_handle = fill_handle | ({9{fill_pair_hot[p]}} & pair_handle[p]);
+    end
+  end
+
+  assign fill_valid = |fill_entry_hot;
 
   // --------------------------------------------------------------------------
   // Entry update

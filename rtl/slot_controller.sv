@@ -134,13 +134,15 @@ module slot_controller #(
   // Release arbitration
   //
   // The arbitrated release is registered before the slot count is read, so
-  // a release takes effect one cycle after the port hands it over.
+  // a release takes effect one cycle after the port hands it over. Its set
+  // and way are decoded from the pick, so the count read starts at flops.
   logic         release_turn_rx;
   logic         release_offer;
   logic         release_any;
+  logic [8:0]   release_pick;
   logic [8:0]   release_handle;
-  logic [127:0] release_set_next;
-  logic [3:0]   release_way_next;
+  logic [127:0] release_set_read;
+  logic [3:0]   release_way_read;
 
   assign rx_release_ready = rx_release_valid && (release_turn_rx || !tx_release_valid);
   assign tx_release_ready = tx_release_valid && !rx_release_ready;
@@ -158,12 +160,20 @@ module slot_controller #(
     end
   end
 
+  assign release_pick = rx_release_ready ? rx_release_handle : tx_release_handle;
+
   always_ff @(posedge clk) begin
-    release_handle <= rx_release_ready ? rx_release_handle : tx_release_handle;
+    if (!rst_n) begin
+      release_set_read <= '0;
+    end else begin
+      release_set_read <= set_decode(release_offer, release_pick[6:0]);
+    end
   end
 
-  assign release_set_next = set_decode(release_any, release_handle[6:0]);
-  assign release_way_next = way_decode(release_handle[8:7]);
+  always_ff @(posedge clk) begin
+    release_handle   <= release_pick;
+    release_way_read <= way_decode(release_pick[8:7]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,7 +191,7 @@ module slot_controller #(
       buffered_pending <= wb_buffered_valid;
       buffered_set_hot <= set_decode(wb_buffered_valid, wb_buffered_handle[6:0]);
       release_pending  <= release_any;
-      release_set_hot  <= release_set_next;
+      release_set_hot  <= release_set_read;
       dirty_pending    <= {rx_dirty_valid, tx_dirty_valid};
       dirty_set_hot[0] <= set_decode(tx_dirty_valid, tx_dirty_handle[6:0]);
       dirty_set_hot[1] <= set_decode(rx_dirty_valid, rx_dirty_handle[6:0]);
@@ -195,7 +205,7 @@ module slot_controller #(
     buffered_slot    <= wb_buffered_handle;
     buffered_way_hot <= way_decode(wb_buffered_handle[8:7]);
     release_slot     <= release_handle;
-    release_way_hot  <= release_way_next;
+    release_way_hot  <= release_way_read;
     dirty_slot[0]    <= tx_dirty_handle;
     dirty_slot[1]    <= rx_dirty_handle;
     dirty_way_hot[0] <= way_decode(tx_dirty_handle[8:7]);
@@ -248,14 +258,13 @@ module slot_controller #(
   logic       release_rewrite;
   logic [4:0] release_rewrite_count;
   logic [4:0] release_read;
-  logic       release_apply;
   logic [4:0] release_next;
 
   always_comb begin
     release_early = '0;
     for (int w = 0; w < WAYS; w++) begin
       for (int s = 0; s < 128; s++) begin
-        release_early = release_early | ({5{release_way_next[w] && release_set_next[s]}} & slot_count[w][s]);
+        release_early = release_early | ({5{release_way_read[w] && release_set_read[s]}} & slot_count[w][s]);
       end
     end
   end
@@ -273,6 +282,18 @@ module slot_controller #(
     end
   end
 
+  // Set equalities for the apply cycle, taken one stage early. The claim
+  // now in A3 moves to A4, and the request now in A2 moves to A3.
+  logic [3:0] release_claim_way;
+  logic [3:0] release_a3_way;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      release_claim_way[w] <= release_way_read[w] && release_handle[6:0] == a3_set;
+      release_a3_way[w]    <= release_any && release_way_read[w] && release_handle[6:0] == a2_set;
+    end
+  end
+
   always_comb begin
     release_rewrite_count = '0;
     for (int w = 0; w < 4; w++) begin
@@ -280,9 +301,8 @@ module slot_controller #(
     end
   end
 
-  assign release_rewrite = |(release_way_hot & written_way) && release_slot[6:0] == claim_set;
+  assign release_rewrite = |(release_claim_way & written_way);
   assign release_read    = release_rewrite ? release_rewrite_count : release_base;
-  assign release_apply   = release_pending && release_read != 5'd0;
 
   // A release of a zero count is refused, so it writes zero back
   assign release_next = release_read == 5'd0 ? 5'd0 : release_read - 5'd1;
@@ -551,7 +571,9 @@ module slot_controller #(
   // --------------------------------------------------------------------------
 
   // Written counts are formed per way ahead of the pick, so only the
-  // enables below wait for the decision.
+  // enables below wait for the decision. A release and an increment of one
+  // slot in one cycle cancel even at a count of zero. The count then stays
+  // 0 and the release is not an error.
   logic [4:0]      claim_count;
   logic [3:0]      release_same;
   logic [3:0][4:0] increment_count;
@@ -564,7 +586,7 @@ module slot_controller #(
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      release_same[w]    = release_apply && release_way_hot[w] && release_slot[6:0] == a3_set;
+      release_same[w]    = release_a3_way[w];
       increment_count[w] = release_same[w] ? read_count[w] : read_count[w] + 5'd1;
     end
   end
@@ -685,7 +707,7 @@ module slot_controller #(
       ev_hint_claim    <= count_hint_claim;
       ev_hint_drop     <= count_hint_drop;
       ev_fill_error    <= fill_pending && fill_error;
-      ev_release_error <= release_pending && release_read == 5'd0;
+      ev_release_error <= release_pending && release_read == 5'd0 && !(|(release_same & increment_now));
     end
   end
 

@@ -134,18 +134,24 @@ module writeback_unit (
   // Buffer owner
   // --------------------------------------------------------------------------
 
+  // The bank read request, AW valid and AW connection are kept in their own
+  // registers, because the bank grants and the AW address add are too long
+  // to start behind an 8:1 pick on the owner.
   logic       owner_valid;
   logic [2:0] owner;
+  logic [2:0] owner_next;
   logic [1:0] rows_asked;
   logic [1:0] rows_held;
   logic       owner_reading;
+  logic       read_request;
   logic       read_accept;
   logic [1:0] row_load;
+  logic       both_rows;
 
+  assign owner_next    = queue_entry[queue_head];
   assign owner_reading = owner_valid && entry_state[owner] == READING;
   assign queue_pop     = !owner_valid && queue_count != 4'd0 && rst_n;
-  assign wbrd_valid    = owner_reading && rows_asked != 2'd2 && rst_n;
-  assign wbrd_handle   = entry_handle[owner];
+  assign wbrd_valid    = read_request && rst_n;
   assign wbrd_row      = rows_asked[0];
   assign read_accept   = wbrd_valid && wbrd_ready;
 
@@ -156,31 +162,47 @@ module writeback_unit (
     end
   end
 
-  assign aw_valid = owner_valid && entry_state[owner] == BUFFERED;
-  assign aw_id    = owner;
-  assign aw_conn  = entry_conn[owner];
+  assign aw_id = owner;
 
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
-      owner_valid <= 1'b0;
-      owner       <= 3'd0;
-      rows_asked  <= 2'd0;
-      rows_held   <= 2'd0;
+      owner_valid  <= 1'b0;
+      owner        <= 3'd0;
+      rows_asked   <= 2'd0;
+      rows_held    <= 2'd0;
+      read_request <= 1'b0;
+      aw_valid     <= 1'b0;
     end else if (queue_pop) begin
-      owner_valid <= 1'b1;
-      owner       <= queue_entry[queue_head];
-      rows_asked  <= 2'd0;
-      rows_held   <= 2'd0;
+      owner_valid  <= 1'b1;
+      owner        <= owner_next;
+      rows_asked   <= 2'd0;
+      rows_held    <= 2'd0;
+      read_request <= 1'b1;
     end else if (owner_reading && !rst_n) begin
-      owner_valid <= 1'b0;
+      owner_valid  <= 1'b0;
+      read_request <= 1'b0;
     end else begin
       if (read_accept) begin
-        rows_asked <= rows_asked + 2'd1;
+        rows_asked   <= rows_asked + 2'd1;
+        read_request <= !rows_asked[0];
       end
       rows_held <= rows_held | row_load;
+      if (both_rows) begin
+        aw_valid <= 1'b1;
+      end
+      if (aw_take) begin
+        aw_valid <= 1'b0;
+      end
       if (w_done) begin
         owner_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      wbrd_handle <= entry_handle[owner_next];
+      aw_conn     <= entry_conn[owner_next];
     end
   end
 
@@ -210,7 +232,6 @@ module writeback_unit (
   // Entry update
   // --------------------------------------------------------------------------
 
-  logic            both_rows;
   logic [7:0][2:0] state_next;
   logic [3:0]      free_next;
   logic [3:0]      busy_next;
