@@ -90,7 +90,8 @@ module scoreboard
 
   // A read may see a row update of the other engine in either order up to
   // this many cycles apart, because reads lose every bank arbitration.
-  // Older updates must be seen.
+  // Older updates must be seen, so the runs keep each bank below one row per
+  // cycle where both engines meet.
   localparam longint CROSS_ENGINE_WINDOW = 64;
   localparam longint HISTORY_KEEP        = 4096;
 
