@@ -128,6 +128,28 @@ Cells after placement          110,883
 Cell area after placement      16,193 um2
 =============================  ==========
 
+The count of each unit is given in the following table, from a hierarchical
+synthesis of the RTL of run place-1, which keeps module boundaries and so
+totals more than the flat netlist.
+
+=========================  ======  ========
+Unit                       Copies  Cells
+=========================  ======  ========
+``slot_controller``        1       55,230
+``engine_read_port``       2       12,376
+``fetch_tracker``          1       6,576
+``write_crossbar``         1       6,391
+``acquire_port``           2       6,284
+``engine_write_port``      2       5,744
+``writeback_unit``         1       4,766
+``context_bank``           4       4,616
+``read_crossbar``          1       3,756
+``host_axi_master``        1       2,722
+``control_regs``           1       2,587
+``tag_lookup``             1       1,668
+``hint_arbiter``           1       1,311
+=========================  ======  ========
+
 About 5,300 of the flip-flops hold the slot states, counts and dirty bits,
 and about 8,800 hold data path rows (bank output registers, read response
 buffers, row update registers and the write-back buffer). The synthesized

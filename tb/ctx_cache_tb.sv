@@ -1087,6 +1087,7 @@ module ctx_cache_tb;
     logic [8:0]   handles[$];
     logic [8:0]   bank_handles[$];
     logic [23:0]  bank_conns[$];
+    int           rx_updates;
     logic [23:0]  victim;
     logic [23:0]  claimer;
     logic [8:0]   handle;
@@ -1141,23 +1142,26 @@ module ctx_cache_tb;
     end
     wait_quiet();
 
-    // Updates and reads of both engines meet at one bank. The load stays
-    // below one row per cycle, because the fixed priority lets TX starve RX
-    // on a full bank.
+    // Updates and reads of both engines meet at one bank. TX keeps the bank
+    // full, so RX reads may starve, but RX updates must still get through.
     for (int set = 20; set < 24; set++) fill_set(ENGINE_TX, set, WAYS, bank_conns, handles);
     foreach (bank_conns[i]) acquire_wait(ENGINE_RX, bank_conns[i], handle);
     foreach (handles[i]) if (way_of(handles[i]) == 0) bank_handles.push_back(handles[i]);
+    rx_updates = rx_agent.writes_taken;
     for (int step = 0; step < 400; step++) begin
       @(negedge core_clk);
       for (int e = 0; e < 2; e++) begin
         handle = bank_handles[random_range(random_state, 0, bank_handles.size() - 1)];
-        if (random_percent(random_state, 30))
+        if (random_percent(random_state, e == 0 ? 50 : 30))
           write_row(e, handle, 1'(e), new_update(e, board.handle_conn[handle], 1'(e)));
-        if (random_percent(random_state, 8)) read(e, handle);
+        if (random_percent(random_state, e == 0 ? 25 : 10)) read(e, handle);
       end
       tx_agent.read_log.delete();
       rx_agent.read_log.delete();
     end
+    if (rx_agent.writes_taken - rx_updates < 80)
+      fail($sformatf("only %0d RX updates taken while TX kept the bank full",
+                     rx_agent.writes_taken - rx_updates));
     wait_quiet();
     clear_logs();
     foreach (handles[i]) begin
