@@ -17,6 +17,7 @@ Run      RTL commit    Stage reached   WNS (ps)  TNS (ns)      Hold  Overflow  D
 place-1  pre-d1b6135   detailed place  -730      -3,815 [1]_   n/a   n/a       n/a  127,769  17,399
 place-2  ac62d6e       detailed place  -533      -298          n/a   n/a       n/a  110,883  16,193
 place-3  d70d1fc       detailed place  -326      -137          n/a   n/a       n/a  109,218  16,076
+place-4  0675679       detailed place  -136      -190          n/a   n/a       n/a  107,997  16,082
 =======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -28,4 +29,4 @@ Cells and area are the placed standard cells, taps and fill aside.
 =========
 
 The record of each run is a file of the run's name in this folder:
-``place-1.rst``, ``place-2.rst`` and ``place-3.rst``.
+``place-1.rst`` to ``place-4.rst``.
