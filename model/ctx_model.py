@@ -166,7 +166,6 @@ class ContextCache:
     def _reset_registers(self):
         self.hint_enable = True
         self.ctx_base = 0
-        self.error_flags = 0
 
     def _reset_host_interface(self):
         self.fetch = [FetchEntry() for _ in range(TRACKER_ENTRIES)]
@@ -178,6 +177,7 @@ class ContextCache:
         self.replay = {engine: [] for engine in ENGINES}
         self.responses = {engine: [] for engine in ENGINES}
         self.stats = {name: 0 for name in STATISTICS.values()}
+        self.error_flags = 0
 
     def core_reset(self):
         self._reset_core()

@@ -421,3 +421,19 @@ def test_statistics_clear_and_control_reset(cache, host):
     assert cache.reg_read(REG_STAT_ACQ_MISS) == (1, OKAY)
     cache.reg_write(REG_STAT_CLEAR, 1)
     assert cache.reg_read(REG_STAT_ACQ_MISS) == (0, OKAY)
+
+
+def test_error_flags_follow_core_and_host_resets(cache, host):
+    handle = acquire_now(cache, host, "tx", 0x31)
+    cache.release("tx", handle)
+    cache.release("tx", handle)
+    cache.ctl_reset()
+    assert cache.reg_read(REG_ERROR) == (ERROR_RELEASE, OKAY)
+    cache.core_reset()
+    assert cache.reg_read(REG_ERROR) == (0, OKAY)
+
+    handle = acquire_now(cache, host, "tx", 0x32)
+    cache.release("tx", handle)
+    cache.release("tx", handle)
+    cache.host_reset()
+    assert cache.reg_read(REG_ERROR) == (0, OKAY)

@@ -218,6 +218,7 @@ module ctx_cache_tb;
   host_memory host (
     .clk        (core_clk),
     .host_rst_n (host_rst_n),
+    .core_rst_n (core_rst_n),
     .awvalid    (m_axi_awvalid),
     .awready    (m_axi_awready),
     .awid       (m_axi_awid),
@@ -1622,16 +1623,54 @@ module ctx_cache_tb;
     writebacks = host.aw_count;
     for (int h = 0; h < SLOTS; h++) release_handle(ENGINE_TX, 9'(h));
     wait_quiet();
-    for (int set = 0; set < SETS; set++) begin
-      for (int i = 0; i < WAYS; i++) acquire(ENGINE_RX, fresh_conn(set));
-    end
+
+    // A tree pseudo-LRU points away from the way used last, so after a hit
+    // on way 0 of every set the next claim of each set takes another way.
     handle_of.delete();
-    collect_slot_answers(ENGINE_RX, SLOTS, handle_of, 1);
+    for (int set = 0; set < SETS; set++) acquire(ENGINE_TX, slot_conn[make_handle(0, set)]);
+    collect_slot_answers(ENGINE_TX, SETS, handle_of, 1);
+    foreach (handle_of[c]) begin
+      if (way_of(handle_of[c]) != 0) fail($sformatf("connection %h left way 0 while resident", c));
+      release_handle(ENGINE_TX, handle_of[c]);
+    end
+    wait_quiet();
+    wait_cycles(8);
+    handle_of.delete();
+    for (int set = 0; set < SETS; set++) acquire(ENGINE_RX, fresh_conn(set));
+    collect_slot_answers(ENGINE_RX, SETS, handle_of, 1);
+    foreach (handle_of[c]) begin
+      if (way_of(handle_of[c]) == 0)
+        fail($sformatf("claim in set %0d took way 0 right after a hit on it", handle_of[c][6:0]));
+    end
+    for (int set = 0; set < SETS; set++) begin
+      for (int i = 1; i < WAYS; i++) acquire(ENGINE_RX, fresh_conn(set));
+    end
+    collect_slot_answers(ENGINE_RX, SLOTS - SETS, handle_of, 1);
     foreach (handle_of[c]) release_handle(ENGINE_RX, handle_of[c]);
     wait_quiet();
     wait_host_idle();
     if (host.aw_count - writebacks != SLOTS / 2)
       fail($sformatf("%0d write-backs for %0d dirty slots", host.aw_count - writebacks, SLOTS / 2));
+
+    // Tags survive a core reset but slots do not, so a connection that was
+    // resident must be fetched again. A claim after the reset overwrites the
+    // tag of one way, so each round resets the core and tries the
+    // connections of one way only, way 0 first.
+    foreach (handle_of[c]) slot_conn[handle_of[c]] = c;
+    for (int way = 0; way < WAYS; way++) begin
+      pulse_core_reset(8);
+      clear_logs();
+      wait_cycles(4);
+      fetches = host.ar_count;
+      handle_of.delete();
+      for (int set = 0; set < SETS; set++) acquire(ENGINE_TX, slot_conn[make_handle(way, set)]);
+      collect_slot_answers(ENGINE_TX, SETS, handle_of, 1);
+      foreach (handle_of[c]) release_handle(ENGINE_TX, handle_of[c]);
+      wait_quiet();
+      if (host.ar_count - fetches != 2 * SETS)
+        fail($sformatf("%0d reads for the %0d connections of way %0d after a core reset",
+                       host.ar_count - fetches, SETS, way));
+    end
   endtask
 
   // ==========================================================================
@@ -2475,6 +2514,75 @@ module ctx_cache_tb;
     wait_quiet();
   endtask
 
+  // Row 0 of fifteen fetches is held across a core reset, so fifteen
+  // tracker pairs keep an ID that waits for its old beat and one pair is
+  // free. Every way of the fifteen sets is then fetched again and holds a
+  // known connection before the stale beats come back.
+  task automatic stale_beats_after_reset(int first_set);
+    logic [23:0]     conns[$];
+    logic [8:0]      handles[$];
+    int              engines[$];
+    acquire_result_t result;
+    int              fetches;
+    int              beats;
+
+    wait_quiet();
+    wait_host_idle();
+    expect_status_idle();
+
+    // row 0 held, row 1 returned
+    fetches = host.ar_count;
+    for (int i = 0; i < 15; i++) begin
+      conns.push_back(fresh_conn(first_set + i));
+      host.hold_r_address[address_of(conns[i], 0)] = 1;
+      acquire(i % 2, conns[i]);
+    end
+    for (int waited = 0; host.ar_count - fetches < 30 || host.reads_open > 15; waited++) begin
+      if (waited > 1000)
+        fail($sformatf("%0d reads sent and %0d open, expected 30 and 15",
+                       host.ar_count - fetches, host.reads_open));
+      wait_cycles(1);
+    end
+
+    // The held beats turn stale during the reset, so the same rows can be
+    // fetched again afterwards.
+    host.hold_stale = 1;
+    pulse_core_reset(8);
+    host.hold_r_address.delete();
+    clear_logs();
+
+    // all four ways of each set fetched again through the one free pair
+    beats = host.stale_beats;
+    for (int i = 0; i < 15; i++) begin
+      for (int way = 1; way < WAYS; way++) conns.push_back(fresh_conn(first_set + i));
+    end
+    foreach (conns[i]) begin
+      engines.push_back(i % 2);
+      acquire(engines[i], conns[i]);
+    end
+    foreach (conns[i]) begin
+      wait_answer(engines[i], conns[i], result, 6000);
+      if (result.error) fail("acquire with stale beats outstanding answered with an error");
+      handles.push_back(result.handle);
+    end
+    if (host.stale_beats != beats) fail("a stale beat was returned while the host held it");
+
+    host.hold_stale = 0;
+    for (int waited = 0; host.stale_beats - beats < 15; waited++) begin
+      if (waited > 600) fail("stale beats were not all taken after the reset");
+      wait_cycles(1);
+    end
+    wait_cycles(16);
+    foreach (conns[i]) begin
+      read_expect(engines[i], handles[i], host_row(conns[i], 0), host_row(conns[i], 1),
+                  "after stale beats");
+      release_handle(engines[i], handles[i]);
+    end
+    wait_quiet();
+    wait_host_idle();
+    expect_status_idle();
+  endtask
+
   function automatic int entry_of(logic [23:0] conn, logic [23:0] entry_conns[8]);
     for (int n = 0; n < 8; n++) if (entry_conns[n] == conn) return n;
     return -1;
@@ -2509,6 +2617,9 @@ module ctx_cache_tb;
     access_after_reset(RESET_CORE);
     access_after_reset(RESET_CTL);
     access_after_reset(RESET_HOST);
+
+    // stale R beats after a core reset
+    stale_beats_after_reset(60);
 
     // minimum lengths, alone and together, from random states
     for (int mask = 1; mask < 8; mask++) begin

@@ -94,6 +94,16 @@ package ctx_cache_tb_pkg;
     return data;
   endfunction
 
+  // Data of an R beat whose read was presented before a core reset. The
+  // block must discard it, so it differs from every row that a fill or an
+  // update can leave in a slot.
+  function automatic logic [511:0] stale_pattern(logic [63:0] address);
+    logic [511:0] data;
+    data          = ~host_pattern(address);
+    data[511:480] = 32'h57A1_0000 | {16'h0, address[21:6]};
+    return data;
+  endfunction
+
   function automatic logic [511:0] update_pattern(int engine, logic [23:0] conn, bit row,
                                                   int unsigned serial);
     logic [511:0] data;

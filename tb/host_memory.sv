@@ -9,6 +9,7 @@ module host_memory
 (
   input  logic         clk,
   input  logic         host_rst_n,
+  input  logic         core_rst_n,
 
   input  logic         awvalid,
   output logic         awready,
@@ -67,6 +68,7 @@ module host_memory
   int b_valid_pct  = 100;
 
   bit hold_r              = 0;
+  bit hold_stale          = 0;
   bit hold_b              = 0;
   bit hold_aw             = 0;
   bit w_stall_after_first = 0;
@@ -90,6 +92,7 @@ module host_memory
   int reads_open_max   = 0;
   int writes_open      = 0;
   int b_error_count    = 0;
+  int stale_beats      = 0;
 
   // ==========================================================================
   // Transfer state
@@ -101,6 +104,7 @@ module host_memory
     logic [511:0] data;
     logic [1:0]   resp;
     longint       due;
+    bit           stale;
   } response_t;
 
   typedef struct {
@@ -120,8 +124,11 @@ module host_memory
   bit           w_second_beat = 0;
   logic [511:0] w_first_data  = '0;
 
-  longint cycle        = 0;
-  int     reset_edges  = 0;
+  longint cycle           = 0;
+  int     reset_edges     = 0;
+  longint last_core_reset = -1;
+  bit     ar_shown        = 0;
+  longint ar_shown_at     = 0;
 
   // previous samples for the hold rules
   bit          ar_waiting_prev = 0;
@@ -196,6 +203,7 @@ module host_memory
         aw_busy[i] = 0;
       end
       w_second_beat   = 0;
+      ar_shown        = 0;
       reads_open      = 0;
       writes_open     = 0;
       ar_waiting_prev = 0;
@@ -209,6 +217,7 @@ module host_memory
       reset_edges <= reset_edges + 1;
     end else begin
       reset_edges <= 0;
+      if (!core_rst_n) core_reset();
       check_holds();
       read_address();
       write_address();
@@ -225,6 +234,15 @@ module host_memory
       wdata_prev      = wdata;
     end
   end
+
+  // Reads presented before a core reset get data that no fill may use
+  task automatic core_reset();
+    last_core_reset = cycle;
+    foreach (read_list[i]) begin
+      read_list[i].stale = 1;
+      read_list[i].data  = stale_pattern(read_list[i].address);
+    end
+  endtask
 
   // Valid and payload are held until accepted, through a core reset as well.
   task automatic check_holds();
@@ -246,6 +264,11 @@ module host_memory
     int          delay;
     logic [63:0] burst;
 
+    if (arvalid && !ar_shown) begin
+      ar_shown    = 1;
+      ar_shown_at = cycle;
+    end
+
     if (arvalid && arready) begin
       if (arlen != 8'd0 || arsize != 3'b110 || arburst != 2'b01 || arcache != 4'b0011 ||
           arprot != 3'b000)
@@ -259,6 +282,7 @@ module host_memory
       if (writes_in_flight.exists(burst) && writes_in_flight[burst] > 0)
         fail($sformatf("fetch of connection %h while its write-back waits for B", conn));
 
+      ar_shown      = 0;
       ar_busy[arid] = 1;
       ar_count++;
       reads_open++;
@@ -271,10 +295,12 @@ module host_memory
       entry.data    = peek(araddr);
       entry.resp    = RESP_OKAY;
       entry.due     = cycle + longint'(delay);
+      entry.stale   = ar_shown_at <= last_core_reset;
       if (read_error.exists(araddr)) begin
         entry.resp = RESP_SLVERR;
         entry.data = {16{next_random(random_state)}};
       end
+      if (entry.stale) entry.data = stale_pattern(araddr);
       read_list.push_back(entry);
     end
 
@@ -292,12 +318,14 @@ module host_memory
     if (rvalid && rready) begin
       ar_busy[read_shown.id] = 0;
       reads_open--;
+      if (read_shown.stale) stale_beats++;
     end
 
     if (rvalid && !rready) return;
 
     foreach (read_list[i]) begin
-      if (read_list[i].due <= cycle && !hold_r && !hold_r_address.exists(read_list[i].address))
+      if (read_list[i].due <= cycle && !hold_r && !hold_r_address.exists(read_list[i].address) &&
+          !(hold_stale && read_list[i].stale))
         candidates.push_back(i);
     end
     if (candidates.size() == 0 || !random_percent(random_state, r_valid_pct)) begin

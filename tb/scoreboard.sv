@@ -304,6 +304,9 @@ module scoreboard
       live[0][h] = 0;
       live[1][h] = 0;
     end
+    for (int i = 0; i < 32; i++) begin
+      if (fetches[i].open) fetches[i].stale = 1;
+    end
     foreach (history[key]) begin
       if (history[key].size() > 1 || (history[key].size() == 1 &&
           history[key][0].writer != WRITER_FILL))
