@@ -9,19 +9,38 @@ CONFIG       := signoff/ctx_cache.toml
 JOBS         ?= 8
 export NUM_CORES ?= $(JOBS)
 
-.PHONY: ci check-function check-model model signoff signoff-function early clean
+.PHONY: ci check-function check-model check-cases model signoff own-checks own-scan \
+        own-reset own-clock own-cells early clean
 
 # ----------------------------------------------------------------------------
 # CI entry point
 # ----------------------------------------------------------------------------
 
-ci: check-function check-model ci-flow early
+ci: check-function check-model ci-flow early check-cases
 
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 check-model:
 	$(PYTHON) -m pytest -q model
+
+# Each own check must fail on its planted fault
+CASES := build/cases
+GP_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-cases: ci-flow
+	mkdir -p $(CASES)
+	! python3 scripts/scan_shift.py tests/cases/scan_shift_faults.v --work $(CASES)/scan_shift
+	! python3 scripts/reset_xsim.py tests/cases/reset_xsim_unreset.v --work $(CASES)/reset_xsim
+	! CLOCK_DB=tests/cases/clock_tree_deep.v openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
+	! openroad -python -exit -no_init scripts/cell_mix.py tests/cases/cell_mix_slvt.def
+	! FLOW_HOME=$(FLOW_HOME) BLOCK_ROOT=$(CURDIR) FLOW_DB=$(GP_DB) FLOW_MODE=func \
+	  FLOW_SDC=tests/cases/sdc_unmatched_port.sdc openroad -exit -no_init -threads 2 flow/check_flow.tcl
+	for fault in pin macro; do \
+	  openroad -python -exit tests/cases/bad_floorplan.py $$fault $(GP_DB) $(CASES)/$$fault.odb; \
+	  ! openroad -python -exit scripts/check_floorplan.py $(CASES)/$$fault.odb \
+	    $(FLOW_RESULTS)/1_synth.odb flow/config.mk || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -45,8 +64,30 @@ include flow/flow.mk
 early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
+FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+OWN        := build/own
+
+# Every check runs, and the target fails at the end if any failed
 signoff: final
-	signoff run $(CONFIG) -j $(JOBS)
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: own-scan own-reset own-clock own-cells
+
+own-scan:
+	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN)/scan_shift
+
+own-reset:
+	python3 scripts/reset_xsim.py $(FINAL_DB) --work $(OWN)/reset_xsim
+
+own-clock:
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
+
+own-cells:
+	openroad -python -exit -no_init scripts/cell_mix.py $(FINAL_DB)
 
 clean:
 	rm -rf build/*
