@@ -71,3 +71,8 @@ export POST_GLOBAL_PLACE_TCL  = $(BLOCK_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(BLOCK_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(BLOCK_ROOT)/flow/connect_supplies.tcl
 export SKIP_REPORT_METRICS    = 1
+
+
+# Settings from the clock tree on, kept apart so that a change there does not
+# start synthesis again
+include $(BLOCK_ROOT)/flow/config_layout.mk

@@ -24,9 +24,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
 
-.PHONY: place ci-flow flow-synth flow-floorplan flow-macros flow-taps \
-        flow-pdn flow-global-place flow-resize flow-detail-place \
-        flow-check-global flow-check-detail
+.PHONY: place final ci-flow flow-synth flow-floorplan flow-macros flow-taps \
+        flow-pdn flow-global-place flow-resize flow-detail-place flow-cts \
+        flow-global-route flow-detail-route flow-finish flow-check-global \
+        flow-check-detail
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,6 +87,40 @@ flow-detail-place: flow-resize
 	  '$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc'
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+FLOW_LAYOUT := flow/config_layout.mk $(FLOW_SDC)
+
+flow-cts: flow-detail-place
+	$(FLOW_STAGE) cts $(FLOW_RESULTS)/4_cts.odb \
+	  $(FLOW_STAMPS)/detail-place.sha $(FLOW_LAYOUT) flow/cts_pre.tcl flow/cts_post.tcl -- \
+	  '$(ORFS) do-4_1_cts do-4_cts'
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+flow-global-route: flow-cts
+	$(FLOW_STAGE) global-route $(FLOW_RESULTS)/5_1_grt.odb \
+	  $(FLOW_STAMPS)/cts.sha $(FLOW_LAYOUT) flow/connect_supplies.tcl -- \
+	  '$(ORFS) do-5_1_grt'
+
+flow-detail-route: flow-global-route
+	$(FLOW_STAGE) detail-route $(FLOW_RESULTS)/5_route.odb \
+	  $(FLOW_STAMPS)/global-route.sha $(FLOW_LAYOUT) -- \
+	  '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
+# ----------------------------------------------------------------------------
+# Final database, extraction and GDS
+# ----------------------------------------------------------------------------
+
+flow-finish: flow-detail-route
+	$(FLOW_STAGE) finish $(FLOW_RESULTS)/6_final.gds \
+	  $(FLOW_STAMPS)/detail-route.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 
@@ -110,3 +145,5 @@ flow-check-detail: flow-detail-place
 ci-flow: flow-check-global
 
 place: flow-check-detail
+
+final: flow-finish

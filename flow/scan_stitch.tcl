@@ -81,17 +81,18 @@ proc prune {net} {
 # Flops by clock
 # ----------------------------------------------------------------------------
 
-set core_flops {}
+set core_groups [dict create]
 set control_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [clock_root $clock_net]
   lassign [$inst getLocation] x y
   set entry [list [expr {$y / $band_height}] $x $inst]
   switch -- $root {
-    core_clk {lappend core_flops $entry}
+    core_clk {dict lappend core_groups [$clock_net getName] $entry}
     ctl_clk  {lappend control_flops $entry}
     default  {utl::error FLW 911 "[$inst getName] is clocked from '$root'"}
   }
@@ -118,7 +119,25 @@ proc serpentine {entries} {
   return $ordered
 }
 
-set core_order [serpentine $core_flops]
+# Flops behind one clock gate are kept together on a chain, because the
+# clock skew between gated groups is larger than a shift path's hold margin.
+# Groups follow each other by the position of their centre.
+set group_centres {}
+dict for {name entries} $core_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign [[lindex $entry 2] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $entries]
+  lappend group_centres [list [expr {$sum_y / $count / $band_height}] [expr {$sum_x / $count}] $name]
+}
+set core_order {}
+foreach name [serpentine $group_centres] {
+  lappend core_order {*}[serpentine [dict get $core_groups $name]]
+}
 set chains [dict create]
 set count [llength $core_order]
 for {set chain 0} {$chain < $core_chains} {incr chain} {

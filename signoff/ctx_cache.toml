@@ -11,7 +11,7 @@ patience = 4
 related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/ctx_cache/base/1_synth.v"
+synth = "build/flow/results/asap7/ctx_cache/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/ctx_cache/base/6_final.odb"
 gds   = "build/flow/results/asap7/ctx_cache/base/6_final.gds"
 
