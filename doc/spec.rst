@@ -208,8 +208,9 @@ A1     edge 1      Arbitration of one request, set hash, tag macro address.
 A2     edge 2      Four-way compare with claim forwarding, one-hot set select
                    registered.
 A3     edge 3      Counts, states and pseudo-LRU of the set read from flops,
-                   victim pick, slot update written.
-A4     edge 4      Response valid, first edge at which it can complete.
+                   victim pick, slot update registered.
+A4     edge 4      Response valid, first edge at which it can complete. Slot
+                   update written into the slot flops.
 =====  ==========  ===========================================================
 
 A1 takes one request per cycle in the following order of priority: a claim's
@@ -220,6 +221,14 @@ A3 is the critical path by design. The victim pick for a set must complete in
 one cycle from registered counts and pseudo-LRU state, so that an acquire and
 an eviction can never both claim a slot, and it cannot be pipelined. Its logic
 depth is set in the RTL from the first placed timing.
+
+The pick ends at a few A4 registers, and the slot flops are written from them
+one cycle later, so that the pick never drives the enables of all 512 slots.
+Until the write lands, the next request's A3 takes it from the A4 registers,
+and the A2 read and the release read merge it as an event of the edge at
+which it lands. At that edge a fill error or a release of the same slot wins
+over the written count, because both were formed with that count already
+forwarded.
 
 4.2 Tag write and claim forwarding
 ----------------------------------
@@ -256,7 +265,10 @@ cycle as R1 and written at edge 1. An update and a read accepted at the same
 edge therefore meet at the bank arbiter, where the update wins. Each bank
 serves one row per cycle, in the priority order of the interface
 specification, section 6.3. Fill data is never held back, so the fill path
-writes a row within a fixed number of cycles of its R beat.
+writes a row within a fixed number of cycles of its R beat. The beat and its
+ID are registered at the handshake edge. The slot handle is looked up from the
+registered ID and registered with a second copy of the data at the next edge,
+and the bank writes the row at the edge after that.
 
 5 Slot protocol
 ===============
@@ -314,7 +326,7 @@ The following rules order the protocol.
    every read that the same engine issued before it has read both rows from
    the bank. Otherwise a posted update could land after the slot was chosen
    as a victim, or a read could return the next connection's rows.
-8. All updates of one slot in one cycle merge: the A3 result, a release from
+8. All updates of one slot at one edge merge: the A3 result, a release from
    each engine, a dirty mark from each engine's row update, and fill or
    write-back completion. A3 writes only the fields that it changes.
 9. A write-back that ends with an error keeps its table entry, marked failed.
@@ -338,7 +350,9 @@ host responses in any order. A cycle-level model of the lookup pipeline covers
 A1 to A3 with the slot flops, the tag words and the claim forwarding at
 distances one and two, and the fill forwarding into A3. Both are run at the
 smallest size at which requests collide, and they check ownership, data,
-order and deadlock.
+order and deadlock. The cycle-level model writes the slot update in A3, so
+the one-cycle-late write of section 4.1 and its merge into the A2 read and
+the release read are not modelled.
 
 6 Host interface
 ================

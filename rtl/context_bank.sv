@@ -96,20 +96,29 @@ module context_bank #(
   assign access = fill_here || wbrd_here || tx_wr_here || rx_wr_here || tx_rd_here || rx_rd_here;
   assign write  = fill_here || tx_wr_grant || rx_wr_grant;
 
+  // The engine read requests carry the late order check against their own
+  // write port, so the read address is chosen apart and joins last.
+  logic       write_side;
+  logic [7:0] write_address;
+  logic [7:0] read_address;
+
   always_comb begin
+    write_side = fill_here || wbrd_here || tx_wr_here || rx_wr_here;
     if (fill_here) begin
-      address = {fill_handle[6:0], fill_row};
+      write_address = {fill_handle[6:0], fill_row};
     end else if (wbrd_here) begin
-      address = {wbrd_handle[6:0], wbrd_row};
+      write_address = {wbrd_handle[6:0], wbrd_row};
     end else if (tx_wr_here) begin
-      address = {tx_wr_handle[6:0], tx_wr_row};
-    end else if (rx_wr_here) begin
-      address = {rx_wr_handle[6:0], rx_wr_row};
-    end else if (tx_rd_here) begin
-      address = {tx_rd_handle[6:0], tx_rd_row};
+      write_address = {tx_wr_handle[6:0], tx_wr_row};
     end else begin
-      address = {rx_rd_handle[6:0], rx_rd_row};
+      write_address = {rx_wr_handle[6:0], rx_wr_row};
     end
+    if (tx_rd_here) begin
+      read_address = {tx_rd_handle[6:0], tx_rd_row};
+    end else begin
+      read_address = {rx_rd_handle[6:0], rx_rd_row};
+    end
+    address = write_side ? write_address : read_address;
   end
 
   logic [511:0] macro_data;

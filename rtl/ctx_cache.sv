@@ -302,8 +302,6 @@ module ctx_cache #(
   logic [4:0]   ar_id;
   logic [23:0]  ar_conn;
   logic         ar_take;
-  logic         beat_valid;
-  logic [4:0]   beat_id;
   logic         r_valid;
   logic [4:0]   r_id;
   logic         r_error;
@@ -631,8 +629,6 @@ module ctx_cache #(
     .ar_id            (ar_id),
     .ar_conn          (ar_conn),
     .ar_take          (ar_take),
-    .beat_valid       (beat_valid),
-    .beat_id          (beat_id),
     .r_valid          (r_valid),
     .r_id             (r_id),
     .r_error          (r_error),
@@ -733,8 +729,6 @@ module ctx_cache #(
     .ar_id         (ar_id),
     .ar_conn       (ar_conn),
     .ar_take       (ar_take),
-    .beat_valid    (beat_valid),
-    .beat_id       (beat_id),
     .r_valid       (r_valid),
     .r_id          (r_id),
     .r_error       (r_error),

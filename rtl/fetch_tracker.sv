@@ -27,9 +27,7 @@ module fetch_tracker (
   output logic [23:0]  ar_conn,
   input  logic         ar_take,
 
-  // read data beat at the port and registered
-  input  logic         beat_valid,
-  input  logic [4:0]   beat_id,
+  // read data beat, registered
   input  logic         r_valid,
   input  logic [4:0]   r_id,
   input  logic         r_error,
@@ -172,44 +170,21 @@ module fetch_tracker (
   // Fill path
   // --------------------------------------------------------------------------
 
-  // Only a decode of the port ID is registered with the beat, and the slot
-  // is looked up from it in the next cycle, when the beat data is written.
-  // A beat of a draining entry is never a fill.
-  logic [ENTRIES-1:0] entry_issued;
-  logic [ENTRIES-1:0] fill_entry_hot;
-  logic [PAIRS-1:0]   fill_pair_hot;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_issued[e] = entry_state[e] == ISSUED;
-    end
-  end
-
+  // The slot is looked up from the registered R ID, so no logic sits behind
+  // the m_axi_rid port. The entry is still ISSUED in this cycle, because its
+  // R response retires it only at the next edge.
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
-      fill_entry_hot <= '0;
+      fill_valid <= 1'b0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        fill_entry_hot[e] <= beat_valid && rst_n && entry_issued[e] && beat_id == 5'(e);
-      end
+      fill_valid <= r_valid && rst_n && entry_state[r_id] == ISSUED;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PAIRS; p++) begin
-      fill_pair_hot[p] <= beat_id[4:1] == 4'(p);
-    end
-    fill_row <= beat_id[0];
+    fill_handle <= pair_handle[r_id[4:1]];
+    fill_row    <= r_id[0];
   end
-
-  always_comb begin
-    fill_handle = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      fill_handle = fill_handle | ({9{fill_pair_hot[p]}} & pair_handle[p]);
-    end
-  end
-
-  assign fill_valid = |fill_entry_hot;
 
   // --------------------------------------------------------------------------
   // Entry update
@@ -218,8 +193,6 @@ module fetch_tracker (
   logic [ENTRIES-1:0][2:0] state_next;
   logic [ENTRIES-1:0]      error_next;
   logic [PAIRS-1:0]        pair_free_next;
-  logic [4:0]              free_pairs_next;
-  logic [5:0]              busy_next;
 
   always_comb begin
     state_next = entry_state;
@@ -274,14 +247,34 @@ module fetch_tracker (
       end
     end
 
-    free_pairs_next = 5'd0;
-    busy_next       = 6'd0;
     for (int p = 0; p < PAIRS; p++) begin
       pair_free_next[p] = state_next[2*p] == FREE && state_next[2*p+1] == FREE;
-      free_pairs_next   = free_pairs_next + 5'(pair_free_next[p]);
     end
+  end
+
+  // At least one and at least two free pairs, by a tree rather than a sum
+  logic [PAIRS-1:0] free_any_level;
+  logic [PAIRS-1:0] free_two_level;
+
+  always_comb begin
+    free_any_level = pair_free_next;
+    free_two_level = '0;
+    for (int width = PAIRS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        free_two_level[i] = free_two_level[2*i] || free_two_level[2*i+1]
+                         || (free_any_level[2*i] && free_any_level[2*i+1]);
+        free_any_level[i] = free_any_level[2*i] || free_any_level[2*i+1];
+      end
+    end
+  end
+
+  // Status only, so the count is taken from the registered state
+  logic [5:0] busy_count;
+
+  always_comb begin
+    busy_count = 6'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      busy_next = busy_next + 6'(state_next[e] != FREE);
+      busy_count = busy_count + 6'(entry_state[e] != FREE);
     end
   end
 
@@ -295,10 +288,10 @@ module fetch_tracker (
       busy        <= 6'd0;
     end else begin
       entry_state <= state_next;
-      free_one    <= free_pairs_next >= 5'd1;
-      free_two    <= free_pairs_next >= 5'd2;
+      free_one    <= free_any_level[0];
+      free_two    <= free_two_level[0];
       freed       <= |(pair_free_next & ~pair_free);
-      busy        <= busy_next;
+      busy        <= busy_count;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_ready[e] <= entry_state[e] == PENDING && !pair_blocked[e / 2];
       end

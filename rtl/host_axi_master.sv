@@ -57,8 +57,6 @@ module host_axi_master (
   input  logic [4:0]    ar_id,
   input  logic [23:0]   ar_conn,
   output logic          ar_take,
-  output logic          beat_valid,
-  output logic [4:0]    beat_id,
   output logic          r_valid,
   output logic [4:0]    r_id,
   output logic          r_error,
@@ -151,8 +149,6 @@ module host_axi_master (
 
   assign m_axi_rready = running;
   assign r_accept     = m_axi_rvalid && m_axi_rready;
-  assign beat_valid   = r_accept;
-  assign beat_id      = m_axi_rid;
 
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
@@ -169,7 +165,10 @@ module host_axi_master (
     end
   end
 
-  // Gated beat register
+  // Gated beat register and fill register
+  logic [511:0] beat_data;
+  logic         fill_clk;
+
   clock_gate r_gate (
     .clk         (clk),
     .enable      (r_accept),
@@ -178,7 +177,18 @@ module host_axi_master (
   );
 
   always_ff @(posedge r_clk) begin
-    fill_data <= m_axi_rdata;
+    beat_data <= m_axi_rdata;
+  end
+
+  clock_gate fill_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_data <= beat_data;
   end
 
   // --------------------------------------------------------------------------

@@ -226,18 +226,6 @@ module slot_controller #(
   logic [WAYS-1:0][127:0]      slot_dirty;
   logic [127:0][2:0]           set_plru;
 
-  // A3 write enables, one copy of the set select per way, so each way's late
-  // enables meet a local register. The keep on the block stops synthesis
-  // from merging the copies back into one.
-  logic [WAYS-1:0][127:0] write_select;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < WAYS; w++) begin
-      write_select[w] <= a2_set_select;
-    end
-  end
-
   // A3 written values, held for the next request and the next release
   logic [3:0]      written_way;
   logic [3:0][4:0] written_count;
@@ -272,11 +260,27 @@ module slot_controller #(
   assign release_fill_error = fill_pending && fill_error && fill_handle == release_handle;
   assign release_again      = release_pending && release_slot == release_handle;
 
+  // The A4 write lands at the same edge as the read value is registered
+  logic [3:0] release_written_way;
+  logic       release_written;
+  logic [4:0] release_written_count;
+
+  always_comb begin
+    release_written_way   = release_way_read & written_way & {4{claim_set == release_handle[6:0]}};
+    release_written       = |release_written_way;
+    release_written_count = '0;
+    for (int w = 0; w < 4; w++) begin
+      release_written_count = release_written_count | ({5{release_written_way[w]}} & written_count[w]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (release_fill_error) begin
       release_base <= 5'd0;
     end else if (release_again) begin
       release_base <= release_next;
+    end else if (release_written) begin
+      release_base <= release_written_count;
     end else begin
       release_base <= release_early;
     end
@@ -333,10 +337,15 @@ module slot_controller #(
     end
   end
 
-  // Events on the A2 set, merged as the slots merge them at this edge
+  // Events on the A2 set, merged as the slots merge them at this edge. The
+  // A4 write of the request two ahead is one of them.
+  logic            written_same_set;
   logic [3:0][1:0] merged_state;
   logic [3:0][4:0] merged_count;
   logic [3:0]      merged_dirty;
+  logic [2:0]      merged_plru;
+
+  assign written_same_set = claim_set == a2_set;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -345,6 +354,8 @@ module slot_controller #(
       logic       buffered_on;
       logic       release_on;
       logic       dirty_on;
+      logic       written_on;
+      logic       claimed_on;
 
       slot        = {2'(w), a2_set};
       fill_on     = fill_pending && fill_handle == slot;
@@ -352,12 +363,16 @@ module slot_controller #(
       release_on  = release_pending && release_slot == slot;
       dirty_on    = (dirty_pending[0] && dirty_slot[0] == slot)
                  || (dirty_pending[1] && dirty_slot[1] == slot);
+      written_on  = written_same_set && written_way[w];
+      claimed_on  = written_same_set && claim_valid && claim_way == 2'(w);
 
       merged_state[w] = a2_state[w];
       if (fill_on) begin
         merged_state[w] = fill_error ? INVALID : VALID;
       end else if (buffered_on) begin
         merged_state[w] = FILLING;
+      end else if (claimed_on) begin
+        merged_state[w] = claim_dirty ? EVICTING : FILLING;
       end
 
       merged_count[w] = a2_count[w];
@@ -365,10 +380,13 @@ module slot_controller #(
         merged_count[w] = 5'd0;
       end else if (release_on) begin
         merged_count[w] = release_next;
+      end else if (written_on) begin
+        merged_count[w] = written_count[w];
       end
 
-      merged_dirty[w] = (a2_dirty[w] || dirty_on) && !fill_on;
+      merged_dirty[w] = (a2_dirty[w] || dirty_on) && !fill_on && !claimed_on;
     end
+    merged_plru = written_same_set && touched ? touched_plru : a2_plru;
   end
 
   logic [3:0][1:0] copy_state;
@@ -380,7 +398,7 @@ module slot_controller #(
     copy_state <= merged_state;
     copy_count <= merged_count;
     copy_dirty <= merged_dirty;
-    copy_plru  <= a2_plru;
+    copy_plru  <= merged_plru;
   end
 
   // --------------------------------------------------------------------------
@@ -567,13 +585,11 @@ module slot_controller #(
   end
 
   // --------------------------------------------------------------------------
-  // Slot update
+  // A3 result
   // --------------------------------------------------------------------------
 
-  // Written counts are formed per way ahead of the pick, so only the
-  // enables below wait for the decision. A release and an increment of one
-  // slot in one cycle cancel even at a count of zero. The count then stays
-  // 0 and the release is not an error.
+  // A release and an increment of one slot in one cycle cancel even at a
+  // count of zero. The count then stays 0 and the release is not an error.
   logic [4:0]      claim_count;
   logic [3:0]      release_same;
   logic [3:0][4:0] increment_count;
@@ -604,44 +620,63 @@ module slot_controller #(
     end
   end
 
-  // The late A3 enables only drive the last select of each slot
+  // --------------------------------------------------------------------------
+  // Slot write in A4
+  // --------------------------------------------------------------------------
+
+  // The A3 result is written one cycle late, so the pick ends at a few
+  // flops. A fill error or release at the same edge wins over the written
+  // count, because both were formed with that count forwarded.
+  //
+  // These copies of the A4 registers keep the slot fanout off the pick's own
+  // inputs, and the keep stops synthesis from merging them back.
+  logic [127:0]     apply_select;
+  logic [3:0]       apply_write;
+  logic [3:0]       apply_claim;
+  logic [3:0][4:0]  apply_count;
+  logic [1:0]       apply_state;
+  logic             apply_touch;
+  logic [2:0]       apply_plru;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_write <= '0;
+      apply_claim <= '0;
+      apply_touch <= 1'b0;
+    end else begin
+      apply_write <= write_now;
+      apply_claim <= claim_now;
+      apply_touch <= do_touch;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    apply_select <= set_decode(1'b1, a3_set);
+    for (int w = 0; w < 4; w++) begin
+      apply_count[w] <= claim_now[w] ? claim_count : increment_count[w];
+    end
+    apply_state <= |(victim_hot & read_dirty) ? EVICTING : FILLING;
+    apply_plru  <= plru_next;
+  end
+
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     for (genvar s = 0; s < 128; s++) begin : g_slot
       logic       claim_here;
-      logic       increment_here;
+      logic       write_here;
       logic       fill_done_here;
       logic       buffered_here;
       logic       release_here;
       logic       dirty_here;
-      logic [1:0] state_base;
-      logic [4:0] count_base;
-      logic       dirty_base;
 
-      assign claim_here     = claim_now[w] && write_select[w][s];
-      assign increment_here = increment_now[w] && write_select[w][s];
+      assign claim_here     = apply_claim[w] && apply_select[s];
+      assign write_here     = apply_write[w] && apply_select[s];
       assign fill_done_here = fill_way_hot[w] && fill_set_hot[s];
       assign buffered_here  = buffered_way_hot[w] && buffered_set_hot[s];
       assign release_here   = release_way_hot[w] && release_set_hot[s];
       assign dirty_here     = (dirty_way_hot[0][w] && dirty_set_hot[0][s])
                            || (dirty_way_hot[1][w] && dirty_set_hot[1][s]);
-
-      always_comb begin
-        state_base = slot_state[w][s];
-        if (fill_done_here) begin
-          state_base = fill_error ? INVALID : VALID;
-        end else if (buffered_here) begin
-          state_base = FILLING;
-        end
-
-        count_base = slot_count[w][s];
-        if (fill_done_here && fill_error) begin
-          count_base = 5'd0;
-        end else if (release_here) begin
-          count_base = release_next;
-        end
-
-        dirty_base = (slot_dirty[w][s] || dirty_here) && !fill_done_here;
-      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -649,21 +684,23 @@ module slot_controller #(
           slot_count[w][s] <= 5'd0;
           slot_dirty[w][s] <= 1'b0;
         end else begin
-          if (claim_here) begin
-            slot_state[w][s] <= slot_dirty[w][s] ? EVICTING : FILLING;
-          end else begin
-            slot_state[w][s] <= state_base;
+          if (fill_done_here) begin
+            slot_state[w][s] <= fill_error ? INVALID : VALID;
+          end else if (buffered_here) begin
+            slot_state[w][s] <= FILLING;
+          end else if (claim_here) begin
+            slot_state[w][s] <= apply_state;
           end
 
-          if (claim_here) begin
-            slot_count[w][s] <= claim_count;
-          end else if (increment_here) begin
-            slot_count[w][s] <= increment_count[w];
-          end else begin
-            slot_count[w][s] <= count_base;
+          if (fill_done_here && fill_error) begin
+            slot_count[w][s] <= 5'd0;
+          end else if (release_here) begin
+            slot_count[w][s] <= release_next;
+          end else if (write_here) begin
+            slot_count[w][s] <= apply_count[w];
           end
 
-          slot_dirty[w][s] <= dirty_base && !claim_here;
+          slot_dirty[w][s] <= (slot_dirty[w][s] || dirty_here) && !fill_done_here && !claim_here;
         end
       end
     end
@@ -673,8 +710,8 @@ module slot_controller #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         set_plru[s] <= 3'd0;
-      end else if (do_touch && write_select[0][s]) begin
-        set_plru[s] <= plru_next;
+      end else if (apply_touch && apply_select[s]) begin
+        set_plru[s] <= apply_plru;
       end
     end
   end
