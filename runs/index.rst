@@ -18,15 +18,19 @@ place-1  pre-d1b6135   detailed place  -730      -3,815 [1]_   n/a   n/a       n
 place-2  ac62d6e       detailed place  -533      -298          n/a   n/a       n/a  110,883  16,193
 place-3  d70d1fc       detailed place  -326      -137          n/a   n/a       n/a  109,218  16,076
 place-4  0675679       detailed place  -136      -190          n/a   n/a       n/a  107,997  16,082
+place-5  cc0ce97       detailed place  +21       0             n/a   n/a       n/a  104,192  15,420
+route-1  0675679       global route    -48 [2]_  n/a           -118  0         n/a  n/a      n/a
 =======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
 
 Cells and area are the placed standard cells, taps and fill aside.
 
 .. [1] With the reset ports left out of the analysis, so that the A3 paths
    could be read behind the reset paths.
+.. [2] Flow estimate with global-route parasitics at SS and FF, before the
+   repair at global route was stopped.
 
 2 Records
 =========
 
 The record of each run is a file of the run's name in this folder:
-``place-1.rst`` to ``place-4.rst``.
+``place-1.rst`` to ``place-5.rst`` and ``route-1.rst``.
