@@ -8,10 +8,11 @@ Run route-1: first clock tree and global route
 The placed database of place-4 (RTL of commit ``0675679``) was taken through
 the clock tree and global routing with the layout settings of commit
 ``a22d740``, stage by stage, on eight threads. The scan chains of that
-database were still stitched by location alone. Detailed routing was started
-on six threads and had not finished when this record was written, so the run
-reached global route. Its purpose was to find the tool problems of the later
-stages before the final RTL reaches them.
+database were still stitched by location alone. The run reached global
+route. Detailed routing was stopped 15 minutes in, at 40% of its first pass
+with 11,611 violations and 31 GB of memory on six threads, to keep memory for
+the CI run beside it. The purpose of the run was to find the tool problems of
+the later stages before the final RTL reaches them.
 
 .. image:: route-1.png
 
@@ -67,7 +68,9 @@ minutes. Usage was 62% on M3 and 56% on M5, the busiest layers.
 4 Not checked
 =============
 
-Detailed routing, extraction, GDS and sign-off were not reached. The clock
+Detailed routing was not completed, and extraction, GDS and sign-off were
+not reached. On 48 GB, detailed routing of this size must not share the
+machine with another flow run. The clock
 insertion (350 ps core, 420 ps control) and skew (80 ps) limits are missed
 by this tree: ``scripts/clock_tree.tcl`` read 477 to 708 ps on the core clock
 and 515 to 536 ps on the control clock of the clock-tree database, with the
