@@ -26,7 +26,7 @@ check-model:
 
 # Each own check must fail on its planted fault
 CASES := build/cases
-GP_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+GP_DB  = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 check-cases: ci-flow
 	mkdir -p $(CASES)
