@@ -25,6 +25,17 @@ export HOLD_SLACK_MARGIN      = 20
 export MIN_CLK_ROUTING_LAYER  = M4
 export POST_GLOBAL_ROUTE_TCL  = $(BLOCK_ROOT)/flow/connect_supplies.tcl
 
+# The stock repair after global routing was stopped after 25 minutes in run
+# route-1 (hold -118 ps on 6,816 endpoints, still falling slowly), and a
+# repair there can stop detailed routing (DRT-9419) while the clock tree
+# misses its limits. Misses left here stay listed in signoff/pending until a
+# scripted ECO on the routed database mends them.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Bounds the detailed router's run time; violations left after the last
+# iteration are written to 5_route_drc.rpt and read by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -35,8 +35,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default V6 and V8 arrays break the cut spacing rules of the deck, so the
-# cut pitch is set by hand on these two connections.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+# cut pitch is set by hand on these two connections. The V6 arrays stood
+# 34 nm apart where the rule wants 45 nm (V6.S.1-3), so their x pitch is
+# widened to 0.34 um.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
