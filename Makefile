@@ -10,7 +10,7 @@ JOBS         ?= 8
 export NUM_CORES ?= $(JOBS)
 
 .PHONY: ci check-function check-model check-cases model signoff own-checks own-scan \
-        own-reset own-clock own-cells early clean
+        own-reset own-clock own-cells own-margin early clean
 
 # ----------------------------------------------------------------------------
 # CI entry point
@@ -34,6 +34,9 @@ check-cases: ci-flow
 	! python3 scripts/reset_xsim.py tests/cases/reset_xsim_unreset.v --work $(CASES)/reset_xsim
 	! CLOCK_DB=tests/cases/clock_tree_deep.v openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
 	! openroad -python -exit -no_init scripts/cell_mix.py tests/cases/cell_mix_slvt.def
+	! python3 scripts/scale_spef.py tests/cases/scale_spef_bad.spef 1.15 $(CASES)/scaled.spef
+	! WHATIF_DB=$(GP_DB) WHATIF_CORNER=SS WHATIF_SDC=tests/cases/cap_whatif_tight.sdc \
+	  openroad -exit -no_init -threads 2 scripts/cap_whatif.tcl > $(CASES)/cap_whatif.log
 	! FLOW_HOME=$(FLOW_HOME) BLOCK_ROOT=$(CURDIR) FLOW_DB=$(GP_DB) FLOW_MODE=func \
 	  FLOW_SDC=tests/cases/sdc_unmatched_port.sdc openroad -exit -no_init -threads 2 flow/check_flow.tcl
 	for fault in pin macro; do \
@@ -75,7 +78,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: own-scan own-reset own-clock own-cells
+own-checks: own-scan own-reset own-clock own-cells own-margin
 
 own-scan:
 	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN)/scan_shift
@@ -88,6 +91,18 @@ own-clock:
 
 own-cells:
 	openroad -python -exit -no_init scripts/cell_mix.py $(FINAL_DB)
+
+# Kit-update margin: SS setup with every capacitance 15% up, TT clock slew
+own-margin:
+	mkdir -p $(OWN)/margin
+	python3 scripts/scale_spef.py $(FINAL_SPEF) 1.15 $(OWN)/margin/raised.spef
+	status=0; \
+	WHATIF_DB=$(FINAL_DB) WHATIF_SPEF=$(OWN)/margin/raised.spef WHATIF_CORNER=SS \
+	  openroad -exit -no_init -threads 4 scripts/cap_whatif.tcl > $(OWN)/margin/ss.log || status=1; \
+	WHATIF_DB=$(FINAL_DB) WHATIF_SPEF=$(FINAL_SPEF) WHATIF_CORNER=TT \
+	  openroad -exit -no_init -threads 4 scripts/cap_whatif.tcl > $(OWN)/margin/tt.log || status=1; \
+	grep -h "^PASS\|^FAIL" $(OWN)/margin/ss.log $(OWN)/margin/tt.log; \
+	exit $$status
 
 clean:
 	rm -rf build/*

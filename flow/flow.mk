@@ -26,7 +26,8 @@ FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
 
 .PHONY: place final ci-flow flow-synth flow-floorplan flow-macros flow-taps \
         flow-pdn flow-global-place flow-resize flow-detail-place flow-cts \
-        flow-global-route flow-detail-route flow-finish flow-check-global \
+        flow-global-route flow-detail-route flow-finish flow-eco flow-eco-finish \
+        flow-check-global \
         flow-check-detail
 
 # ----------------------------------------------------------------------------
@@ -119,6 +120,28 @@ flow-finish: flow-detail-route
 	$(FLOW_STAGE) finish $(FLOW_RESULTS)/6_final.gds \
 	  $(FLOW_STAMPS)/detail-route.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
 	  '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The repaired database is a flow variant of its own, finished by the stock
+# steps from 5_route.odb on.
+FLOW_ECO := $(FLOW_BUILD)/results/asap7/ctx_cache/eco
+ORFS_ECO  = $(ORFS) FLOW_VARIANT=eco
+
+flow-eco: flow-detail-route
+	$(FLOW_STAGE) eco $(FLOW_ECO)/5_route.odb \
+	  $(FLOW_STAMPS)/detail-route.sha $(FLOW_LAYOUT) flow/eco_hold.tcl -- \
+	  'mkdir -p $(FLOW_ECO) \
+	   && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_route_in.odb \
+	   && cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_route_in.sdc \
+	   && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco'
+
+flow-eco-finish: flow-eco
+	$(FLOW_STAGE) eco-finish $(FLOW_ECO)/6_final.gds \
+	  $(FLOW_STAMPS)/eco.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  '$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
 
 # ----------------------------------------------------------------------------
 # Checks and reports
