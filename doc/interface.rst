@@ -318,9 +318,11 @@ The ``acq_req_ready`` output may be low in any cycle. It is low while the
 port's replay queue or response queue is full, which also happens when the
 engine holds ``acq_rsp_ready`` low.
 
-Every accepted acquire is answered, provided that the engines take their
-responses, release the references that they hold, and the host answers every
-request. An acquire for a set without a victim waits until a slot of that
+A waiting acquire is replayed only after a fill, a release, or a freed
+tracker or write-back entry, so waiting acquires never hold back an acquire
+that can be served. Every accepted acquire is answered, provided that the
+engines take their responses, release the references that they hold, and the
+host answers every request. An acquire for a set without a victim waits until a slot of that
 set becomes a victim, for example after a release.
 
 4.4 Error responses

@@ -347,12 +347,13 @@ The slot protocol is model-checked in Murphi, and ``make model`` runs the
 models outside CI. A message-level model covers the slot states, the fetch
 tracker, the write-back table, releases behind the engine's own requests and
 host responses in any order. A cycle-level model of the lookup pipeline covers
-A1 to A3 with the slot flops, the tag words and the claim forwarding at
-distances one and two, and the fill forwarding into A3. Both are run at the
-smallest size at which requests collide, and they check ownership, data,
-order and deadlock. The cycle-level model writes the slot update in A3, so
-the one-cycle-late write of section 4.1 and its merge into the A2 read and
-the release read are not modelled.
+A1 to A4 with the slot flops, the tag words, the claim forwarding at
+distances one and two, the fill forwarding into A3 and the slot update
+written from the A4 registers one cycle late, as section 4.1 gives it. Both
+are run at the smallest size at which requests collide, and they check
+ownership, data, order and deadlock. The cycle-level model reads the slot
+flops as they stand after the A2 edge, so the merge logic of the A2 read and
+the release path's early count read are covered by the testbench alone.
 
 6 Host interface
 ================

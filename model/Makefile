@@ -11,10 +11,12 @@ PYTHON      ?= python3
 THREADS     ?= 4
 MODELS      := slot_protocol lookup_pipeline
 
-.PHONY: all test clean
+.PHONY: all test clean FORCE $(MODELS)
 .SECONDARY:
 
 all: $(MODELS:%=$(BUILD)/%.log)
+
+$(MODELS): %: $(BUILD)/%.log
 
 test:
 	$(PYTHON) -m pytest -q .
@@ -23,8 +25,12 @@ test:
 # Murphi models
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%.c: %.m
+# The thread count is compiled into the verifier, so a new count rebuilds it.
+$(BUILD)/threads: FORCE
 	mkdir -p $(BUILD)
+	echo $(THREADS) | cmp -s - $@ || echo $(THREADS) > $@
+
+$(BUILD)/%.c: %.m $(BUILD)/threads
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c

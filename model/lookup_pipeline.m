@@ -61,6 +61,18 @@ type
     data  : array[Field] of Conn;
   end;
 
+  -- A3 result held in A4. The slot flops and the engine take it at the edge
+  -- that ends A4.
+  Outcome : enum { ANSWERED, JOINED, CLAIMED, REFUSED, PARKED };
+  SlotWrite : record
+    valid   : boolean;
+    engine  : Engine;
+    outcome : Outcome;
+    way     : Way;
+    count   : Count;
+    state   : SlotState;
+  end;
+
   ClaimRecord : record
     valid : boolean;
     way   : Way;
@@ -87,7 +99,8 @@ var
   slot     : array[Way] of SlotFlops;
   a2       : StageA2;
   a3       : StageA3;
-  a4       : TagWrite;
+  a4_tag   : TagWrite;
+  a4_slot  : SlotWrite;
   recent   : array[0..1] of ClaimRecord;
   engine   : array[Engine] of EngineRecord;
 
@@ -120,14 +133,54 @@ begin
   return t[w] = c;
 end;
 
-function Candidate(w: Way): boolean;
+-- Slot write waiting in A4 for way w
+function Written(w: Way): boolean;
 begin
-  return slot[w].state = INVALID | (slot[w].state = VALID & slot[w].count = 0);
+  return a4_slot.valid
+         & (a4_slot.outcome = ANSWERED | a4_slot.outcome = JOINED | a4_slot.outcome = CLAIMED)
+         & a4_slot.way = w;
 end;
 
-function AnyCandidate(): boolean;
+function Reclaimed(w: Way): boolean;
 begin
-  return exists w: Way do Candidate(w) end;
+  return Written(w) & a4_slot.outcome = CLAIMED;
+end;
+
+-- The slot flops are read as they stand after the edge that ends A2, which
+-- is what the A2 read must give with that edge's events merged in. The write
+-- still in A4 is forwarded on top.
+function LiveState(w: Way): SlotState;
+begin
+  if Reclaimed(w) then
+    return a4_slot.state;
+  end;
+  return slot[w].state;
+end;
+
+function LiveCount(w: Way): Count;
+begin
+  if Written(w) then
+    return a4_slot.count;
+  end;
+  return slot[w].count;
+end;
+
+function LiveDirty(w: Way): boolean;
+begin
+  return slot[w].dirty & !Reclaimed(w);
+end;
+
+function LiveOwner(w: Way): Conn;
+begin
+  if Reclaimed(w) then
+    return engine[a4_slot.engine].conn;
+  end;
+  return owner[w];
+end;
+
+function Candidate(w: Way): boolean;
+begin
+  return LiveState(w) = INVALID | (LiveState(w) = VALID & LiveCount(w) = 0);
 end;
 
 function AnyReplay(): boolean;
@@ -176,7 +229,7 @@ begin
     else
     end;
   end;
-  return slot[w].state;
+  return LiveState(w);
 end;
 
 -- Way that the request in A3 hits, or WAYS for a miss. A2 has already
@@ -221,8 +274,10 @@ begin
   a2.request.valid := false;
   undefine a3;
   a3.request.valid := false;
-  undefine a4;
-  a4.valid := false;
+  undefine a4_tag;
+  a4_tag.valid := false;
+  undefine a4_slot;
+  a4_slot.valid := false;
   undefine recent;
   recent[0].valid := false;
   recent[1].valid := false;
@@ -248,10 +303,10 @@ ruleset kind: 0..1; e: Engine; c: Conn; event: EventKind; w: Way do
   rule "cycle inputs"
     phase = INPUTS
     & (kind = 0
-       | (kind = 1 & !a4.valid
+       | (kind = 1 & !a4_tag.valid
           & ((engine[e].state = REPLAY & engine[e].conn = c)
              | (engine[e].state = IDLE & !AnyReplay()))))
-    & (kind = 0 -> (a4.valid | !AnyReplay()))
+    & (kind = 0 -> (a4_tag.valid | !AnyReplay()))
     & ((event = NO_EVENT & w = 0)
        | ((event = FILL_OKAY | event = FILL_ERROR) & slot[w].state = FILLING)
        | (event = BUFFERED & slot[w].state = EVICTING))
@@ -292,19 +347,28 @@ ruleset tx: Action; rx: Action; victim: Way; granted: boolean do
   ==>
   var hit_way   : 0..WAYS;
       waiting   : array[Engine] of boolean;
-      delta     : array[Way] of 0..4;
+      releases  : array[Way] of 0..ENGINES;
       decrement : array[Way] of 0..4;
       claimed   : ClaimRecord;
       next_a2   : StageA2;
       next_a3   : StageA3;
-      next_a4   : TagWrite;
+      next_tag  : TagWrite;
+      next_slot : SlotWrite;
       action    : Action;
       c         : Conn;
       base      : Way;
+      w4        : Way;
+      e4        : Engine;
   begin
     for w: Way do
-      delta[w] := 0;
+      releases[w] := 0;
       decrement[w] := 0;
+    end;
+    if tx = RELEASE then
+      releases[engine[0].way] := releases[engine[0].way] + 1;
+    end;
+    if rx = RELEASE then
+      releases[engine[1].way] := releases[engine[1].way] + 1;
     end;
 
     -- waiters registered before this edge
@@ -313,27 +377,32 @@ ruleset tx: Action; rx: Action; victim: Way; granted: boolean do
     end;
     undefine claimed;
     claimed.valid := false;
-    undefine next_a4;
-    next_a4.valid := false;
+    undefine next_tag;
+    next_tag.valid := false;
+    undefine next_slot;
+    next_slot.valid := false;
 
-    -- A3 apply
+    -- A3 decision into the A4 registers
     if a3.request.valid then
       c := a3.request.conn;
+      next_slot.valid := true;
+      next_slot.engine := a3.request.engine;
       hit_way := A3HitWay();
       if hit_way < WAYS then
-        assert owner[hit_way] = c "lookup hits a stale tag";
+        assert LiveOwner(hit_way) = c "lookup hits a stale tag";
         switch SeenState(hit_way)
         case VALID:
-          delta[hit_way] := 1;
-          engine[a3.request.engine].state := HOLDING;
-          engine[a3.request.engine].way := hit_way;
+          next_slot.outcome := ANSWERED;
         case FILLING, EVICTING:
-          delta[hit_way] := 1;
-          engine[a3.request.engine].state := WAITING;
-          engine[a3.request.engine].way := hit_way;
+          next_slot.outcome := JOINED;
         case INVALID:
-          engine[a3.request.engine].state := IDLE;
-          undefine engine[a3.request.engine].conn;
+          next_slot.outcome := REFUSED;
+        end;
+        -- A release of the same slot at this edge cancels the increment
+        if next_slot.outcome != REFUSED then
+          assert LiveCount(hit_way) + 1 - releases[hit_way] <= COUNT_MAX "count overflow";
+          next_slot.way := hit_way;
+          next_slot.count := LiveCount(hit_way) + 1 - releases[hit_way];
         end;
       elsif granted then
         assert Candidate(victim) "victim is not a candidate";
@@ -341,35 +410,40 @@ ruleset tx: Action; rx: Action; victim: Way; granted: boolean do
         claimed.valid := true;
         claimed.way := victim;
         claimed.conn := c;
-        delta[victim] := 1;
-        engine[a3.request.engine].state := WAITING;
-        engine[a3.request.engine].way := victim;
+        next_slot.outcome := CLAIMED;
+        next_slot.way := victim;
+        next_slot.count := 1;
+        if LiveState(victim) = VALID & LiveDirty(victim) then
+          next_slot.state := EVICTING;
+        else
+          next_slot.state := FILLING;
+        end;
       else
-        engine[a3.request.engine].state := REPLAY;
+        next_slot.outcome := PARKED;
       end;
     end;
 
     -- A3 tag write word, merged with the last two claims
     if claimed.valid then
-      next_a4.valid := true;
-      next_a4.word := WordOf(victim);
-      next_a4.way := victim;
+      next_tag.valid := true;
+      next_tag.word := WordOf(victim);
+      next_tag.way := victim;
       base := 2 * WordOf(victim);
       for f: Field do
         if isundefined(a3.tags[base + f]) then
-          undefine next_a4.data[f];
+          undefine next_tag.data[f];
         else
-          next_a4.data[f] := a3.tags[base + f];
+          next_tag.data[f] := a3.tags[base + f];
         end;
         for k := 1 to 0 by -1 do
           if recent[k].valid then
             if recent[k].way = base + f then
-              next_a4.data[f] := recent[k].conn;
+              next_tag.data[f] := recent[k].conn;
             end;
           end;
         end;
       end;
-      next_a4.data[victim - base] := claimed.conn;
+      next_tag.data[victim - base] := claimed.conn;
     end;
 
     -- A2 compare
@@ -395,13 +469,46 @@ ruleset tx: Action; rx: Action; victim: Way; granted: boolean do
     end;
 
     -- A4 tag write
-    if a4.valid then
+    if a4_tag.valid then
       for f: Field do
-        if isundefined(a4.data[f]) then
-          undefine tag[2 * a4.word + f];
+        if isundefined(a4_tag.data[f]) then
+          undefine tag[2 * a4_tag.word + f];
         else
-          tag[2 * a4.word + f] := a4.data[f];
+          tag[2 * a4_tag.word + f] := a4_tag.data[f];
         end;
+      end;
+    end;
+
+    -- A4 slot write and response
+    if a4_slot.valid then
+      e4 := a4_slot.engine;
+      switch a4_slot.outcome
+      case ANSWERED:
+        w4 := a4_slot.way;
+        slot[w4].count := a4_slot.count;
+        engine[e4].state := HOLDING;
+        engine[e4].way := w4;
+      case JOINED, CLAIMED:
+        w4 := a4_slot.way;
+        if a4_slot.outcome = CLAIMED then
+          assert (slot[w4].state = INVALID | slot[w4].state = VALID) & slot[w4].count = 0
+                 "victim is not a candidate";
+          assert Refs(w4) = 0 "victim has a nonzero count";
+          slot[w4].state := a4_slot.state;
+          slot[w4].dirty := false;
+          marked[w4] := false;
+          owner[w4] := engine[e4].conn;
+        end;
+        slot[w4].count := a4_slot.count;
+        engine[e4].state := WAITING;
+        engine[e4].way := w4;
+        waiting[e4] := in_event != NO_EVENT & in_way = w4;
+      case REFUSED:
+        engine[e4].state := IDLE;
+        undefine engine[e4].conn;
+        undefine engine[e4].way;
+      case PARKED:
+        engine[e4].state := REPLAY;
       end;
     end;
 
@@ -450,21 +557,11 @@ ruleset tx: Action; rx: Action; victim: Way; granted: boolean do
       end;
     end;
 
-    -- slot merge
+    -- Releases and a fill error land on top of the A4 write, because both
+    -- were formed with its count already forwarded.
     for w: Way do
-      if claimed.valid & claimed.way = w then
-        if slot[w].state = VALID & slot[w].dirty then
-          slot[w].state := EVICTING;
-        else
-          slot[w].state := FILLING;
-        end;
-        slot[w].dirty := false;
-        marked[w] := false;
-        owner[w] := claimed.conn;
-      end;
-      assert slot[w].count + delta[w] >= decrement[w] "count underflow";
-      assert slot[w].count + delta[w] - decrement[w] <= COUNT_MAX "count overflow";
-      slot[w].count := slot[w].count + delta[w] - decrement[w];
+      assert slot[w].count >= decrement[w] "count underflow";
+      slot[w].count := slot[w].count - decrement[w];
       if in_event = FILL_ERROR & in_way = w then
         assert slot[w].count = 0 "failed slot keeps a reference";
         slot[w].state := INVALID;
@@ -476,7 +573,8 @@ ruleset tx: Action; rx: Action; victim: Way; granted: boolean do
     recent[0] := claimed;
     a2 := next_a2;
     a3 := next_a3;
-    a4 := next_a4;
+    a4_tag := next_tag;
+    a4_slot := next_slot;
 
     undefine in_req;
     in_req.valid := false;
@@ -502,7 +600,7 @@ invariant "one connection in one way"
 -- Only the way whose claim is still in A4 may differ from its owner
 invariant "tag macro holds every live tag"
   forall w: Way do
-    (slot[w].state != INVALID & !(a4.valid & a4.way = w))
+    (slot[w].state != INVALID & !(a4_tag.valid & a4_tag.way = w))
     -> (!isundefined(tag[w]) & tag[w] = owner[w])
   end;
 

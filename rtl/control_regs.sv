@@ -267,7 +267,7 @@ module control_regs (
       WORD_WB_CLEAR:    read_value = '0;
       default: begin
         if (read_word >= WORD_WB_FAILED_CONN && read_word < WORD_WB_FAILED_CONN + 10'd8) begin
-          read_value = {8'd0, wb_failed_conn[24*read_word[2:0] +: 24]};
+          read_value = wb_failed[read_word[2:0]] ? {8'd0, wb_failed_conn[24*read_word[2:0] +: 24]} : '0;
         end else if (read_word >= WORD_STAT_ACQ_HIT && read_word <= WORD_STAT_FILL_ERROR) begin
           read_value = statistic[read_word[2:0]];
         end else begin

@@ -1355,6 +1355,7 @@ module ctx_cache_tb;
     logic [511:0]    victim_rows[$];
     logic [8:0]      keep[$];
     logic [8:0]      claimer_handles[$];
+    logic [23:0]     claimers[$];
     logic [23:0]     claimer;
     logic [31:0]     status;
     acquire_result_t result;
@@ -1445,6 +1446,7 @@ module ctx_cache_tb;
     for (int i = 0; i < 8; i++) begin
       claimer = fresh_conn(70 + i);
       acquire_wait(ENGINE_RX, claimer, handle);
+      claimers.push_back(claimer);
       claimer_handles.push_back(handle);
     end
     for (int waited = 0; host.aw_count - writebacks < 8; waited++) begin
@@ -1468,6 +1470,23 @@ module ctx_cache_tb;
     release_handle(ENGINE_RX, handle);
     for (int i = 1; i < WAYS; i++) release_handle(ENGINE_TX, handles[i]);
     handles.delete();
+
+    // acquires without a victim leave the lookup to hits
+    for (int i = 0; i < 8; i++) begin
+      waiting.push_back(fresh_conn(70));
+      acquire(ENGINE_TX, waiting[i]);
+    end
+    wait_cycles(60);
+    foreach (waiting[i]) if (has_answer(ENGINE_TX, waiting[i])) fail("an acquire found no victim but was answered");
+    for (int i = 0; i < 12; i++) begin
+      acquire_wait(ENGINE_RX, claimers[0], handle, 0, 100);
+      if (handle != claimer_handles[0]) fail("a held connection was answered with another handle");
+      release_handle(ENGINE_RX, handle);
+      wait_cycles(6);
+    end
+    release_handle(ENGINE_TX, keep[0]);
+    keep.delete(0);
+    serve_waiting(ENGINE_TX, waiting);
 
     host.hold_b = 0;
     wait_answer(ENGINE_RX, claimer, result);
