@@ -57,8 +57,11 @@ export PDN_TCL                 = $(BLOCK_ROOT)/flow/pdn.tcl
 # for over ten minutes at about -190 ps with no wires to size for.
 export REMOVE_ABC_BUFFERS      = 1
 
-# Die and core, derived from the synthesized area by floorplan.py
--include $(WORK_HOME)/floorplan_area.mk
+# Die and core, frozen at RTL freeze from the outline that floorplan.py
+# derived from the synthesized area of the RTL of commit cc0ce97. The script
+# still writes its derived outline to the build folder, for comparison only.
+export DIE_AREA  = 0 0 228.096 339.120
+export CORE_AREA = 2.160 2.160 225.936 336.960
 
 # ----------------------------------------------------------------------------
 # Placement
