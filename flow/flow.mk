@@ -102,15 +102,10 @@ flow-cts: flow-detail-place
 # Routing
 # ----------------------------------------------------------------------------
 
-# Run pass-1 still had 77 overflowing gcells after 25 of the 30 extra
-# iterations, all beside the south macro row. The router is let finish with
-# them, and detailed routing resolves or reports what is left.
-GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-
 flow-global-route: flow-cts
 	$(FLOW_STAGE) global-route $(FLOW_RESULTS)/5_1_grt.odb \
 	  $(FLOW_STAMPS)/cts.sha $(FLOW_LAYOUT) flow/connect_supplies.tcl -- \
-	  '$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" do-5_1_grt'
+	  '$(ORFS) do-5_1_grt'
 
 flow-detail-route: flow-global-route
 	$(FLOW_STAGE) detail-route $(FLOW_RESULTS)/5_route.odb \
