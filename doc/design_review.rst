@@ -98,10 +98,13 @@ following table.
      - Channels of 14 um (897 tracks). The gap and a 2 um side clearance are
        derived from the synthesized width, and north pins that do not fit the
        gap are placed over the north macros on M5 and M7.
-     - Floorplan check. The floorplan script derives a row width of
-       189.76 um, takes the gap from the synthesized core width and stops
-       below 8 um. The measured gap and channel use come from the first full
-       pass, which is open.
+     - Floorplan check, and run pass-1. The frozen floorplan has 14.006 um
+       channels, a 29.808 um gap between the banks of a row and a 2.052 um
+       side clearance. Global routing still overflowed by 54 gcells, nearly
+       all horizontal, in the south gap and the inner channels of banks 2
+       and 3, where logic and 3,098 hold buffers fill the free rows. Open:
+       placement blockages in the channels and fewer hold buffers are the
+       next fix.
    * - B2
      - Clocks entering on the north edge reach registers about 420 um away.
        The insertion is 347 to 410 ps, and the kit update adds about 16 ps at
@@ -110,8 +113,13 @@ following table.
      - Clocks enter at the middle of the west edge (about 370 um to the
        farthest register). The trunk runs on M6 and M7 with LVT buffers, and
        only the last leaf level uses M4 and M5.
-     - Floorplan check, for the pin sides of the clocks. The measured insertion and skew
-       come from the first full pass, which is open.
+     - Floorplan check, for the pin sides of the clocks, and run pass-1.
+       The tree of pass-1 missed the limits: core clock 484 to 724 ps with
+       240 ps of skew, control clock 539 to 564 ps, read on the clock-tree
+       database with the platform's wire estimate (no routed figure yet).
+       The tree builder used 7 to 13 stages. A scripted H-tree with a gate
+       copy per leaf group reached 307 to 383 ps (76 ps skew) in a
+       global-route estimate, and is not yet in the flow. Open.
    * - B3
      - A path closed at 40 ps of slack loses about 55 ps to the kit update's
        capacitance alone. Clock-pin slew of 57 ps at TT rises to about 61 ps,
@@ -122,8 +130,12 @@ following table.
        at or under 55 ps at TT. Banning the cells early was not taken,
        because the update is applied by ECO to the database closed with the
        kit as installed.
-     - Placed timing at SS, for the setup margin before the clock tree. The
-       what-if run and the slew come from the first full pass, which is open.
+     - Run pass-1: setup at SS +36 ps after placement and +20.6 ps after
+       the tree (flow estimate). The what-if check (``make own-margin``:
+       SS setup with every capacitance raised by 15%, TT clock-pin slew at
+       most 55 ps) needs a routed SPEF and has not run. On the clock-tree
+       database with the platform's wire estimate the TT clock-pin slew was
+       187.7 ps. Open.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.

@@ -109,7 +109,17 @@ the core area, so the core is sized as follows.
 The cell area is set from the synthesized netlist, and the outline is fixed
 at RTL freeze. The planning estimate was a core of about 210 um by 315 um, and
 the floorplan figures below are quoted at that size. The synthesized RTL of
-commit ``ac62d6e`` gives a core of 224.2 um by 337.0 um (run place-2).
+commit ``cc0ce97`` (12,834.2 um2 of cells) gives the frozen outline in the
+following table (run pass-1). A 2.16 um margin surrounds the core.
+
+=============================  ====================
+Figure                         Value
+=============================  ====================
+Die                            228.096 x 339.120 um
+Die area                       77,351.9 um2
+Core                           223.776 x 334.800 um
+Utilization at floorplan       48.09%
+=============================  ====================
 
 2.5 Cell count
 --------------

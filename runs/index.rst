@@ -11,16 +11,17 @@ and placement parasitics unless the record says otherwise. Hold, overflow and
 DRC are given once the run reaches the clock tree, global route and detailed
 route.
 
-=======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
-Run      RTL commit    Stage reached   WNS (ps)  TNS (ns)      Hold  Overflow  DRC  Cells    Area (um2)
-=======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
-place-1  pre-d1b6135   detailed place  -730      -3,815 [1]_   n/a   n/a       n/a  127,769  17,399
-place-2  ac62d6e       detailed place  -533      -298          n/a   n/a       n/a  110,883  16,193
-place-3  d70d1fc       detailed place  -326      -137          n/a   n/a       n/a  109,218  16,076
-place-4  0675679       detailed place  -136      -190          n/a   n/a       n/a  107,997  16,082
-place-5  cc0ce97       detailed place  +21       0             n/a   n/a       n/a  104,192  15,420
-route-1  0675679       global route    -48 [2]_  n/a           -118  0         n/a  n/a      n/a
-=======  ============  ==============  ========  ============  ====  ========  ===  =======  =========
+=======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
+Run      RTL commit   Stage reached   WNS (ps)  TNS (ns)     Hold  Overflow  DRC          Cells    Area (um2)
+=======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
+place-1  pre-d1b6135  detailed place  -730      -3,815 [1]_  n/a   n/a       n/a          127,769  17,399
+place-2  ac62d6e      detailed place  -533      -298         n/a   n/a       n/a          110,883  16,193
+place-3  d70d1fc      detailed place  -326      -137         n/a   n/a       n/a          109,218  16,076
+place-4  0675679      detailed place  -136      -190         n/a   n/a       n/a          107,997  16,082
+place-5  cc0ce97      detailed place  +21       0            n/a   n/a       n/a          104,192  15,420
+route-1  0675679      global route    -48 [2]_  n/a          -118  0         n/a          n/a      n/a
+pass-1   cc0ce97      detail route    +21 [3]_  n/a          -67   57 [4]_   57,473 [5]_  129,700  17,544
+=======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
 
@@ -28,9 +29,15 @@ Cells and area are the placed standard cells, taps and fill aside.
    could be read behind the reset paths.
 .. [2] Flow estimate with global-route parasitics at SS and FF, before the
    repair at global route was stopped.
+.. [3] Flow estimate after the repair that follows the clock tree, with
+   placement parasitics. Hold is the same estimate at SS and FF.
+.. [4] Global routing stopped with GRT-0116. Cells and area are after the
+   clock tree.
+.. [5] Violations after the first of 20 iterations, when the run was
+   stopped.
 
 2 Records
 =========
 
 The record of each run is a file of the run's name in this folder:
-``place-1.rst`` to ``place-5.rst`` and ``route-1.rst``.
+``place-1.rst`` to ``place-5.rst``, ``route-1.rst`` and ``pass-1.rst``.

@@ -11,75 +11,101 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Placed layout](runs/place-5.png)
+![Layout](runs/pass-1.png)
 
-*Run place-5 (RTL of commit `cc0ce97`) after detailed placement: cells as a
+*Run pass-1 (RTL of commit `cc0ce97`) after global routing: cells as a
 density map, macros in blue, pins in red. North row banks 0 and 1, south row
-banks 2 and 3, tag macros below the north gap.*
+banks 2 and 3, tag macros below the north gap. The gap between banks 2 and 3
+and the south channels hold the densest logic, where global routing
+overflowed.*
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, passes
-every run of its testbench, the coverage and the mutant bars, and meets setup
-at SS after placement on the designed floorplan. The flow from the clock tree
-to GDS is written, and one pass on the previous RTL (run route-1) reached
-global route. Detailed routing, the full sign-off run, the kit-update ECO and
-the hand-off views have not been run. RTL freeze is not declared.
+The design is **not signed off**. RTL freeze is declared at commit
+`7b94ab9`. The frozen outline is a die of 228.096 um by 339.120 um
+(die_area_um2 = 77,351.9) with a core of 223.776 um by 334.800 um, fixed in
+`flow/config.mk`. After freeze, an RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
+
+The first full pass (run pass-1) took the RTL of commit `cc0ce97` through
+every stage from a clean checkout of `266b119` with `make signoff`. It stopped
+in global routing with a total overflow of 57 after 30 extra iterations, and
+the later stages were run by hand on that database (`runs/pass-1.rst`). No
+`make signoff` run from a clean checkout has yet reached GDS. The frozen RTL
+differs from the RTL of pass-1 only in the read of `WB_FAILED_CONN`, which
+is masked by the entry's failed bit.
+
+Detailed routing of pass-1 left 57,473 violations after its first iteration
+and 45.9 GB of memory, and was stopped, so there is no GDS, SPEF or final
+database, and `signoff run` has not run in full. The checks that need no
+routing were run on the clock-tree database: placement, size, equivalence,
+RTL match, crossings, grid and macros pass, the own scan shift, four-state
+reset and Vt checks pass, and the clock tree misses its insertion and skew
+limits. Every open sign-off item stands in `signoff/pending` with its figure
+and cause.
 
 The targets of the requirements are compared below with the latest measured
-figures. Timing is at SS (0.63 V, 100 C) with 5% OCV, after placement with
-ideal clocks and before any timing repair, unless the run is route-1. The RTL
-figures come from commit `cc0ce97`, whose RTL is unchanged at the commit of
-this file.
+figures. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
+otherwise. Every figure names its run. Runs pass-1 and place-5 are of the RTL
+of commit `cc0ce97`, route-1 of `0675679`. Timing that involves the SRAM
+macros rests on their typical-only Liberty views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | WNS +21 ps, TNS 0 | place-5 |
-| Control clock, setup at SS | 2.5 ns, slack >= 0 | met | place-5 |
-| Hold at SS and FF | slack >= 0 | -118 ps at global route, previous RTL, scan inputs | route-1 |
-| Clock insertion delay | core 350 ps, control 420 ps | core 477 to 708 ps, control 536 ps (estimate, previous RTL) | route-1 |
-| Clock skew | 80 ps | core 231 ps, control 21 ps (estimate, previous RTL) | route-1 |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC, met at placement | place-5 |
-| SLVT share | at most 25% of cells | 0% | place-5 |
-| Static IR drop | 2% per rail | not measured | |
-| Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
-| Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
-| Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload` |
-| First read row latency | at most 5 cycles | 4 | bench `+test=workload` |
-| Outline aspect (height:width) | 1.5 | 1.50 (228 x 339 um die) | place-4 |
-| Starting utilization | 48% | 48% at floorplan, 51.5% placed | place-5 |
-| Synthesized cells | planned 52,000 | 93,679 | place-5 |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +36 ps placed; +20.6 ps after the tree (flow estimate) | pass-1 |
+| Control clock, setup at SS | 2.5 ns, slack >= 0 | met after the tree (flow estimate) | pass-1 |
+| Hold at SS and FF | slack >= 0 | -66.7 ps after 22,734 hold buffers (flow estimate) | pass-1 |
+| Clock insertion delay | core 350 ps, control 420 ps | core 724 ps, control 564 ps (clock-tree database, estimate) | pass-1 |
+| Clock skew | 80 ps | core 240 ps, control 25 ps (estimate) | pass-1 |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met at placement (+36 ps on `m_axi_wdata`) | pass-1 |
+| SLVT share | at most 25% of cells | 0% (clock-tree database) | pass-1 |
+| Static IR drop | 2% per rail | not measured, no routed database | |
+| Routing, DRC, LVS | clean | not reached; 57,473 violations after the first routing iteration | pass-1 |
+| Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `7b94ab9` |
+| Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `7b94ab9` |
+| Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `7b94ab9` |
+| First read row latency | at most 5 cycles | 4 | bench `+test=workload`, commit `7b94ab9` |
+| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-1 |
+| Starting utilization | 48% | 48.09% at floorplan, 51.7% placed, 54.4% after the tree | pass-1 |
+| Synthesized cells | planned 52,000 | 93,679 | pass-1 |
 | Kit update ECO | no banned cell, < 5% changed | not started | |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,500 flip-flops. The specification's size section
 gives the corrected figures and a count per unit.
 
-Verification on the RTL of `cc0ce97` (signoff `lock`, `design`, `bench`,
-`coverage`, `mutants`): all nine bench runs pass, they cover 100% of the
-lines and 99.8% of the branches, and the mutant draw caught 29 of 30 and 20
-of 20 (bars 26 and 14). The two Murphi models pass (`make model`, 2.29 M and
-0.89 M states) on the pipeline before the slot write moved to A4, and the
+Verification on the frozen RTL (`signoff run --only
+lock,design,bench,coverage,mutants`, commit `7b94ab9`): all nine bench runs
+pass, they cover 100% of the lines and 99.8% of the branches, and the mutant
+draw caught 30 of 30 and 20 of 20 (bars 26 and 14). The bench also passes on
+the synthesized netlist of that RTL (`signoff run --only gatesim`, nine runs
+from four starts each). The two Murphi models pass (`make model`): the slot
+protocol model with 2.29 M states, and the lookup pipeline model, now with
+the slot update written from the A4 registers, with 785,550 states. The
 reference model's 30 tests pass.
 
 ## Open items
 
-- Setup slack at placement is +21 ps, short of the 40 ps the plan keeps for
-  the kit update. `runs/place-5.rst` names the next two RTL changes.
-- The clock tree of route-1 misses the insertion and skew limits, and its
-  scan shift paths miss hold by up to 118 ps after 11,595 hold buffers. The
-  scan chains now keep each clock gate's flops together; the effect has not
-  been measured.
-- Detailed routing, GDS, gate-level simulation, the full sign-off run and
-  `signoff/pending` are not done. The own scripts of `make signoff` (scan
-  shift, four-state reset simulation, clock insertion and skew, Vt mix) pass
-  their planted cases in CI; the scan shift and reset simulations passed on
-  the placed database of place-4, and the others have no final database yet.
-- One mutant survives: the write-back unit's `freed_next` term stuck at 1
-  (`rtl/writeback_unit.sv`, line 287). A branch of the fetch tracker (an R
-  beat for an ID with no read outstanding) is reached only by a faulty host.
-- The Murphi lookup model writes the slots in A3, so the late slot write of
-  the specification's section 4.1 is covered by the testbench alone.
+- The clock tree misses the insertion and skew limits. The tree builder puts
+  7 to 13 buffer stages below the port, each 512-register clock gate sits at
+  one corner of its registers, and the spread of 240 ps costs 22,734 hold
+  buffers. A scripted H-tree with a gate copy per leaf group reached 307 to
+  383 ps and 76 ps of skew in a global-route estimate, but made hold worse,
+  and is not in the flow yet.
+- Global routing overflows beside the south macro row, where the gap and the
+  channels are full of logic and hold buffers, and detailed routing does not
+  converge on that database. A global route with overflow is not taken to
+  detailed routing: the detailed router refuses its guides (DRT-0352).
+- No `make signoff` run from a clean checkout has reached GDS, so routing,
+  extraction, sign-off timing, electrical rules, power, IR drop, DRC, LVS
+  and the kit-update margin (`make own-margin`) are unchecked. The timing ECO
+  stage on the routed database (`make flow-eco`) is written and has not run.
+- The SDC sets no clock-path slew limit (`set_max_transition -clock_path`),
+  so no own clock-slew step is needed beyond sign-off's clock-pin slew check
+  and the 55 ps margin of `make own-margin`.
+- A branch of the fetch tracker (an R beat for an ID with no read
+  outstanding) is reached only by a faulty host, which the interface
+  specification leaves undefined, so branch coverage is 99.8%.
 - The kit-update ECO and the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
   SDC) are not built yet.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -101,9 +127,13 @@ uses). It runs:
 
 Other targets: `make place` (through detailed placement), `make final`
 (clock tree, routing, extraction and GDS), `make model` (the two Murphi
-models, outside CI), `make signoff` (every stage from a clean checkout, then
-the full sign-off run and the own scripts). Each flow stage is redone only
-when the content of its inputs changes.
+models, outside CI), `make flow-eco` (setup and hold repair on the routed
+database, as the flow variant `eco`; not yet run) and `make signoff` (every
+stage from a clean checkout, then the full sign-off run and the own scripts:
+scan shift, four-state reset simulation, clock insertion and skew, Vt mix and
+utilization, and the kit-update margin). Each flow stage is redone only when
+the content of its inputs changes. `scripts/gds_image.py` draws a GDS as a
+PNG; it has not yet had a GDS of this block to draw.
 
 ## Tools
 
@@ -112,7 +142,8 @@ The project needs these tools, all installed on the `chip` machine:
 | Tool | Use |
 |---|---|
 | `signoff` | the project's sign-off command, configured in `signoff/` |
-| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement |
+| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement, clock tree, routing, own timing checks |
+| KLayout Python module (`$PYTHON_EXE`) | the GDS picture |
 | Verilator | the testbench |
 | Icarus Verilog | the scan shift and four-state reset simulations |
 | rumur (Debian package) | the Murphi models of `make model` |
@@ -133,5 +164,5 @@ The project needs these tools, all installed on the `chip` machine:
 | `runs/` | run table and run records |
 | `tests/cases/` | inputs that make the own checks fail |
 
-Figures in this file come from commit `cc0ce97` (RTL) and the runs named in
-the table.
+Figures in this file come from the runs named beside them, and from the RTL
+of commit `cc0ce97` (runs) or `7b94ab9` (verification).
