@@ -28,8 +28,8 @@ The design is **not signed off**. RTL freeze is declared at commit
 a review or a failing test, named in its commit.
 
 The first full pass (run pass-1) took the RTL of commit `cc0ce97` through
-every stage from a clean checkout of `266b119` with `make signoff`. It stopped
-in global routing with a total overflow of 57 after 30 extra iterations, and
+synthesis, placement and the clock trees from a clean checkout of `266b119`
+with `make signoff`. It stopped in global routing with a total overflow of 57 after 30 extra iterations, and
 the later stages were run by hand on that database (`runs/pass-1.rst`). No
 `make signoff` run from a clean checkout has yet reached GDS. The frozen RTL
 differs from the RTL of pass-1 only in the read of `WB_FAILED_CONN`, which
@@ -39,9 +39,10 @@ Detailed routing of pass-1 left 57,473 violations after its first iteration
 and 45.9 GB of memory, and was stopped, so there is no GDS, SPEF or final
 database, and `signoff run` has not run in full. The checks that need no
 routing were run on the clock-tree database: placement, size, equivalence,
-RTL match, crossings, grid and macros pass, the own scan shift, four-state
-reset and Vt checks pass, and the clock tree misses its insertion and skew
-limits. Every open sign-off item stands in `signoff/pending` with its figure
+RTL match, crossings, grid, macros and structure pass, gate-level
+simulation fails only the register test whose fault the frozen RTL fixes,
+the own scan shift, four-state reset and Vt checks pass, and the clock tree
+misses its insertion and skew limits. Every open sign-off item stands in `signoff/pending` with its figure
 and cause.
 
 The targets of the requirements are compared below with the latest measured
