@@ -16,7 +16,13 @@ export BLOCK_FLOW_SDC         = $(BLOCK_ROOT)/flow/ctx_cache_flow.sdc
 # Repair runs in cts_post.tcl, after the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 20
+
+# Scan inputs fed straight from the previous flop have 0 to 20 ps of hold
+# slack at FF with ideal clocks (about 11,000 of them), so a 20 ps margin
+# put a buffer on nearly every chain link. 5 ps covers the difference
+# between the placement estimate and extraction. The routed ECO stage
+# repairs what is left.
+export HOLD_SLACK_MARGIN      = 5
 
 # ----------------------------------------------------------------------------
 # Routing
