@@ -208,6 +208,15 @@ def place_macros(block, dbu):
         for inst in macros:
             odb.dbBox_create(inst, halo, halo, halo, halo)
 
+    # Soft blockages over the gaps between banks
+    # Logic placed in a gap pulls the inner channels' read and write data
+    # across the neighbouring macros, where M6 is the only free horizontal
+    # layer (run pass-1 overflowed there).
+    for row_y in (south, north):
+        gap_blockage = odb.dbBlockage_create(block, west_end + halo, row_y,
+                                             east - halo, row_y + macro_height)
+        gap_blockage.setSoft()
+
     print(f"floorplan: bank span {span / dbu:.3f} um, north gap {gap / dbu:.3f} um, "
           f"side clearance {clearance / dbu:.3f} um")
     return {"centre_band": (south + macro_height, north),
