@@ -1,44 +1,10 @@
 # ============================================================================
-# cts_post.tcl    SRAM clocks, control clock balance, timing repair
+# cts_post.tcl    Clock balance and timing repair
 # ============================================================================
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-
-# Buffers of the tree below a net
-proc tree_buffers {net} {
-  set buffers {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend buffers $inst
-        lappend pending $output
-      }
-    }
-  }
-  return $buffers
-}
-
-# Leaf buffers drive at least one register clock pin
-proc is_leaf {buffer} {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && ![string match ICG* [$master getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Buffer from a net to a new net, placed at a point
 proc add_buffer {master name input x y} {
@@ -65,46 +31,6 @@ proc latency_middle {clock} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-
-# Each macro gets a buffer of its own beside its clock pin, in parallel with
-# the nearest register leaf, because its 25 fF pin would slow that leaf.
-set index 0
-foreach {macro_name root_name} $::macro_clock_pins {
-  set macro [$block findInst $macro_name]
-  set pin [$macro findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set root [$block findNet ${root_name}_tree]
-  if {$root eq "NULL"} {
-    set root [$block findNet $root_name]
-  }
-  set best ""
-  set best_distance 1e18
-  foreach buffer [tree_buffers $root] {
-    if {![is_leaf $buffer]} {
-      continue
-    }
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf buffer below $root_name for $macro_name"
-  }
-  set parent [[$best findITerm A] getNet]
-  set x [expr {$pin_x - 3 * $units}]
-  set net [add_buffer $leaf_master macro_clock_buffer_$index $parent $x $pin_y]
-  $pin connect $net
-  puts [format "cts_post: %-40s beside %-28s %6.1f um" $macro_name [$best getName] \
-    [expr {$best_distance / double($units)}]]
-  incr index
-}
-
-# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
@@ -115,13 +41,71 @@ source $::env(BLOCK_FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Core clock balance
+# ----------------------------------------------------------------------------
+
+# Latest register arrival below a clock net, walking through buffers and
+# clock gates. Each cell on the way is recorded with its latest register
+# and its height (1 for a cell that drives registers).
+proc subtree_latest {net} {
+  set latest -1e30
+  set height 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {[string match BUF* $cell]
+        || ([string match ICG* $cell] && [get_property $pin lib_pin_name] eq "CLK")} {
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      lassign [subtree_latest [get_nets -of_objects $output]] below below_height
+      set name [get_full_name $inst]
+      set ::clock_cells($name) [list $inst $below [expr {$below_height + 1}]]
+      set latest [expr {max($latest, $below)}]
+      set height [expr {max($height, $below_height + 1)}]
+    } else {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return [list $latest $height]
+}
+
+# Taps, then leaves, whose registers are all more than 20 ps ahead of the
+# latest register are moved a step down a ladder of smaller cells. This
+# narrows the spread around the mean arrival that the port budgets count
+# from, and never delays the latest register. The ladder stops at ICGx4DC,
+# because ICGx2p67DC left 124 clock pins over the 60 ps slew limit at TT.
+set balance_window 20
+set slower [dict create \
+  BUFx16f_ASAP7_75t_L    BUFx10_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L     BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L      BUFx5_ASAP7_75t_L \
+  ICGx8DC_ASAP7_75t_L    ICGx5p33DC_ASAP7_75t_L \
+  ICGx5p33DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L]
+foreach height {2 1 1 1} {
+  array unset ::clock_cells
+  set latest [lindex [subtree_latest [get_nets core_clk_tree]] 0]
+  set swaps 0
+  foreach name [array names ::clock_cells] {
+    lassign $::clock_cells($name) inst below cell_height
+    set master [get_property $inst ref_name]
+    if {$cell_height != $height || $latest - $below <= $balance_window
+        || ![dict exists $slower $master]} {
+      continue
+    }
+    [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster [dict get $slower $master]]
+    incr swaps
+  }
+  estimate_parasitics -placement
+  puts [format "cts_post: %d cells of height %d slowed, latest register %.1f ps" $swaps $height $latest]
+}
+
+# ----------------------------------------------------------------------------
 # Control clock balance
 # ----------------------------------------------------------------------------
 
-# The control tree has 170 sinks and comes out 150 ps faster than the core
-# tree. Both clocks are related, so delay buffers are added at its root
-# until the middles of the two latency ranges are within 15 ps, to keep
-# hold repair off the crossings.
+# The control tree has 170 sinks and comes out 70 to 100 ps faster than
+# the core tree. Both clocks are related, so delay buffers are added at its
+# root until the middles of the two latency ranges are within 15 ps, to
+# keep hold repair off the crossings.
 set port_buffer [$block findInst ctl_clk_port_buffer]
 set stages 0
 while {[latency_middle core_clk] - [latency_middle ctl_clk] > 15 && $stages < 16} {
@@ -148,6 +132,10 @@ puts [format "cts_post: %d delay stages on ctl_clk, latency middles %.1f and %.1
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# The copied clock gates share their enable and test enable nets, which
+# now reach up to 60 gates each, so those nets are buffered first.
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 global_connect
