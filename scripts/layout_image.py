@@ -38,6 +38,8 @@ for instance in block.getInsts():
     if instance.getMaster().isBlock():
         macros.append(instance.getBBox())
         continue
+    if instance.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+        continue
     x0, y0, x1, y1 = pixel_box(instance.getBBox())
     area = instance.getMaster().getWidth() * instance.getMaster().getHeight() * scale * scale
     share = area / ((x1 - x0 + 1) * (y1 - y0 + 1))
