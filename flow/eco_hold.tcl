@@ -49,6 +49,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Long nets left by the repairs before routing break the slew limit on
+# their routed parasitics (1,050 pins at SS in run pass-2).
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
