@@ -98,13 +98,13 @@ following table.
      - Channels of 14 um (897 tracks). The gap and a 2 um side clearance are
        derived from the synthesized width, and north pins that do not fit the
        gap are placed over the north macros on M5 and M7.
-     - Floorplan check, and run pass-1. The frozen floorplan has 14.006 um
-       channels, a 29.808 um gap between the banks of a row and a 2.052 um
-       side clearance. Global routing still overflowed by 54 gcells, nearly
-       all horizontal, in the south gap and the inner channels of banks 2
-       and 3, where logic and 3,098 hold buffers fill the free rows. Open:
-       placement blockages in the channels and fewer hold buffers are the
-       next fix.
+     - Floorplan check, and runs pass-1 and pass-2. The frozen floorplan
+       has 14.006 um channels, a 29.808 um gap between the banks of a row and
+       a 2.052 um side clearance. In pass-1 global routing overflowed over
+       the innermost macros of banks 2 and 3, on data running from the
+       inner channels to logic in the south gap. With soft placement
+       blockages over both gaps, pass-2 routed globally without overflow and
+       in detail with no violation left. Closed.
    * - B2
      - Clocks entering on the north edge reach registers about 420 um away.
        The insertion is 347 to 410 ps, and the kit update adds about 16 ps at

@@ -193,7 +193,8 @@ Unit                       Count   Function
 ``sram_256x128``           4 WAYS  Wrapper of ``fakeram_256x128``.
 ``sram_128x64``            2       Wrapper of ``fakeram7_128x64``.
 ``clock_gate``             n       Wrapper of ``ICGx1_ASAP7_75t_R``, one for each gated register
-                                   group.
+                                   group. The flow copies each gate, one copy
+                                   for each leaf group of the clock tree.
 =========================  ======  ==============================================================
 
 The kit ships no simulation model of ``fakeram7_128x64``, and its
@@ -496,6 +497,11 @@ RX port logic in the east. Each bank's registers are placed at the mouth of
 its pin channels, because each bank takes write data from three sources and
 sends read data to three sinks.
 
+The gap between the two banks of each row carries a soft placement blockage.
+Logic placed there draws the inner channels' read and write data across the
+neighbouring macros, where M6 is the only free horizontal layer, and global
+routing overflowed there in run pass-1.
+
 9.2 Pins
 --------
 
@@ -526,6 +532,32 @@ register about 370 um of route from the port. The core clock trunk runs on M6
 and M7 with LVT buffers, which the kit update does not change, and only the
 last leaf level uses M4 and M5. The tree reaches 18 macro clock pins spread
 over the outline.
+
+9.4 Clock trees
+---------------
+
+The core clock tree is built by the flow's own script, in the levels given
+in the following table. Every register is one cell below a tap, so gated and
+free registers see the same number of stages.
+
+==========  ========================================================================
+Level       Structure
+==========  ========================================================================
+Port        ``BUFx16f`` beside the west-edge pin
+Trunk       H-tree of ``BUFx16f`` from the core's centre, five levels, 32 regions,
+            one buffer for each branch of a node and at most six loads a buffer
+Taps        ``BUFx16f`` in each region, at most seven leaf loads each
+Leaves      ``BUFx16f`` for at most 32 free registers, or a copy of the clock gate
+            (``ICGx8DC``, same enable and test enable) for at most 24 gated
+            registers, each group within 30 um (half perimeter)
+Macros      one ``BUFx16f`` beside each macro clock pin, driven from a tap
+==========  ========================================================================
+
+After the tree is built, taps and leaves whose registers all arrive more than
+20 ps ahead of the latest register are moved to smaller cells, to narrow the
+spread around the mean arrival that the port budgets count from. The control
+clock tree (170 registers) is built by the tree builder and delayed at its
+root until the middles of the two clocks' latency ranges are within 15 ps.
 
 10 Margins and budgets
 ======================
