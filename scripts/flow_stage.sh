@@ -21,10 +21,12 @@ mkdir -p "$stamps"
 
 # The stamp holds a digest of the command and of the content of every input,
 # not of dates, because the checkout is laid anew between sessions. Paths
-# under the checkout are hashed relative to it.
+# under the checkout are hashed relative to it, in the command and in the
+# list of inputs, so that a build folder serves a checkout in another place.
+listing=$(sha256sum "${inputs[@]}")
 digest=$( {
   printf '%s\n' "${command//$PWD/.}"
-  sha256sum "${inputs[@]}"
+  printf '%s\n' "${listing//$PWD/.}"
 } | sha256sum | cut -d' ' -f1)
 
 if [[ -e $output && -f $stamps/$stage.sha && $(<"$stamps/$stage.sha") == "$digest" ]]; then
