@@ -113,13 +113,13 @@ following table.
      - Clocks enter at the middle of the west edge (about 370 um to the
        farthest register). The trunk runs on M6 and M7 with LVT buffers, and
        only the last leaf level uses M4 and M5.
-     - Floorplan check, for the pin sides of the clocks, and run pass-1.
-       The tree of pass-1 missed the limits: core clock 484 to 724 ps with
-       240 ps of skew, control clock 539 to 564 ps, read on the clock-tree
-       database with the platform's wire estimate (no routed figure yet).
-       The tree builder used 7 to 13 stages. A scripted H-tree with a gate
-       copy per leaf group reached 307 to 383 ps (76 ps skew) in a
-       global-route estimate, and is not yet in the flow. Open.
+     - Floorplan check, for the pin sides of the clocks, and runs pass-1
+       and pass-2. The tree builder of pass-1 used 7 to 13 stages (core
+       clock 484 to 724 ps, platform wire estimate). Pass-2 builds the core
+       clock as a placed H-tree with a leaf buffer or gate copy per register
+       group, and reads on the routed SPEF 296 to 422 ps with 126 ps of skew
+       on the core clock and 326 to 374 ps with 48 ps on the control clock.
+       The core clock still misses 350 and 80 ps. Open.
    * - B3
      - A path closed at 40 ps of slack loses about 55 ps to the kit update's
        capacitance alone. Clock-pin slew of 57 ps at TT rises to about 61 ps,
@@ -130,12 +130,11 @@ following table.
        at or under 55 ps at TT. Banning the cells early was not taken,
        because the update is applied by ECO to the database closed with the
        kit as installed.
-     - Run pass-1: setup at SS +36 ps after placement and +20.6 ps after
-       the tree (flow estimate). The what-if check (``make own-margin``:
-       SS setup with every capacitance raised by 15%, TT clock-pin slew at
-       most 55 ps) needs a routed SPEF and has not run. On the clock-tree
-       database with the platform's wire estimate the TT clock-pin slew was
-       187.7 ps. Open.
+     - Run pass-2, with ``make own-margin`` on the routed SPEF: SS setup
+       with every capacitance raised by 15% is -177.2 ps on 1,090 endpoints,
+       against -78.9 ps at sign-off without the rise, and the TT clock-pin
+       slew is 147.3 ps on the control clock. The routed ECO has not yet
+       repaired the base misses. Open.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.

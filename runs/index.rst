@@ -21,6 +21,7 @@ place-4  0675679      detailed place  -136      -190         n/a   n/a       n/a
 place-5  cc0ce97      detailed place  +21       0            n/a   n/a       n/a          104,192  15,420
 route-1  0675679      global route    -48 [2]_  n/a          -118  0         n/a          n/a      n/a
 pass-1   cc0ce97      detail route    +21 [3]_  n/a          -67   57 [4]_   57,473 [5]_  129,700  17,544
+pass-2   7b94ab9      sign-off        -79 [6]_  -5.0         -44   0         2 [7]_       115,290  16,843
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -35,9 +36,14 @@ Cells and area are the placed standard cells, taps and fill aside.
    clock tree.
 .. [5] Violations after the first of 20 iterations, when the run was
    stopped.
+.. [6] Sign-off's figures at SS on the routed and extracted database; hold
+   is the worst of SS and FF. Cells and area are the final standard cells.
+.. [7] Router violations 0; sign-off's DRC deck found 2 V1.S.2 markers on
+   157 of 782 windows.
 
 2 Records
 =========
 
 The record of each run is a file of the run's name in this folder:
-``place-1.rst`` to ``place-5.rst``, ``route-1.rst`` and ``pass-1.rst``.
+``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst`` and
+``pass-2.rst``.

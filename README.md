@@ -11,13 +11,12 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/pass-1.png)
+![Layout](runs/pass-2.png)
 
-*Run pass-1 (RTL of commit `cc0ce97`) after global routing: cells as a
-density map, macros in blue, pins in red. North row banks 0 and 1, south row
-banks 2 and 3, tag macros below the north gap. The gap between banks 2 and 3
-and the south channels hold the densest logic, where global routing
-overflowed.*
+*Run pass-2 (frozen RTL of commit `7b94ab9`), final database: standard
+cells as a density map, fill and taps left out, macros in blue, pins in red.
+North row banks 0 and 1, south row banks 2 and 3, tag macros below the north
+gap. The gaps between the banks of each row are kept free of logic.*
 
 ## Status
 
@@ -27,48 +26,44 @@ The design is **not signed off**. RTL freeze is declared at commit
 `flow/config.mk`. After freeze, an RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
 
-The first full pass (run pass-1) took the RTL of commit `cc0ce97` through
-synthesis, placement and the clock trees from a clean checkout of `266b119`
-with `make signoff`. It stopped in global routing with a total overflow of 57 after 30 extra iterations, and
-the later stages were run by hand on that database (`runs/pass-1.rst`). No
-`make signoff` run from a clean checkout has yet reached GDS. The frozen RTL
-differs from the RTL of pass-1 only in the read of `WB_FAILED_CONN`, which
-is masked by the entry's failed bit.
-
-Detailed routing of pass-1 left 57,473 violations after its first iteration
-and 45.9 GB of memory, and was stopped, so there is no GDS, SPEF or final
-database, and `signoff run` has not run in full. The checks that need no
-routing were run on the clock-tree database: placement, size, equivalence,
-RTL match, crossings, grid, macros and structure pass, gate-level
-simulation fails only the register test whose fault the frozen RTL fixes,
-the own scan shift, four-state reset and Vt checks pass, and the clock tree
-misses its insertion and skew limits. Every open sign-off item stands in `signoff/pending` with its figure
-and cause.
+Run pass-2 (`runs/pass-2.rst`) is the first `make signoff` from a clean
+checkout to reach GDS and a complete `signoff run` in both modes. It ran
+from commit `d013cfe`, and its finishing stage was redone with the net
+renaming of commit `0d6ec9c`. Global routing finished without overflow and
+detailed routing with no violation. Sign-off passed 16 groups, among them
+equivalence, LVS, antennas, routing, the gate-level bench, crossings,
+structure and power. Setup and hold timing, electrical rules, the control
+clock's pin slew, IR drop, two DRC markers and the run record are open, and
+each stands in `signoff/pending` with its figure and cause. The own scan
+shift, four-state reset and Vt checks pass. The core clock tree and the
+kit-update margin fail. The timing ECO on the routed database has not yet
+completed a run.
 
 The targets of the requirements are compared below with the latest measured
 figures. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
-otherwise. Every figure names its run. Runs pass-1 and place-5 are of the RTL
-of commit `cc0ce97`, route-1 of `0675679`. Timing that involves the SRAM
+otherwise. Every figure names its run. Run pass-2 is of the RTL of commit
+`7b94ab9`, built from `d013cfe` and `0d6ec9c`. Timing that involves the SRAM
 macros rests on their typical-only Liberty views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | +36 ps placed; +20.6 ps after the tree (flow estimate) | pass-1 |
-| Control clock, setup at SS | 2.5 ns, slack >= 0 | met after the tree (flow estimate) | pass-1 |
-| Hold at SS and FF | slack >= 0 | -66.7 ps after 22,734 hold buffers (flow estimate) | pass-1 |
-| Clock insertion delay | core 350 ps, control 420 ps | core 724 ps, control 564 ps (clock-tree database, estimate) | pass-1 |
-| Clock skew | 80 ps | core 240 ps, control 25 ps (estimate) | pass-1 |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met at placement (+36 ps on `m_axi_wdata`) | pass-1 |
-| SLVT share | at most 25% of cells | 0% (clock-tree database) | pass-1 |
-| Static IR drop | 2% per rail | not measured, no routed database | |
-| Routing, DRC, LVS | clean | not reached; 57,473 violations after the first routing iteration | pass-1 |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | -78.9 ps on 235 endpoints (routed, sign-off, estimate) | pass-2 |
+| Control clock, setup at SS | 2.5 ns, slack >= 0 | +133 ps (routed, sign-off) | pass-2 |
+| Hold at SS and FF | slack >= 0 | -43.5 ps at SS, -31.7 ps at FF on 338 endpoints (routed, sign-off) | pass-2 |
+| Clock insertion delay | core 350 ps, control 420 ps | core 422.4 ps, control 373.8 ps (routed SPEF) | pass-2 |
+| Clock skew | 80 ps | core 126.4 ps, control 47.9 ps (routed SPEF) | pass-2 |
+| Clock-pin slew at TT | 60 ps | 147.3 ps on 79 control-clock pins (sign-off) | pass-2 |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; output setup -23.4 ps on `m_axi_wdata` (sign-off) | pass-2 |
+| SLVT share | at most 25% of cells | 0% | pass-2 |
+| Static IR drop | 2% per rail | 3.50% VDD, 3.32% VSS (sign-off, macro power estimated) | pass-2 |
+| Routing, DRC, LVS | clean | 0 router violations, 2 V1.S.2 DRC markers, LVS pass | pass-2 |
 | Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `7b94ab9` |
 | Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `7b94ab9` |
 | Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `7b94ab9` |
 | First read row latency | at most 5 cycles | 4 | bench `+test=workload`, commit `7b94ab9` |
-| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-1 |
-| Starting utilization | 48% | 48.09% at floorplan, 51.7% placed, 54.4% after the tree | pass-1 |
-| Synthesized cells | planned 52,000 | 93,679 | pass-1 |
+| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-2 |
+| Starting utilization | 48% | 48.09% at floorplan, 51.6% placed, 53.4% after the tree | pass-2 |
+| Synthesized cells | planned 52,000 | 93,852 | pass-2 |
 | Kit update ECO | no banned cell, < 5% changed | not started | |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
@@ -87,23 +82,26 @@ reference model's 30 tests pass.
 
 ## Open items
 
-- The clock tree misses the insertion and skew limits. The tree builder puts
-  7 to 13 buffer stages below the port, each 512-register clock gate sits at
-  one corner of its registers, and the spread of 240 ps costs 22,734 hold
-  buffers. A scripted H-tree with a gate copy per leaf group reached 307 to
-  383 ps and 76 ps of skew in a global-route estimate, but made hold worse,
-  and is not in the flow yet.
-- Global routing overflows beside the south macro row, where the gap and the
-  channels are full of logic and hold buffers, and detailed routing does not
-  converge on that database. A global route with overflow is not taken to
-  detailed routing: the detailed router refuses its guides (DRT-0352).
-- No `make signoff` run from a clean checkout has reached GDS, so routing,
-  extraction, sign-off timing, electrical rules, power, IR drop, DRC, LVS
-  and the kit-update margin (`make own-margin`) are unchecked. The timing ECO
-  stage on the routed database (`make flow-eco`) is written and has not run.
-- The SDC sets no clock-path slew limit (`set_max_transition -clock_path`),
-  so no own clock-slew step is needed beyond sign-off's clock-pin slew check
-  and the 55 ps margin of `make own-margin`.
+- Timing on the routed database misses setup at SS by 78.9 ps (write data
+  into the bank 3 macros behind a 24-load `OR3x4`) and hold by 43.5 ps at
+  SS and 31.7 ps at FF (scan inputs), with 1,050 pins over the slew limit on
+  long nets. The ECO stage (`make flow-eco`) repairs them on the routed
+  database. Its first run reached +20.8 ps setup and +5.0 ps hold in the
+  flow's estimate, and was stopped by the kernel for lack of memory in its
+  detailed routing, which ran beside a sign-off run.
+- The core clock tree reads 296 to 422 ps with 126 ps of skew on the routed
+  SPEF, against 350 and 80 ps. About 300 ps is spent from the port to the
+  taps.
+- The control clock's tree-builder leaves drive 18 registers each over about
+  50 um, which gives 147.3 ps of clock-pin slew at TT against 60 ps.
+- Five scan ports are wired straight to a flop, where sign-off wants a
+  buffer.
+- Static IR drop is 3.50% against 2%, worst at the east tag macro. The M8
+  and M9 mesh at a 21.6 um pitch needs to be denser over the centre band.
+- Two V1.S.2 via spacing markers remain in the south strip, on the 157 of
+  782 windows that the DRC deck drew.
+- `runs/signoff.csv` is written by the first sign-off run with `--record`
+  after the ECO.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
   specification leaves undefined, so branch coverage is 99.8%.
@@ -128,13 +126,14 @@ uses). It runs:
 
 Other targets: `make place` (through detailed placement), `make final`
 (clock tree, routing, extraction and GDS), `make model` (the two Murphi
-models, outside CI), `make flow-eco` (setup and hold repair on the routed
-database, as the flow variant `eco`; not yet run) and `make signoff` (every
+models, outside CI), `make flow-eco` (slew, setup and hold repair on the routed
+database, as the flow variant `eco`; no run has completed) and `make signoff` (every
 stage from a clean checkout, then the full sign-off run and the own scripts:
 scan shift, four-state reset simulation, clock insertion and skew, Vt mix and
 utilization, and the kit-update margin). Each flow stage is redone only when
 the content of its inputs changes. `scripts/gds_image.py` draws a GDS as a
-PNG; it has not yet had a GDS of this block to draw.
+PNG. On the GDS of pass-2 its picture was hard to read, so the run records
+use the density map of `scripts/layout_image.py`.
 
 ## Tools
 
