@@ -7,8 +7,9 @@ Run pass-2: second full pass to GDS and sign-off
 
 ``make signoff JOBS=8`` was started in a clean checkout of commit
 ``d013cfe`` (the frozen RTL of ``7b94ab9``) with an empty build folder.
-Three changes came from the findings of pass-1, each judged first on the
-placed database of pass-1 before this run:
+Three changes came from the findings of pass-1. The first two were judged
+on the placed database of pass-1 through the tree and global routing, the
+third in a placement of its own with only the south gap blocked:
 
 * The hold repair margin after the tree is 5 ps instead of 20 ps. With ideal
   clocks at FF, 12,500 endpoints have 0 to 20 ps of hold slack, 10,900 of
@@ -36,7 +37,7 @@ away from them::
   u_tag_lookup.a2_set_select[100]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1176.33 1291.62 -115.30 (VIOLATED)
 
 The repair after the tree mended it. The tree stage took 7 minutes, of
-which the repair took 6, and ended at +20.1 ps setup (flow estimate) with
+which ``cts_post.tcl`` (balance and repair) took 6, and ended at +20.1 ps setup (flow estimate) with
 8,804 hold buffers, against 22,734 in pass-1::
 
   cts_pre: core_clk trunk of 5 levels, 436 tap buffers in 32 regions
