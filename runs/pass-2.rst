@@ -195,9 +195,12 @@ beside the sign-off run and was stopped by the kernel when the machine ran
 out of memory in its detailed routing (44.3 GB resident). Its repair had
 resized 53 cells, added 335 buffers against the slew misses and 124 hold
 buffers, and brought the flow's estimate to +20.8 ps setup and +5.0 ps hold
-on the extracted parasitics. It is not part of this record, and sign-off
-still reads the database before it. Detailed routing of an ECO on this block
-needs the machine to itself.
+on the extracted parasitics. A second start, beside a CI run only, repeated the same repair and
+reached 20% of its first routing iteration with no violation, but filled
+the memory (47 GB and 10 GB of swap) and was stopped to keep the CI run
+alive. Neither start is part of this record, and sign-off still reads the
+database before the ECO. Detailed routing of an ECO on this block rebuilds
+the router's whole model and needs the machine to itself.
 
 The misses are left to that ECO and to the next changes of the flow: buffers
 at the scan ports, smaller leaf groups on the control clock, a denser

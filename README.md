@@ -87,8 +87,8 @@ reference model's 30 tests pass.
   SS and 31.7 ps at FF (scan inputs), with 1,050 pins over the slew limit on
   long nets. The ECO stage (`make flow-eco`) repairs them on the routed
   database. Its first run reached +20.8 ps setup and +5.0 ps hold in the
-  flow's estimate, and was stopped by the kernel for lack of memory in its
-  detailed routing, which ran beside a sign-off run.
+  flow's estimate, and was stopped for lack of memory in its detailed routing, which
+  needs the machine to itself (about 45 GB).
 - The core clock tree reads 296 to 422 ps with 126 ps of skew on the routed
   SPEF, against 350 and 80 ps. About 300 ps is spent from the port to the
   taps.
