@@ -31,8 +31,9 @@ checkout to reach GDS and a complete `signoff run` in both modes. It ran
 from commit `d013cfe`, and its finishing stage was redone with the net
 renaming of commit `0d6ec9c`. Global routing finished without overflow and
 detailed routing with no violation. Sign-off passed 16 groups, among them
-equivalence, LVS, antennas, routing, the gate-level bench, crossings,
-structure and power. Setup and hold timing, electrical rules, the control
+equivalence, crossings and structure. Seven more (LVS, antennas, routing,
+the gate-level bench, power, corners and parasitics) had every item met and
+failed only on their pending rows from pass-1, which are now removed. Setup and hold timing, electrical rules, the control
 clock's pin slew, IR drop, two DRC markers and the run record are open, and
 each stands in `signoff/pending` with its figure and cause. The own scan
 shift, four-state reset and Vt checks pass. The core clock tree and the
