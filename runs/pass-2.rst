@@ -198,9 +198,12 @@ buffers, and brought the flow's estimate to +20.8 ps setup and +5.0 ps hold
 on the extracted parasitics. A second start, beside a CI run only, repeated the same repair and
 reached 20% of its first routing iteration with no violation, but filled
 the memory (47 GB and 10 GB of swap) and was stopped to keep the CI run
-alive. Neither start is part of this record, and sign-off still reads the
-database before the ECO. Detailed routing of an ECO on this block rebuilds
-the router's whole model and needs the machine to itself.
+alive. A third start, alone on the machine, read about one million guides, so
+its detailed routing worked on the whole design and not only on the 1,155
+touched nets. Halfway through its first iteration it reported 4,828,135
+violations with the memory and 12 GB of swap full, and was stopped. The ECO
+stage is therefore faulty as written, and none of the three starts is part
+of this record. Sign-off reads the database before the ECO.
 
 The misses are left to that ECO and to the next changes of the flow: buffers
 at the scan ports, smaller leaf groups on the control clock, a denser

@@ -86,10 +86,11 @@ reference model's 30 tests pass.
 - Timing on the routed database misses setup at SS by 78.9 ps (write data
   into the bank 3 macros behind a 24-load `OR3x4`) and hold by 43.5 ps at
   SS and 31.7 ps at FF (scan inputs), with 1,050 pins over the slew limit on
-  long nets. The ECO stage (`make flow-eco`) repairs them on the routed
-  database. Its first run reached +20.8 ps setup and +5.0 ps hold in the
-  flow's estimate, and was stopped for lack of memory in its detailed routing, which
-  needs the machine to itself (about 45 GB).
+  long nets. The ECO stage (`make flow-eco`) is meant to repair them on the
+  routed database. Its repair reached +20.8 ps setup and +5.0 ps hold in
+  the flow's estimate, but its detailed routing reroutes the whole design
+  instead of the 1,155 touched nets (4.8 million violations halfway through
+  the first iteration, memory full), so the stage is faulty as written.
 - The core clock tree reads 296 to 422 ps with 126 ps of skew on the routed
   SPEF, against 350 and 80 ps. About 300 ps is spent from the port to the
   taps.
@@ -128,7 +129,7 @@ uses). It runs:
 Other targets: `make place` (through detailed placement), `make final`
 (clock tree, routing, extraction and GDS), `make model` (the two Murphi
 models, outside CI), `make flow-eco` (slew, setup and hold repair on the routed
-database, as the flow variant `eco`; no run has completed) and `make signoff` (every
+database, as the flow variant `eco`; faulty as written, see the open items) and `make signoff` (every
 stage from a clean checkout, then the full sign-off run and the own scripts:
 scan shift, four-state reset simulation, clock insertion and skew, Vt mix and
 utilization, and the kit-update margin). Each flow stage is redone only when
