@@ -112,3 +112,11 @@ max    = 5
 [[goal]]
 figure = "bench_read_first_row_cycles"
 max    = 5
+
+# ---------------------------------------------------------------------------
+# Outline, frozen with the RTL: 228.096 x 339.120 um die at 48% utilization
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 77352
