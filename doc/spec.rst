@@ -186,7 +186,8 @@ Unit                       Count   Function
 ``host_axi_master``        1       AR, R, AW, W and B channel logic.
 ``context_bank``           WAYS    Four data macros, bank arbiter, input and output registers.
 ``read_crossbar``          1       Bank outputs to TX read, RX read and write-back.
-``write_crossbar``         1       TX update, RX update and fill to the banks.
+``write_crossbar``         1       TX update, RX update and fill to the banks, with one-hot
+                                   selects registered at every macro.
 ``engine_read_port``       2       Read request register and response buffer.
 ``engine_write_port``      2       Row update request register.
 ``control_regs``           1       AXI4-Lite slave, registers, statistics and error flags.
@@ -280,6 +281,14 @@ writes a row within a fixed number of cycles of its R beat. The beat and its
 ID are registered at the handshake edge. The slot handle is looked up from the
 registered ID and registered with a second copy of the data at the next edge,
 and the bank writes the row at the edge after that.
+
+The write crossbar picks each macro's write data from the fill, TX and RX
+rows. Every macro has its own one-hot select registers for the three
+sources, loaded at the same edge as the fill and TX request registers from
+their next state, so that each select net drives only the 128 data bits of
+one macro. Fill wins over TX, and RX is taken when neither claims the bank.
+In run pass-2 the fill and TX request registers drove the selects of all 16
+macros, which gave the worst setup path at SS.
 
 5 Slot protocol
 ===============
@@ -376,6 +385,11 @@ each returning beat to the fill path. A write-back reads the victim's two rows
 through the read crossbar into the buffer and sends them as one burst once
 both are there. The table keeps the connection of each write-back until its
 write response.
+
+WDATA is taken from the buffer's two rows by the beat. Sixteen copies of the
+WLAST register each select the row for 32 bits of WDATA, so that no select
+net spans the 512 outputs. In run pass-2 one register drove all of them and
+the output budget at SS was missed by 23 ps.
 
 The host fabric is shared with the chip's other instance and is not reset with
 this block's core. The host interface therefore keeps its state through a
@@ -526,6 +540,24 @@ M7, which the macros do not block.
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9
 carry the power mesh, and the block's supply pins are its M9 straps.
+
+The grid is given in the following table. M7 to M9 stand at 10.8 um so that
+a strap crosses every macro, because at 21.6 um (run pass-2) the tag macros
+lay between two M7 straps and drew their current over 10 um of M6, which gave
+3.50% of drop. The core M5 straps at 5.4 um keep the clock trunk buffers in
+the macro channels within 3 um of a strap.
+
+=====  ========  ==========  ===========================================
+Layer  Width um  Pitch um    Use
+=====  ========  ==========  ===========================================
+M1     0.018     0.54        Followpin rails
+M2     0.018     0.54        Followpin rails
+M5     0.12      5.4 / 2.7   Core straps / straps over the macros' M4 pins
+M6     0.288     10.8        Core straps
+M7     0.544     10.8        Core straps
+M8     1.6       10.8        Mesh
+M9     1.6       10.8        Mesh and supply pins
+=====  ========  ==========  ===========================================
 
 Both clocks enter at the middle of the west edge, which keeps the farthest
 register about 370 um of route from the port. The core clock trunk runs on M6

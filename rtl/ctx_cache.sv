@@ -309,7 +309,7 @@ module ctx_cache #(
   logic [2:0]   aw_id;
   logic [23:0]  aw_conn;
   logic         aw_take;
-  logic         w_row;
+  logic [15:0]  w_row;
   logic [511:0] w_data;
   logic         w_done;
   logic         b_valid;
@@ -376,6 +376,8 @@ module ctx_cache #(
   logic [511:0] rx_rd_crossbar_data;
 
   // banks
+  logic [WAYS-1:0]     fill_select_next;
+  logic [WAYS-1:0]     tx_wr_select_next;
   logic [WAYS-1:0]     bank_wbrd_grant;
   logic [WAYS-1:0]     bank_tx_wr_grant;
   logic [WAYS-1:0]     bank_rx_wr_grant;
@@ -611,7 +613,9 @@ module ctx_cache #(
   // Host interface
   // --------------------------------------------------------------------------
 
-  fetch_tracker u_fetch_tracker (
+  fetch_tracker #(
+    .WAYS (WAYS)
+  ) u_fetch_tracker (
     .clk              (core_clk),
     .rst_n            (tracker_rst_n),
     .host_rst_n       (host_reset_n),
@@ -635,6 +639,7 @@ module ctx_cache #(
     .fill_valid       (fill_valid),
     .fill_handle      (fill_handle),
     .fill_row         (fill_row),
+    .fill_select_next (fill_select_next),
     .fill_done_valid  (fill_done_valid),
     .fill_done_handle (fill_done_handle),
     .fill_done_error  (fill_done_error),
@@ -805,7 +810,8 @@ module ctx_cache #(
     .bank_handle           (tx_wr_bank_handle),
     .bank_row              (tx_wr_bank_row),
     .bank_data             (tx_wr_bank_data),
-    .bank_grant            (bank_tx_wr_grant)
+    .bank_grant            (bank_tx_wr_grant),
+    .bank_select_next      (tx_wr_select_next)
   );
 
   engine_read_port #(
@@ -864,7 +870,9 @@ module ctx_cache #(
     .bank_handle           (rx_wr_bank_handle),
     .bank_row              (rx_wr_bank_row),
     .bank_data             (rx_wr_bank_data),
-    .bank_grant            (bank_rx_wr_grant)
+    .bank_grant            (bank_rx_wr_grant),
+    // RX data is the crossbar's default and needs no select
+    .bank_select_next      ()
   );
 
   // --------------------------------------------------------------------------
@@ -874,16 +882,13 @@ module ctx_cache #(
   write_crossbar #(
     .WAYS (WAYS)
   ) u_write_crossbar (
-    .fill_valid      (fill_valid),
-    .fill_handle     (fill_handle),
-    .fill_data       (fill_data),
-    .tx_wr_request   (tx_wr_request),
-    .tx_wr_handle    (tx_wr_bank_handle),
-    .tx_wr_data      (tx_wr_bank_data),
-    .rx_wr_request   (rx_wr_request),
-    .rx_wr_handle    (rx_wr_bank_handle),
-    .rx_wr_data      (rx_wr_bank_data),
-    .bank_write_data (bank_write_data)
+    .clk               (core_clk),
+    .fill_select_next  (fill_select_next),
+    .fill_data         (fill_data),
+    .tx_wr_select_next (tx_wr_select_next),
+    .tx_wr_data        (tx_wr_bank_data),
+    .rx_wr_data        (rx_wr_bank_data),
+    .bank_write_data   (bank_write_data)
   );
 
   for (genvar b = 0; b < WAYS; b++) begin : g_bank

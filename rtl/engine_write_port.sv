@@ -36,7 +36,10 @@ module engine_write_port #(
   output logic [8:0]      bank_handle,
   output logic            bank_row,
   output logic [511:0]    bank_data,
-  input  logic [WAYS-1:0] bank_grant
+  input  logic [WAYS-1:0] bank_grant,
+
+  // bank of the head entry after the next edge
+  output logic [WAYS-1:0] bank_select_next
 );
 
   // --------------------------------------------------------------------------
@@ -181,6 +184,33 @@ module engine_write_port #(
       next_row    <= wr_row;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Bank select for the write crossbar
+  // --------------------------------------------------------------------------
+
+  // The crossbar registers its own selects from the head entry's bank at
+  // every macro, at the same edge as the head registers, so that no select
+  // net spans the banks. The bank is formed for both grant outcomes like the
+  // entry state, and the late grant picks one at the end.
+  logic [1:0]           load_way;
+  logic [1:0][WAYS-1:0] bank_select_case;
+
+  assign load_way = next_valid ? next_handle[8:7] : wr_handle[8:7];
+
+  always_comb begin
+    for (int granted = 0; granted < 2; granted++) begin
+      for (int b = 0; b < WAYS; b++) begin
+        if (head_load_case[granted]) begin
+          bank_select_case[granted][b] = head_valid_case[granted] && load_way == 2'(b);
+        end else begin
+          bank_select_case[granted][b] = head_valid_case[granted] && head_handle[8:7] == 2'(b);
+        end
+      end
+    end
+  end
+
+  assign bank_select_next = bank_select_case[grant] & {WAYS{rst_n}};
 
   // --------------------------------------------------------------------------
   // Data registers

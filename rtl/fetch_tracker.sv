@@ -2,51 +2,54 @@
 // fetch_tracker.sv    Outstanding host reads and fill completion
 // ============================================================================
 
-module fetch_tracker (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         host_rst_n,
+module fetch_tracker #(
+  parameter int WAYS = 4
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            host_rst_n,
 
   // claim in A4
-  input  logic         claim_valid,
-  input  logic [6:0]   claim_set,
-  input  logic [1:0]   claim_way,
-  input  logic [23:0]  claim_conn,
-  input  logic         claim_dirty,
-  input  logic [2:0]   wb_alloc_index,
+  input  logic            claim_valid,
+  input  logic [6:0]      claim_set,
+  input  logic [1:0]      claim_way,
+  input  logic [23:0]     claim_conn,
+  input  logic            claim_dirty,
+  input  logic [2:0]      wb_alloc_index,
 
   // write-back table
-  input  logic [7:0]   wb_pending,
-  input  logic [7:0]   wb_failed,
-  input  logic [7:0]   wb_buffered,
-  input  logic [191:0] wb_conn,
+  input  logic [7:0]      wb_pending,
+  input  logic [7:0]      wb_failed,
+  input  logic [7:0]      wb_buffered,
+  input  logic [191:0]    wb_conn,
 
   // read address request
-  output logic         ar_valid,
-  output logic [4:0]   ar_id,
-  output logic [23:0]  ar_conn,
-  input  logic         ar_take,
+  output logic            ar_valid,
+  output logic [4:0]      ar_id,
+  output logic [23:0]     ar_conn,
+  input  logic            ar_take,
 
   // read data beat, registered
-  input  logic         r_valid,
-  input  logic [4:0]   r_id,
-  input  logic         r_error,
+  input  logic            r_valid,
+  input  logic [4:0]      r_id,
+  input  logic            r_error,
 
   // fill toward the banks
-  output logic         fill_valid,
-  output logic [8:0]   fill_handle,
-  output logic         fill_row,
+  output logic            fill_valid,
+  output logic [8:0]      fill_handle,
+  output logic            fill_row,
+  output logic [WAYS-1:0] fill_select_next,
 
   // fill completion toward the slot controller
-  output logic         fill_done_valid,
-  output logic [8:0]   fill_done_handle,
-  output logic         fill_done_error,
+  output logic            fill_done_valid,
+  output logic [8:0]      fill_done_handle,
+  output logic            fill_done_error,
 
   // claim resources and status
-  output logic         free_one,
-  output logic         free_two,
-  output logic         freed,
-  output logic [5:0]   busy
+  output logic            free_one,
+  output logic            free_two,
+  output logic            freed,
+  output logic [5:0]      busy
 );
 
   // Entry 2p fetches row 0 and entry 2p+1 row 1 of the slot held by pair p.
@@ -173,17 +176,30 @@ module fetch_tracker (
   // The slot is looked up from the registered R ID, so no logic sits behind
   // the m_axi_rid port. The entry is still ISSUED in this cycle, because its
   // R response retires it only at the next edge.
+  logic       fill_next;
+  logic [8:0] fill_handle_next;
+
+  assign fill_next        = r_valid && rst_n && entry_state[r_id] == ISSUED;
+  assign fill_handle_next = pair_handle[r_id[4:1]];
+
   always_ff @(posedge clk) begin
     if (!host_rst_n) begin
       fill_valid <= 1'b0;
     end else begin
-      fill_valid <= r_valid && rst_n && entry_state[r_id] == ISSUED;
+      fill_valid <= fill_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_handle <= pair_handle[r_id[4:1]];
+    fill_handle <= fill_handle_next;
     fill_row    <= r_id[0];
+  end
+
+  // The write crossbar registers its own selects from the fill bank at every
+  // macro. A host reset always comes with the core reset in rst_n, so
+  // fill_next is already low whenever fill_valid is cleared.
+  for (genvar b = 0; b < WAYS; b++) begin : g_fill_select
+    assign fill_select_next[b] = fill_next && fill_handle_next[8:7] == 2'(b);
   end
 
   // --------------------------------------------------------------------------

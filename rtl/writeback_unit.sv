@@ -45,7 +45,7 @@ module writeback_unit (
   output logic [2:0]    aw_id,
   output logic [23:0]   aw_conn,
   input  logic          aw_take,
-  input  logic          w_row,
+  input  logic [15:0]   w_row,
   output logic [511:0]  w_data,
   input  logic          w_done,
   input  logic          b_valid,
@@ -226,7 +226,9 @@ module writeback_unit (
     end
   end
 
-  assign w_data = w_row ? g_row[1].data : g_row[0].data;
+  for (genvar lane = 0; lane < 16; lane++) begin : g_w_lane
+    assign w_data[lane*32 +: 32] = w_row[lane] ? g_row[1].data[lane*32 +: 32] : g_row[0].data[lane*32 +: 32];
+  end
 
   // --------------------------------------------------------------------------
   // Entry update
