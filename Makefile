@@ -16,7 +16,7 @@ export NUM_CORES ?= $(JOBS)
 # CI entry point
 # ----------------------------------------------------------------------------
 
-ci: check-function check-model ci-flow early check-cases
+ci: check-function check-model ci-flow early check-cases check-cases-kit
 
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
@@ -34,9 +34,6 @@ check-cases: ci-flow
 	! python3 scripts/reset_xsim.py tests/cases/reset_xsim_unreset.v --work $(CASES)/reset_xsim
 	! CLOCK_DB=tests/cases/clock_tree_deep.v openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
 	! openroad -python -exit -no_init scripts/cell_mix.py tests/cases/cell_mix_slvt.def
-	! python3 scripts/scale_spef.py tests/cases/scale_spef_bad.spef 1.15 $(CASES)/scaled.spef
-	! WHATIF_DB=$(GP_DB) WHATIF_CORNER=SS WHATIF_SDC=tests/cases/cap_whatif_tight.sdc \
-	  openroad -exit -no_init -threads 2 scripts/cap_whatif.tcl > $(CASES)/cap_whatif.log
 	! FLOW_HOME=$(FLOW_HOME) BLOCK_ROOT=$(CURDIR) FLOW_DB=$(GP_DB) FLOW_MODE=func \
 	  FLOW_SDC=tests/cases/sdc_unmatched_port.sdc openroad -exit -no_init -threads 2 flow/check_flow.tcl
 	for fault in pin macro; do \
@@ -67,9 +64,10 @@ include flow/flow.mk
 early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+FINAL_DB   := $(FLOW_ECO)/6_final.odb
+FINAL_SPEF := $(FLOW_ECO)/6_final.spef
 OWN        := build/own
+SIGNOFF_OUT := build/signoff/ctx_cache
 
 # Every check runs, and the target fails at the end if any failed
 signoff: final
@@ -78,7 +76,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: own-scan own-reset own-clock own-cells own-margin
+own-checks: own-scan own-reset own-clock own-cells own-margin check-cases-margin
 
 own-scan:
 	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN)/scan_shift
@@ -86,23 +84,34 @@ own-scan:
 own-reset:
 	python3 scripts/reset_xsim.py $(FINAL_DB) --work $(OWN)/reset_xsim
 
+# Insertion and skew on sign-off's parasitics, every corner and mode
 own-clock:
-	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
+	status=0; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	      openroad -exit -no_init -threads 2 scripts/clock_tree.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 own-cells:
 	openroad -python -exit -no_init scripts/cell_mix.py $(FINAL_DB)
 
-# Kit-update margin: SS setup with every capacitance 15% up, TT clock slew
-own-margin:
+# Kit-update margin: timing with M2 to M5 capacitance 15% up
+own-margin: kit-update
 	mkdir -p $(OWN)/margin
-	python3 scripts/scale_spef.py $(FINAL_SPEF) 1.15 $(OWN)/margin/raised.spef
+	rm -f $(OWN)/margin/raised.spef
 	status=0; \
-	WHATIF_DB=$(FINAL_DB) WHATIF_SPEF=$(OWN)/margin/raised.spef WHATIF_CORNER=SS \
-	  openroad -exit -no_init -threads 4 scripts/cap_whatif.tcl > $(OWN)/margin/ss.log || status=1; \
-	WHATIF_DB=$(FINAL_DB) WHATIF_SPEF=$(FINAL_SPEF) WHATIF_CORNER=TT \
-	  openroad -exit -no_init -threads 4 scripts/cap_whatif.tcl > $(OWN)/margin/tt.log || status=1; \
-	grep -h "^PASS\|^FAIL" $(OWN)/margin/ss.log $(OWN)/margin/tt.log; \
+	for corner in SS FF TT; do \
+	  WHATIF_DB=$(FINAL_DB) WHATIF_SPEF=$(OWN)/margin/raised.spef WHATIF_CORNER=$$corner \
+	    openroad -exit -no_init -threads 3 scripts/cap_whatif.tcl > $(OWN)/margin/$$corner.log || status=1; \
+	done; \
+	grep -h "^PASS\|^FAIL" $(OWN)/margin/SS.log $(OWN)/margin/FF.log $(OWN)/margin/TT.log; \
 	exit $$status
+
+include eco/eco.mk
 
 clean:
 	rm -rf build/*

@@ -75,6 +75,11 @@ export POST_RESIZE_TCL        = $(BLOCK_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(BLOCK_ROOT)/flow/connect_supplies.tcl
 export SKIP_REPORT_METRICS    = 1
 
+# Repairs aim 20% under the slew and capacitance limits, because the
+# placement estimate of long nets fell short of extraction at SS.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 
 # Settings from the clock tree on, kept apart so that a change there does not
 # start synthesis again

@@ -32,7 +32,7 @@ export HOLD_SLACK_MARGIN      = 5
 # ----------------------------------------------------------------------------
 
 export MIN_CLK_ROUTING_LAYER  = M4
-export POST_GLOBAL_ROUTE_TCL  = $(BLOCK_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(BLOCK_ROOT)/flow/grt_post.tcl
 
 # The stock repair after global routing was stopped after 25 minutes in run
 # route-1 (hold -118 ps on 6,816 endpoints, still falling slowly), and a
@@ -44,6 +44,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Bounds the detailed router's run time; violations left after the last
 # iteration are written to 5_route_drc.rpt and read by sign-off.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Threads of the routed ECO round's detailed routing, chosen from its
+# measured memory
+export ECO_ROUTE_THREADS      = 4
 
 # ----------------------------------------------------------------------------
 # Finishing

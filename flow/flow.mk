@@ -26,7 +26,7 @@ FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
 
 .PHONY: place final ci-flow flow-synth flow-floorplan flow-macros flow-taps \
         flow-pdn flow-global-place flow-resize flow-detail-place flow-cts \
-        flow-global-route flow-detail-route flow-finish flow-eco flow-eco-finish \
+        flow-global-route flow-detail-route flow-finish flow-eco-parasitics flow-eco flow-eco-finish \
         flow-check-global \
         flow-check-detail
 
@@ -104,7 +104,7 @@ flow-cts: flow-detail-place
 
 flow-global-route: flow-cts
 	$(FLOW_STAGE) global-route $(FLOW_RESULTS)/5_1_grt.odb \
-	  $(FLOW_STAMPS)/cts.sha $(FLOW_LAYOUT) flow/connect_supplies.tcl -- \
+	  $(FLOW_STAMPS)/cts.sha $(FLOW_LAYOUT) flow/grt_post.tcl flow/connect_supplies.tcl -- \
 	  '$(ORFS) do-5_1_grt'
 
 flow-detail-route: flow-global-route
@@ -125,18 +125,27 @@ flow-finish: flow-detail-route
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
+# The round reads the parasitics that sign-off extracts from the finished
+# database, so the sign-off command is run on that database alone first.
 # The repaired database is a flow variant of its own, finished by the stock
 # steps from 5_route.odb on.
-FLOW_ECO := $(FLOW_BUILD)/results/asap7/ctx_cache/eco
-ORFS_ECO  = $(ORFS) FLOW_VARIANT=eco
+FLOW_ECO     := $(FLOW_BUILD)/results/asap7/ctx_cache/eco
+ECO_EXTRACT  := build/signoff/base-parasitics
+ORFS_ECO      = $(ORFS) FLOW_VARIANT=eco
 
-flow-eco: flow-detail-route
+flow-eco-parasitics: flow-finish
+	$(FLOW_STAGE) eco-parasitics $(ECO_EXTRACT)/parasitics/SS.spef \
+	  $(FLOW_STAMPS)/finish.sha signoff/ctx_cache.toml signoff/ctx_cache.limits.toml -- \
+	  'signoff run signoff/ctx_cache.toml -D variant=base --only parasitics -j $(FLOW_THREADS) --out $(ECO_EXTRACT)'
+
+flow-eco: flow-eco-parasitics
 	$(FLOW_STAGE) eco $(FLOW_ECO)/5_route.odb \
-	  $(FLOW_STAMPS)/detail-route.sha $(FLOW_LAYOUT) flow/eco_hold.tcl -- \
+	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl -- \
 	  'mkdir -p $(FLOW_ECO) \
-	   && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_route_in.odb \
-	   && cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_route_in.sdc \
-	   && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco'
+	   && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/eco_in.odb \
+	   && cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/eco_in.sdc \
+	   && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef"'
 
 flow-eco-finish: flow-eco
 	$(FLOW_STAGE) eco-finish $(FLOW_ECO)/6_final.gds \
@@ -169,4 +178,4 @@ ci-flow: flow-check-global
 
 place: flow-check-detail
 
-final: flow-finish
+final: flow-eco-finish

@@ -151,6 +151,22 @@ dict set chains $control_chain [serpentine $control_flops]
 # Stitch
 # ----------------------------------------------------------------------------
 
+# The stock port buffers are inserted at the floorplan, before the chains
+# exist, so each scan port gets its own buffer here, placed at its pin.
+proc port_buffer {port input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master [string map {[ _ ] {}} [$port getName]]_buffer]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # SDFH has only QN, so each flop inverts the shifted data. The chain order
 # goes to scan_chains.txt for the shift simulation.
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -160,11 +176,13 @@ dict for {chain flops} $chains {
   }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+  port_buffer $scan_in $port_net $net
 
   set position 0
   foreach inst $flops {
@@ -182,7 +200,9 @@ dict for {chain flops} $chains {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set out_net [odb::dbNet_create $block scan_out_${chain}_port]
+  $scan_out connect $out_net
+  port_buffer $scan_out $net $out_net
   if {$old ne "NULL"} {
     prune $old
   }

@@ -10,10 +10,15 @@ patience = 4
 # second core_clk edge, so paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# The signed-off database is the routed ECO's. The ECO round reads the
+# parasitics of the database before it, with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/ctx_cache/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ctx_cache/base/6_final.odb"
-gds   = "build/flow/results/asap7/ctx_cache/base/6_final.gds"
+odb   = "build/flow/results/asap7/ctx_cache/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/ctx_cache/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

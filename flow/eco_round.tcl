@@ -1,0 +1,345 @@
+# ============================================================================
+# eco_round.tcl    Routed ECO round on the final database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+
+set ::clock_tree_built 1
+source $::env(BLOCK_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set round_start [clock seconds]
+
+proc round_log {text} {
+  puts "eco: $text"
+}
+
+proc save_step {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  round_log "saved $name.odb after [expr {[clock seconds] - $::round_start}] s"
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# The database is not extracted here, because extract_parasitics drops the
+# router's patches and the next detailed routing then finds min-area
+# markers on nearly every net.
+foreach {corner file} $::env(ECO_SPEF) {
+  read_spef -corner $corner $file
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Reference state
+# ----------------------------------------------------------------------------
+
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [$wire getLength]/[$wire count]
+}
+
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  dict set locations $name [$inst getLocation]
+}
+set signatures [dict create]
+set wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+  dict set wires [$net getName] [wire_signature $net]
+}
+
+# ----------------------------------------------------------------------------
+# Edits and repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
+}
+
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+save_step eco_1_repair
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Cells that kept their master are locked, so only new and resized ones
+# move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    continue
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+save_step eco_2_place
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+# A Vt swap keeps the footprint and the pin shapes, so its nets keep their
+# wires. Any other change of master, a move or a new pin list reroutes the
+# net.
+set new_cells 0
+set changed_cells 0
+set swapped_cells 0
+set changed {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    incr new_cells
+  } elseif {[dict get $masters $name] eq $master && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  } elseif {[footprint [dict get $masters $name]] eq [footprint $master] && [dict get $locations $name] eq [$inst getLocation]} {
+    incr swapped_cells
+    continue
+  } else {
+    incr changed_cells
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+round_log "$new_cells new cells, $changed_cells resized or moved, $swapped_cells Vt swaps in place"
+round_log "[dict size $touched] nets touched by the edits"
+
+# Neighbours' pin vias and patches next to a new cell broke spacing to its
+# pins, and the router could then not rip those nets up without guides
+# (5,100 violations and DRT-1231 in the first pass-2 round). Every net with
+# a pin on a cell within a micron of a changed cell is rerouted too, on the
+# guides of its original global route.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low [expr {[$box yMin] - $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
+    for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $bins $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
+            [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+round_log "$neighbours neighbour nets added, [dict size $touched] nets to reroute"
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental
+
+set unguided 0
+foreach net [dict values $touched] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "eco: $unguided touched nets have no global route guides"
+}
+
+# Guides stay in the database after routing, and the detailed router
+# reroutes every net that has them (4.8 million violations halfway through
+# the first iteration of the pass-2 ECO). Only the rerouted nets keep
+# theirs. The others' guides are kept aside for a retry.
+set saved_guides [dict create]
+set guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $touched [$net getName]]} {
+    incr guides [llength [$net getGuides]]
+    continue
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+                     [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] > 0} {
+    dict set saved_guides [$net getName] $boxes
+    $net clearGuides
+  }
+}
+round_log "$guides guides kept on the rerouted nets"
+save_step eco_3_grt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# it was not given. That net loses its wires, gets its guides back, and the
+# routing starts again. The router keeps about a quarter of the die's
+# workers in memory whatever the number of nets (42 GB at 20% of the first
+# iteration for 3,000 nets), so the thread count follows the memory left.
+set_thread_count $::env(ECO_ROUTE_THREADS)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
+                  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+set route_log $::env(LOG_DIR)/5_4_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $route_log]
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  after 2000
+  set log [open $route_log]
+  seek $log $log_start
+  set text [read $log]
+  close $log
+  set cleared 0
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set parts [split $pin_name /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [lindex $parts end]] getNet]
+    if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach entry [dict get $saved_guides [$net getName]] {
+      lassign $entry layer via_layer x_low y_low x_high y_high
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+    }
+    dict set touched [$net getName] $net
+    incr cleared
+  }
+  if {$cleared == 0} {
+    error $message
+  }
+  round_log "attempt $attempt stopped on DRT-1231, $cleared more nets rerouted"
+}
+
+set rerouted 0
+set rerouted_untouched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $wires $name] || [dict get $wires $name] ne [wire_signature $net]} {
+    incr rerouted
+    if {![dict exists $touched $name]} {
+      incr rerouted_untouched
+    }
+  }
+}
+round_log "$rerouted nets have new wires, $rerouted_untouched of them untouched by the edits"
+save_step eco_4_route
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+round_log "round done in [expr {[clock seconds] - $round_start}] s"
+
+write_db $results/5_route.odb
+write_sdc -no_timestamp $results/5_route.sdc
