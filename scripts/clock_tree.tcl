@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl    Clock insertion delay and skew at SS
+# clock_tree.tcl    Clock insertion delay and skew per corner
 # ============================================================================
 
 # The specification's clock tree limits, in ps
@@ -35,9 +35,16 @@ if {![info exists ::env(CLOCK_DB)] || ![file isfile $::env(CLOCK_DB)]} {
 }
 set design $::env(CLOCK_DB)
 
-set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+  stop "CLOCK_CORNER must be SS, TT or FF and CLOCK_MODE func or shift"
+}
+puts "INFO  corner $corner, mode $mode"
+
+set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]
 if {[llength $libraries] == 0} {
-  stop "no SS Liberty files under $platform/lib/NLDM"
+  stop "no $corner Liberty files under $platform/lib/NLDM"
 }
 foreach library $libraries {
   if {![string match *DFFHQN* $library]} {
@@ -68,8 +75,15 @@ if {[file extension $design] eq ".odb"} {
 
 # The SDC turns on propagated clocks once the tree is built.
 set ::clock_tree_built 1
-read_sdc $root/constraints/ctx_cache_func.sdc
+read_sdc $root/constraints/ctx_cache_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift mode every gated register would lose its arrival. The case on
+# scan_en is lifted, which leaves the clock network itself unchanged.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
