@@ -1,9 +1,9 @@
 # ============================================================================
-# cap_whatif.tcl    Kit-update margin: SS setup and TT clock slew
+# cap_whatif.tcl    Kit-update margin: timing with the raised wire RC
 # ============================================================================
 
-# The specification's margins for the kit update, in ps
-set slew_limit 55
+# The specification's clock-pin slew limit at TT, in ps
+set slew_limit 60
 
 set failures 0
 proc verdict {passed message} {
@@ -21,45 +21,81 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {WHATIF_DB WHATIF_CORNER} {
+set root [file normalize [file dirname [info script]]/..]
+
+foreach name {WHATIF_DB WHATIF_CORNER WHATIF_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
 set corner $::env(WHATIF_CORNER)
-if {$corner ni {SS TT}} {
-  stop "WHATIF_CORNER must be SS or TT, not $corner"
+if {$corner ni {SS TT FF}} {
+  stop "WHATIF_CORNER must be SS, TT or FF, not $corner"
 }
 if {![file isfile $::env(WHATIF_DB)]} {
   stop "$::env(WHATIF_DB) does not exist"
 }
-set spef ""
-if {[info exists ::env(WHATIF_SPEF)] && $::env(WHATIF_SPEF) ne ""} {
-  set spef $::env(WHATIF_SPEF)
-  if {![file isfile $spef]} {
-    stop "$spef does not exist"
-  }
+
+# A SPEF that is not there yet is extracted with the kit update's rules, or
+# with WHATIF_RULES, and written for the other corners to read.
+set spef $::env(WHATIF_SPEF)
+set rules $root/build/kit/rcx_patterns_kit.rules
+if {[info exists ::env(WHATIF_RULES)] && $::env(WHATIF_RULES) ne ""} {
+  set rules $::env(WHATIF_RULES)
+}
+if {![file isfile $spef] && ![file isfile $rules]} {
+  stop "extraction rules $rules do not exist (run scripts/kit_update.py)"
 }
 
 # ----------------------------------------------------------------------------
-# Design, libraries and parasitics
+# Libraries and design
 # ----------------------------------------------------------------------------
 
-set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]
-if {[llength $libraries] == 0} {
+# The platform ships a second, newer SIMPLE RVT view at FF. The flow and
+# sign-off read the older one, so only the first file of each kind is read.
+set libraries {}
+foreach library [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]] {
+  if {[string match *DFFHQN* $library]} {
+    continue
+  }
+  regexp {asap7sc7p5t_(\w+?)_nldm_} [file tail $library] -> kind
+  if {![dict exists $libraries $kind]} {
+    dict set libraries $kind $library
+  }
+}
+if {[dict size $libraries] == 0} {
   stop "no $corner Liberty files under $platform/lib/NLDM"
 }
-foreach library $libraries {
-  if {![string match *DFFHQN* $library]} {
-    read_liberty $library
-  }
+foreach library [dict values $libraries] {
+  read_liberty $library
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_db $::env(WHATIF_DB)
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+if {[file isfile $spef]} {
+  puts "INFO  parasitics read from $spef"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  if {![file isfile $spef]} {
+    stop "nothing extracted from $::env(WHATIF_DB), which may not be routed"
+  }
+  puts "INFO  parasitics extracted with $rules into $spef"
+}
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 
 set sdc $root/constraints/ctx_cache_func.sdc
 if {[info exists ::env(WHATIF_SDC)] && $::env(WHATIF_SDC) ne ""} {
@@ -68,33 +104,25 @@ if {[info exists ::env(WHATIF_SDC)] && $::env(WHATIF_SDC) ne ""} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# Without a SPEF the wires are estimated from placement, which serves only
-# the planted case on an unrouted database.
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set spef "placement estimate"
-}
-puts "INFO  $corner corner, parasitics from $spef, constraints from $sdc"
+puts "INFO  $corner corner, constraints from $sdc"
 
 # ----------------------------------------------------------------------------
-# SS: setup slack with the raised capacitance
+# Setup and hold slack
 # ----------------------------------------------------------------------------
 
-if {$corner eq "SS"} {
-  set failing [sta::endpoint_violation_count max]
-  # The STA's own unit is the second
-  set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+# The STA's own unit is the second
+foreach {check path} {setup max hold min} {
+  set slack [expr {[sta::worst_slack_cmd $path] * 1e12}]
   if {abs($slack) > 1e6} {
-    stop "no constrained setup path"
+    stop "no constrained $check path at $corner"
   }
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  set total [expr {[sta::total_negative_slack_cmd $path] * 1e12}]
+  set failing [sta::endpoint_violation_count $path]
+  report_checks -path_delay $path -group_path_count 5 -format end
+  report_checks -path_delay $path -fields {slew cap fanout} -digits 4
   verdict [expr {$slack >= 0}] \
-    [format "setup WNS %.1f ps at SS, %d endpoints failing, limit 0 ps" $slack $failing]
+    [format "%s WNS %.1f ps, TNS %.1f ps, %d endpoints failing at %s" \
+       $check $slack $total $failing $corner]
 }
 
 # ----------------------------------------------------------------------------
