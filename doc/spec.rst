@@ -568,28 +568,38 @@ over the outline.
 9.4 Clock trees
 ---------------
 
-The core clock tree is built by the flow's own script, in the levels given
-in the following table. Every register is one cell below a tap, so gated and
-free registers see the same number of stages.
+Both clock trees are built by the flow's own script, in the levels given in
+the following table. Every register is one cell below a tap, so gated and
+free registers see the same number of stages. The tree builder is called by
+the stage but given no net to build.
 
 ==========  ========================================================================
 Level       Structure
 ==========  ========================================================================
-Port        ``BUFx16f`` beside the west-edge pin
-Trunk       H-tree of ``BUFx16f`` from the core's centre, five levels, 32 regions,
-            one buffer for each branch of a node and at most six loads a buffer
-Taps        ``BUFx16f`` in each region, at most seven leaf loads each
-Leaves      ``BUFx16f`` for at most 32 free registers, or a copy of the clock gate
+Port        ``BUFx24`` beside each west-edge clock pin
+Trunk       H-tree from the core's centre over six splits (64 regions of 28 x 42 um),
+            ``BUFx24`` at splits 0, 1, 2 and 4, one for each branch of a node and at
+            most eight loads a buffer, trunk nets at double width and spacing
+Taps        ``BUFx16f`` at the centre of each region, at most seven weighted leaf
+            loads (a clock gate counts 2.5)
+Leaves      ``BUFx16f`` for at most 24 free registers, or a copy of the clock gate
             (``ICGx8DC``, same enable and test enable) for at most 24 gated
             registers, each group within 30 um (half perimeter)
 Macros      one ``BUFx16f`` beside each macro clock pin, driven from a tap
+Control     own leaves of at most 16 registers within 25 um, taps of at most four
+            leaves, two branch buffers
 ==========  ========================================================================
+
+A trunk node that falls inside a macro is moved to the nearest point clear of
+every macro, because the macros of a pair abut and the first edge found could
+be 27 um away. Clock wires are estimated on M6 in the tree stage, which came
+within 5 ps of a global route of the clock nets at the latest register.
 
 After the tree is built, taps and leaves whose registers all arrive more than
 20 ps ahead of the latest register are moved to smaller cells, to narrow the
 spread around the mean arrival that the port budgets count from. The control
-clock tree (170 registers) is built by the tree builder and delayed at its
-root until the middles of the two clocks' latency ranges are within 15 ps.
+clock is delayed ahead of its port buffer until the middles of the two
+clocks' latency ranges are within 15 ps.
 
 10 Margins and budgets
 ======================

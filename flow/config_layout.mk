@@ -6,12 +6,10 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The core clock's trunk and leaves are placed by cts_pre.tcl, so the tree
-# builder is given the control clock alone.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx16f_ASAP7_75t_L \
-                                -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
-                                -clk_nets ctl_clk_tree
+# Both trees are placed by cts_pre.tcl. The stage still calls the tree
+# builder, so it is handed the control clock's port net, whose one load is
+# the port buffer, and it skips that net (CTS-0041) and builds nothing.
+export CTS_ARGS               = -buf_list BUFx16f_ASAP7_75t_L -clk_nets ctl_clk
 export PRE_CTS_TCL            = $(BLOCK_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(BLOCK_ROOT)/flow/cts_post.tcl
 export BLOCK_FLOW_SDC         = $(BLOCK_ROOT)/flow/ctx_cache_flow.sdc

@@ -80,7 +80,7 @@ set slower [dict create \
   BUFx8_ASAP7_75t_L      BUFx5_ASAP7_75t_L \
   ICGx8DC_ASAP7_75t_L    ICGx5p33DC_ASAP7_75t_L \
   ICGx5p33DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L]
-foreach height {2 1 1 1} {
+foreach height {2 2 1 1 1} {
   array unset ::clock_cells
   set latest [lindex [subtree_latest [get_nets core_clk_tree]] 0]
   set swaps 0
@@ -102,26 +102,20 @@ foreach height {2 1 1 1} {
 # Control clock balance
 # ----------------------------------------------------------------------------
 
-# The control tree has 170 sinks and comes out 70 to 100 ps faster than
-# the core tree. Both clocks are related, so delay buffers are added at its
-# root until the middles of the two latency ranges are within 15 ps, to
-# keep hold repair off the crossings.
+# The control tree (170 registers under 17 leaves) comes out about 130 ps
+# earlier than the core tree. Both clocks are related, so delay buffers are
+# added ahead of its port buffer until the middles of the two latency
+# ranges are within 15 ps, to keep hold repair off the crossings. The port
+# buffer then still drives the tree.
 set port_buffer [$block findInst ctl_clk_port_buffer]
+set port_input  [$port_buffer findITerm A]
 set stages 0
 while {[latency_middle core_clk] - [latency_middle ctl_clk] > 15 && $stages < 16} {
-  set tree_net [[$port_buffer findITerm Y] getNet]
   lassign [$port_buffer getLocation] x y
-  set loads {}
-  foreach iterm [$tree_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set net [add_buffer $delay_master ctl_clk_delay_$stages $tree_net [expr {$x + 2 * $units}] $y]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set net [add_buffer $delay_master ctl_clk_delay_$stages [$port_input getNet] \
+    [expr {$x + 2 * ($stages + 1) * $units}] $y]
+  $port_input disconnect
+  $port_input connect $net
   estimate_parasitics -placement
   incr stages
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl    Clock port buffers, core clock trunk and leaf drivers
+# cts_pre.tcl    Clock port buffers, trunks, taps and leaf drivers
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -7,8 +7,10 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Clock wire estimate
-set_wire_rc -clock -layer M5
+# Clock wires are estimated at M6. That matched a global route of the clock
+# nets alone within 5 ps at the latest register, where M5 put the wide
+# trunk about 50 ps late.
+set_wire_rc -clock -layer M6
 
 # ----------------------------------------------------------------------------
 # Clock port buffers
@@ -16,7 +18,7 @@ set_wire_rc -clock -layer M5
 
 # The port's driver would otherwise charge the wire to the tree's root,
 # which sits near the middle of the core, and lose about 60 ps at SS.
-set port_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set port_master [$db findMaster BUFx24_ASAP7_75t_L]
 foreach clock {core_clk ctl_clk} {
   set port_net [$block findNet $clock]
   set buffer [odb::dbInst_create $block $port_master ${clock}_port_buffer]
@@ -51,13 +53,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A point inside a macro moves sideways to the nearer channel, because the
-# macros are narrow and tall.
-proc clear_of_macros {x y} {
+# A point inside a macro moves to the nearest edge of that macro that lies
+# outside every macro. Macros of a pair abut, so the nearer edge alone can
+# land in the neighbour and push a trunk node 27 um off its place.
+proc inside_macro {x y} {
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+      return $box
+    }
+  }
+  return {}
+}
+
+proc clear_of_macros {x y} {
+  set box [inside_macro $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set candidates [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                       [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance cx cy
+    if {[inside_macro $cx $cy] eq ""} {
+      return [list $cx $cy]
     }
   }
   return [list $x $y]
@@ -136,7 +156,7 @@ proc sinks_of {net} {
 # buffer, gated registers through a copy of their clock gate placed among
 # them. The gate then stands in for the leaf buffer, so gated and free
 # registers see the same number of stages.
-set free_limit   32
+set free_limit   24
 set gated_limit  24
 set leaf_span    [expr {30 * $units}]
 set leaf_master  [$db findMaster BUFx16f_ASAP7_75t_L]
@@ -243,13 +263,11 @@ puts [format "cts_pre: %d free leaf buffers, %d gates with %d copies, %d macro b
 # ----------------------------------------------------------------------------
 
 # An H-tree from the core's center, halving the longer side of its region
-# at each level. Level 0 is the center and the last level holds the taps.
-set trunk_levels  5
-set trunk_master  [$db findMaster BUFx16f_ASAP7_75t_L]
-
+# at each split. The 64 regions of the last split are 28 um by 42 um.
+set trunk_splits  6
 set regions [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 set level_regions [list $regions]
-for {set level 1} {$level <= $trunk_levels} {incr level} {
+for {set level 1} {$level <= $trunk_splits} {incr level} {
   set next {}
   foreach region $regions {
     lassign $region x0 y0 x1 y1
@@ -265,27 +283,6 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
   lappend level_regions $regions
 }
 
-# Leaf drivers go to the nearest tap region.
-set tap_leaves [dict create]
-foreach leaf $leaves {
-  lassign [[lindex $leaf 0] getLocation] x y
-  set best 0
-  set best_distance 1e18
-  set index 0
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    set distance [expr {abs($x - ($x0 + $x1) / 2.0) + abs($y - ($y0 + $y1) / 2.0)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  set pin [lindex $leaf 1]
-  set weight [expr {[[$pin getMTerm] getName] eq "CLK" ? 2.5 : 1.0}]
-  dict lappend tap_leaves $best [list $pin $x $y $weight]
-}
-
 proc connect_loads {net loads} {
   foreach iterm $loads {
     if {[$iterm getNet] ne "NULL"} {
@@ -295,62 +292,163 @@ proc connect_loads {net loads} {
   }
 }
 
-# A tap region with many leaves gets several tap buffers side by side, each
-# at the middle of its own leaves, so every tap drives a similar load. A
-# clock gate's pin (5.7 fF) weighs 2.5 buffer pins.
-set tap_limit 7
+# Leaf drivers join the last region that holds them. A clock gate's pin
+# (5.7 fF) weighs 2.5 buffer pins.
+set region_leaves [dict create]
+foreach leaf $leaves {
+  lassign [[lindex $leaf 0] getLocation] x y
+  set index 0
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      break
+    }
+    incr index
+  }
+  set pin [lindex $leaf 1]
+  set weight [expr {[[$pin getMTerm] getName] eq "CLK" ? 2.5 : 1.0}]
+  dict lappend region_leaves [expr {min($index, [llength $regions] - 1)}] [list $pin $x $y $weight]
+}
+
+# Taps stand at the center of their region, so that every tap is reached
+# over the same length of trunk. A region's leaves are split by place
+# among its taps, at most tap_limit to a tap.
+set tap_limit   7
+set tap_master  [$db findMaster BUFx16f_ASAP7_75t_L]
 set loads [dict create]
 set taps 0
-dict for {index region_leaves} $tap_leaves {
+dict for {index group_leaves} $region_leaves {
+  lassign [lindex $regions $index] x0 y0 x1 y1
   set part 0
-  foreach group [split_sinks $region_leaves $tap_limit 1e9] {
+  foreach group [split_sinks $group_leaves $tap_limit 1e9] {
     set name core_clk_tap_${index}_$part
-    set buffer [odb::dbInst_create $block $trunk_master $name]
+    set buffer [odb::dbInst_create $block $tap_master $name]
     set net [clock_net $name]
     [$buffer findITerm Y] connect $net
     connect_loads $net [lmap leaf $group {lindex $leaf 0}]
-    place_at $buffer {*}[centroid $group]
+    place_at $buffer [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
     dict lappend loads $index [$buffer findITerm A]
     incr part
     incr taps
   }
 }
 
-# Inner nodes are built from the bottom up, and a node whose regions hold
-# no load is left out. Each branch of a node gets a buffer of its own at the
-# node, so that no buffer drives both halves of the H, and a branch with more
-# than node_limit loads gets one buffer for each group of them.
-set node_limit 6
-for {set level [expr {$trunk_levels - 1}]} {$level >= 0} {incr level -1} {
+# Nodes hold buffers at the splits listed, from the leaves up. The short
+# lower splits are taken two at a time, because below about 50 um a
+# second buffer costs more than the wire it drives. Each branch of a node
+# gets a buffer of its own, so no buffer drives both halves of the H, and a
+# branch with more than node_limit loads gets one buffer for each group.
+set trunk_master  [$db findMaster BUFx24_ASAP7_75t_L]
+set buffered      {4 2 1 0}
+set node_limit    8
+set trunk_nets    {}
+set nodes         0
+set below         $trunk_splits
+foreach level $buffered {
+  set span [expr {1 << ($below - $level)}]
   set parent_loads [dict create]
   set index 0
   foreach region [lindex $level_regions $level] {
     lassign $region x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    set part 0
-    foreach child [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
-      if {![dict exists $loads $child]} {
+    foreach half {0 1} {
+      set branch {}
+      for {set child [expr {$index * $span + $half * $span / 2}]} \
+          {$child < $index * $span + ($half + 1) * $span / 2} {incr child} {
+        if {[dict exists $loads $child]} {
+          lappend branch {*}[dict get $loads $child]
+        }
+      }
+      if {[llength $branch] == 0} {
         continue
       }
       set placed {}
-      foreach iterm [dict get $loads $child] {
+      foreach iterm $branch {
         lappend placed [list $iterm {*}[lrange [[$iterm getInst] getLocation] 0 1]]
       }
+      set part 0
       foreach group [split_sinks $placed $node_limit 1e9] {
-        set name core_clk_trunk_${level}_${index}_$part
+        set name core_clk_trunk_${level}_${index}_${half}_$part
         set buffer [odb::dbInst_create $block $trunk_master $name]
         set net [clock_net $name]
         [$buffer findITerm Y] connect $net
         connect_loads $net [lmap load $group {lindex $load 0}]
         place_at $buffer $x $y
         dict lappend parent_loads $index [$buffer findITerm A]
+        lappend trunk_nets $net
+        incr nodes
         incr part
       }
     }
     incr index
   }
   set loads $parent_loads
+  set below $level
 }
 connect_loads $root_net [dict get $loads 0]
-puts "cts_pre: core_clk trunk of $trunk_levels levels, $taps tap buffers in [dict size $tap_leaves] regions"
+lappend trunk_nets $root_net
+
+# Trunk nets at double width and spacing
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts_pre: core_clk trunk of $nodes buffers at splits $buffered, $taps taps in [dict size $region_leaves] regions"
+
+# ----------------------------------------------------------------------------
+# Control clock tree
+# ----------------------------------------------------------------------------
+
+# The control registers get leaf buffers grouped as the core's free
+# registers are, with taps and two branch buffers above them.
+set control_limit  16
+set control_span   [expr {25 * $units}]
+set control_net    [$block findNet ctl_clk_tree]
+
+set control_leaves {}
+set index 0
+foreach group [split_sinks [sinks_of $control_net] $control_limit $control_span] {
+  set buffer [odb::dbInst_create $block $leaf_master ctl_clk_leaf_$index]
+  set net [clock_net ctl_clk_leaf_$index]
+  connect_loads $net [lmap sink $group {lindex $sink 0}]
+  [$buffer findITerm Y] connect $net
+  place_at $buffer {*}[centroid $group]
+  lassign [$buffer getLocation] x y
+  lappend control_leaves [list [$buffer findITerm A] $x $y]
+  incr index
+}
+
+set control_taps {}
+set part 0
+foreach group [split_sinks $control_leaves 4 [expr {40 * $units}]] {
+  set buffer [odb::dbInst_create $block $tap_master ctl_clk_tap_$part]
+  set net [clock_net ctl_clk_tap_$part]
+  connect_loads $net [lmap leaf $group {lindex $leaf 0}]
+  [$buffer findITerm Y] connect $net
+  place_at $buffer {*}[centroid $group]
+  lassign [$buffer getLocation] x y
+  lappend control_taps [list [$buffer findITerm A] $x $y]
+  incr part
+}
+
+# Two branch buffers at the middle of the taps' box, one for each half,
+# as at a node of the core trunk
+set xs [lmap tap $control_taps {lindex $tap 1}]
+set ys [lmap tap $control_taps {lindex $tap 2}]
+set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+set half [expr {int(ceil([llength $control_taps] / 2.0))}]
+set branch 0
+foreach group [split_sinks $control_taps $half 1e9] {
+  set buffer [odb::dbInst_create $block $trunk_master ctl_clk_trunk_$branch]
+  set net [clock_net ctl_clk_trunk_$branch]
+  connect_loads $net [lmap tap $group {lindex $tap 0}]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $control_net
+  place_at $buffer $x $y
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr branch
+}
+assign_ndr -ndr clock_trunk -net [$control_net getName]
+puts "cts_pre: ctl_clk $index leaf buffers under $part taps and $branch branch buffers"
