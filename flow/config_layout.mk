@@ -43,6 +43,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # iteration are written to 5_route_drc.rpt and read by sign-off.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# V1 keep-outs around the drawn CLK cuts of the clock gates, because the
+# deck's V1.S.2 corner rule (23 nm) is not in the technology LEF (pass-2:
+# 3 markers on the die, all at ICGx4DC CLK pins)
+export PRE_DETAIL_ROUTE_TCL   = $(BLOCK_ROOT)/flow/drt_guard.tcl
+
 # Threads of the routed ECO round's detailed routing, chosen from its
 # measured memory
 export ECO_ROUTE_THREADS      = 4

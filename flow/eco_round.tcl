@@ -272,6 +272,7 @@ save_step eco_3_grt
 # workers in memory whatever the number of nets (42 GB at 20% of the first
 # iteration for 3,000 nets), so the thread count follows the memory left.
 set_thread_count $::env(ECO_ROUTE_THREADS)
+source $::env(BLOCK_ROOT)/flow/drt_guard.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/5_4_eco.log

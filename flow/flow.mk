@@ -109,7 +109,7 @@ flow-global-route: flow-cts
 
 flow-detail-route: flow-global-route
 	$(FLOW_STAGE) detail-route $(FLOW_RESULTS)/5_route.odb \
-	  $(FLOW_STAMPS)/global-route.sha $(FLOW_LAYOUT) -- \
+	  $(FLOW_STAMPS)/global-route.sha $(FLOW_LAYOUT) flow/drt_guard.tcl -- \
 	  '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # ----------------------------------------------------------------------------
@@ -140,7 +140,7 @@ flow-eco-parasitics: flow-finish
 
 flow-eco: flow-eco-parasitics
 	$(FLOW_STAGE) eco $(FLOW_ECO)/5_route.odb \
-	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl -- \
+	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl -- \
 	  'mkdir -p $(FLOW_ECO) \
 	   && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/eco_in.odb \
 	   && cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/eco_in.sdc \
