@@ -69,10 +69,12 @@ FINAL_SPEF := $(FLOW_ECO)/6_final.spef
 OWN        := build/own
 SIGNOFF_OUT := build/signoff/ctx_cache
 
-# Every check runs, and the target fails at the end if any failed
+# Every check runs, and the target fails at the end if any failed. The run's
+# figures are written to runs/signoff.csv, which is committed with its run
+# record.
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) --record -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
