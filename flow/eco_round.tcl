@@ -171,11 +171,13 @@ round_log "[dict size $touched] nets touched by the edits"
 
 # Neighbours' pin vias and patches next to a new cell broke spacing to its
 # pins, and the router could then not rip those nets up without guides
-# (5,100 violations and DRT-1231 in the first pass-2 round). Every net with
-# a pin on a cell within a micron of a changed cell is rerouted too, on the
-# guides of its original global route.
+# (DRT-1231 in the first pass-2 round). Every net with a pin on a cell that
+# abuts a changed cell, or lies within 0.3 um of it in the same or a
+# touching row, is rerouted too, on the guides of its original global
+# route. A reach of a micron took in 27,427 nets and left 129,093
+# violations after the first iteration.
 set bin [expr {2 * [$block getDbUnitsPerMicron]}]
-set reach [expr {[$block getDbUnitsPerMicron]}]
+set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
 set bins [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
@@ -189,8 +191,8 @@ foreach inst $changed {
   set box [$inst getBBox]
   set x_low [expr {[$box xMin] - $reach}]
   set x_high [expr {[$box xMax] + $reach}]
-  set y_low [expr {[$box yMin] - $reach}]
-  set y_high [expr {[$box yMax] + $reach}]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
   for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
     for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
       if {![dict exists $bins $bx,$by]} {
