@@ -21,14 +21,55 @@ $(KIT_FILES) &: scripts/kit_update.py
 kit-update: $(KIT_FILES)
 
 # ----------------------------------------------------------------------------
+# ECO round on the pre-update database
+# ----------------------------------------------------------------------------
+
+# The round is the closure's routed round, run as flow variant kit with the
+# kit's RC for estimates and extraction, the banned masters replaced by
+# eco/kit_edits.tcl, and sign-off's parasitics of the pre-update database
+# extracted with the raised rules.
+FLOW_KIT    := $(FLOW_BUILD)/results/asap7/ctx_cache/kit
+KIT_EXTRACT := build/signoff/kit-parasitics
+ORFS_KIT     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+               NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=kit \
+               DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+               SET_RC_TCL=$(CURDIR)/$(KIT_DIR)/layer_rc.tcl \
+               RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns_kit.rules
+
+.PHONY: eco flow-kit-parasitics flow-kit flow-kit-finish
+
+flow-kit-parasitics: flow-eco-finish kit-update
+	$(FLOW_STAGE) kit-parasitics $(KIT_EXTRACT)/parasitics/SS.spef \
+	  $(FLOW_STAMPS)/eco-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
+	  'signoff run $(KIT_CONFIG) -D database=eco --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
+
+flow-kit: flow-kit-parasitics
+	$(FLOW_STAGE) kit $(FLOW_KIT)/5_route.odb \
+	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl eco/kit_edits.tcl -- \
+	  'mkdir -p $(FLOW_KIT) \
+	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_KIT)/eco_in.odb \
+	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
+	   && $(ORFS_KIT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
+	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef"'
+
+flow-kit-finish: flow-kit
+	$(FLOW_STAGE) kit-finish $(FLOW_KIT)/6_final.gds \
+	  $(FLOW_STAMPS)/kit.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  '$(ORFS_KIT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+
+eco: flow-kit-finish
+
+# ----------------------------------------------------------------------------
 # ECO database against the pre-update one
 # ----------------------------------------------------------------------------
 
-eco-compare: kit-update
+eco-compare: eco
 	openroad -python -exit -no_init scripts/eco_compare.py $(KIT_BEFORE) $(KIT_DB) \
 	  --banned $(KIT_DIR)/banned.txt --out build/eco/eco_changes.rst
 
-signoff-eco: kit-update
+signoff-eco: eco
 	status=0; \
 	signoff run $(KIT_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory eco-compare || status=1; \

@@ -12,10 +12,15 @@ related_clocks = [["core_clk", "ctl_clk"]]
 
 # The RTL is unchanged by the update, so the synthesized netlist is the
 # pre-update one.
+# The ECO round reads the raised-RC parasitics of the pre-update database,
+# with -D database=eco.
+[vars]
+database = "kit"
+
 [files]
 synth = "build/flow/results/asap7/ctx_cache/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ctx_cache/kit/6_final.odb"
-gds   = "build/flow/results/asap7/ctx_cache/kit/6_final.gds"
+odb   = "build/flow/results/asap7/ctx_cache/$database/6_final.odb"
+gds   = "build/flow/results/asap7/ctx_cache/$database/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Corners: M2 to M5 capacitance raised by the kit update
