@@ -114,6 +114,7 @@ own-margin: kit-update
 	exit $$status
 
 include eco/eco.mk
+include flow/views.mk
 
 clean:
 	rm -rf build/*

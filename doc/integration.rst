@@ -104,28 +104,207 @@ Load                    Count  Power each       Total
 ======================  =====  ===============  ===========
 256x128 data macro      16     3.0 mW           48.0 mW
 128x64 tag macro        2      1.0 mW           2.0 mW
-Standard cells                 workload run     set from the first power run
+Standard cells                 workload run     section 6.5
 ======================  =====  ===============  ===========
 
 6 Hand-off views
 ================
 
-The views are built by ``make`` from a clean checkout, for the pre-update
-database and for the kit-update ECO database. They are listed in the
-following table.
+``make views`` builds the hand-off views of a final database into
+``build/views/eco`` (the pre-update database) and ``build/views/kit`` (the
+kit-update ECO database). ``make views VIEW_DB=eco`` or ``VIEW_DB=kit`` builds
+one of them. Each view is built from its own database and that database's
+sign-off parasitics only, and a missing input stops the build. The views are
+listed in the following table.
 
-=========  ==============================================================
-View       Content
-=========  ==============================================================
-GDS        layout of the whole block
-LEF        outline, pins and obstructions
-Liberty    timing model at SS, TT and FF
-Netlist    final Verilog netlist
-SPEF       extracted parasitics
-SDC        constraints for ``func`` and ``shift``
-=========  ==============================================================
+=======================  ==========  =============================================
+File                     Corner      Content
+=======================  ==========  =============================================
+``ctx_cache.gds``                    layout, a copy of the flow's final GDS
+``ctx_cache.lef``                    abstract: outline, pins, blocked layers
+``ctx_cache_SS.lib``     SS          timing model, 0.63 V, 100 C
+``ctx_cache_TT.lib``     TT          timing model
+``ctx_cache_FF.lib``     FF          timing model
+``ctx_cache.v``                      gate netlist, without supply pins
+``ctx_cache_SS.spef``    SS          extracted parasitics of the netlist
+``ctx_cache_TT.spef``    TT          extracted parasitics
+``ctx_cache_FF.spef``    FF          extracted parasitics
+``ctx_cache_func.sdc``               functional mode constraints
+``ctx_cache_shift.sdc``              scan shift constraints
+=======================  ==========  =============================================
 
-The ECO database is handed off with a short list of what the ECO changed. No
-figures are available yet, and the views are not signed off. The block's
-Liberty model rests on the macros' typical-only timing, so its SS and FF
-figures are estimates.
+None of the views is committed. The build reads every view back and fails
+when one of the following does not hold.
+
+* The abstract has the die's size, and its signal pins are exactly the
+  netlist's port bits, beside ``VDD`` and ``VSS``.
+* The netlist links against the kit's cells and holds the 18 SRAM macros.
+* Each model reads in OpenSTA, has the same pins as the netlist, and has
+  ``core_clk`` and ``ctl_clk`` as its only clock pins.
+* The FF model's clock-to-output is below the SS model's, for the worst
+  output and for eight sampled outputs.
+* Every driver that the SPEF leaves out drives no load.
+
+6.1 Abstract and layout
+-----------------------
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, so
+every layer that the block uses (M1 to M9) is blocked over the whole outline
+and the chip routes nothing across the block. The signal pins lie on the
+outline, and the supply pins ``VDD`` and ``VSS`` are the M9 straps of the
+block's grid.
+
+The GDS is the flow's final stream of the database, copied unchanged.
+
+6.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in an openroad session that
+holds one corner only. With several corners loaded, the fast model takes the
+slow corner's clock-to-output and hides hold misses at the chip. A session
+reads the corner's cell Liberty, the SRAM macros' views, the final database
+and sign-off's SPEF of that corner, and then the functional SDC with every
+``set_driving_cell`` taken out. Left in, the driving cell on the clock ports
+would be counted into every arc.
+
+Note the following properties of the models.
+
+* Each model carries the block's clock insertion as ``min_clock_tree_path``
+  and ``max_clock_tree_path`` on ``core_clk`` and ``ctl_clk``. With propagated
+  clocks at the chip, every arc counts from the block's clock pin.
+* The block's own OCV is inside the arcs (5% on cells and nets, 10% on the
+  SRAM macros). The chip must not derate the ``ctx_cache`` cell again.
+* Inputs have no driving cell. The chip's driver and wire are timed by the
+  chip.
+* ``scan_en`` is held at 0, so it has no arc. The ``scan_in`` and
+  ``scan_out`` arcs are the ones of the functional model, at the functional
+  corners, which also serve shift hold at the chip. No model is written for
+  shift mode, where every path has a 10 ns period.
+* Ports that the block ties or ignores have no arc: the fixed AXI4 fields
+  (``m_axi_arlen``, ``m_axi_wstrb`` and the like), the low address bits, the
+  upper two write IDs, ``m_axi_rlast``, the AXI4-Lite protection and byte
+  offset bits, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp``.
+
+6.3 Netlist, parasitics and constraints
+---------------------------------------
+
+The netlist is written by ``write_verilog`` from the final database, without
+the taps, fill and decaps, and without supply pins. The block is a hard macro
+whose supplies are its M9 straps, so the chip's gate-level simulation and flat
+timing need no supply pins. The SPEF files are sign-off's extraction of the
+same database, one for each corner. The kit has one set of RC rules, so the
+three files are equal.
+
+The SDC files are the block's mode constraints. They source the sign-off
+command's port budget helper (``at_mean_arrival``), so they read only where
+that command is installed.
+
+6.4 What the models leave out
+-----------------------------
+
+A timing model holds only the arcs between the ports and the first or last
+register. The following remain the block's own results and are not visible
+at the chip.
+
+* Register-to-register and macro paths inside the block, including the
+  crossings between ``core_clk`` and ``ctl_clk``. Those crossings are timed as
+  synchronous with 30 ps of skew between the two clock ports, so the chip
+  must deliver both clocks within that skew and with edges of a similar
+  slew.
+* The internal misses of the database. The pass-2 database misses setup by
+  78.9 ps at SS inside the block and hold by 43.5 ps on scan inputs (run
+  record of pass-2, section 4), and the models are written from it as it
+  is.
+* The SRAM macros have a typical view only. Every path through a macro is
+  timed on that view with a 10% derate, so figures that rest on it are
+  estimates at SS and FF.
+* Timing in shift mode, and any mode in which ``scan_en`` is 1.
+
+6.5 Figures of the pass-2 database
+----------------------------------
+
+The figures below come from ``make views VIEW_DB=eco`` run on the pass-2
+final database before the routed ECO (die 228.096 x 339.120 um). They are
+pass-2 figures and will change with the ECO database. The build took 7
+minutes 37 seconds on three threads, with at most 2.2 GB of memory, and
+every read-back passed.
+
+The pins of the abstract are given in the following table.
+
+=======  =====  ======  ======  =====================================
+Edge     Pins   Inputs  Layers  Ports
+=======  =====  ======  ======  =====================================
+west     1,125  572     M4, M6  TX engine, ``core_clk``, ``ctl_clk``
+east     1,123  570     M4, M6  RX engine
+north    200    141     M5, M7  hints, AXI4-Lite, resets, scan
+south    1,292  532     M5, M7  host AXI4
+=======  =====  ======  ======  =====================================
+
+The block has 3,740 signal pins, 1,815 inputs and 1,925 outputs. Pins on M4
+are 0.240 x 0.024 um, on M5 0.024 x 0.240 um, on M6 0.320 x 0.032 um and on
+M7 0.032 x 0.320 um. ``VDD`` and ``VSS`` are 11 straps each on M9, 1.6 um
+wide at a 21.6 um pitch, running from y = 2.151 um to 336.969 um.
+
+The clock insertion that each model carries is given in the following table,
+beside the mean clock arrival at the registers that sign-off read in pass-2
+with the driving cell in place.
+
+==========  ==============  ==============  ==============  ==============
+Corner      ``core_clk``    ``ctl_clk``     ``core_clk``    ``ctl_clk``
+            model (ps)      model (ps)      sign-off mean   sign-off mean
+==========  ==============  ==============  ==============  ==============
+SS          253.1 to 390.7  259.4 to 313.9  338.5           325.4
+TT          202.8 to 325.1  203.0 to 255.7  271.4           248.3
+FF          174.1 to 288.2  170.0 to 222.7  233.6           206.4
+==========  ==============  ==============  ==============  ==============
+
+The clock-to-output of some outputs is given in the following table, read
+back from the models with 5 fF on each output port and ideal edges at the
+block's pins. Every figure counts from the clock edge at the block's pin.
+
+==========================  ========  ================  ================  ================
+Port                        Clock     SS (ps)           TT (ps)           FF (ps)
+==========================  ========  ================  ================  ================
+``tx_acq_rsp_valid``        core      657.8             498.8             407.1
+``tx_rd_rsp_data[0]``       core      601.9             450.4             367.3
+``m_axi_arvalid``           core      511.3             390.1             320.2
+``m_axi_wdata[0]``          core      841.8             637.6             524.6
+``s_axil_rdata[0]``         control   505.4             380.5             309.0
+worst of 3,608 outputs                1,029.6           756.1             621.7
+==========================  ========  ================  ================  ================
+
+The setup and hold times of some inputs are given in the following table,
+as setup / hold.
+
+==========================  ========  ================  ================  ================
+Port                        Clock     SS (ps)           TT (ps)           FF (ps)
+==========================  ========  ================  ================  ================
+``tx_acq_req_valid``        core      55.5 / 198.2      -18.0 / 186.8     -54.9 / 179.0
+``tx_wr_data[0]``           core      -124.1 / 202.7    -130.7 / 183.8    -130.3 / 175.6
+``m_axi_rdata[0]``          core      -159.2 / 207.0    -152.4 / 188.6    -144.2 / 176.2
+``sched_hint_valid``        core      128.2 / 189.9     57.8 / 168.1      19.1 / 157.1
+``s_axil_awvalid``          control   -20.8 / 165.5     -51.6 / 156.2     -63.2 / 149.4
+``core_rst_n``              core      6.5 / 185.6       -29.3 / 167.8     -49.6 / 158.6
+==========================  ========  ================  ================  ================
+
+The hold times follow from the block's clock insertion, so an input must
+stay valid about 150 to 210 ps after the clock edge at the block's pin. A
+chip tree balanced to the block's insertion clocks its launching registers
+later than that edge by about the mean arrival above (233.6 to 338.5 ps),
+which exceeds the hold times in the table at every corner.
+
+The power that pass-2 sign-off computed at SS with the bench's workload
+activity is given in the following table. The static IR drop of the same run
+was 3.50% on ``VDD`` (22.0 mV) and 3.32% on ``VSS``, over the 2% limit, and
+is an open item.
+
+==========================  ==========
+Group                       Power (mW)
+==========================  ==========
+SRAM macros                 92.1
+Clock network               8.6
+Registers                   10.8
+Combinational cells         10.1
+Total                       121.6
+Leakage, in the total       3.1
+==========================  ==========
