@@ -182,7 +182,7 @@ Setup WNS at SS, routed (ps)     n/a           -78.9
 Hold WNS, routed (ps)            n/a           -43.5 (SS), -31.7 (FF)
 Core clock insertion, routed     n/a           296.0 to 422.4 ps
 Static IR drop                   n/a           3.50%
-Total power at TT (mW)           n/a           121.6, 92.1 in the macros
+Total power at SS (mW)           n/a           121.6, 92.1 in the macros
 ===============================  ============  ============
 
 .. [1] After the first iteration, when the run was stopped.
