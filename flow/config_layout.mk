@@ -48,10 +48,6 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # 3 markers on the die, all at ICGx4DC CLK pins)
 export PRE_DETAIL_ROUTE_TCL   = $(BLOCK_ROOT)/flow/drt_guard.tcl
 
-# Threads of the routed ECO round's detailed routing, chosen from its
-# measured memory
-export ECO_ROUTE_THREADS      = 4
-
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -271,9 +271,9 @@ save_step eco_3_grt
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # it was not given. That net loses its wires, gets its guides back, and the
 # routing starts again. The router keeps about a quarter of the die's
-# workers in memory whatever the number of nets (42 GB at 20% of the first
-# iteration for 3,000 nets), so the thread count follows the memory left.
-set_thread_count $::env(ECO_ROUTE_THREADS)
+# workers in memory whatever the number of nets or threads (42 GB at 20% of
+# the first iteration for 30,000 nets), so nothing else of size may run
+# beside this step.
 source $::env(BLOCK_ROOT)/flow/drt_guard.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
