@@ -195,9 +195,11 @@ timing need no supply pins. The SPEF files are sign-off's extraction of the
 same database, one for each corner. The kit has one set of RC rules, so the
 three files are equal.
 
-The SDC files are the block's mode constraints. They source the sign-off
-command's port budget helper (``at_mean_arrival``), so they read only where
-that command is installed.
+The SDC files are the block's mode constraints as the timer holds them,
+written by ``write_sdc`` after the mode's SDC is read on the final database.
+The committed mode SDCs use the sign-off command's port budget helper, so the
+written files are the ones to use outside this project. They hold each port
+budget as a plain input or output delay.
 
 6.4 What the models leave out
 -----------------------------
