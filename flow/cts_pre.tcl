@@ -389,8 +389,10 @@ foreach level $buffered {
 connect_loads $root_net [dict get $loads 0]
 lappend trunk_nets $root_net
 
-# Trunk nets at double width and spacing
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Trunk nets at double spacing. Double width on M4 to M7 left 195 Rect Only
+# markers at the wide wires' jogs in run pass-3 that the router could not
+# clear, and the tree's estimate never counted the width.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

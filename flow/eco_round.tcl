@@ -169,6 +169,38 @@ foreach net [$block getNets] {
 round_log "$new_cells new cells, $changed_cells resized or moved, $swapped_cells Vt swaps in place"
 round_log "[dict size $touched] nets touched by the edits"
 
+# Nets that the routing before the round left with violations are rerouted
+# too. A non-default rule on them is dropped, because the trunk's double
+# width gave Rect Only markers at its jogs on M4 and M5 that the router could
+# not clear (pass-3).
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set drc_report $::env(ECO_DRC_REPORT)
+} else {
+  set drc_report [file dirname $::env(REPORTS_DIR)]/base/5_route_drc.rpt
+}
+if {![file isfile $drc_report]} {
+  error "eco: $drc_report does not exist"
+}
+set source [open $drc_report]
+set violating [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $source]] {
+  dict set violating $name 1
+}
+close $source
+set relaxed 0
+foreach name [dict keys $violating] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  dict set touched $name $net
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+round_log "[dict size $violating] nets in [file tail $drc_report], $relaxed of them without their non-default rule"
+
 # Neighbours' pin vias and patches next to a new cell broke spacing to its
 # pins, and the router could then not rip those nets up without guides
 # (DRT-1231 in the first pass-2 round). Every net with a pin on a cell that
