@@ -27,15 +27,22 @@ kit-update: $(KIT_FILES)
 # The round is the closure's routed round, run as flow variant kit with the
 # kit's RC for estimates and extraction, the banned masters replaced by
 # eco/kit_edits.tcl, and sign-off's parasitics of the pre-update database
-# extracted with the raised rules.
+# extracted with the raised rules. The flow's load step reads the layer RC
+# from LAYER_PARASITICS_FILE and never from SET_RC_TCL.
 FLOW_KIT    := $(FLOW_BUILD)/results/asap7/ctx_cache/kit
 KIT_EXTRACT := build/signoff/kit-parasitics
 ORFS_KIT     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
                NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=kit \
                DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
-               SET_RC_TCL=$(CURDIR)/$(KIT_DIR)/layer_rc.tcl \
+               LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/layer_rc.tcl \
                RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns_kit.rules
+
+# The round itself loads LVT and RVT only, because SLVT Liberty read ahead of
+# a database without the SL LEF stays dont-use (ORD-2056). kit_edits.tcl
+# reads the SL LEF and then the SLVT Liberty into the round. The stages after
+# it load a database that holds the SL LEF, so they read all three.
+KIT_FINISH_VT := ASAP7_USE_VT="LVT RVT SLVT"
 
 .PHONY: eco flow-kit-parasitics flow-kit flow-kit-finish
 
@@ -46,7 +53,7 @@ flow-kit-parasitics: flow-eco-finish kit-update
 
 flow-kit: flow-kit-parasitics
 	$(FLOW_STAGE) kit $(FLOW_KIT)/5_route.odb \
-	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl eco/kit_edits.tcl -- \
+	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl eco/kit_edits.tcl eco/kit_repair.tcl -- \
 	  'mkdir -p $(FLOW_KIT) \
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_KIT)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
@@ -58,7 +65,7 @@ flow-kit: flow-kit-parasitics
 flow-kit-finish: flow-kit
 	$(FLOW_STAGE) kit-finish $(FLOW_KIT)/6_final.gds \
 	  $(FLOW_STAMPS)/kit.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
-	  '$(ORFS_KIT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+	  '$(ORFS_KIT) $(KIT_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
 
 eco: flow-kit-finish
 

@@ -16,6 +16,42 @@ foreach file {dont_use.tcl replacements.tcl} {
 }
 
 # ----------------------------------------------------------------------------
+# SLVT libraries
+# ----------------------------------------------------------------------------
+
+# The database holds only the L and R cell LEFs. Liberty cells read before
+# their LEF stay marked dont-use (ORD-2056) whatever unset_dont_use says, so
+# the SL LEF is read first and the SLVT Liberty after it, for each corner.
+set ::kit_db [ord::get_db]
+set sl_lef [regsub {_28_[A-Z]+_1x_} $::env(SC_LEF) {_28_SL_1x_}]
+if {[$::kit_db findLib [file rootname [file tail $sl_lef]]] eq "NULL"} {
+  read_lef -library $sl_lef
+
+  foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+    foreach file $files {
+      if {![string match *_LVT_* [file tail $file]]} {
+        continue
+      }
+      set sl_file [file join [file dirname $file] [regsub {_LVT_} [file tail $file] {_SLVT_}]]
+      if {![file isfile $sl_file]} {
+        error "kit_edits: $sl_file is missing"
+      }
+      read_liberty -corner $corner $sl_file
+    }
+  }
+}
+
+# The round reads the database without the flow's dont_use list, and the
+# SLVT cells are new to the session anyway.
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The HB delay cells stay free for hold repair. With only BUFx2 chains the
+# scan-port links (input delay 0) kept 22 ps of hold violation at FF.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# ----------------------------------------------------------------------------
 # Banned masters
 # ----------------------------------------------------------------------------
 
@@ -24,7 +60,6 @@ source $::kit_dir/replacements.tcl
 set ::kit_banned_masters $kit_banned_masters
 set ::kit_replacements $kit_replacements
 
-set ::kit_db [ord::get_db]
 set ::kit_block [ord::get_db_block]
 
 set ::kit_banned_instances {}
@@ -141,3 +176,9 @@ if {$left > 0} {
   error "kit_edits: $left banned instances left"
 }
 puts "kit_edits: 0 banned instances left"
+
+# ----------------------------------------------------------------------------
+# Vt-first timing repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] kit_repair.tcl]

@@ -88,6 +88,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# The run step sets no dont-use list, so the flow's is applied here. The HB
+# delay cells stay free for hold repair on the scan links.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
 }
