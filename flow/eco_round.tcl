@@ -192,17 +192,31 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $source]] {
   dict set violating $name 1
 }
 close $source
+# The report names the nets as routed. The finishing step later renames a
+# net that carries an instance's name by adding _net, as the tree's are.
 set relaxed 0
+set unfound {}
 foreach name [dict keys $violating] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
+  if {$net eq "NULL"} {
+    set net [$block findNet ${name}_net]
+  }
+  if {$net eq "NULL"} {
+    lappend unfound $name
     continue
   }
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
   dict set touched $name $net
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr relaxed
   }
+}
+if {[llength $unfound] > 0} {
+  error "eco: [llength $unfound] nets of $drc_report are not in the database, first [lindex $unfound 0]"
 }
 round_log "[dict size $violating] nets in [file tail $drc_report], $relaxed of them without their non-default rule"
 
