@@ -119,7 +119,11 @@ following table.
        clock as a placed H-tree with a leaf buffer or gate copy per register
        group, and reads on the routed SPEF 296 to 422 ps with 126 ps of skew
        on the core clock and 326 to 374 ps with 48 ps on the control clock.
-       The core clock still misses 350 and 80 ps. Open.
+       Pass-3 drives the trunk with ``BUFx24`` at four of six H-tree splits
+       and taps at the region centres, and reads at SS on sign-off's SPEF
+       309.8 to 367.4 ps with 57.6 ps of skew on the core clock and 282.9 to
+       351.5 ps with 68.5 ps on the control clock. Skew is met, and the core
+       clock's insertion still misses 350 ps by 17.4 ps. Open.
    * - B3
      - A path closed at 40 ps of slack loses about 55 ps to the kit update's
        capacitance alone. Clock-pin slew of 57 ps at TT rises to about 61 ps,
@@ -182,5 +186,10 @@ following table.
      - medium
      - The integration notes limit that skew to 30 ps, and the SDC adds it to
        the uncertainty between the clocks (70 ps setup, 40 ps hold).
-     - Placed timing at SS for setup. Hold at FF comes from the first full
-       pass, which is open.
+     - Placed timing at SS for setup. Run pass-3, before its ECO round:
+       hold at FF misses by 19.6 ps on 761 endpoints, among them control
+       register paths from ``ctl_clk`` to ``core_clk`` (``command_wb`` to
+       ``wb_clear_valid``), where the control leaves arrive 57 ps before the
+       core leaves at FF against 40 ps of hold uncertainty. The routed ECO
+       round repairs hold at both corners, and has not yet finished on pass-3.
+       Open.

@@ -22,6 +22,8 @@ place-5  cc0ce97      detailed place  +21       0            n/a   n/a       n/a
 route-1  0675679      global route    -48 [2]_  n/a          -118  0         n/a          n/a      n/a
 pass-1   cc0ce97      detail route    +21 [3]_  n/a          -67   57 [4]_   57,473 [5]_  129,700  17,544
 pass-2   7b94ab9      sign-off        -79 [6]_  -5.0         -44   0         2 [7]_       115,290  16,843
+eco-1    7b94ab9      ECO route [8]_  n/a       n/a          n/a   n/a       129,093      n/a      n/a
+pass-3   4317109      sign-off [9]_   -112      -3.1         -20   0         181 [10]_    111,778  16,641
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -40,10 +42,16 @@ Cells and area are the placed standard cells, taps and fill aside.
    is the worst of SS and FF. Cells and area are the final standard cells.
 .. [7] Router violations 0; sign-off's DRC deck found 2 V1.S.2 markers on
    157 of 782 windows.
+.. [8] The routed ECO round on pass-2's final database, stopped in its
+   detailed routing. DRC is the router's count after its first iteration
+   in the attempt with the most nets.
+.. [9] Sign-off of the detailed-routed database; its ECO round stopped
+   twice on DRT-1231 and was ended. Hold is the worst of SS and FF.
+.. [10] Router violations, all Rect Only or spacing on the clock trunk.
 
 2 Records
 =========
 
 The record of each run is a file of the run's name in this folder:
-``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst`` and
-``pass-2.rst``.
+``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst``,
+``pass-2.rst``, ``eco-1.rst`` and ``pass-3.rst``.

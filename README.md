@@ -11,104 +11,96 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/pass-2.png)
+![Layout](runs/pass-3.png)
 
-*Run pass-2 (frozen RTL of commit `7b94ab9`), final database: standard
-cells as a density map, fill and taps left out, macros in blue, pins in red.
-North row banks 0 and 1, south row banks 2 and 3, tag macros below the north
-gap. The gaps between the banks of each row are kept free of logic.*
+*Run pass-3, detailed-routed database before the ECO round: standard cells
+as a density map, fill and taps left out, macros in blue, pins in red. North
+row banks 0 and 1, south row banks 2 and 3, tag macros below the north gap.
+The gaps between the banks of each row are kept free of logic.*
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit
-`7b94ab9`. The frozen outline is a die of 228.096 um by 339.120 um
-(die_area_um2 = 77,351.9) with a core of 223.776 um by 334.800 um, fixed in
-`flow/config.mk`. After freeze, an RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+The design is **not signed off**. RTL freeze was declared at commit
+`7b94ab9`. Since then the RTL changed once, at commit `4317109`, for two
+reasons from run pass-2's sign-off: the write crossbar registers its
+selects at every data macro, and sixteen copies of WLAST select the WDATA
+rows. The frozen outline is a die of 228.096 um by 339.120 um
+(die_area_um2 = 77,351.9, now a locked goal) with a core of 223.776 um by
+334.800 um, fixed in `flow/config.mk`.
 
-Run pass-2 (`runs/pass-2.rst`) is the first `make signoff` from a clean
-checkout to reach GDS and a complete `signoff run` in both modes. It ran
-from commit `d013cfe`, and its finishing stage was redone with the net
-renaming of commit `0d6ec9c`. Global routing finished without overflow and
-detailed routing with no violation. Sign-off passed 16 groups, among them
-equivalence, crossings and structure. Seven more (LVS, antennas, routing,
-the gate-level bench, power, corners and parasitics) had every item met and
-failed only on their pending rows from pass-1, which are now removed. Setup and hold timing, electrical rules, the control
-clock's pin slew, IR drop, two DRC markers and the run record are open, and
-each stands in `signoff/pending` with its figure and cause. The own scan
-shift, four-state reset and Vt checks pass. The core clock tree and the
-kit-update margin fail. The timing ECO on the routed database has not yet
-completed a run.
+Run pass-3 (`runs/pass-3.rst`) is a `make signoff` from a clean checkout of
+the closure changes, one for each class of pass-2's misses. It routed with
+181 router violations, all Rect Only markers on the double-width clock trunk,
+and its figures before the ECO round are in the table below. The routed ECO
+round (`runs/eco-1.rst`, `flow/eco_round.tcl`) now routes only the nets it
+touches and their neighbours: on pass-3 it repaired setup and hold in the
+flow's estimate and brought its detailed routing from 57,173 violations to
+3,346 in two iterations, then stopped once on a pin without an access point
+and started again. Its sign-off figures are given in the run record.
 
 The targets of the requirements are compared below with the latest measured
 figures. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
-otherwise. Every figure names its run. Run pass-2 is of the RTL of commit
-`7b94ab9`, built from `d013cfe` and `0d6ec9c`. Timing that involves the SRAM
-macros rests on their typical-only Liberty views and is an estimate.
+otherwise. Every figure names its run. Run pass-3 is of the RTL of commit
+`4317109`; run pass-2 of `7b94ab9`. Timing that involves the SRAM macros rests
+on their typical-only Liberty views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | -78.9 ps on 235 endpoints (routed, sign-off, estimate) | pass-2 |
-| Control clock, setup at SS | 2.5 ns, slack >= 0 | +133 ps (routed, sign-off) | pass-2 |
-| Hold at SS and FF | slack >= 0 | -43.5 ps at SS, -31.7 ps at FF on 338 endpoints (routed, sign-off) | pass-2 |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | -111.6 ps on 111 endpoints (slot controller claim path; sign-off, before the ECO round) | pass-3 |
+| Write data into the macros, setup at SS | slack >= 0 | +140.3 ps (own STA on sign-off's SPEF; pass-2: -78.9 ps on 235 endpoints) | pass-3 |
+| Hold at SS and FF | slack >= 0 | -8.6 ps at SS on 1 endpoint, -19.6 ps at FF on 761 endpoints (sign-off, before the ECO round) | pass-3 |
 | Clock insertion delay | core 350 ps, control 420 ps | core 422.4 ps, control 373.8 ps (routed SPEF) | pass-2 |
 | Clock skew | 80 ps | core 126.4 ps, control 47.9 ps (routed SPEF) | pass-2 |
 | Clock-pin slew at TT | 60 ps | 147.3 ps on 79 control-clock pins (sign-off) | pass-2 |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; output setup -23.4 ps on `m_axi_wdata` (sign-off) | pass-2 |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; `m_axi_wdata` output setup +181.2 ps (own STA on sign-off's SPEF; pass-2: -23.4 ps) | pass-3 |
+| Slew and capacitance | Liberty limits | 22 pins over the slew limit at SS, worst 0.374 ns (pass-2: 1,050); capacitance met | pass-3 |
 | SLVT share | at most 25% of cells | 0% | pass-2 |
-| Static IR drop | 2% per rail | 3.50% VDD, 3.32% VSS (sign-off, macro power estimated) | pass-2 |
-| Routing, DRC, LVS | clean | 0 router violations, 2 V1.S.2 DRC markers, LVS pass | pass-2 |
-| Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `7b94ab9` |
-| Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `7b94ab9` |
-| Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `7b94ab9` |
-| First read row latency | at most 5 cycles | 4 | bench `+test=workload`, commit `7b94ab9` |
-| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-2 |
-| Starting utilization | 48% | 48.09% at floorplan, 51.6% placed, 53.4% after the tree | pass-2 |
-| Synthesized cells | planned 52,000 | 93,852 | pass-2 |
-| Kit update ECO | no banned cell, < 5% changed | not started | |
+| Static IR drop | 2% per rail | 1.53% VDD, 1.76% VSS (estimate: new grid drawn over the pass-2 database); pass-2 3.50%, 3.32% | grid estimate |
+| Routing, DRC, LVS | clean | 181 router violations (Rect Only on the clock trunk); DRC and LVS of pass-3 not yet run | pass-3 |
+| Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
+| Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
+| Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
+| First read row latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
+| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-3 |
+| Starting utilization | 48% | 48.09% at floorplan, 49% placed | pass-3 |
+| Synthesized cells | planned 52,000 | 91,328 | pass-3 |
+| Kit update ECO | no banned cell, < 5% changed | 0 banned cells in pass-2; repair dry run without routing: 1.73% changed, 0.31% SLVT | kit dry run |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
-mostly because of about 19,500 flip-flops. The specification's size section
+mostly because of about 19,600 flip-flops. The specification's size section
 gives the corrected figures and a count per unit.
 
-Verification on the frozen RTL (`signoff run --only
-lock,design,bench,coverage,mutants`, commit `7b94ab9`): all nine bench runs
-pass, they cover 100% of the lines and 99.8% of the branches, and the mutant
-draw caught 30 of 30 and 20 of 20 (bars 26 and 14). The bench also passes on
-the synthesized netlist of that RTL (`signoff run --only gatesim`, nine runs
-from four starts each). The two Murphi models pass (`make model`): the slot
-protocol model with 2.29 M states, and the lookup pipeline model, now with
-the slot update written from the A4 registers, with 785,550 states. The
-reference model's 30 tests pass.
+Verification on the RTL of commit `4317109` (`signoff run --only
+lock,design,bench,coverage,mutants`): all nine bench runs pass, they cover
+100% of the lines and 99.8% of the branches, and the mutant draw caught 30
+of 30 and 20 of 20 (bars 26 and 14). The RTL against its synthesized netlist
+is proved except two points of the fetch tracker's busy count, which rest
+on 20,000 random cycles. The two Murphi models passed on the RTL of
+`7b94ab9` (`make model`), and the RTL change does not touch the protocol.
+The reference model's 30 tests pass.
 
 ## Open items
 
-- Timing on the routed database misses setup at SS by 78.9 ps (write data
-  into the bank 3 macros behind a 24-load `OR3x4`) and hold by 43.5 ps at
-  SS and 31.7 ps at FF (scan inputs), with 1,050 pins over the slew limit on
-  long nets. The ECO stage (`make flow-eco`) is meant to repair them on the
-  routed database. Its repair reached +20.8 ps setup and +5.0 ps hold in
-  the flow's estimate, but its detailed routing reroutes the whole design
-  instead of the 1,155 touched nets (4.8 million violations halfway through
-  the first iteration, memory full), so the stage is faulty as written.
-- The core clock tree reads 296 to 422 ps with 126 ps of skew on the routed
-  SPEF, against 350 and 80 ps. About 300 ps is spent from the port to the
-  taps.
-- The control clock's tree-builder leaves drive 18 registers each over about
-  50 um, which gives 147.3 ps of clock-pin slew at TT against 60 ps.
-- Five scan ports are wired straight to a flop, where sign-off wants a
-  buffer.
-- Static IR drop is 3.50% against 2%, worst at the east tag macro. The M8
-  and M9 mesh at a 21.6 um pitch needs to be denser over the centre band.
-- Two V1.S.2 via spacing markers remain in the south strip, on the 157 of
-  782 windows that the DRC deck drew.
-- `runs/signoff.csv` is written by the first sign-off run with `--record`
-  after the ECO.
+- Setup at SS misses by 111.6 ps before the ECO round, on the slot
+  controller's claim path (`claim_valid` to `claim_old_conn`), which a
+  45 ps skew between the launching and capturing leaves makes worse.
+- The clock trunk's double-width rule left 181 Rect Only markers that the
+  router could not clear. The trunk is now at double spacing only (commit
+  `b082a2e`), and the ECO round reroutes the nets of the router's report
+  under their final names (commit `88fef0d` and after). Neither change has
+  run yet.
+- The ECO round's detailed routing can stop on a pin without an access point
+  (DRT-1231) on a net it was not given. It then restarts on its own, at the
+  cost of a full sweep of the die (about 25 minutes).
+- The clock trees of pass-3, the scan port buffers, the new power grid and
+  the V1 keep-outs have not yet been judged by sign-off. The figures of the
+  clock rows are still pass-2's.
+- The kit-update ECO (`make eco`) and the hand-off views of both databases
+  (`make views`) have not run on a closed database. The views were built
+  once from pass-2's database.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
   specification leaves undefined, so branch coverage is 99.8%.
-- The kit-update ECO and the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
-  SDC) are not built yet.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
@@ -126,16 +118,22 @@ uses). It runs:
 - `signoff run --early` on the globally placed database,
 - each own check on its planted fault in `tests/cases/`, which must fail.
 
-Other targets: `make place` (through detailed placement), `make final`
-(clock tree, routing, extraction and GDS), `make model` (the two Murphi
-models, outside CI), `make flow-eco` (slew, setup and hold repair on the routed
-database, as the flow variant `eco`; faulty as written, see the open items) and `make signoff` (every
-stage from a clean checkout, then the full sign-off run and the own scripts:
-scan shift, four-state reset simulation, clock insertion and skew, Vt mix and
-utilization, and the kit-update margin). Each flow stage is redone only when
-the content of its inputs changes. `scripts/gds_image.py` draws a GDS as a
-PNG. On the GDS of pass-2 its picture was hard to read, so the run records
-use the density map of `scripts/layout_image.py`.
+Other targets are listed below.
+
+| Target | What it does |
+|---|---|
+| `make place` | the flow through detailed placement, with its checks |
+| `make final` | clock tree, routing, the routed ECO round (flow variant `eco`, on sign-off's parasitics of the database before it) and its GDS |
+| `make signoff` | every stage from a clean checkout, `signoff run --record`, and the own scripts: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, and the kit-update margin |
+| `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), then the routed ECO round as flow variant `kit` |
+| `make signoff-eco` | sign-off of the kit-update database (`signoff/ctx_cache_eco.toml`) and `scripts/eco_compare.py` |
+| `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=eco` or `kit` for one) |
+| `make model` | the two Murphi models, outside CI |
+
+Each flow stage is redone only when the content of its inputs changes. The
+routed ECO round has not yet finished a run (see the open items), so `make
+final` and everything after it stop there today. `scripts/layout_image.py`
+draws the density map of the run records.
 
 ## Tools
 
