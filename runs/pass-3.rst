@@ -116,3 +116,50 @@ routing to leave time for sign-off of the database before it. The round
 reroutes 17,359 nets for 5,163 touched ones, because the neighbours within
 0.3 um are included. Why the router wants to rip up nets it was not given,
 and why their pins then have no access point, is open.
+
+5 Sign-off and own checks
+=========================
+
+``signoff run --record`` ran on the detailed-routed database before the ECO
+round (47 minutes, ``-D variant=base``). It passed 21 groups. IR drop, the
+clocks and the record had every item met and failed only on their pending
+rows from pass-2, which are removed. The own scripts ran on the same
+database and on sign-off's parasitics. The figures before and after are
+given in the following table.
+
+=================================  ==============================  ================================
+Figure                             Pass-2                          Pass-3
+=================================  ==============================  ================================
+Setup at SS                        -78.9 ps, 235 endpoints         -111.6 ps, 111 endpoints
+Worst write data into a macro      -78.9 ps                        +140.3 ps (own STA)
+``m_axi_wdata`` output setup       -23.4 ps                        +181.2 ps (own STA)
+Hold at SS / FF                    -43.5 / -31.7 ps (338)          -8.6 ps (1) / -19.6 ps (761)
+Slew over the limit at SS          1,050 pins, worst 0.936 ns      22 pins, worst 0.374 ns
+Unbuffered ports                   5 scan ports                    none
+Core clock at SS, own script       296.0 to 422.4 ps, skew 126.4   309.8 to 367.4 ps, skew 57.6
+Control clock at SS, own script    325.9 to 373.8 ps, skew 47.9    282.9 to 351.5 ps, skew 68.5
+Clock-pin slew at TT               147.3 ps                        48.8 ps
+Static IR drop                     3.50%                           1.60% (10.08 mV)
+Router violations                  0                               181 (clock trunk)
+DRC markers judged                 2 V1.S.2                        67 width and bend (clock trunk)
+Power at SS                        121.6 mW                        122.1 mW
+Margin: SS setup, M2-M5 C +15%     -167.4 ps (raised RC)           -181.8 ps, 338 endpoints
+=================================  ==============================  ================================
+
+The worst setup path is the slot controller's claim path, from
+``claim_valid`` through the victim pick to ``claim_old_conn``. It spends
+140 ps in the launching flop's weak output into a long net, and its
+capturing leaf is 45 ps earlier than the launching one. The hold misses at
+FF include control register paths from ``ctl_clk`` to ``core_clk``, where
+the control leaves arrive 57 ps before the core leaves. Both are for the ECO
+round to repair once it finishes. Scan shift through all 16 chains (19,643
+flops), the four-state reset simulation and the Vt mix (0% SLVT) pass.
+
+6 Not done
+==========
+
+* The ECO round did not finish, so no sign-off of a repaired database
+  exists, and the hold and setup repair is seen only in the flow's estimate.
+* The trunk rule of commit ``b082a2e`` and the round's fixes after
+  ``1b32fe9`` have not run.
+* The DRC deck drew 157 of the die's 782 windows.

@@ -35,8 +35,13 @@ and its figures before the ECO round are in the table below. The routed ECO
 round (`runs/eco-1.rst`, `flow/eco_round.tcl`) now routes only the nets it
 touches and their neighbours: on pass-3 it repaired setup and hold in the
 flow's estimate and brought its detailed routing from 57,173 violations to
-3,346 in two iterations, then stopped once on a pin without an access point
-and started again. Its sign-off figures are given in the run record.
+3,346 in two iterations, then stopped twice on a pin without an access
+point and was ended for time. Sign-off (`signoff run --record`, 47 minutes)
+ran on the database before the round: 21 groups pass, among them LVS, the
+power grid, power, corners, equivalence and the gate-level bench. IR drop,
+the clocks and the record fail only on their stale pending rows, which are
+now removed. Slack, electrical rules, routing and DRC stay open in
+`signoff/pending`. The figures are in `runs/signoff.csv`.
 
 The targets of the requirements are compared below with the latest measured
 figures. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
@@ -49,14 +54,14 @@ on their typical-only Liberty views and is an estimate.
 | Core clock, setup at SS | 1.25 ns, slack >= 0 | -111.6 ps on 111 endpoints (slot controller claim path; sign-off, before the ECO round) | pass-3 |
 | Write data into the macros, setup at SS | slack >= 0 | +140.3 ps (own STA on sign-off's SPEF; pass-2: -78.9 ps on 235 endpoints) | pass-3 |
 | Hold at SS and FF | slack >= 0 | -8.6 ps at SS on 1 endpoint, -19.6 ps at FF on 761 endpoints (sign-off, before the ECO round) | pass-3 |
-| Clock insertion delay | core 350 ps, control 420 ps | core 422.4 ps, control 373.8 ps (routed SPEF) | pass-2 |
-| Clock skew | 80 ps | core 126.4 ps, control 47.9 ps (routed SPEF) | pass-2 |
-| Clock-pin slew at TT | 60 ps | 147.3 ps on 79 control-clock pins (sign-off) | pass-2 |
+| Clock insertion delay | core 350 ps, control 420 ps | core 367.4 ps, control 351.5 ps at SS on sign-off's SPEF (`scripts/clock_tree.tcl`; pass-2: 422.4, 373.8) | pass-3 |
+| Clock skew | 80 ps | core 57.6 ps, control 68.5 ps at SS (own script); sign-off's clock skew 62.5 ps, port skew 47.9 ps | pass-3 |
+| Clock-pin slew at TT | 60 ps | 48.8 ps (sign-off; pass-2: 147.3 ps on 79 control-clock pins) | pass-3 |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; `m_axi_wdata` output setup +181.2 ps (own STA on sign-off's SPEF; pass-2: -23.4 ps) | pass-3 |
-| Slew and capacitance | Liberty limits | 22 pins over the slew limit at SS, worst 0.374 ns (pass-2: 1,050); capacitance met | pass-3 |
+| Slew and capacitance | Liberty limits | 22 pins over the slew limit at SS, worst 0.374 ns (pass-2: 1,050); capacitance and port buffers met | pass-3 |
 | SLVT share | at most 25% of cells | 0% | pass-2 |
-| Static IR drop | 2% per rail | 1.53% VDD, 1.76% VSS (estimate: new grid drawn over the pass-2 database); pass-2 3.50%, 3.32% | grid estimate |
-| Routing, DRC, LVS | clean | 181 router violations (Rect Only on the clock trunk); DRC and LVS of pass-3 not yet run | pass-3 |
+| Static IR drop | 2% per rail | 1.60% (10.08 mV, worst rail; sign-off, macro power as the specification gives it; pass-2: 3.50%) | pass-3 |
+| Routing, DRC, LVS | clean | 181 router violations and 67 width and bend DRC markers, all on the double-width clock trunk; no V1.S.2 marker (157 of 782 windows); LVS pass | pass-3 |
 | Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
 | Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
 | Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
@@ -92,9 +97,10 @@ The reference model's 30 tests pass.
 - The ECO round's detailed routing can stop on a pin without an access point
   (DRT-1231) on a net it was not given. It then restarts on its own, at the
   cost of a full sweep of the die (about 25 minutes).
-- The clock trees of pass-3, the scan port buffers, the new power grid and
-  the V1 keep-outs have not yet been judged by sign-off. The figures of the
-  clock rows are still pass-2's.
+- The core clock's insertion at SS is 367.4 ps against 350 ps. Skew,
+  the control clock and the clock-pin slew are met.
+- With M2 to M5 capacitance 15% up (`make own-margin`), SS setup misses by
+  181.8 ps and FF hold by 22.2 ps on the database before its ECO round.
 - The kit-update ECO (`make eco`) and the hand-off views of both databases
   (`make views`) have not run on a closed database. The views were built
   once from pass-2's database.
