@@ -11,7 +11,7 @@ sign-off's SS and FF parasitics of that database. Each attempt started from
 the same database and repaired it the same way. They differ in which nets
 were handed to the detailed router. None reached the end of detailed
 routing, so this record has no layout and no sign-off figures. The round of
-commit ``9aebda5`` is the one that run pass-3 uses.
+commit ``1b32fe9``, with the same reach, is the one that run pass-3 used.
 
 The repair itself came out the same in every attempt. It read the pass-2
 slack from sign-off's parasitics exactly, and then ended at the flow's
