@@ -30,7 +30,7 @@ rows. The frozen outline is a die of 228.096 um by 339.120 um
 
 Run pass-3 (`runs/pass-3.rst`) is a `make signoff` from a clean checkout of
 the closure changes, one for each class of pass-2's misses. It routed with
-181 router violations, all Rect Only markers on the double-width clock trunk,
+181 router violations, all on the double-width clock trunk,
 and its figures before the ECO round are in the table below. The routed ECO
 round (`runs/eco-1.rst`, `flow/eco_round.tcl`) now routes only the nets it
 touches and their neighbours: on pass-3 it repaired setup and hold in the
@@ -170,5 +170,7 @@ The project needs these tools, all installed on the `chip` machine:
 | `runs/` | run table and run records |
 | `tests/cases/` | inputs that make the own checks fail |
 
-Figures in this file come from the runs named beside them, and from the RTL
-of commit `cc0ce97` (runs) or `7b94ab9` (verification).
+Figures in this file come from the runs named beside them. Run pass-3 ran
+from commits `44b1680` (synthesis to placement), `eac326e` (tree), `e492ed0`
+(routing) and `1b32fe9` (ECO round), on the RTL of commit `4317109`, which is
+also the RTL of the verification figures.
