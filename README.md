@@ -163,9 +163,10 @@ The project needs these tools, all installed on the `chip` machine:
 | `tb/` | the self-checking testbench; `tb/models/` the SRAM macro models |
 | `model/` | Murphi protocol models and the Python reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, hooks, floorplan, power grid and scan scripts |
+| `flow/` | ORFS configuration, hooks, floorplan, power grid, scan, routed ECO round and view scripts |
 | `scripts/` | own checks and the layout picture generator |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (pre-update and kit-update databases) and the locked limits |
+| `eco/` | the kit-update ECO: edits, repair and its make rules |
 | `doc/` | specification, interface, design review table, integration notes |
 | `runs/` | run table and run records |
 | `tests/cases/` | inputs that make the own checks fail |
