@@ -38,11 +38,9 @@ ORFS_KIT     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/layer_rc.tcl \
                RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns_kit.rules
 
-# The round itself loads LVT and RVT only, because SLVT Liberty read ahead of
-# a database without the SL LEF stays dont-use (ORD-2056). kit_edits.tcl
-# reads the SL LEF and then the SLVT Liberty into the round. The stages after
-# it load a database that holds the SL LEF, so they read all three.
-KIT_FINISH_VT := ASAP7_USE_VT="LVT RVT SLVT"
+# The round loads LVT and RVT, and flow/read_slvt.tcl adds SLVT, as in the
+# closure round; the stages after it read all three.
+KIT_FINISH_VT := $(ECO_FINISH_VT)
 
 .PHONY: eco flow-kit-parasitics flow-kit flow-kit-finish
 
@@ -53,7 +51,7 @@ flow-kit-parasitics: flow-eco-finish kit-update
 
 flow-kit: flow-kit-parasitics
 	$(FLOW_STAGE) kit $(FLOW_KIT)/5_route.odb \
-	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl eco/kit_edits.tcl eco/kit_repair.tcl -- \
+	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl eco/kit_edits.tcl eco/kit_repair.tcl -- \
 	  'mkdir -p $(FLOW_KIT) \
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_KIT)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \

@@ -19,27 +19,9 @@ foreach file {dont_use.tcl replacements.tcl} {
 # SLVT libraries
 # ----------------------------------------------------------------------------
 
-# The database holds only the L and R cell LEFs. Liberty cells read before
-# their LEF stay marked dont-use (ORD-2056) whatever unset_dont_use says, so
-# the SL LEF is read first and the SLVT Liberty after it, for each corner.
+# The SL LEF and the SLVT Liberty, shared with the closure round.
+source $::env(BLOCK_ROOT)/flow/read_slvt.tcl
 set ::kit_db [ord::get_db]
-set sl_lef [regsub {_28_[A-Z]+_1x_} $::env(SC_LEF) {_28_SL_1x_}]
-if {[$::kit_db findLib [file rootname [file tail $sl_lef]]] eq "NULL"} {
-  read_lef -library $sl_lef
-
-  foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
-    foreach file $files {
-      if {![string match *_LVT_* [file tail $file]]} {
-        continue
-      }
-      set sl_file [file join [file dirname $file] [regsub {_LVT_} [file tail $file] {_SLVT_}]]
-      if {![file isfile $sl_file]} {
-        error "kit_edits: $sl_file is missing"
-      }
-      read_liberty -corner $corner $sl_file
-    }
-  }
-}
 
 # The round reads the database without the flow's dont_use list, and the
 # SLVT cells are new to the session anyway.

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 source $::env(BLOCK_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The procs below share these with the round's body.
+global touched saved_guides
+
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set round_start [clock seconds]
@@ -92,6 +95,11 @@ global_route -start_incremental
 # delay cells stay free for hold repair on the scan links.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# SLVT comes into the round for the clock cells and for the repair's Vt
+# swaps, which keep footprints and wires.
+source $::env(BLOCK_ROOT)/flow/read_slvt.tcl
+source $::env(BLOCK_ROOT)/flow/clock_vt.tcl
 
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
@@ -319,23 +327,110 @@ save_step eco_3_grt
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# it was not given. That net loses its wires, gets its guides back, and the
-# routing starts again. The router keeps about a quarter of the die's
-# workers in memory whatever the number of nets or threads (42 GB at 20% of
-# the first iteration for 30,000 nets), so nothing else of size may run
-# beside this step.
+# ECO_ROUTE chooses how much is rerouted:
+#  incremental  only the nets above keep guides and lose their wires.
+#  full         every signal net loses its wires and routes again on its
+#               guides, the untouched nets on those of the first global route.
+#
+# Incremental routing can stop on a pin without an access point (DRT-1231)
+# on a net that it was not given: the router rips up an untouched neighbour
+# in a later iteration and finds no access point for it, because the net
+# has no guides. Pass-3's round stopped so twice, in the third iteration,
+# each time on the scan input of an untouched flop, and each restart costs
+# pin access and the first iteration again (about 30 minutes). A stop gives
+# the named net its wires' removal and its guides back, and after
+# ECO_RETRIES such restarts the round routes in full.
+#
+# The router keeps about a quarter of the die's workers in memory whatever
+# the number of nets or threads (42 GB at 20% of the first iteration for
+# 30,000 nets), so nothing else of size may run beside this step.
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
+  set route_mode $::env(ECO_ROUTE)
+}
+if {$route_mode ni {incremental full}} {
+  error "eco: ECO_ROUTE must be incremental or full, not $route_mode"
+}
+set retries 1
+if {[info exists ::env(ECO_RETRIES)] && $::env(ECO_RETRIES) ne ""} {
+  set retries $::env(ECO_RETRIES)
+}
+
+proc restore_guides {net} {
+  if {![dict exists $::saved_guides [$net getName]]} {
+    return
+  }
+  foreach entry [dict get $::saved_guides [$net getName]] {
+    lassign $entry layer via_layer x_low y_low x_high y_high
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+  }
+  dict unset ::saved_guides [$net getName]
+}
+
+# Full routing: every net gets its guides back and loses its wires. The
+# clock trunk's rule of the database before the round may still be the
+# double width of pass-3, which left Rect Only markers at the trunk's jogs,
+# so its width goes back to the layers' default and only the double spacing
+# stays (the rule of flow/cts_pre.tcl since then).
+proc prepare_full_route {} {
+  set block [ord::get_db_block]
+  set ndr [$block findNonDefaultRule clock_trunk]
+  set narrowed 0
+  if {$ndr ne "NULL"} {
+    foreach rule [$ndr getLayerRules] {
+      set layer [$rule getLayer]
+      if {[$rule getWidth] != [$layer getWidth]} {
+        $rule setWidth [$layer getWidth]
+        incr narrowed
+      }
+    }
+  }
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    restore_guides $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+    dict set ::touched [$net getName] $net
+  }
+  if {$unguided > 0} {
+    error "eco: $unguided nets have no global route guides for the full routing"
+  }
+  round_log "full routing: $destroyed nets lose their wires, $narrowed trunk layer rules back to default width"
+}
+
+if {$route_mode eq "full"} {
+  prepare_full_route
+}
+
 source $::env(BLOCK_ROOT)/flow/drt_guard.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/5_4_eco.log
 for {set attempt 1} {1} {incr attempt} {
   set log_start [file size $route_log]
+  set route_start [clock seconds]
   if {![catch {detailed_route {*}$route_args} message]} {
+    round_log "detailed routing ($route_mode) took [expr {[clock seconds] - $route_start}] s"
     break
   }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+  round_log "attempt $attempt ($route_mode) stopped after [expr {[clock seconds] - $route_start}] s: $message"
+  if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
     error $message
+  }
+  if {$attempt > $retries} {
+    set route_mode full
+    prepare_full_route
+    continue
   }
   after 2000
   set log [open $route_log]
@@ -356,10 +451,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    foreach entry [dict get $saved_guides [$net getName]] {
-      lassign $entry layer via_layer x_low y_low x_high y_high
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
-    }
+    restore_guides $net
     dict set touched [$net getName] $net
     incr cleared
   }

@@ -138,19 +138,31 @@ flow-eco-parasitics: flow-finish
 	  $(FLOW_STAMPS)/finish.sha signoff/ctx_cache.toml signoff/ctx_cache.limits.toml -- \
 	  'signoff run signoff/ctx_cache.toml -D variant=base --only parasitics -j $(FLOW_THREADS) --out $(ECO_EXTRACT)'
 
+# The closure round reroutes every net on its guides: pass-3's incremental
+# round (17,359 nets for 5,163 touched) stopped twice on DRT-1231 in the
+# router's third iteration, each restart costing about 30 minutes.
+ECO_ROUTE := full
+
 flow-eco: flow-eco-parasitics
 	$(FLOW_STAGE) eco $(FLOW_ECO)/5_route.odb \
-	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl -- \
+	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl -- \
 	  'mkdir -p $(FLOW_ECO) \
 	   && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/eco_in.odb \
 	   && cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/eco_in.sdc \
 	   && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	        ECO_ROUTE=$(ECO_ROUTE) \
 	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef"'
+
+# The round loads LVT and RVT only, because SLVT Liberty read ahead of a
+# database without the SL LEF stays dont-use (ORD-2056); flow/read_slvt.tcl
+# reads the SL LEF and then the SLVT Liberty into it. The stages after it
+# load a database that holds the SL LEF, so they read all three.
+ECO_FINISH_VT := ASAP7_USE_VT="LVT RVT SLVT"
 
 flow-eco-finish: flow-eco
 	$(FLOW_STAGE) eco-finish $(FLOW_ECO)/6_final.gds \
 	  $(FLOW_STAMPS)/eco.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
-	  '$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+	  '$(ORFS_ECO) $(ECO_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
 
 # ----------------------------------------------------------------------------
 # Checks and reports
