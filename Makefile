@@ -9,7 +9,7 @@ CONFIG       := signoff/ctx_cache.toml
 JOBS         ?= 8
 export NUM_CORES ?= $(JOBS)
 
-.PHONY: ci check-function check-model check-cases model signoff own-checks own-scan \
+.PHONY: ci check-function check-model check-cases model signoff own-checks own-checks-kit own-scan \
         own-reset own-clock own-cells own-margin early clean
 
 # ----------------------------------------------------------------------------
@@ -69,16 +69,29 @@ FINAL_SPEF := $(FLOW_ECO)/6_final.spef
 OWN        := build/own
 SIGNOFF_OUT := build/signoff/ctx_cache
 
-# Every check runs, and the target fails at the end if any failed. The run's
-# figures are written to runs/signoff.csv, which is committed with its run
-# record.
-signoff: final
+# Both databases are built, the pre-update one with its closure round and the
+# kit-update one by the ECO of eco/eco.mk. Every check of both runs, and the
+# target fails at the end if any failed. The runs' figures are written to
+# runs/signoff.csv, which is committed with their run record.
+signoff: final eco
 	status=0; \
 	signoff run $(CONFIG) --record -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run $(KIT_CONFIG) --record -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-kit || status=1; \
 	exit $$status
 
 own-checks: own-scan own-reset own-clock own-cells own-margin check-cases-margin
+
+# The same own checks on the kit-update database and its sign-off SPEF, and
+# the comparison of the two databases. The capacitance what-if is the
+# pre-update database's margin for this update, so it does not run here.
+own-checks-kit:
+	status=0; \
+	$(MAKE) --no-print-directory -k own-scan own-reset own-clock own-cells \
+	  FINAL_DB=$(KIT_DB) SIGNOFF_OUT=build/signoff/ctx_cache_eco OWN=build/own/kit || status=1; \
+	$(MAKE) --no-print-directory eco-compare || status=1; \
+	exit $$status
 
 own-scan:
 	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN)/scan_shift

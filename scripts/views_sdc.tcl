@@ -18,7 +18,7 @@ foreach name {VIEW_DB VIEW_MODE_SDC VIEW_OUT_SDC} {
 # ----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT}_SS_nldm_*.lib*] {
+foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*] {
   if {![string match *DFFHQN* $library]} {
     read_liberty $library
   }
