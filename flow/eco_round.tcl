@@ -377,8 +377,11 @@ proc prepare_full_route {} {
   set ndr [$block findNonDefaultRule clock_trunk]
   set narrowed 0
   if {$ndr ne "NULL"} {
-    foreach rule [$ndr getLayerRules] {
-      set layer [$rule getLayer]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      set rule [$ndr getLayerRule $layer]
+      if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
       if {[$rule getWidth] != [$layer getWidth]} {
         $rule setWidth [$layer getWidth]
         incr narrowed
