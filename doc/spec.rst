@@ -561,9 +561,11 @@ M9     1.6       10.8        Mesh and supply pins
 
 Both clocks enter at the middle of the west edge, which keeps the farthest
 register about 370 um of route from the port. The core clock trunk runs on M6
-and M7 with LVT buffers, which the kit update does not change, and only the
-last leaf level uses M4 and M5. The tree reaches 18 macro clock pins spread
-over the outline.
+and M7, and only the last leaf level uses M4 and M5. The tree stage builds
+every clock buffer and clock gate in LVT, and the closure's routed ECO round
+moves each of them to the SLVT master of the same footprint, keeping its
+wires (section 9.4). The kit update bans none of these cells. The tree
+reaches 18 macro clock pins spread over the outline.
 
 9.4 Clock trees
 ---------------
@@ -579,7 +581,7 @@ Level       Structure
 Port        ``BUFx24`` beside each west-edge clock pin
 Trunk       H-tree from the core's centre over six splits (64 regions of 28 x 42 um),
             ``BUFx24`` at splits 0, 1, 2 and 4, one for each branch of a node and at
-            most eight loads a buffer, trunk nets at double width and spacing
+            most eight loads a buffer, trunk nets at double spacing
 Taps        ``BUFx16f`` at the centre of each region, at most seven weighted leaf
             loads (a clock gate counts 2.5)
 Leaves      ``BUFx16f`` for at most 24 free registers, or a copy of the clock gate
@@ -600,6 +602,13 @@ After the tree is built, taps and leaves whose registers all arrive more than
 spread around the mean arrival that the port budgets count from. The control
 clock is delayed ahead of its port buffer until the middles of the two
 clocks' latency ranges are within 15 ps.
+
+The routed ECO round (``flow/clock_vt.tcl``) then gives every buffer and
+clock gate that drives a clock net its SLVT master. On run pass-3's
+database, which read 367.4 ps of core insertion at SS with the cells in
+LVT, the same wires with the 1,778 cells in SLVT read 322.1 ps at SS and
+251.8 ps at FF, skew 49.6 ps, and 304.5 ps on the control clock
+(``scripts/clock_tree.tcl`` on sign-off's SPEF of that database).
 
 10 Margins and budgets
 ======================
