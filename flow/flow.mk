@@ -26,7 +26,8 @@ FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
 
 .PHONY: place final ci-flow flow-synth flow-floorplan flow-macros flow-taps \
         flow-pdn flow-global-place flow-resize flow-detail-place flow-cts \
-        flow-global-route flow-detail-route flow-finish flow-eco-parasitics flow-eco flow-eco-finish \
+        flow-global-route flow-detail-route flow-finish flow-eco-parasitics flow-eco flow-eco-margin \
+        flow-eco-finish \
         flow-check-global \
         flow-check-detail
 
@@ -143,15 +144,20 @@ flow-eco-parasitics: flow-finish
 # router's third iteration, each restart costing about 30 minutes.
 ECO_ROUTE := full
 
+# The round's database is renamed 5_4_eco.odb, so that the margin step
+# always starts from it and writes the 5_route.odb that the finishing steps
+# read.
 flow-eco: flow-eco-parasitics
-	$(FLOW_STAGE) eco $(FLOW_ECO)/5_route.odb \
+	$(FLOW_STAGE) eco $(FLOW_ECO)/5_4_eco.odb \
 	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl -- \
 	  'mkdir -p $(FLOW_ECO) \
 	   && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/eco_in.odb \
 	   && cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/eco_in.sdc \
 	   && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	        ECO_ROUTE=$(ECO_ROUTE) \
-	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef"'
+	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef" \
+	   && mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_4_eco.odb \
+	   && mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_4_eco.sdc'
 
 # The round loads LVT and RVT only, because SLVT Liberty read ahead of a
 # database without the SL LEF stays dont-use (ORD-2056); flow/read_slvt.tcl
@@ -159,9 +165,33 @@ flow-eco: flow-eco-parasitics
 # load a database that holds the SL LEF, so they read all three.
 ECO_FINISH_VT := ASAP7_USE_VT="LVT RVT SLVT"
 
-flow-eco-finish: flow-eco
+# Vt swaps for the kit update's setup margin. The round's database is
+# extracted twice, with the kit update's raised rules for slow and the stock
+# rules for fast, each by scripts/cap_whatif.tcl in a session of its own,
+# because extract_parasitics must not run where the database is saved.
+# The what-if check fails on the round's setup, so only a missing SPEF
+# stops the stage there.
+ECO_MARGIN_DIR  := $(FLOW_BUILD)/margin
+ECO_MARGIN_RC    = FLOW_HOME=$(FLOW_HOME) WHATIF_DB=$(FLOW_ECO)/5_4_eco.odb \
+                   openroad -exit -no_init -threads $(FLOW_THREADS) scripts/cap_whatif.tcl
+
+flow-eco-margin: flow-eco kit-update
+	$(FLOW_STAGE) eco-margin $(FLOW_ECO)/5_route.odb \
+	  $(FLOW_STAMPS)/eco.sha $(FLOW_LAYOUT) flow/eco_margin.tcl flow/read_slvt.tcl \
+	  scripts/cap_whatif.tcl $(KIT_DIR)/dont_use.tcl $(KIT_DIR)/rcx_patterns_kit.rules -- \
+	  'rm -rf $(ECO_MARGIN_DIR) && mkdir -p $(ECO_MARGIN_DIR) \
+	   && { WHATIF_CORNER=SS WHATIF_SPEF=$(ECO_MARGIN_DIR)/raised.spef \
+	          $(ECO_MARGIN_RC) > $(ECO_MARGIN_DIR)/SS_before.log || test -s $(ECO_MARGIN_DIR)/raised.spef; } \
+	   && { WHATIF_CORNER=FF WHATIF_SPEF=$(ECO_MARGIN_DIR)/stock.spef \
+	          WHATIF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	          $(ECO_MARGIN_RC) > $(ECO_MARGIN_DIR)/FF_stock.log || test -s $(ECO_MARGIN_DIR)/stock.spef; } \
+	   && $(ORFS_ECO) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_margin.tcl RUN_LOG_NAME_STEM=5_5_margin \
+	        MARGIN_IN=5_4_eco KIT_DIR=$(CURDIR)/$(KIT_DIR) \
+	        MARGIN_SPEF_SLOW=$(ECO_MARGIN_DIR)/raised.spef MARGIN_SPEF_FAST=$(ECO_MARGIN_DIR)/stock.spef'
+
+flow-eco-finish: flow-eco-margin
 	$(FLOW_STAGE) eco-finish $(FLOW_ECO)/6_final.gds \
-	  $(FLOW_STAMPS)/eco.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  $(FLOW_STAMPS)/eco-margin.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
 	  '$(ORFS_ECO) $(ECO_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
 
 # ----------------------------------------------------------------------------
