@@ -644,6 +644,14 @@ M5 wire load, so the kit update's capacitance costs it about 55 ps before any
 banned cell is replaced. The pre-update database is therefore closed with
 the design margins above, which are not limits.
 
+The setup margin for the update is bought on the routed database by Vt
+swaps alone (``flow/eco_margin.tcl``), after the closure's ECO round and
+before fill. The round's database is extracted once with the kit update's
+raised M2 to M5 rules and once with the stock rules, and the swaps aim 20 ps
+above zero setup slack at SS with the raised RC. A swap keeps the footprint
+and the wires. No swap goes to a master that the update bans, and none may
+make an endpoint fail hold at FF.
+
 10.2 Port budgets
 -----------------
 
