@@ -485,7 +485,19 @@ save_step eco_4_route
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+# The flow's filler list holds the Vt flavours that the run step loaded, and
+# the placer wants a filler of each implant next to it (DPL-0050 on the
+# SLVT clock cells), so the SL fillers are added.
+set fillers {}
+foreach filler $::env(FILL_CELLS) {
+  foreach flavour {L R SL} {
+    set name [regsub {_ASAP7_75t_(L|R|SL)$} $filler _ASAP7_75t_$flavour]
+    if {[lsearch -exact $fillers $name] < 0 && [[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend fillers $name
+    }
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 round_log "round done in [expr {[clock seconds] - $round_start}] s"
