@@ -7,9 +7,9 @@
 #
 # The database of the first routing holds only the L and R cell LEFs.
 # Liberty cells read before their LEF stay marked dont-use (ORD-2056)
-# whatever unset_dont_use says, so the SL LEF is read first and the SLVT
-# Liberty after it, for each corner. A database that already holds the SL
-# LEF has had its SLVT Liberty read by the flow's load step (ASAP7_USE_VT).
+# whatever unset_dont_use says, so the flow's load step reads LVT and RVT
+# only, and the SL LEF, where the database lacks it, goes in ahead of the
+# SLVT Liberty for each corner.
 
 set ::slvt_db [ord::get_db]
 set ::slvt_lef [regsub {_28_[A-Z]+_1x_} $::env(SC_LEF) {_28_SL_1x_}]
@@ -18,6 +18,9 @@ if {![file isfile $::slvt_lef]} {
 }
 if {[$::slvt_db findLib [file rootname [file tail $::slvt_lef]]] eq "NULL"} {
   read_lef -library $::slvt_lef
+}
+
+if {[llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_SL]] == 0} {
   foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
     set read 0
     foreach file $files {
