@@ -140,12 +140,26 @@ if {[info exists ::env(MARGIN_SETUP)] && $::env(MARGIN_SETUP) ne ""} {
 # The global router's database callback stops the session on the first
 # swap (addDirtyNet) unless its incremental mode is open. Closing it routes
 # the swapped cells' nets globally again, which changes their guides only.
+# Hold delay cells share a Liberty footprint with buffers, and a swap would
+# take away the delay that hold repair put there, so they are held.
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend delay_cells $inst
+  }
+}
+margin_log "[llength $delay_cells] hold delay cells held"
+
 set repair_start [clock seconds]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -verbose
 global_route -end_incremental
+foreach inst $delay_cells {
+  $inst setDoNotTouch 0
+}
 margin_log "repair took [expr {[clock seconds] - $repair_start}] s"
 
 # ----------------------------------------------------------------------------
