@@ -139,7 +139,8 @@ if {[info exists ::env(MARGIN_SETUP)] && $::env(MARGIN_SETUP) ne ""} {
 
 # The global router's database callback stops the session on the first
 # swap (addDirtyNet) unless its incremental mode is open. Closing it routes
-# the swapped cells' nets globally again, which changes their guides only.
+# the swapped cells' nets globally again and drops their detailed wires
+# (165 nets open at sign-off in run eco-2).
 # Hold delay cells share a Liberty footprint with buffers, and a swap would
 # take away the delay that hold repair put there, so they are held.
 set delay_cells {}
@@ -250,5 +251,8 @@ if {$hold_worst_after < $hold_worst_before - $hold_allowance ||
 
 margin_log "step done in [expr {[clock seconds] - $margin_start}] s"
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The global router of this session dropped the wires of the swapped cells'
+# nets, so flow/eco_margin_apply.py carries the swaps over to the round's
+# database.
+write_db $::env(RESULTS_DIR)/5_5_margin.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

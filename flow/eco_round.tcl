@@ -285,6 +285,22 @@ foreach net [dict values $touched] {
 
 global_route -end_incremental
 
+# The global router drops the detailed wires of every net on a cell that
+# changed master, Vt swaps too (165 nets open at sign-off after the margin
+# step of run eco-2), so those nets are rerouted as well.
+set dropped 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $wires $name]} {
+    continue
+  }
+  if {[dict get $wires $name] ne "none" && [$net getWire] eq "NULL"} {
+    dict set touched $name $net
+    incr dropped
+  }
+}
+round_log "$dropped nets lost their wires in the global router, [dict size $touched] nets to reroute"
+
 set unguided 0
 foreach net [dict values $touched] {
   if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

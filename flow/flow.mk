@@ -178,7 +178,7 @@ ECO_MARGIN_RC    = FLOW_HOME=$(FLOW_HOME) WHATIF_DB=$(FLOW_ECO)/5_4_eco.odb \
 flow-eco-margin: flow-eco kit-update
 	$(FLOW_STAGE) eco-margin $(FLOW_ECO)/5_route.odb \
 	  $(FLOW_STAMPS)/eco.sha $(FLOW_LAYOUT) flow/eco_margin.tcl flow/read_slvt.tcl \
-	  scripts/cap_whatif.tcl $(KIT_DIR)/dont_use.tcl $(KIT_DIR)/rcx_patterns_kit.rules -- \
+	  scripts/cap_whatif.tcl flow/eco_margin_apply.py $(KIT_DIR)/dont_use.tcl $(KIT_DIR)/rcx_patterns_kit.rules -- \
 	  'rm -rf $(ECO_MARGIN_DIR) && mkdir -p $(ECO_MARGIN_DIR) \
 	   && { WHATIF_CORNER=SS WHATIF_SPEF=$(ECO_MARGIN_DIR)/raised.spef \
 	          $(ECO_MARGIN_RC) > $(ECO_MARGIN_DIR)/SS_before.log || test -s $(ECO_MARGIN_DIR)/raised.spef; } \
@@ -187,7 +187,9 @@ flow-eco-margin: flow-eco kit-update
 	          $(ECO_MARGIN_RC) > $(ECO_MARGIN_DIR)/FF_stock.log || test -s $(ECO_MARGIN_DIR)/stock.spef; } \
 	   && $(ORFS_ECO) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_margin.tcl RUN_LOG_NAME_STEM=5_5_margin \
 	        MARGIN_IN=5_4_eco KIT_DIR=$(CURDIR)/$(KIT_DIR) \
-	        MARGIN_SPEF_SLOW=$(ECO_MARGIN_DIR)/raised.spef MARGIN_SPEF_FAST=$(ECO_MARGIN_DIR)/stock.spef'
+	        MARGIN_SPEF_SLOW=$(ECO_MARGIN_DIR)/raised.spef MARGIN_SPEF_FAST=$(ECO_MARGIN_DIR)/stock.spef \
+	   && openroad -python -exit -no_init flow/eco_margin_apply.py $(FLOW_ECO)/5_4_eco.odb \
+	        $(FLOW_ECO)/5_5_margin.odb $(FLOW_ECO)/5_route.odb'
 
 flow-eco-finish: flow-eco-margin
 	$(FLOW_STAGE) eco-finish $(FLOW_ECO)/6_final.gds \
