@@ -27,7 +27,7 @@ FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
 .PHONY: place final ci-flow flow-synth flow-floorplan flow-macros flow-taps \
         flow-pdn flow-global-place flow-resize flow-detail-place flow-cts \
         flow-global-route flow-detail-route flow-finish flow-eco-parasitics flow-eco flow-eco-margin \
-        flow-eco-finish \
+        flow-eco-finish flow-fix-parasitics flow-fix flow-fix-finish \
         flow-check-global \
         flow-check-detail
 
@@ -197,6 +197,39 @@ flow-eco-finish: flow-eco-margin
 	  '$(ORFS_ECO) $(ECO_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
 
 # ----------------------------------------------------------------------------
+# Last violations, by a second round on the finished database
+# ----------------------------------------------------------------------------
+
+# The closure round routes every net anew, so sign-off reads new parasitics
+# on its database and found a few hold and slew misses there (run eco-2).
+# This round repairs them on those parasitics and reroutes only what it
+# touches. It makes the pre-update final database, flow variant fix.
+FLOW_FIX    := $(FLOW_BUILD)/results/asap7/ctx_cache/fix
+FIX_EXTRACT := build/signoff/eco-parasitics
+ORFS_FIX     = $(ORFS) FLOW_VARIANT=fix
+
+flow-fix-parasitics: flow-eco-finish
+	$(FLOW_STAGE) fix-parasitics $(FIX_EXTRACT)/parasitics/SS.spef \
+	  $(FLOW_STAMPS)/eco-finish.sha signoff/ctx_cache.toml signoff/ctx_cache.limits.toml -- \
+	  'signoff run signoff/ctx_cache.toml -D variant=eco --only parasitics -j $(FLOW_THREADS) --out $(FIX_EXTRACT)'
+
+flow-fix: flow-fix-parasitics
+	$(FLOW_STAGE) fix $(FLOW_FIX)/5_route.odb \
+	  $(FLOW_STAMPS)/fix-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl -- \
+	  'mkdir -p $(FLOW_FIX) \
+	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_FIX)/eco_in.odb \
+	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_FIX)/eco_in.sdc \
+	   && $(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	        ECO_ROUTE=incremental ECO_RETRIES=0 \
+	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
+	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef"'
+
+flow-fix-finish: flow-fix
+	$(FLOW_STAGE) fix-finish $(FLOW_FIX)/6_final.gds \
+	  $(FLOW_STAMPS)/fix.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  '$(ORFS_FIX) $(ECO_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 
@@ -222,4 +255,4 @@ ci-flow: flow-check-global
 
 place: flow-check-detail
 
-final: flow-eco-finish
+final: flow-fix-finish
