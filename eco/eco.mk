@@ -44,10 +44,10 @@ KIT_FINISH_VT := $(ECO_FINISH_VT)
 
 .PHONY: eco flow-kit-parasitics flow-kit flow-kit-finish
 
-flow-kit-parasitics: flow-eco-finish kit-update
+flow-kit-parasitics: flow-fix-finish kit-update
 	$(FLOW_STAGE) kit-parasitics $(KIT_EXTRACT)/parasitics/SS.spef \
-	  $(FLOW_STAMPS)/eco-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
-	  'signoff run $(KIT_CONFIG) -D database=eco --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
+	  $(FLOW_STAMPS)/fix-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
+	  'signoff run $(KIT_CONFIG) -D database=fix --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
 
 # The kit round reroutes only what it touches. A stop on DRT-1231 goes
 # straight to a full routing, because both restarts of pass-3's round
@@ -58,12 +58,12 @@ flow-kit: flow-kit-parasitics
 	$(FLOW_STAGE) kit $(FLOW_KIT)/5_route.odb \
 	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl eco/kit_edits.tcl eco/kit_repair.tcl -- \
 	  'mkdir -p $(FLOW_KIT) \
-	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_KIT)/eco_in.odb \
-	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
+	   && cp $(FLOW_FIX)/6_final.odb $(FLOW_KIT)/eco_in.odb \
+	   && cp $(FLOW_FIX)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
 	   && $(ORFS_KIT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	        ECO_ROUTE=incremental ECO_RETRIES=$(KIT_RETRIES) \
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
-	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
+	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt \
 	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef"'
 
 flow-kit-finish: flow-kit

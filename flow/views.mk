@@ -2,8 +2,8 @@
 # views.mk    Hand-off views of the final databases
 # ============================================================================
 
-# eco is the pre-update final database, kit the kit-update database
-VIEW_DB      ?= eco kit
+# fix is the pre-update final database, kit the kit-update database
+VIEW_DB      ?= fix kit
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_THREADS ?= 3
@@ -11,14 +11,14 @@ VIEW_TCL     := openroad -exit -no_init -threads $(VIEW_THREADS)
 VIEW_STA     := sta -exit -no_init -no_splash -threads $(VIEW_THREADS)
 VIEW_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-VIEW_SPEF_eco := build/signoff/ctx_cache/parasitics
+VIEW_SPEF_fix := build/signoff/ctx_cache/parasitics
 VIEW_SPEF_kit := build/signoff/ctx_cache_eco/parasitics
 
 .PHONY: views view-files view-check
 
 # One database at a time, so that two model sessions never share the memory
 views:
-	$(foreach database,$(VIEW_DB),$(if $(VIEW_SPEF_$(database)),,$(error VIEW_DB names eco or kit, not $(database))))
+	$(foreach database,$(VIEW_DB),$(if $(VIEW_SPEF_$(database)),,$(error VIEW_DB names fix or kit, not $(database))))
 	for database in $(VIEW_DB); do \
 	  $(VIEW_MAKE) view-check VIEW_DB=$$database || exit 1; \
 	done

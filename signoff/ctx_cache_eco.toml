@@ -13,7 +13,7 @@ related_clocks = [["core_clk", "ctl_clk"]]
 # The RTL is unchanged by the update, so the synthesized netlist is the
 # pre-update one.
 # The ECO round reads the raised-RC parasitics of the pre-update database,
-# with -D database=eco.
+# with -D database=fix.
 [vars]
 database = "kit"
 
@@ -46,7 +46,7 @@ rcx  = "build/kit/rcx_patterns_kit.rules"
 # cells that legalization moves are added to except by name once the ECO
 # round has run, as the failure prints them.
 [frozen]
-start  = "build/flow/results/asap7/ctx_cache/eco/6_final.odb"
+start  = "build/flow/results/asap7/ctx_cache/fix/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "logic", "placement"]
 except = ["FILLER_*"]
 reason = "fill is placed again after the edits, and the macros and all other cells stay where they were"

@@ -129,11 +129,11 @@ Other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place` | the flow through detailed placement, with its checks |
-| `make final` | clock tree, routing, the routed ECO round (flow variant `eco`, on sign-off's parasitics of the database before it) and its GDS |
-| `make signoff` | every stage from a clean checkout, `signoff run --record`, and the own scripts: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, and the kit-update margin |
+| `make final` | clock tree, routing, the routed ECO round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step and the GDS |
 | `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), then the routed ECO round as flow variant `kit` |
-| `make signoff-eco` | sign-off of the kit-update database (`signoff/ctx_cache_eco.toml`) and `scripts/eco_compare.py` |
-| `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=eco` or `kit` for one) |
+| `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py` |
+| `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
+| `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=fix` or `kit` for one) |
 | `make model` | the two Murphi models, outside CI |
 
 Each flow stage is redone only when the content of its inputs changes. The
