@@ -38,8 +38,8 @@ ORFS_KIT     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/layer_rc.tcl \
                RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns_kit.rules
 
-# The round loads LVT and RVT, and flow/read_slvt.tcl adds SLVT, as in the
-# closure round; the stages after it read all three.
+# The round starts from a database with SLVT clock cells, so like the fix
+# round it loads all three Vt flavours with the database.
 KIT_FINISH_VT := $(ECO_FINISH_VT)
 
 .PHONY: eco flow-kit-parasitics flow-kit flow-kit-finish
@@ -60,7 +60,7 @@ flow-kit: flow-kit-parasitics
 	  'mkdir -p $(FLOW_KIT) \
 	   && cp $(FLOW_FIX)/6_final.odb $(FLOW_KIT)/eco_in.odb \
 	   && cp $(FLOW_FIX)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
-	   && $(ORFS_KIT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	   && $(ORFS_KIT) $(KIT_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	        ECO_ROUTE=incremental ECO_RETRIES=$(KIT_RETRIES) \
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt \

@@ -203,7 +203,10 @@ flow-eco-finish: flow-eco-margin
 # The closure round routes every net anew, so sign-off reads new parasitics
 # on its database and found a few hold and slew misses there (run eco-2).
 # This round repairs them on those parasitics and reroutes only what it
-# touches. It makes the pre-update final database, flow variant fix.
+# touches. It makes the pre-update final database, flow variant fix. Its
+# database holds SLVT clock cells, so the SLVT Liberty is loaded with the
+# others: read after the database, it left the clock cells unlinked and
+# every path unclocked (no setup or hold violation found in the first try).
 FLOW_FIX    := $(FLOW_BUILD)/results/asap7/ctx_cache/fix
 FIX_EXTRACT := build/signoff/eco-parasitics
 ORFS_FIX     = $(ORFS) FLOW_VARIANT=fix
@@ -219,7 +222,7 @@ flow-fix: flow-fix-parasitics
 	  'mkdir -p $(FLOW_FIX) \
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_FIX)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_FIX)/eco_in.sdc \
-	   && $(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	   && $(ORFS_FIX) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	        ECO_ROUTE=incremental ECO_RETRIES=0 \
 	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
 	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef"'

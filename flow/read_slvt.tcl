@@ -7,9 +7,10 @@
 #
 # The database of the first routing holds only the L and R cell LEFs.
 # Liberty cells read before their LEF stay marked dont-use (ORD-2056)
-# whatever unset_dont_use says, so the flow's load step reads LVT and RVT
-# only, and the SL LEF, where the database lacks it, goes in ahead of the
-# SLVT Liberty for each corner.
+# whatever unset_dont_use says, so the closure round loads LVT and RVT only,
+# and the SL LEF goes in here ahead of the SLVT Liberty for each corner. A
+# database that already holds SL cells is loaded with all three flavours
+# instead, because SLVT Liberty read after it leaves those cells unlinked.
 
 set ::slvt_db [ord::get_db]
 set ::slvt_lef [regsub {_28_[A-Z]+_1x_} $::env(SC_LEF) {_28_SL_1x_}]
