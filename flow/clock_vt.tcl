@@ -15,9 +15,17 @@
 # cells, against the 25% SLVT limit. A database that already has them in
 # SLVT is left alone.
 
+# The four trunk buffers of H-tree node 2_0 stand together at a row end
+# beside a macro. With them in SLVT, sign-off read 13.3 mV of static drop
+# there (2.11%, run eco-2), so they keep LVT. On that run's SPEF the core
+# clock's latest register is not below them, and its insertion stayed at
+# 329.2 ps.
+set ::clock_vt_lvt {core_clk_trunk_2_0_*}
+
 set ::clock_vt_block [ord::get_db_block]
 set ::clock_vt_swapped 0
 set ::clock_vt_kept 0
+set ::clock_vt_reverted 0
 foreach net [$::clock_vt_block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -29,6 +37,24 @@ foreach net [$::clock_vt_block getNets] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|ICG)\w*_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]} {
+      continue
+    }
+    set keep_lvt 0
+    foreach pattern $::clock_vt_lvt {
+      if {[string match $pattern [$inst getName]]} {
+        set keep_lvt 1
+      }
+    }
+    if {$keep_lvt} {
+      if {$flavour ne "SL"} {
+        continue
+      }
+      set target [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L}]
+      replace_cell [$inst getName] $target
+      if {[[$inst getMaster] getName] ne $target} {
+        error "clock_vt: [$inst getName] kept $master"
+      }
+      incr ::clock_vt_reverted
       continue
     }
     if {$flavour eq "SL"} {
@@ -49,4 +75,4 @@ foreach net [$::clock_vt_block getNets] {
 if {$::clock_vt_swapped + $::clock_vt_kept == 0} {
   error "clock_vt: no clock buffer or clock gate found"
 }
-puts "clock_vt: $::clock_vt_swapped clock cells swapped to SLVT, $::clock_vt_kept already SLVT"
+puts "clock_vt: $::clock_vt_swapped clock cells swapped to SLVT, $::clock_vt_kept already SLVT, $::clock_vt_reverted back to LVT"
