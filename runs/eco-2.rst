@@ -131,3 +131,86 @@ with a planted ``BUFx2`` to ``BUFx4`` change::
 The round itself now also reroutes every net whose wires the global router
 dropped, which its incremental mode needs for its own Vt swaps. The
 finishing steps (metal fill, reports, GDS) took 13 minutes each time.
+
+5 Sign-off
+==========
+
+Sign-off ran on the finished database (``signoff run --record``, 35
+minutes on eight threads, the own checks after it). Every group passed but
+the following, and routing and DRC failed only on their pending rows of
+pass-3, which are now removed::
+
+  OPEN  electrical   3 of 13 items passed
+        fail slew/func/SS: 27 pins over; worst _091689_/A2 0.6145 ns (at most 0.32), ...
+        fail capacitance/func/SS: 2 pins over; worst wire56540/Y 27.66 fF (at most 23.04), ...
+  OPEN  slack        34 of 36 items passed
+        fail hold/func/FF: -0.007271 ns (at least 0), u_control_regs.s_axil_rdata[7]$_DFFE_PP_/QN
+             to u_control_regs.s_axil_rdata[15]$_DFFE_PP_/SI; 23 of 42292 endpoints miss
+  FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 2.114 % (at most 2), 13.3 mV at core_clk_trunk_2_0_1_1 (71.334, 85.59)
+
+The slack and the misses before and after the round are given in the
+following table.
+
+=====================================  =====================  =====================
+Figure                                 pass-3, before round   eco-2
+=====================================  =====================  =====================
+Setup at SS                            -111.6 ps, 111 eps     +58.0 ps
+Hold at SS                             -8.6 ps, 1 ep          +16.9 ps
+Hold at TT                             n/a                    +2.0 ps
+Hold at FF                             -19.6 ps, 761 eps      -7.3 ps, 23 eps
+Slew pins over the limit at SS         22, worst 0.374 ns     27, worst 0.615 ns
+Capacitance pins over the limit        0                      2, worst 27.7 fF
+Router violations                      181                    0
+DRC markers (157 of 782 windows)       67                     0
+Static IR drop, worst rail             1.60%                  2.11% (VDD)
+=====================================  =====================  =====================
+
+The round repaired on the parasitics of pass-3's wires and then routed
+every net anew, so the new wires left a few hold and slew misses. The hold
+misses are scan links in the control registers. The drop rose at the four
+SLVT trunk buffers of H-tree node 2_0, which stand together at a row end
+beside a macro. The fix round that follows repairs the misses on this
+database's own parasitics and gives those four buffers LVT again.
+
+6 Fix round
+===========
+
+The fix round (``make flow-fix``, flow variant ``fix``) is the same round
+on the finished database, with that database's sign-off parasitics and
+incremental routing. It was run by hand with the recipe's commands, on the
+parasitics of the sign-off run above, at commit ``94ca188``. Its first try read the SLVT Liberty after the database, which
+left the SLVT clock cells unlinked: every path was unclocked, and the round
+found no setup or hold violation. The fix round and the kit round now load
+all three Vt flavours with the database. The second try was stopped when
+the IR result came, so that the round would also give the four trunk
+buffers of node 2_0 their LVT masters back. The third try ran through::
+
+  worst slack max 51.8
+  worst slack min -7.5
+  clock_vt: 0 clock cells swapped to SLVT, 1774 already SLVT, 4 back to LVT
+  [INFO RSZ-0034] Found 12 slew violations.
+  [INFO RSZ-0038] Inserted 8 buffers in 12 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 165 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 161 hold buffers.
+  eco: 169 new cells, 10 resized or moved, 4 Vt swaps in place
+  eco: 350 nets touched by the edits
+  eco: 1512 neighbour nets added, 1862 nets to reroute
+  eco: 5 nets lost their wires in the global router, 1867 nets to reroute
+
+The flow read the hold miss at FF as sign-off did (-7.5 ps against
+-7.3 ps). The five nets that lost their wires are those of the four trunk
+buffers, which shows that a Vt swap inside the round needs rerouting too.
+Detailed routing took 36 minutes, 7 of them pin access, and peaked at
+28.5 GB. It did not stop on DRT-1231. The violations went as follows, and
+two M2 shorts stayed through the last ten iterations::
+
+  14722 813 426 52 12 12 3 2 2 2 2 2 2 2 2 2 2 2
+  violation type: Short  srcs: net:net40140 net:net42757    (73.237, 226.602) on M2
+  violation type: Short  srcs: net:_005583_ net:net41515    (32.755, 165.150) on M2
+
+The round counts 118,012 nets with new wires, 116,145 of them untouched.
+Its count compares each net's wire length and shape count before and after,
+and the router's final write changes those on nearly every net without
+rerouting it, so the count does not show what was rerouted.
