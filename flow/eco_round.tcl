@@ -31,7 +31,12 @@ proc save_step {name} {
 
 # The database is not extracted here, because extract_parasitics drops the
 # router's patches and the next detailed routing then finds min-area
-# markers on nearly every net.
+# markers on nearly every net. The placement estimate goes first, so that
+# nets that the repair makes are estimated from their placement and not
+# from wire-load models (the fix round of run eco-2 sized its new repeaters
+# on wire-load models, and 16 pins behind them missed the slew limit at
+# sign-off).
+estimate_parasitics -placement
 foreach {corner file} $::env(ECO_SPEF) {
   read_spef -corner $corner $file
 }
@@ -265,7 +270,8 @@ foreach inst $changed {
         }
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] &&
+              [llength [$net getGuides]] > 0} {
             dict set touched [$net getName] $net
             incr neighbours
           }
@@ -517,6 +523,16 @@ filler_placement $fillers
 global_connect
 check_placement
 round_log "round done in [expr {[clock seconds] - $round_start}] s"
+
+# The untouched nets get their guides back, so that the next round finds
+# a global route for any net it reroutes (the kit round of run eco-2 found
+# 2,576 neighbours without one on the fix round's database).
+foreach name [dict keys $saved_guides] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getGuides]] == 0} {
+    restore_guides $net
+  }
+}
 
 write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
