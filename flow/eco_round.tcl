@@ -31,12 +31,10 @@ proc save_step {name} {
 
 # The database is not extracted here, because extract_parasitics drops the
 # router's patches and the next detailed routing then finds min-area
-# markers on nearly every net. The placement estimate goes first, so that
-# nets that the repair makes are estimated from their placement and not
-# from wire-load models (the fix round of run eco-2 sized its new repeaters
-# on wire-load models, and 16 pins behind them missed the slew limit at
-# sign-off).
-estimate_parasitics -placement
+# markers on nearly every net. Nets that the repair makes are estimated on
+# wire-load models (EST-0027), which left 16 slew pins behind the fix
+# round's new repeaters in run eco-2. A placement estimate ahead of the SPEF
+# stopped the repair with EST-0104, so it is not used.
 foreach {corner file} $::env(ECO_SPEF) {
   read_spef -corner $corner $file
 }

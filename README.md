@@ -11,9 +11,9 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/pass-3.png)
+![Layout](runs/eco-2.png)
 
-*Run pass-3, detailed-routed database before the ECO round: standard cells
+*Run eco-2, the pre-update database after its closure round: standard cells
 as a density map, fill and taps left out, macros in blue, pins in red. North
 row banks 0 and 1, south row banks 2 and 3, tag macros below the north gap.
 The gaps between the banks of each row are kept free of logic.*
@@ -25,51 +25,60 @@ The design is **not signed off**. RTL freeze was declared at commit
 reasons from run pass-2's sign-off: the write crossbar registers its
 selects at every data macro, and sixteen copies of WLAST select the WDATA
 rows. The frozen outline is a die of 228.096 um by 339.120 um
-(die_area_um2 = 77,351.9, now a locked goal) with a core of 223.776 um by
+(die_area_um2 = 77,351.9, a locked goal) with a core of 223.776 um by
 334.800 um, fixed in `flow/config.mk`.
 
-Run pass-3 (`runs/pass-3.rst`) is a `make signoff` from a clean checkout of
-the closure changes, one for each class of pass-2's misses. It routed with
-181 router violations, all on the double-width clock trunk,
-and its figures before the ECO round are in the table below. The routed ECO
-round (`runs/eco-1.rst`, `flow/eco_round.tcl`) now routes only the nets it
-touches and their neighbours: on pass-3 it repaired setup and hold in the
-flow's estimate and brought its detailed routing from 57,173 violations to
-3,346 in two iterations, then stopped twice on a pin without an access
-point and was ended for time. Sign-off (`signoff run --record`, 47 minutes)
-ran on the database before the round: 21 groups pass, among them LVS, the
-power grid, power, corners, equivalence and the gate-level bench. IR drop,
-the clocks and the record fail only on their stale pending rows, which are
-now removed. Slack, electrical rules, routing and DRC stay open in
-`signoff/pending`. The figures are in `runs/signoff.csv`.
+The pre-update database is built in four steps after the first detailed
+routing: the closure round (`flow/eco_round.tcl`, which moves the clock
+cells to SLVT, repairs on sign-off's parasitics and routes every net anew),
+the Vt-swap margin step for the kit update (`flow/eco_margin.tcl`), the
+finishing steps, and the fix round (the same round on the finished
+database, with its own sign-off parasitics, rerouting only what it touches).
+Run eco-2 (`runs/eco-2.rst`) ran these steps by hand on pass-3's routed
+database, with the commands of their make recipes, because the build's
+stamps belong to pass-3's commits. No `make signoff` from a clean checkout
+has run them yet.
+
+Sign-off of the closure round's database passed 22 groups, LVS, routing
+and DRC among them, with setup at +58.0 ps at SS. Hold at FF (23 scan
+links, -7.3 ps), 27 slew pins, 2 capacitance pins and the static drop at
+four SLVT trunk buffers (2.11%) were left. The fix round repaired them, and
+its sign-off left the misses listed under the open items: two M2 shorts
+that the router could not clear, 16 slew pins behind repeaters that the
+round had sized on wire-load models, and 3 hold endpoints at FF by 3.9 ps.
+Both causes in the round are fixed in commit `f961ec7`, which has not yet
+run through a pre-update database. The kit-update round on the fix round's
+database found no banned instance, and its figures are in `runs/eco-2.rst`.
 
 The targets of the requirements are compared below with the latest measured
-figures. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
-otherwise. Every figure names its run. Run pass-3 is of the RTL of commit
-`4317109`; run pass-2 of `7b94ab9`. Timing that involves the SRAM macros rests
-on their typical-only Liberty views and is an estimate.
+figures, those of the fix round's database unless the row says otherwise.
+Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says otherwise.
+Every figure names its run. Runs eco-2 and pass-3 are of the RTL of commit
+`4317109`; run pass-2 of `7b94ab9`. Timing that involves the SRAM macros
+rests on their typical-only Liberty views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | -111.6 ps on 111 endpoints (slot controller claim path; sign-off, before the ECO round) | pass-3 |
-| Write data into the macros, setup at SS | slack >= 0 | +140.3 ps (own STA on sign-off's SPEF; pass-2: -78.9 ps on 235 endpoints) | pass-3 |
-| Hold at SS and FF | slack >= 0 | -8.6 ps at SS on 1 endpoint, -19.6 ps at FF on 761 endpoints (sign-off, before the ECO round) | pass-3 |
-| Clock insertion delay | core 350 ps, control 420 ps | core 367.4 ps, control 351.5 ps at SS on sign-off's SPEF (`scripts/clock_tree.tcl`; pass-2: 422.4, 373.8) | pass-3 |
-| Clock skew | 80 ps | core 57.6 ps, control 68.5 ps at SS (own script); sign-off's clock skew 62.5 ps, port skew 47.9 ps | pass-3 |
-| Clock-pin slew at TT | 60 ps | 48.8 ps (sign-off; pass-2: 147.3 ps on 79 control-clock pins) | pass-3 |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; `m_axi_wdata` output setup +181.2 ps (own STA on sign-off's SPEF; pass-2: -23.4 ps) | pass-3 |
-| Slew and capacitance | Liberty limits | 22 pins over the slew limit at SS, worst 0.374 ns (pass-2: 1,050); capacitance and port buffers met | pass-3 |
-| SLVT share | at most 25% of cells | 0% | pass-2 |
-| Static IR drop | 2% per rail | 1.60% (10.08 mV, worst rail; sign-off, macro power as the specification gives it; pass-2: 3.50%) | pass-3 |
-| Routing, DRC, LVS | clean | 181 router violations and 67 width and bend DRC markers, all on the double-width clock trunk; no V1.S.2 marker (157 of 782 windows); LVS pass | pass-3 |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +50.9 ps (sign-off, every endpoint; pass-3: -111.6 ps on 111 endpoints) | eco-2, fix round |
+| Hold at SS, TT and FF | slack >= 0 | +21.1 ps at SS, +11.4 ps at TT, -3.9 ps at FF on 3 scan links (pass-3: -19.6 ps at FF on 761) | eco-2, fix round |
+| Clock insertion delay | core 350 ps, control 420 ps | core 329.2 ps, control 317.3 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF of the closure round's database; pass-3: 367.4, 351.5) | eco-2, closure round |
+| Clock skew | 80 ps | core 52.5 ps, control 75.4 ps at SS (own script, same database) | eco-2, closure round |
+| Clock-pin slew at TT | 60 ps | 46.4 ps with M2-M5 capacitance 15% up (`make own-margin`); sign-off's clock group passes | eco-2, closure round |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows above | eco-2, fix round |
+| Slew and capacitance | Liberty limits | 16 pins over the slew limit at SS, worst 0.459 ns, behind the fix round's new repeaters; capacitance met (closure round: 27 and 2) | eco-2, fix round |
+| SLVT share | at most 25% of cells | 1.62% (1,843 of 113,895 cells, the clock cells and the margin step's 60 swaps) | eco-2, closure round |
+| Static IR drop | 2% per rail | closure round 2.11% at four SLVT trunk buffers; the fix round gives them LVT again (pass-3: 1.60%) | eco-2 |
+| Routing, DRC, LVS | clean | closure round: 0 router violations, 0 DRC markers on 157 of 782 windows, LVS pass; fix round: 2 M2 shorts | eco-2 |
+| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +20.5 ps after 60 Vt swaps (`make own-margin`; -48.6 ps before the margin step, pass-3: -181.8 ps); FF hold -9.2 ps on 27 endpoints in the same what-if | eco-2, closure round |
 | Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
 | Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
 | Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
 | First read row latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
 | Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-3 |
 | Starting utilization | 48% | 48.09% at floorplan, 49% placed | pass-3 |
-| Synthesized cells | planned 52,000 | 91,328 | pass-3 |
-| Kit update ECO | no banned cell, < 5% changed | 0 banned cells in pass-2; repair dry run without routing: 1.73% changed, 0.31% SLVT | kit dry run |
+| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | eco-2 |
+| Power at SS | none set | 125.9 mW with the bench's workload (sign-off, closure round) | eco-2 |
+| Kit update ECO | no banned cell, < 5% changed | 0 banned instances in the pre-update database; see `runs/eco-2.rst` | eco-2, kit round |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,600 flip-flops. The specification's size section
@@ -86,24 +95,26 @@ The reference model's 30 tests pass.
 
 ## Open items
 
-- Setup at SS misses by 111.6 ps before the ECO round, on the slot
-  controller's claim path (`claim_valid` to `claim_old_conn`), which a
-  45 ps skew between the launching and capturing leaves makes worse.
-- The clock trunk's double-width rule left 181 Rect Only markers that the
-  router could not clear. The trunk is now at double spacing only (commit
-  `b082a2e`), and the ECO round reroutes the nets of the router's report
-  under their final names (commit `88fef0d` and after). Neither change has
-  run yet.
-- The ECO round's detailed routing can stop on a pin without an access point
-  (DRT-1231) on a net it was not given. It then restarts on its own, at the
-  cost of a full sweep of the die (about 25 minutes).
-- The core clock's insertion at SS is 367.4 ps against 350 ps. Skew,
-  the control clock and the clock-pin slew are met.
-- With M2 to M5 capacitance 15% up (`make own-margin`), SS setup misses by
-  181.8 ps and FF hold by 22.2 ps on the database before its ECO round.
-- The kit-update ECO (`make eco`) and the hand-off views of both databases
-  (`make views`) have not run on a closed database. The views were built
-  once from pass-2's database.
+- The pre-update database is not closed. The fix round's database misses
+  LVS and routing on two M2 shorts (`_005583_` to `net41515`, `net40140` to
+  `net42757`) that the router kept through its last ten iterations, 16 slew
+  pins at SS and 3 hold endpoints at FF (-3.9 ps, scan links in the TX read
+  port). The round now estimates the nets it makes from their placement and
+  reroutes the nets of the router's report, but a further round has not
+  run.
+- The static drop of the closure round's database was 2.11% at the four
+  SLVT trunk buffers of H-tree node 2_0. The fix round gives them LVT, and
+  the drop of its database is read by the sign-off run now under way.
+- Rerouting neighbours in an ECO round costs about ten minutes an iteration
+  for the first three iterations, whatever the number of nets, because the
+  router sweeps the whole die. The fix round took 36 minutes of routing for
+  1,867 nets.
+- In the kit-capacitance what-if of the closure round's database, FF hold
+  misses by 9.2 ps on 27 endpoints; setup meets the plan's margin.
+- No `make signoff` from a clean checkout has run the closure, margin and
+  fix steps or the kit round, and no views have been built from an ECO
+  database (the views were built once from pass-2's database). Release 1.0
+  has not been made.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
   specification leaves undefined, so branch coverage is 99.8%.
@@ -136,10 +147,8 @@ Other targets are listed below.
 | `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=fix` or `kit` for one) |
 | `make model` | the two Murphi models, outside CI |
 
-Each flow stage is redone only when the content of its inputs changes. The
-routed ECO round has not yet finished a run (see the open items), so `make
-final` and everything after it stop there today. `scripts/layout_image.py`
-draws the density map of the run records.
+Each flow stage is redone only when the content of its inputs changes.
+`scripts/layout_image.py` draws the density map of the run records.
 
 ## Tools
 
@@ -172,6 +181,9 @@ The project needs these tools, all installed on the `chip` machine:
 | `tests/cases/` | inputs that make the own checks fail |
 
 Figures in this file come from the runs named beside them. Run pass-3 ran
-from commits `44b1680` (synthesis to placement), `eac326e` (tree), `e492ed0`
-(routing) and `1b32fe9` (ECO round), on the RTL of commit `4317109`, which is
-also the RTL of the verification figures.
+from commits `44b1680` (synthesis to placement), `eac326e` (tree) and
+`e492ed0` (routing), on the RTL of commit `4317109`, which is also the RTL
+of the verification figures. Run eco-2 started from pass-3's routed
+database: its closure round ran at `b4bd9b0`, its margin and finishing
+steps at `907bc6b` and `f40b2ec`, its fix round at `94ca188`, and its kit
+round at `f961ec7`.
