@@ -46,9 +46,10 @@ four SLVT trunk buffers (2.11%) were left. The fix round repaired them, and
 its sign-off left the misses listed under the open items: two M2 shorts
 that the router could not clear, 16 slew pins behind repeaters that the
 round had sized on wire-load models, and 3 hold endpoints at FF by 3.9 ps.
-Both causes in the round are fixed in commit `f961ec7`, which has not yet
-run through a pre-update database. The kit-update round on the fix round's
-database found no banned instance, and its figures are in `runs/eco-2.rst`.
+The round now reroutes the nets of the router's report and keeps guides
+on every net for the next round; the repeaters' slew is not yet solved. The
+kit-update round on the fix round's database found no banned instance, and
+its figures are in `runs/eco-2.rst`.
 
 The targets of the requirements are compared below with the latest measured
 figures, those of the fix round's database unless the row says otherwise.
@@ -99,9 +100,10 @@ The reference model's 30 tests pass.
   LVS and routing on two M2 shorts (`_005583_` to `net41515`, `net40140` to
   `net42757`) that the router kept through its last ten iterations, 16 slew
   pins at SS and 3 hold endpoints at FF (-3.9 ps, scan links in the TX read
-  port). The round now estimates the nets it makes from their placement and
-  reroutes the nets of the router's report, but a further round has not
-  run.
+  port). The round sizes the repeaters it adds on wire-load models
+  (EST-0027), because a placement estimate read ahead of sign-off's SPEF
+  stopped its repair with EST-0104. A further round, which would reroute
+  the shorted nets, has not run on the pre-update database.
 - The static drop of the closure round's database was 2.11% at the four
   SLVT trunk buffers of H-tree node 2_0. The fix round gives them LVT, and
   the drop of its database is read by the sign-off run now under way.
@@ -186,4 +188,4 @@ from commits `44b1680` (synthesis to placement), `eac326e` (tree) and
 of the verification figures. Run eco-2 started from pass-3's routed
 database: its closure round ran at `b4bd9b0`, its margin and finishing
 steps at `907bc6b` and `f40b2ec`, its fix round at `94ca188`, and its kit
-round at `f961ec7`.
+round at `cd7a779`.
