@@ -122,8 +122,14 @@ following table.
        Pass-3 drives the trunk with ``BUFx24`` at four of six H-tree splits
        and taps at the region centres, and reads at SS on sign-off's SPEF
        309.8 to 367.4 ps with 57.6 ps of skew on the core clock and 282.9 to
-       351.5 ps with 68.5 ps on the control clock. Skew is met, and the core
-       clock's insertion still misses 350 ps by 17.4 ps. Open.
+       351.5 ps with 68.5 ps on the control clock. Run eco-2 gives the
+       clock buffers and clock gates their SLVT masters in the closure
+       round, and reads at SS on sign-off's SPEF of that round's database
+       276.7 to 329.2 ps with 52.5 ps of skew on the core clock and 241.9
+       to 317.3 ps with 75.4 ps on the control clock, within the limits.
+       The four trunk buffers of node 2_0 keep LVT for the static drop,
+       which did not move the latest register. Met on that database; a
+       clean-checkout run has not confirmed it.
    * - B3
      - A path closed at 40 ps of slack loses about 55 ps to the kit update's
        capacitance alone. Clock-pin slew of 57 ps at TT rises to about 61 ps,
@@ -137,8 +143,13 @@ following table.
      - Run pass-2, with ``make own-margin`` on the routed SPEF: SS setup
        with every capacitance raised by 15% is -177.2 ps on 1,090 endpoints,
        against -78.9 ps at sign-off without the rise, and the TT clock-pin
-       slew is 147.3 ps on the control clock. The routed ECO has not yet
-       repaired the base misses. Open.
+       slew is 147.3 ps on the control clock. Run eco-2 adds a Vt-swap
+       step after the closure round, which reads the database extracted
+       with the kit update's rules. Its 60 swaps took the what-if's SS
+       setup from -48.6 ps to +20.5 ps (``make own-margin``), the TT
+       clock-pin slew in the same what-if is 46.4 ps, and FF hold misses by
+       9.2 ps on 27 endpoints there. Setup and slew meet the margin, hold
+       does not. Open.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.
@@ -190,6 +201,8 @@ following table.
        hold at FF misses by 19.6 ps on 761 endpoints, among them control
        register paths from ``ctl_clk`` to ``core_clk`` (``command_wb`` to
        ``wb_clear_valid``), where the control leaves arrive 57 ps before the
-       core leaves at FF against 40 ps of hold uncertainty. The routed ECO
-       round repairs hold at both corners, and has not yet finished on pass-3.
-       Open.
+       core leaves at FF against 40 ps of hold uncertainty. In run eco-2
+       the closure round left 23 hold misses at FF (-7.3 ps, scan links in
+       the control registers) and the fix round 3 (-3.9 ps, scan links in
+       the TX read port); no crossing path between the clocks misses. Open
+       until a pre-update database meets hold.
