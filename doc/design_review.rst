@@ -202,7 +202,8 @@ following table.
        register paths from ``ctl_clk`` to ``core_clk`` (``command_wb`` to
        ``wb_clear_valid``), where the control leaves arrive 57 ps before the
        core leaves at FF against 40 ps of hold uncertainty. In run eco-2
-       the closure round left 23 hold misses at FF (-7.3 ps, scan links in
-       the control registers) and the fix round 3 (-3.9 ps, scan links in
-       the TX read port); no crossing path between the clocks misses. Open
-       until a pre-update database meets hold.
+       the closure round left 23 hold misses at FF (worst -7.3 ps, a scan
+       link in the control registers). The fix round left 3 (-3.9 ps to
+       0.0 ps, in the TX read port and the fetch tracker), and none of
+       them runs between the clocks. Open until a pre-update database meets
+       hold.

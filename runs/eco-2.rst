@@ -46,8 +46,8 @@ parasitics. The flow's estimate went as follows::
   eco: 2117 new cells, 2 resized or moved, 1785 Vt swaps in place
   eco: 4237 nets touched by the edits
 
-Setup needed only 11 resizes once the clock cells were faster. The hold
-buffers went mostly onto scan links. Legalization moved 3,904 cells by
+Setup needed only 11 resizes once the clock cells were faster.
+Legalization moved 3,904 cells by
 0.1 um on average and 18.1 um at most. Repair and legalization took
 4.5 minutes.
 
@@ -167,8 +167,8 @@ Static IR drop, worst rail             1.60%                  2.11% (VDD)
 =====================================  =====================  =====================
 
 The round repaired on the parasitics of pass-3's wires and then routed
-every net anew, so the new wires left a few hold and slew misses. The hold
-misses are scan links in the control registers. The drop rose at the four
+every net anew, so the new wires left a few hold and slew misses. The worst
+hold miss is a scan link in the control registers. The drop rose at the four
 SLVT trunk buffers of H-tree node 2_0, which stand together at a row end
 beside a macro. The fix round that follows repairs the misses on this
 database's own parasitics and gives those four buffers LVT again.

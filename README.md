@@ -40,12 +40,12 @@ stamps belong to pass-3's commits. No `make signoff` from a clean checkout
 has run them yet.
 
 Sign-off of the closure round's database passed 22 groups, LVS, routing
-and DRC among them, with setup at +58.0 ps at SS. Hold at FF (23 scan
-links, -7.3 ps), 27 slew pins, 2 capacitance pins and the static drop at
+and DRC among them, with setup at +58.0 ps at SS. Hold at FF (23 endpoints,
+worst -7.3 ps on a scan link), 27 slew pins, 2 capacitance pins and the static drop at
 four SLVT trunk buffers (2.11%) were left. The fix round repaired them, and
 its sign-off left the misses listed under the open items: two M2 shorts
 that the router could not clear, 16 slew pins behind repeaters that the
-round had sized on wire-load models, and 3 hold endpoints at FF by 3.9 ps.
+round had sized on wire-load models, and 3 hold endpoints at FF, worst -3.9 ps.
 The round now reroutes the nets of the router's report and keeps guides
 on every net for the next round; the repeaters' slew is not yet solved. The
 kit-update round on the fix round's database found no banned instance, and
@@ -61,7 +61,7 @@ rests on their typical-only Liberty views and is an estimate.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1.25 ns, slack >= 0 | +50.9 ps (sign-off, every endpoint; pass-3: -111.6 ps on 111 endpoints) | eco-2, fix round |
-| Hold at SS, TT and FF | slack >= 0 | +21.1 ps at SS, +11.4 ps at TT, -3.9 ps at FF on 3 scan links (pass-3: -19.6 ps at FF on 761) | eco-2, fix round |
+| Hold at SS, TT and FF | slack >= 0 | +21.1 ps at SS, +11.4 ps at TT, -3.9 ps at FF on 3 endpoints (pass-3: -19.6 ps at FF on 761) | eco-2, fix round |
 | Clock insertion delay | core 350 ps, control 420 ps | core 329.2 ps, control 317.3 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF of the closure round's database; pass-3: 367.4, 351.5) | eco-2, closure round |
 | Clock skew | 80 ps | core 52.5 ps, control 75.4 ps at SS (own script, same database) | eco-2, closure round |
 | Clock-pin slew at TT | 60 ps | 46.4 ps with M2-M5 capacitance 15% up (`make own-margin`); sign-off's clock group passes | eco-2, closure round |
@@ -99,8 +99,8 @@ The reference model's 30 tests pass.
 - The pre-update database is not closed. The fix round's database misses
   LVS and routing on two M2 shorts (`_005583_` to `net41515`, `net40140` to
   `net42757`) that the router kept through its last ten iterations, 16 slew
-  pins at SS and 3 hold endpoints at FF (-3.9 ps, scan links in the TX read
-  port). The round sizes the repeaters it adds on wire-load models
+  pins at SS and 3 hold endpoints at FF (worst -3.9 ps, in the TX read port
+  and the fetch tracker). The round sizes the repeaters it adds on wire-load models
   (EST-0027), because a placement estimate read ahead of sign-off's SPEF
   stopped its repair with EST-0104. A further round, which would reroute
   the shorted nets, has not run on the pre-update database.
