@@ -24,6 +24,8 @@ pass-1   cc0ce97      detail route    +21 [3]_  n/a          -67   57 [4]_   57,
 pass-2   7b94ab9      sign-off        -79 [6]_  -5.0         -44   0         2 [7]_       115,290  16,843
 eco-1    7b94ab9      ECO route [8]_  n/a       n/a          n/a   n/a       129,093      n/a      n/a
 pass-3   4317109      sign-off [9]_   -112      -3.1         -20   0         181 [10]_    111,778  16,641
+eco-2    4317109      sign-off [11]_  +58       0            -7    n/a       0            113,895  16,856
+eco-2 f  4317109      sign-off [12]_  +51       0            -4    n/a       2 [13]_      n/a      n/a
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -48,10 +50,16 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [9] Sign-off of the detailed-routed database; its ECO round stopped
    twice on DRT-1231 and was ended. Hold is the worst of SS and FF.
 .. [10] Router violations, all Rect Only or spacing on the clock trunk.
+.. [11] Pass-3's routed database after the closure round (every net routed
+   anew) and the margin step; sign-off of the finished database. Hold is the
+   worst of SS, TT and FF. Cells are those of the own cell-mix check.
+.. [12] The fix round on eco-2's database, rerouting 1,867 nets.
+.. [13] Two M2 shorts, which LVS also reports.
 
 2 Records
 =========
 
 The record of each run is a file of the run's name in this folder:
 ``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst``,
-``pass-2.rst``, ``eco-1.rst`` and ``pass-3.rst``.
+``pass-2.rst``, ``eco-1.rst``, ``pass-3.rst`` and ``eco-2.rst``, which
+also holds the fix round (row eco-2 f) and the kit round.
