@@ -305,14 +305,14 @@ foreach net [$block getNets] {
 }
 round_log "$dropped nets lost their wires in the global router, [dict size $touched] nets to reroute"
 
-set unguided 0
+set unguided {}
 foreach net [dict values $touched] {
   if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
+    lappend unguided [$net getName]
   }
 }
-if {$unguided > 0} {
-  error "eco: $unguided touched nets have no global route guides"
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] touched nets have no global route guides, first [lrange $unguided 0 4]"
 }
 
 # Guides stay in the database after routing, and the detailed router
