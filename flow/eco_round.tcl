@@ -287,6 +287,27 @@ foreach net [dict values $touched] {
   }
 }
 
+# A touched net without guides, from a database whose earlier round kept
+# guides only on its own rerouted nets, is not routed again by the
+# incremental global route unless it is marked dirty, which reconnecting one
+# of its pins does.
+proc mark_unguided {} {
+  set marked 0
+  foreach net [dict values $::touched] {
+    set iterms [$net getITerms]
+    if {[llength [$net getGuides]] > 0 || [llength $iterms] == 0 ||
+        [llength $iterms] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  return $marked
+}
+round_log "[mark_unguided] touched nets without guides marked for global routing"
+
 global_route -end_incremental
 
 # The global router drops the detailed wires of every net on a cell that
@@ -304,6 +325,11 @@ foreach net [$block getNets] {
   }
 }
 round_log "$dropped nets lost their wires in the global router, [dict size $touched] nets to reroute"
+
+global_route -start_incremental
+set marked [mark_unguided]
+global_route -end_incremental
+round_log "$marked nets still without guides routed globally again"
 
 set unguided {}
 foreach net [dict values $touched] {
