@@ -214,3 +214,72 @@ The round counts 118,012 nets with new wires, 116,145 of them untouched.
 Its count compares each net's wire length and shape count before and after,
 and the router's final write changes those on nearly every net without
 rerouting it, so the count does not show what was rerouted.
+
+7 Sign-off of the fix round
+===========================
+
+Sign-off of the fix round's finished database (``signoff run --record``)
+gave the results below. Setup, IR drop, DRC, the power grid, power,
+equivalence and the gate-level bench pass, and the fix round cleared the
+capacitance misses and the closure round's hold and drop misses. It left
+the following::
+
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 2 shorts: _005583_ to net41515, net40140 to net42757
+  FAIL  routing      3 of 5 items passed
+        fail shorts: 2 shorts: _005583_ to net41515 on M2 at 32.758 165.159 um, net40140 to net42757 on M2 at 73.251 226.611 um
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 16 pins over; worst _094742_/B2 0.4592 ns (at most 0.32), _091782_/A2 0.4589 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.0039 ns (at least 0), u_tx_read_port.g_entry[2].stored[135]$_DFF_P_/QN to
+             u_tx_read_port.g_entry[2].stored[143]$_DFF_P_/SI; 3 of 42292 endpoints miss, by 0.005358 ns in all
+
+=====================================  =====================  =====================
+Figure                                 eco-2, closure round   eco-2, fix round
+=====================================  =====================  =====================
+Setup at SS                            +58.0 ps               +50.9 ps
+Hold at SS / TT / FF                   +16.9 / +2.0 / -7.3    +21.1 / +11.4 / -3.9
+Hold endpoints missing at FF           23                     3
+Slew pins over the limit at SS         27                     16
+Capacitance pins over the limit        2                      0
+Router violations                      0                      2 (M2 shorts)
+Static drop, VDD / VSS                 13.3 mV (2.11%) / n/a  11.9 mV / 11.9 mV
+=====================================  =====================  =====================
+
+The 16 slew pins sit behind repeaters that the fix round inserted
+(``wire58642`` to ``wire58647``), whose output slew reaches 0.457 ns. The
+round sizes the nets it makes on wire-load models (EST-0027), because only
+the existing nets have sign-off parasitics. A placement estimate read
+ahead of the SPEF was tried in the kit round and stopped its repair with
+EST-0104, so it was taken out again. The two shorts stayed through the
+router's last ten iterations, on nets that the round had rerouted. A
+further round would reroute them, since the round takes the nets of the
+router's report, but it has not run.
+
+8 Kit round
+===========
+
+The kit round (``make eco``, flow variant ``kit``) was started on the fix
+round's database with the kit update's raised-RC parasitics of it. Its
+edits found nothing to replace, and its repair ran::
+
+  worst slack max 6.8
+  worst slack min -10.9
+  kit_edits: 0 banned instances
+  kit_repair: SLVT 1.62% of the cells after the swaps
+  [INFO RSZ-0032] Inserted 216 hold buffers.
+  eco: 345 new cells, 6 resized or moved, 7 Vt swaps in place
+  eco: 696 nets touched by the edits
+
+It did not reach detailed routing. The first try found 2,576 neighbour
+nets without global-route guides, because the fix round had kept guides
+only on the nets it rerouted. The round now adds only neighbours that have
+guides, and gives every untouched net its guides back before it writes
+its database. The second try stopped in the repair on EST-0104, as given
+above. The third and fourth tries stopped on 38 touched nets without
+guides, all on the round's new hold buffers (``hold59124`` to
+``hold59164``, for example ``_011704_`` from
+``u_rx_read_port.g_entry[0].stored[402]`` to ``hold59164/A``), even after
+one pin of each was reconnected inside an incremental global route to mark
+it for routing. The cause is not found. No kit-update database, sign-off or
+comparison exists yet.
