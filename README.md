@@ -62,15 +62,15 @@ rests on their typical-only Liberty views and is an estimate.
 |---|---|---|---|
 | Core clock, setup at SS | 1.25 ns, slack >= 0 | +50.9 ps (sign-off, every endpoint; pass-3: -111.6 ps on 111 endpoints) | eco-2, fix round |
 | Hold at SS, TT and FF | slack >= 0 | +21.1 ps at SS, +11.4 ps at TT, -3.9 ps at FF on 3 endpoints (pass-3: -19.6 ps at FF on 761) | eco-2, fix round |
-| Clock insertion delay | core 350 ps, control 420 ps | core 329.2 ps, control 317.3 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF of the closure round's database; pass-3: 367.4, 351.5) | eco-2, closure round |
-| Clock skew | 80 ps | core 52.5 ps, control 75.4 ps at SS (own script, same database) | eco-2, closure round |
-| Clock-pin slew at TT | 60 ps | 46.4 ps with M2-M5 capacitance 15% up (`make own-margin`); sign-off's clock group passes | eco-2, closure round |
+| Clock insertion delay | core 350 ps, control 420 ps | core 333.4 ps, control 319.3 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode passes; pass-3: 367.4, 351.5) | eco-2, fix round |
+| Clock skew | 80 ps | core 56.7 ps, control 69.6 ps at SS (own script, same database) | eco-2, fix round |
+| Clock-pin slew at TT | 60 ps | 47.9 ps with M2-M5 capacitance 15% up (`make own-margin`); sign-off's clock group passes | eco-2, fix round |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows above | eco-2, fix round |
 | Slew and capacitance | Liberty limits | 16 pins over the slew limit at SS, worst 0.459 ns, behind the fix round's new repeaters; capacitance met (closure round: 27 and 2) | eco-2, fix round |
-| SLVT share | at most 25% of cells | 1.62% (1,843 of 113,895 cells, the clock cells and the margin step's 60 swaps) | eco-2, closure round |
-| Static IR drop | 2% per rail | closure round 2.11% at four SLVT trunk buffers; the fix round gives them LVT again (pass-3: 1.60%) | eco-2 |
+| SLVT share | at most 25% of cells | 1.61% (1,839 of 114,064 cells, the clock cells and the margin step's 60 swaps) | eco-2, fix round |
+| Static IR drop | 2% per rail | 1.89% (11.9 mV on VDD and on VSS; the closure round read 2.11% at four SLVT trunk buffers, which the fix round gives LVT again; pass-3: 1.60%) | eco-2, fix round |
 | Routing, DRC, LVS | clean | closure round: 0 router violations, 0 DRC markers on 157 of 782 windows, LVS pass; fix round: 2 M2 shorts | eco-2 |
-| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +20.5 ps after 60 Vt swaps (`make own-margin`; -48.6 ps before the margin step, pass-3: -181.8 ps); FF hold -9.2 ps on 27 endpoints in the same what-if | eco-2, closure round |
+| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +6.8 ps (`make own-margin`; closure round +20.5 ps after the margin step's 60 Vt swaps, -48.6 ps before it; pass-3: -181.8 ps); FF hold -3.5 ps on 2 endpoints in the same what-if | eco-2, fix round |
 | Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
 | Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
 | Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
@@ -104,15 +104,15 @@ The reference model's 30 tests pass.
   (EST-0027), because a placement estimate read ahead of sign-off's SPEF
   stopped its repair with EST-0104. A further round, which would reroute
   the shorted nets, has not run on the pre-update database.
-- The static drop of the closure round's database was 2.11% at the four
-  SLVT trunk buffers of H-tree node 2_0. The fix round gives them LVT, and
-  the drop of its database is read by the sign-off run now under way.
 - Rerouting neighbours in an ECO round costs about ten minutes an iteration
   for the first three iterations, whatever the number of nets, because the
   router sweeps the whole die. The fix round took 36 minutes of routing for
   1,867 nets.
-- In the kit-capacitance what-if of the closure round's database, FF hold
-  misses by 9.2 ps on 27 endpoints; setup meets the plan's margin.
+- In the kit-capacitance what-if of the fix round's database, FF hold
+  misses by 3.5 ps on 2 endpoints; setup meets the plan's margin.
+- The kit round has not reached detailed routing: 38 nets on its new hold
+  buffers get no global-route guide (`runs/eco-2.rst`, section 8). No
+  kit-update database, sign-off or comparison exists.
 - No `make signoff` from a clean checkout has run the closure, margin and
   fix steps or the kit round, and no views have been built from an ECO
   database (the views were built once from pass-2's database). Release 1.0
