@@ -40,16 +40,18 @@ stamps belong to pass-3's commits. No `make signoff` from a clean checkout
 has run them yet.
 
 Sign-off of the closure round's database passed 22 groups, LVS, routing
-and DRC among them, with setup at +58.0 ps at SS. Hold at FF (23 endpoints,
-worst -7.3 ps on a scan link), 27 slew pins, 2 capacitance pins and the static drop at
-four SLVT trunk buffers (2.11%) were left. The fix round repaired them, and
-its sign-off left the misses listed under the open items: two M2 shorts
-that the router could not clear, 16 slew pins behind repeaters that the
-round had sized on wire-load models, and 3 hold endpoints at FF, worst -3.9 ps.
-The round now reroutes the nets of the router's report and keeps guides
-on every net for the next round; the repeaters' slew is not yet solved. The
-kit-update round on the fix round's database found no banned instance, and
-its figures are in `runs/eco-2.rst`.
+and DRC among them, with setup at +58.0 ps at SS. Hold at FF (23
+endpoints, worst -7.3 ps on a scan link), 27 slew pins, 2 capacitance pins
+and the static drop at four SLVT trunk buffers (2.11%) were left. The fix
+round repaired them, and its sign-off (23 groups pass) left the misses in
+`signoff/pending`: two M2 shorts that the router could not clear, 16 slew
+pins behind repeaters that the round had sized on wire-load models, and 3
+hold endpoints at FF, worst -3.9 ps. The round now reroutes the nets of the
+router's report and keeps guides on every net for the next round; the
+repeaters' slew is not yet solved. The kit-update round on the fix round's
+database found no banned instance and repaired its timing under the raised
+capacitance, but stopped before detailed routing (`runs/eco-2.rst`,
+section 8).
 
 The targets of the requirements are compared below with the latest measured
 figures, those of the fix round's database unless the row says otherwise.
