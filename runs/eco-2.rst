@@ -256,6 +256,14 @@ router's last ten iterations, on nets that the round had rerouted. A
 further round would reroute them, since the round takes the nets of the
 router's report, but it has not run.
 
+The own checks ran on the same database and sign-off's SPEF of it. Scan
+shift (19,643 flops on 16 chains), the four-state reset simulation, the cell
+mix (SLVT 1.61%, 1,839 of 114,064 cells) and the clock tree pass at every
+corner and mode (core clock 276.7 to 333.4 ps with 56.7 ps of skew at SS,
+control clock 249.7 to 319.3 ps with 69.6 ps). The kit-capacitance what-if
+reads +6.8 ps of setup at SS and a 47.9 ps clock-pin slew at TT, and fails
+on FF hold by 3.5 ps on 2 endpoints.
+
 8 Kit round
 ===========
 
