@@ -287,27 +287,6 @@ foreach net [dict values $touched] {
   }
 }
 
-# A touched net without guides, from a database whose earlier round kept
-# guides only on its own rerouted nets, is not routed again by the
-# incremental global route unless it is marked dirty, which reconnecting one
-# of its pins does.
-proc mark_unguided {} {
-  set marked 0
-  foreach net [dict values $::touched] {
-    set iterms [$net getITerms]
-    if {[llength [$net getGuides]] > 0 || [llength $iterms] == 0 ||
-        [llength $iterms] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-  return $marked
-}
-round_log "[mark_unguided] touched nets without guides marked for global routing"
-
 global_route -end_incremental
 
 # The global router drops the detailed wires of every net on a cell that
@@ -326,10 +305,21 @@ foreach net [$block getNets] {
 }
 round_log "$dropped nets lost their wires in the global router, [dict size $touched] nets to reroute"
 
-global_route -start_incremental
-set marked [mark_unguided]
-global_route -end_incremental
-round_log "$marked nets still without guides routed globally again"
+# A touched net that had no guides before the round, because an earlier
+# round kept guides only on its own rerouted nets, gets none from the
+# incremental global route. A plain global route skips every net that has
+# wires, so it routes exactly the touched nets, which have none now (14 s
+# for the 38 of the kit round's first tries in run eco-2).
+set bare 0
+foreach net [dict values $touched] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr bare
+  }
+}
+if {$bare > 0} {
+  global_route
+  round_log "$bare touched nets without guides routed globally"
+}
 
 set unguided {}
 foreach net [dict values $touched] {
