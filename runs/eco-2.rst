@@ -279,15 +279,24 @@ edits found nothing to replace, and its repair ran::
   eco: 345 new cells, 6 resized or moved, 7 Vt swaps in place
   eco: 696 nets touched by the edits
 
-It did not reach detailed routing. The first try found 2,576 neighbour
-nets without global-route guides, because the fix round had kept guides
-only on the nets it rerouted. The round now adds only neighbours that have
-guides, and gives every untouched net its guides back before it writes
-its database. The second try stopped in the repair on EST-0104, as given
-above. The third and fourth tries stopped on 38 touched nets without
-guides, all on the round's new hold buffers (``hold59124`` to
+The first four tries did not reach detailed routing. The first found
+2,576 neighbour nets without global-route guides, because the fix round
+had kept guides only on the nets it rerouted. The round now adds only
+neighbours that have guides, and gives every untouched net its guides back
+before it writes its database. The second try stopped in the repair on
+EST-0104, as given above. The third and fourth tries stopped on 38 touched
+nets without guides, all on the round's new hold buffers (``hold59124`` to
 ``hold59164``, for example ``_011704_`` from
-``u_rx_read_port.g_entry[0].stored[402]`` to ``hold59164/A``), even after
-one pin of each was reconnected inside an incremental global route to mark
-it for routing. The cause is not found. No kit-update database, sign-off or
-comparison exists yet.
+``u_rx_read_port.g_entry[0].stored[402]`` to ``hold59164/A``). These nets
+had no guides before the round, and the incremental global route gave them
+none, even after one pin of each was reconnected inside it to mark it. A
+probe on the round's legalized database showed that a plain
+``global_route`` gives them guides in 14 s and leaves every net that has
+wires alone::
+
+  probe: full global route 14 s
+  probe: _011704_ guides after full 6
+  probe: nets without guides after full 116140
+
+The round now runs such a plain global route when touched nets are left
+without guides.
