@@ -144,7 +144,7 @@ Other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place` | the flow through detailed placement, with its checks |
-| `make final` | clock tree, routing, the routed ECO round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step and the GDS |
+| `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the fix round (flow variant `fix`, the pre-update final database) and the GDS |
 | `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), then the routed ECO round as flow variant `kit` |
 | `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py` |
 | `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
