@@ -299,4 +299,12 @@ wires alone::
   probe: nets without guides after full 116140
 
 The round now runs such a plain global route when touched nets are left
-without guides.
+without guides. The fifth try did so and reached detailed routing, with
+920 nets to reroute (696 touched by the edits, 199 neighbours, 4 from the
+router's report and 21 whose wires the global router dropped)::
+
+  eco: 38 touched nets without guides routed globally
+  eco: 22503 guides kept on the rerouted nets
+
+Its detailed routing had not ended when the session's runs were stopped,
+so no kit-update database, sign-off or comparison exists.

@@ -50,8 +50,8 @@ hold endpoints at FF, worst -3.9 ps. The round now reroutes the nets of the
 router's report and keeps guides on every net for the next round; the
 repeaters' slew is not yet solved. The kit-update round on the fix round's
 database found no banned instance and repaired its timing under the raised
-capacitance, but stopped before detailed routing (`runs/eco-2.rst`,
-section 8).
+capacitance; its fifth try reached detailed routing, which had not ended
+when this session's runs ended (`runs/eco-2.rst`, section 8).
 
 The targets of the requirements are compared below with the latest measured
 figures, those of the fix round's database unless the row says otherwise.
@@ -112,9 +112,11 @@ The reference model's 30 tests pass.
   1,867 nets.
 - In the kit-capacitance what-if of the fix round's database, FF hold
   misses by 3.5 ps on 2 endpoints; setup meets the plan's margin.
-- The kit round has not reached detailed routing: 38 nets on its new hold
-  buffers get no global-route guide (`runs/eco-2.rst`, section 8). No
-  kit-update database, sign-off or comparison exists.
+- The kit round reached detailed routing only in its fifth try, once
+  touched nets left without guides got a plain global route
+  (`runs/eco-2.rst`, section 8), and it was still routing when this
+  session's runs ended. No kit-update database, sign-off or comparison
+  exists.
 - No `make signoff` from a clean checkout has run the closure, margin and
   fix steps or the kit round, and no views have been built from an ECO
   database (the views were built once from pass-2's database). Release 1.0
