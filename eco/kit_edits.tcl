@@ -29,9 +29,10 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The HB delay cells stay free for hold repair. With only BUFx2 chains the
-# scan-port links (input delay 0) kept 22 ps of hold violation at FF.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The HB delay cells stay dont-use here: the round frees them for its hold
+# repair only (with only BUFx2 chains the scan-port links, input delay 0,
+# kept 22 ps of hold violation at FF), because the design repair otherwise
+# takes HB1xp67 as its long-wire repeater.
 
 # ----------------------------------------------------------------------------
 # Banned masters

@@ -95,9 +95,11 @@ remove_fillers
 global_route -start_incremental
 
 # The run step sets no dont-use list, so the flow's is applied here. The HB
-# delay cells stay free for hold repair on the scan links.
+# delay cells are freed for the hold repair only: freed before the design
+# repair, the weakest of them, HB1xp67, became the long-wire repeaters of
+# the fix round of run eco-2 (wire58642 to wire58647, up to 75 um each),
+# and 14 of its 16 slew misses at SS sat on or behind them.
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # SLVT comes into the round for the clock cells and for the repair's Vt
 # swaps, which keep footprints and wires.
@@ -108,8 +110,12 @@ if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
 }
 
-repair_design -verbose
+# The design repair keeps the flow's slew and capacitance margins, which
+# its stock stages pass the same way, so that new nets sized on wire-load
+# models keep some room against sign-off's extraction.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 save_step eco_1_repair
 
@@ -499,6 +505,124 @@ for {set attempt 1} {1} {incr attempt} {
   }
   round_log "attempt $attempt stopped on DRT-1231, $cleared more nets rerouted"
 }
+
+# Markers left after the router's last iteration are cleared by routing
+# their surroundings again: the nets that the report names and every net on
+# a pin of a cell within a micron of the marker (three in the second pass)
+# lose their wires and get their guides, every other net's guides are put
+# aside, and the router runs again on those nets alone. The fix round of
+# run eco-2 kept two M2 shorts through its last ten iterations, each between
+# a new or resized cell's pin and a neighbour's wire, and these are what
+# `signoff help closing` says to clear this way.
+proc drc_markers {report} {
+  set markers {}
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set current {}
+  foreach line [split $text \n] {
+    if {[regexp {^violation type:} $line]} {
+      set current [list]
+    } elseif {[regexp {srcs:(.*)$} $line match sources]} {
+      set current $sources
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+      lappend markers [list $current [list $x0 $y0 $x1 $y1]]
+    } elseif {[string trim $line] ne ""} {
+      error "eco: line of $report not understood: $line"
+    }
+  }
+  return $markers
+}
+
+proc cleanup_nets {markers reach_um} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach marker $markers {
+    lassign $marker sources box
+    foreach source $sources {
+      if {[regexp {^net:(\S+)$} $source match name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    set x_low [expr {round(($x0 - $reach_um) * $unit)}]
+    set y_low [expr {round(($y0 - $reach_um) * $unit)}]
+    set x_high [expr {round(($x1 + $reach_um) * $unit)}]
+    set y_high [expr {round(($y1 + $reach_um) * $unit)}]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMax] < $x_low || [$inst_box xMin] > $x_high ||
+          [$inst_box yMax] < $y_low || [$inst_box yMin] > $y_high} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set cleanups 2
+if {[info exists ::env(ECO_CLEANUPS)] && $::env(ECO_CLEANUPS) ne ""} {
+  set cleanups $::env(ECO_CLEANUPS)
+}
+for {set pass 1} {$pass <= $cleanups} {incr pass} {
+  set markers [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+  if {[llength $markers] == 0} {
+    break
+  }
+  set reach [expr {$pass == 1 ? 1.0 : 3.0}]
+  set cleanup [cleanup_nets $markers $reach]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $cleanup [$net getName]]} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+                       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] > 0} {
+      dict set saved_guides [$net getName] $boxes
+      $net clearGuides
+    }
+  }
+  set bare 0
+  foreach net [dict values $cleanup] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    restore_guides $net
+    dict set touched [$net getName] $net
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr bare
+    }
+  }
+  if {$bare > 0} {
+    global_route
+  }
+  foreach net [dict values $cleanup] {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco: cleanup net [$net getName] has no global route guides"
+    }
+  }
+  round_log "cleanup $pass: [llength $markers] markers, [dict size $cleanup] nets within $reach um rerouted ($bare routed globally first)"
+  set route_start [clock seconds]
+  detailed_route {*}$route_args
+  round_log "cleanup $pass took [expr {[clock seconds] - $route_start}] s"
+  save_step eco_4_cleanup_$pass
+}
+set left [llength [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]]
+round_log "$left routing markers left"
 
 set rerouted 0
 set rerouted_untouched 0
