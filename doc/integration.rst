@@ -110,10 +110,12 @@ Standard cells                 workload run     section 6.5
 6 Hand-off views
 ================
 
-``make views`` builds the hand-off views of a final database into
-``build/views/eco`` (the pre-update database) and ``build/views/kit`` (the
-kit-update ECO database). ``make views VIEW_DB=eco`` or ``VIEW_DB=kit`` builds
-one of them. Each view is built from its own database and that database's
+``make views`` builds the hand-off views of both final databases into
+``build/views/fix`` (the pre-update database, flow variant ``fix``) and
+``build/views/kit`` (the kit-update ECO database). ``make views VIEW_DB=fix``
+or ``VIEW_DB=kit`` builds one of them. The kit-update views take their
+parasitics from the kit-update sign-off, whose extraction reads the raised
+M2 to M5 capacitance. Each view is built from its own database and that database's
 sign-off parasitics only, and a missing input stops the build. The views are
 listed in the following table.
 

@@ -61,7 +61,7 @@ flow-kit: flow-kit-parasitics
 	   && cp $(FLOW_FIX)/6_final.odb $(FLOW_KIT)/eco_in.odb \
 	   && cp $(FLOW_FIX)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
 	   && $(ORFS_KIT) $(KIT_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	        ECO_ROUTE=incremental ECO_RETRIES=$(KIT_RETRIES) HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) \
+	        ECO_ROUTE=incremental ECO_RETRIES=$(KIT_RETRIES) HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt \
 	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef"'

@@ -46,7 +46,11 @@ puts "kit_repair: $::kit_slvt_free SLVT Liberty cells not marked dont-use"
 # session it builds trees from the database's global routes, and one net on
 # the scan enable reaches only 1 of its 22 pins there (RSZ-0074). The
 # round's own repair_design then adds no cell.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set kit_slew_margin $::env(SLEW_MARGIN)
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  set kit_slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design -slew_margin $kit_slew_margin -cap_margin $kit_slew_margin -verbose
 
 # Only Vt swaps run here, because they keep the footprint and the wires.
 # The round's own repair then sizes and buffers what is left.

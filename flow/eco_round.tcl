@@ -110,10 +110,16 @@ if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
 }
 
-# The design repair keeps the flow's slew and capacitance margins, which
-# its stock stages pass the same way, so that new nets sized on wire-load
-# models keep some room against sign-off's extraction.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# The design repair keeps a slew and capacitance margin, so that new nets
+# sized on wire-load models keep some room against sign-off's extraction:
+# the flow's margins, or ECO_SLEW_MARGIN (percent) for both. The flow's 20%
+# gave 523 buffers on 448 nets in the second fix round of run eco-2, which
+# with its 1,292 hold buffers made 17,021 nets to reroute.
+set slew_margin $::env(SLEW_MARGIN)
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -466,6 +472,7 @@ for {set attempt 1} {1} {incr attempt} {
   set route_start [clock seconds]
   if {![catch {detailed_route {*}$route_args} message]} {
     round_log "detailed routing ($route_mode) took [expr {[clock seconds] - $route_start}] s"
+    save_step eco_4_detail
     break
   }
   round_log "attempt $attempt ($route_mode) stopped after [expr {[clock seconds] - $route_start}] s: $message"
@@ -537,6 +544,15 @@ proc drc_markers {report} {
 proc cleanup_nets {markers reach_um} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $unit}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
   set nets [dict create]
   foreach marker $markers {
     lassign $marker sources box
@@ -553,16 +569,25 @@ proc cleanup_nets {markers reach_um} {
     set y_low [expr {round(($y0 - $reach_um) * $unit)}]
     set x_high [expr {round(($x1 + $reach_um) * $unit)}]
     set y_high [expr {round(($y1 + $reach_um) * $unit)}]
-    foreach inst [$block getInsts] {
-      set inst_box [$inst getBBox]
-      if {[$inst_box xMax] < $x_low || [$inst_box xMin] > $x_high ||
-          [$inst_box yMax] < $y_low || [$inst_box yMin] > $y_high} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
+    for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
+      for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach inst [dict get $bins $bx,$by] {
+          set inst_box [$inst getBBox]
+          if {[$inst_box xMax] < $x_low || [$inst_box xMin] > $x_high ||
+              [$inst_box yMax] < $y_low || [$inst_box yMin] > $y_high} {
+            continue
+          }
+          # Clock nets stay as they are unless a marker names them, so
+          # that a cleanup does not move the tree's timing.
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+              dict set nets [$net getName] $net
+            }
+          }
         }
       }
     }
@@ -570,6 +595,13 @@ proc cleanup_nets {markers reach_um} {
   return $nets
 }
 
+# A cleanup is for a few markers. The full routing of the second fix round
+# of run eco-2 left 6,051 markers that the router did not touch after its
+# fifth iteration, which is a routing to find the cause of, not to patch.
+set cleanup_limit 100
+if {[info exists ::env(ECO_CLEANUP_LIMIT)] && $::env(ECO_CLEANUP_LIMIT) ne ""} {
+  set cleanup_limit $::env(ECO_CLEANUP_LIMIT)
+}
 set cleanups 2
 if {[info exists ::env(ECO_CLEANUPS)] && $::env(ECO_CLEANUPS) ne ""} {
   set cleanups $::env(ECO_CLEANUPS)
@@ -577,6 +609,10 @@ if {[info exists ::env(ECO_CLEANUPS)] && $::env(ECO_CLEANUPS) ne ""} {
 for {set pass 1} {$pass <= $cleanups} {incr pass} {
   set markers [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
   if {[llength $markers] == 0} {
+    break
+  }
+  if {[llength $markers] > $cleanup_limit} {
+    round_log "cleanup $pass: [llength $markers] markers, more than $cleanup_limit, none attempted"
     break
   }
   set reach [expr {$pass == 1 ? 1.0 : 3.0}]

@@ -211,10 +211,12 @@ flow-eco-finish: flow-eco-margin
 # makes and the nets that it reroutes change after it: the fix round of
 # run eco-2 repaired to 5 ps at FF and sign-off then found -3.9 ps on a
 # scan link it had not touched, whose capture clock net had been rerouted
-# as a neighbour. The fix and kit rounds repair hold to 10 ps (1,309
-# endpoints under 10 ps at FF on that fix round's database, 7,991 under
-# 15 ps).
-ROUND_HOLD_MARGIN := 10
+# as a neighbour. A second fix round with 10 ps and the flow's 20% slew
+# margin made 1,815 cells and 17,021 nets to reroute, and its incremental
+# routing stopped on DRT-1231. The fix and kit rounds therefore repair hold
+# to 8 ps and slew and capacitance with a 10% margin.
+ROUND_HOLD_MARGIN := 8
+ROUND_SLEW_MARGIN := 10
 
 FLOW_FIX    := $(FLOW_BUILD)/results/asap7/ctx_cache/fix
 FIX_EXTRACT := build/signoff/eco-parasitics
@@ -232,7 +234,7 @@ flow-fix: flow-fix-parasitics
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_FIX)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_FIX)/eco_in.sdc \
 	   && $(ORFS_FIX) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	        ECO_ROUTE=incremental ECO_RETRIES=0 HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) \
+	        ECO_ROUTE=incremental ECO_RETRIES=0 HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
 	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef"'
 
