@@ -36,6 +36,10 @@ check-cases: ci-flow
 	! openroad -python -exit -no_init scripts/cell_mix.py tests/cases/cell_mix_slvt.def
 	! FLOW_HOME=$(FLOW_HOME) BLOCK_ROOT=$(CURDIR) FLOW_DB=$(GP_DB) FLOW_MODE=func \
 	  FLOW_SDC=tests/cases/sdc_unmatched_port.sdc openroad -exit -no_init -threads 2 flow/check_flow.tcl
+	MARKERS_RPT=tests/cases/eco_markers_two.rpt MARKERS_EXPECT=2 \
+	  openroad -exit -no_init tests/cases/eco_markers.tcl
+	! MARKERS_RPT=tests/cases/eco_markers_unknown.rpt MARKERS_EXPECT=2 \
+	  openroad -exit -no_init tests/cases/eco_markers.tcl
 	for fault in pin macro; do \
 	  openroad -python -exit tests/cases/bad_floorplan.py $$fault $(GP_DB) $(CASES)/$$fault.odb; \
 	  ! openroad -python -exit scripts/check_floorplan.py $(CASES)/$$fault.odb \

@@ -215,25 +215,30 @@ at the chip.
   synchronous with 30 ps of skew between the two clock ports, so the chip
   must deliver both clocks within that skew and with edges of a similar
   slew.
-* The internal misses of the database. The pass-2 database misses setup by
-  78.9 ps at SS inside the block and hold by 43.5 ps on scan inputs (run
-  record of pass-2, section 4), and the models are written from it as it
-  is.
+* The internal misses of the database. The pre-update database (the fix
+  round of run eco-2) misses hold at FF by 3.9 ps on 3 register-to-register
+  endpoints, slew at SS on 16 pins and LVS on two M2 shorts inside the
+  block (run record of eco-2, section 7), and the models are written from
+  it as it is.
 * The SRAM macros have a typical view only. Every path through a macro is
   timed on that view with a 10% derate, so figures that rest on it are
   estimates at SS and FF.
 * Timing in shift mode, and any mode in which ``scan_en`` is 1.
 
-6.5 Figures of the pass-2 database
-----------------------------------
+6.5 Figures of the pre-update database
+--------------------------------------
 
-The figures below come from ``make views VIEW_DB=eco`` run on the pass-2
-final database before the routed ECO (die 228.096 x 339.120 um). They are
-pass-2 figures and will change with the ECO database. The build took 7
-minutes 37 seconds on three threads, with at most 2.2 GB of memory, and
-every read-back passed.
+The figures below come from ``make views VIEW_DB=fix`` run on the fix
+round's database of run eco-2 (the pre-update database, die 228.096 x
+339.120 um) with the sign-off parasitics of that database (run record of
+eco-3, section 4). The build took 6 minutes 54 seconds on three threads,
+and every read-back passed. They will change with the database that
+closes, and the kit-update database has figures of its own (run record of
+eco-3). Timing that rests on the typical-only SRAM views is an estimate.
 
-The pins of the abstract are given in the following table.
+The pins of this database's abstract, counted by edge from its LEF, are
+given in the following table. They are the same as pass-2's, since the
+outline and the pins are frozen.
 
 =======  =====  ======  ======  =====================================
 Edge     Pins   Inputs  Layers  Ports
@@ -246,35 +251,37 @@ south    1,292  532     M5, M7  host AXI4
 
 The block has 3,740 signal pins, 1,815 inputs and 1,925 outputs. Pins on M4
 are 0.240 x 0.024 um, on M5 0.024 x 0.240 um, on M6 0.320 x 0.032 um and on
-M7 0.032 x 0.320 um. ``VDD`` and ``VSS`` are 11 straps each on M9, 1.6 um
-wide at a 21.6 um pitch, running from y = 2.151 um to 336.969 um.
+M7 0.032 x 0.320 um. ``VDD`` and ``VSS`` are 21 pin shapes each on M9.
 
-The clock insertion that each model carries is given in the following table,
-beside the mean clock arrival at the registers that sign-off read in pass-2
-with the driving cell in place.
+The clock insertion that each model carries is given in the following
+table. Own script ``scripts/clock_tree.tcl`` on the same database and
+parasitics read 276.7 to 333.4 ps on ``core_clk`` and 249.7 to 319.3 ps on
+``ctl_clk`` at SS with the driving cell in place (run record of eco-2,
+section 7).
 
-==========  ==============  ==============  ==============  ==============
-Corner      ``core_clk``    ``ctl_clk``     ``core_clk``    ``ctl_clk``
-            model (ps)      model (ps)      sign-off mean   sign-off mean
-==========  ==============  ==============  ==============  ==============
-SS          253.1 to 390.7  259.4 to 313.9  338.5           325.4
-TT          202.8 to 325.1  203.0 to 255.7  271.4           248.3
-FF          174.1 to 288.2  170.0 to 222.7  233.6           206.4
-==========  ==============  ==============  ==============  ==============
+==========  ==============  ==============
+Corner      ``core_clk``    ``ctl_clk``
+            model (ps)      model (ps)
+==========  ==============  ==============
+SS          238.2 to 307.1  225.4 to 298.4
+TT          202.2 to 263.7  181.1 to 249.2
+FF          183.7 to 244.4  157.6 to 224.1
+==========  ==============  ==============
 
 The clock-to-output of some outputs is given in the following table, read
 back from the models with 5 fF on each output port and ideal edges at the
-block's pins. Every figure counts from the clock edge at the block's pin.
+block's pins. Every figure counts from the clock edge at the block's pin
+and is the larger of rise and fall.
 
 ==========================  ========  ================  ================  ================
 Port                        Clock     SS (ps)           TT (ps)           FF (ps)
 ==========================  ========  ================  ================  ================
-``tx_acq_rsp_valid``        core      657.8             498.8             407.1
-``tx_rd_rsp_data[0]``       core      601.9             450.4             367.3
-``m_axi_arvalid``           core      511.3             390.1             320.2
-``m_axi_wdata[0]``          core      841.8             637.6             524.6
-``s_axil_rdata[0]``         control   505.4             380.5             309.0
-worst of 3,608 outputs                1,029.6           756.1             621.7
+``tx_acq_rsp_valid``        core      668.3             516.6             432.3
+``tx_rd_rsp_data[0]``       core      542.6             413.0             343.7
+``m_axi_arvalid``           core      461.2             362.2             309.4
+``m_axi_wdata[0]``          core      636.6             474.7             387.1
+``s_axil_rdata[0]``         control   481.9             370.1             309.8
+worst of 3,608 outputs                924.8             694.9             574.8
 ==========================  ========  ================  ================  ================
 
 The setup and hold times of some inputs are given in the following table,
@@ -283,32 +290,33 @@ as setup / hold.
 ==========================  ========  ================  ================  ================
 Port                        Clock     SS (ps)           TT (ps)           FF (ps)
 ==========================  ========  ================  ================  ================
-``tx_acq_req_valid``        core      55.5 / 198.2      -18.0 / 186.8     -54.9 / 179.0
-``tx_wr_data[0]``           core      -124.1 / 202.7    -130.7 / 183.8    -130.3 / 175.6
-``m_axi_rdata[0]``          core      -159.2 / 207.0    -152.4 / 188.6    -144.2 / 176.2
-``sched_hint_valid``        core      128.2 / 189.9     57.8 / 168.1      19.1 / 157.1
-``s_axil_awvalid``          control   -20.8 / 165.5     -51.6 / 156.2     -63.2 / 149.4
-``core_rst_n``              core      6.5 / 185.6       -29.3 / 167.8     -49.6 / 158.6
+``tx_acq_req_valid``        core      184.9 / 117.3     71.9 / 135.0      9.9 / 146.8
+``tx_wr_data[0]``           core      -13.7 / 104.7     -62.6 / 119.3     -89.2 / 131.5
+``m_axi_rdata[0]``          core      -9.5 / 87.4       -61.5 / 108.3     -89.7 / 123.2
+``sched_hint_valid``        core      149.2 / 136.0     70.5 / 134.8      24.7 / 137.8
+``s_axil_awvalid``          control   146.9 / 23.5      43.7 / 68.5       -14.0 / 98.5
+``core_rst_n``              core      76.4 / 137.5      15.0 / 131.7      -23.3 / 135.0
 ==========================  ========  ================  ================  ================
 
 The hold times follow from the block's clock insertion, so an input must
-stay valid about 150 to 210 ps after the clock edge at the block's pin. A
+stay valid up to about 150 ps after the clock edge at the block's pin. A
 chip tree balanced to the block's insertion clocks its launching registers
-later than that edge by about the mean arrival above (233.6 to 338.5 ps),
-which exceeds the hold times in the table at every corner.
+later than that edge by about the insertion above (at least 157.6 ps at
+FF), which exceeds the hold times in the table at every corner.
 
-The power that pass-2 sign-off computed at SS with the bench's workload
-activity is given in the following table. The static IR drop of the same run
-was 3.50% on ``VDD`` (22.0 mV) and 3.32% on ``VSS``, over the 2% limit, and
-is an open item.
+The power that the sign-off of the same database computed at SS with the
+bench's workload activity is given in the following table (run record of
+eco-2, section 7). The static IR drop of that run was 1.89% on ``VDD``
+(11.9 mV) and 1.88% on ``VSS``, inside the 2% limit. Both rest on the
+macros' typical views and on ``power.macro_mw``, so they are estimates.
 
 ==========================  ==========
 Group                       Power (mW)
 ==========================  ==========
-SRAM macros                 92.1
-Clock network               8.6
-Registers                   10.8
-Combinational cells         10.1
-Total                       121.6
-Leakage, in the total       3.1
+SRAM macros                 92.0
+Clock network               13.7
+Registers                   10.7
+Combinational cells         9.5
+Total                       125.9
+Leakage, in the total       3.6
 ==========================  ==========

@@ -49,22 +49,19 @@ flow-kit-parasitics: flow-fix-finish kit-update
 	  $(FLOW_STAMPS)/fix-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
 	  'signoff run $(KIT_CONFIG) -D database=fix --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
 
-# The kit round reroutes only what it touches. A stop on DRT-1231 goes
-# straight to a full routing, because both restarts of pass-3's round
-# stopped again, and a full routing of this block took 67 minutes.
-KIT_RETRIES := 0
-
+# The kit round reroutes only what it touches. A stop on DRT-1231 runs the
+# round again with a full routing (flow/flow.mk, eco_round_steps).
 flow-kit: flow-kit-parasitics
 	$(FLOW_STAGE) kit $(FLOW_KIT)/5_route.odb \
-	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl eco/kit_edits.tcl eco/kit_repair.tcl -- \
+	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) eco/kit_edits.tcl eco/kit_repair.tcl -- \
 	  'mkdir -p $(FLOW_KIT) \
 	   && cp $(FLOW_FIX)/6_final.odb $(FLOW_KIT)/eco_in.odb \
 	   && cp $(FLOW_FIX)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
-	   && $(ORFS_KIT) $(KIT_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	        ECO_ROUTE=incremental ECO_RETRIES=$(KIT_RETRIES) HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
+	   && $(call eco_round_steps,$(ORFS_KIT) $(KIT_FINISH_VT),kit,incremental,\
+	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt \
-	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef"'
+	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef")'
 
 flow-kit-finish: flow-kit
 	$(FLOW_STAGE) kit-finish $(FLOW_KIT)/6_final.gds \

@@ -383,11 +383,13 @@ save_step eco_3_grt
 # Incremental routing can stop on a pin without an access point (DRT-1231)
 # on a net that it was not given: the router rips up an untouched neighbour
 # in a later iteration and finds no access point for it, because the net
-# has no guides. Pass-3's round stopped so twice, in the third iteration,
-# each time on the scan input of an untouched flop, and each restart costs
-# pin access and the first iteration again (about 30 minutes). A stop gives
-# the named net its wires' removal and its guides back, and after
-# ECO_RETRIES such restarts the round routes in full.
+# has no guides. Such a stop ends the round, and the make recipe runs it
+# again with ECO_ROUTE=full in a new session. A second detailed_route in
+# the same session keeps the router's state of the first: the second fix
+# round of run eco-2 restarted in full after its stop and ended with the
+# 6,051 markers of the stopped routing's iteration 1, which the router did
+# not touch after its fifth iteration. Markers that a routing leaves are
+# cleared in a session of their own too, by flow/eco_cleanup.tcl.
 #
 # The router keeps about a quarter of the die's workers in memory whatever
 # the number of nets or threads (42 GB at 20% of the first iteration for
@@ -399,11 +401,6 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
 if {$route_mode ni {incremental full}} {
   error "eco: ECO_ROUTE must be incremental or full, not $route_mode"
 }
-set retries 1
-if {[info exists ::env(ECO_RETRIES)] && $::env(ECO_RETRIES) ne ""} {
-  set retries $::env(ECO_RETRIES)
-}
-
 proc restore_guides {net} {
   if {![dict exists $::saved_guides [$net getName]]} {
     return
@@ -467,198 +464,13 @@ source $::env(BLOCK_ROOT)/flow/drt_guard.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/5_4_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  set log_start [file size $route_log]
-  set route_start [clock seconds]
-  if {![catch {detailed_route {*}$route_args} message]} {
-    round_log "detailed routing ($route_mode) took [expr {[clock seconds] - $route_start}] s"
-    save_step eco_4_detail
-    break
-  }
-  round_log "attempt $attempt ($route_mode) stopped after [expr {[clock seconds] - $route_start}] s: $message"
-  if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  if {$attempt > $retries} {
-    set route_mode full
-    prepare_full_route
-    continue
-  }
-  after 2000
-  set log [open $route_log]
-  seek $log $log_start
-  set text [read $log]
-  close $log
-  set cleared 0
-  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set parts [split $pin_name /]
-    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm [lindex $parts end]] getNet]
-    if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    restore_guides $net
-    dict set touched [$net getName] $net
-    incr cleared
-  }
-  if {$cleared == 0} {
-    error $message
-  }
-  round_log "attempt $attempt stopped on DRT-1231, $cleared more nets rerouted"
+set route_start [clock seconds]
+if {[catch {detailed_route {*}$route_args} message]} {
+  round_log "detailed routing ($route_mode) stopped after [expr {[clock seconds] - $route_start}] s: $message"
+  error $message
 }
-
-# Markers left after the router's last iteration are cleared by routing
-# their surroundings again: the nets that the report names and every net on
-# a pin of a cell within a micron of the marker (three in the second pass)
-# lose their wires and get their guides, every other net's guides are put
-# aside, and the router runs again on those nets alone. The fix round of
-# run eco-2 kept two M2 shorts through its last ten iterations, each between
-# a new or resized cell's pin and a neighbour's wire, and these are what
-# `signoff help closing` says to clear this way.
-proc drc_markers {report} {
-  set markers {}
-  set source [open $report]
-  set text [read $source]
-  close $source
-  set current {}
-  foreach line [split $text \n] {
-    if {[regexp {^violation type:} $line]} {
-      set current [list]
-    } elseif {[regexp {srcs:(.*)$} $line match sources]} {
-      set current $sources
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
-      lappend markers [list $current [list $x0 $y0 $x1 $y1]]
-    } elseif {[string trim $line] ne ""} {
-      error "eco: line of $report not understood: $line"
-    }
-  }
-  return $markers
-}
-
-proc cleanup_nets {markers reach_um} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set bin [expr {2 * $unit}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-  }
-  set nets [dict create]
-  foreach marker $markers {
-    lassign $marker sources box
-    foreach source $sources {
-      if {[regexp {^net:(\S+)$} $source match name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $name $net
-        }
-      }
-    }
-    lassign $box x0 y0 x1 y1
-    set x_low [expr {round(($x0 - $reach_um) * $unit)}]
-    set y_low [expr {round(($y0 - $reach_um) * $unit)}]
-    set x_high [expr {round(($x1 + $reach_um) * $unit)}]
-    set y_high [expr {round(($y1 + $reach_um) * $unit)}]
-    for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
-      for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
-          continue
-        }
-        foreach inst [dict get $bins $bx,$by] {
-          set inst_box [$inst getBBox]
-          if {[$inst_box xMax] < $x_low || [$inst_box xMin] > $x_high ||
-              [$inst_box yMax] < $y_low || [$inst_box yMin] > $y_high} {
-            continue
-          }
-          # Clock nets stay as they are unless a marker names them, so
-          # that a cleanup does not move the tree's timing.
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# A cleanup is for a few markers. The full routing of the second fix round
-# of run eco-2 left 6,051 markers that the router did not touch after its
-# fifth iteration, which is a routing to find the cause of, not to patch.
-set cleanup_limit 100
-if {[info exists ::env(ECO_CLEANUP_LIMIT)] && $::env(ECO_CLEANUP_LIMIT) ne ""} {
-  set cleanup_limit $::env(ECO_CLEANUP_LIMIT)
-}
-set cleanups 2
-if {[info exists ::env(ECO_CLEANUPS)] && $::env(ECO_CLEANUPS) ne ""} {
-  set cleanups $::env(ECO_CLEANUPS)
-}
-for {set pass 1} {$pass <= $cleanups} {incr pass} {
-  set markers [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
-  if {[llength $markers] == 0} {
-    break
-  }
-  if {[llength $markers] > $cleanup_limit} {
-    round_log "cleanup $pass: [llength $markers] markers, more than $cleanup_limit, none attempted"
-    break
-  }
-  set reach [expr {$pass == 1 ? 1.0 : 3.0}]
-  set cleanup [cleanup_nets $markers $reach]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $cleanup [$net getName]]} {
-      continue
-    }
-    set boxes {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
-                       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    if {[llength $boxes] > 0} {
-      dict set saved_guides [$net getName] $boxes
-      $net clearGuides
-    }
-  }
-  set bare 0
-  foreach net [dict values $cleanup] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    restore_guides $net
-    dict set touched [$net getName] $net
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr bare
-    }
-  }
-  if {$bare > 0} {
-    global_route
-  }
-  foreach net [dict values $cleanup] {
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco: cleanup net [$net getName] has no global route guides"
-    }
-  }
-  round_log "cleanup $pass: [llength $markers] markers, [dict size $cleanup] nets within $reach um rerouted ($bare routed globally first)"
-  set route_start [clock seconds]
-  detailed_route {*}$route_args
-  round_log "cleanup $pass took [expr {[clock seconds] - $route_start}] s"
-  save_step eco_4_cleanup_$pass
-}
-set left [llength [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]]
-round_log "$left routing markers left"
+round_log "detailed routing ($route_mode) took [expr {[clock seconds] - $route_start}] s"
+save_step eco_4_detail
 
 set rerouted 0
 set rerouted_untouched 0

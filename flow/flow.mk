@@ -139,6 +139,20 @@ flow-eco-parasitics: flow-finish
 	  $(FLOW_STAMPS)/finish.sha signoff/ctx_cache.toml signoff/ctx_cache.limits.toml -- \
 	  'signoff run signoff/ctx_cache.toml -D variant=base --only parasitics -j $(FLOW_THREADS) --out $(ECO_EXTRACT)'
 
+# One routed ECO round and its cleanup, each routing in an openroad session
+# of its own, since a second detailed_route in one session keeps the
+# router's state of the first (flow/eco_round.tcl): the round with the
+# ECO_ROUTE asked for; after a DRT-1231 stop of its incremental routing the
+# same round again with ECO_ROUTE=full; then two cleanup passes
+# (flow/eco_cleanup.tcl), which do nothing when no marker is left.
+# $(call eco_round_steps,ORFS command,flow variant,ECO_ROUTE,round variables)
+ECO_ROUND_FILES := flow/eco_round.tcl flow/eco_cleanup.tcl flow/eco_markers.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl
+eco_round_steps = { { $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE=$(3) $(4) \
+	  || { grep -q DRT-1231 $(FLOW_BUILD)/logs/asap7/ctx_cache/$(2)/5_4_eco.log \
+	       && $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco_full ECO_ROUTE=full $(4); }; } \
+	  && $(1) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_4_cleanup_1 ECO_CLEANUP_PASS=1 \
+	  && $(1) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_4_cleanup_2 ECO_CLEANUP_PASS=2; }
+
 # The closure round reroutes every net on its guides: pass-3's incremental
 # round (17,359 nets for 5,163 touched) stopped twice on DRT-1231 in the
 # router's third iteration, each restart costing about 30 minutes.
@@ -149,13 +163,12 @@ ECO_ROUTE := full
 # read.
 flow-eco: flow-eco-parasitics
 	$(FLOW_STAGE) eco $(FLOW_ECO)/5_4_eco.odb \
-	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl -- \
+	  $(FLOW_STAMPS)/eco-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) -- \
 	  'mkdir -p $(FLOW_ECO) \
 	   && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/eco_in.odb \
 	   && cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/eco_in.sdc \
-	   && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	        ECO_ROUTE=$(ECO_ROUTE) \
-	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef" \
+	   && $(call eco_round_steps,$(ORFS_ECO),eco,$(ECO_ROUTE),\
+	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef") \
 	   && mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_4_eco.odb \
 	   && mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_4_eco.sdc'
 
@@ -229,14 +242,14 @@ flow-fix-parasitics: flow-eco-finish
 
 flow-fix: flow-fix-parasitics
 	$(FLOW_STAGE) fix $(FLOW_FIX)/5_route.odb \
-	  $(FLOW_STAMPS)/fix-parasitics.sha $(FLOW_LAYOUT) flow/eco_round.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl -- \
+	  $(FLOW_STAMPS)/fix-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) -- \
 	  'mkdir -p $(FLOW_FIX) \
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_FIX)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_FIX)/eco_in.sdc \
-	   && $(ORFS_FIX) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	        ECO_ROUTE=incremental ECO_RETRIES=0 HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
+	   && $(call eco_round_steps,$(ORFS_FIX) $(ECO_FINISH_VT),fix,incremental,\
+	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
-	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef"'
+	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef")'
 
 flow-fix-finish: flow-fix
 	$(FLOW_STAGE) fix-finish $(FLOW_FIX)/6_final.gds \
