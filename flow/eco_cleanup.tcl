@@ -92,9 +92,15 @@ foreach net [dict values $cleanup] {
 }
 puts "eco_cleanup: pass $pass: [llength $markers] markers, [dict size $cleanup] nets within $reach um rerouted ($bare routed globally first)"
 
+# The routing ends after its tenth iteration. The kit round of run eco-3
+# held 100 markers from its ninth iteration on, and its eleventh (the
+# router's "stubborn tiles" pass) grew from 26 to 44 GB in a few minutes
+# and was stopped; eco-2's fix round kept its 2 markers from the seventh
+# to the twentieth iteration.
+set ::eco_end_iteration 10
 source $::env(BLOCK_ROOT)/flow/drt_guard.tcl
 detailed_route -output_drc $report -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  -droute_end_iter $::eco_end_iteration
 
 foreach name [dict keys $saved] {
   set net [$block findNet $name]

@@ -460,9 +460,15 @@ if {$route_mode eq "full"} {
   prepare_full_route
 }
 
+# The routing ends after its tenth iteration. The kit round of run eco-3
+# held 100 markers from its ninth iteration on, and its eleventh (the
+# router's "stubborn tiles" pass) grew from 26 to 44 GB in a few minutes
+# and was stopped; eco-2's fix round kept its 2 markers from the seventh
+# to the twentieth iteration.
+set ::eco_end_iteration 10
 source $::env(BLOCK_ROOT)/flow/drt_guard.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
-                  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+                  -droute_end_iter $::eco_end_iteration]
 set route_log $::env(LOG_DIR)/5_4_eco.log
 set route_start [clock seconds]
 if {[catch {detailed_route {*}$route_args} message]} {

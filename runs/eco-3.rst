@@ -1,0 +1,124 @@
+=====================================================================
+Run eco-3: second fix round, kit round and views on eco-2's databases
+=====================================================================
+
+1 Run
+=====
+
+This run continues run eco-2 on its databases, by hand with the commands of
+the ``flow-fix``, ``flow-kit`` and ``flow-kit-finish`` recipes, because the
+build's stamps belong to pass-3's commits. It also started the
+clean-checkout build of the current flow (section 2). Everything ran on
+eight threads, and no two detailed routings ran side by side.
+
+* Section 3: a second fix round on the closure round's database, at commit
+  ``bed73b3``, with the round's changes for eco-2's misses. It failed.
+* Section 4: ``make views VIEW_DB=fix`` on the fix round's database of
+  run eco-2.
+* Sections 5 to 8: the kit round on the fix round's database of run eco-2,
+  at commit ``ef77add``, its sign-off, the comparison and its views.
+
+2 Clean-checkout build, base stages
+===================================
+
+A clean checkout of ``1974f91``, whose base-stage inputs are those of
+``b4bd9b0``, resumed a build that had reached global routing:
+``make flow-eco-parasitics`` found synthesis to global routing up to date
+and ran detailed routing, the finishing steps and sign-off's extraction::
+
+  flow: global-route is up to date
+  flow: running detail-route
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 06:45:15, elapsed time = 00:54:26, memory = 20643.78 (MB), peak = 23286.58 (MB)
+  flow: running finish
+  flow: running eco-parasitics
+  PASS  parasitics   3 of 3 items passed, 442 s
+
+Detailed routing took 54 minutes at a 23.3 GB peak and ended with no
+violation. The closure round, margin step, fix round and kit round of this
+build have not run; they are the next stages of ``make signoff``.
+
+3 Second fix round (failed)
+===========================
+
+Run eco-2's fix round left 16 slew pins, 3 hold endpoints at FF and two M2
+shorts. The causes found, and what commit ``bed73b3`` changed:
+
+* 14 of the 16 slew pins sat on or behind six long-wire repeaters
+  (``wire58642`` to ``wire58647``) of master ``HB1xp67``, up to 75 um from
+  their loads. The round had freed the HB delay cells for its hold repair
+  before its design repair, which then took the weakest of them as its
+  repeater. The HB cells are now freed just before the hold repair, and the
+  design repair keeps the flow's slew and capacitance margins (20%).
+* The worst hold miss (-3.9 ps, ``u_tx_read_port.g_entry[2].stored[135]``
+  to ``stored[143]``, a scan link without a hold buffer) had 53 ps of skew
+  between launch and capture, on a path the round had not touched. The
+  round had repaired to 5 ps, so the link lost about 9 ps when neighbours
+  were rerouted. On that database 1,309 FF endpoints were under 10 ps and
+  7,991 under 15 ps. The hold margin of the round went to 10 ps.
+* The two shorts were between a new or resized cell's pin and a
+  neighbour's wire (``hold58685`` beside ``pair_conn[40]``, and three
+  ``OA222x2`` cells on a 64-load select net). The round got a cleanup that
+  reroutes the nets around each marker.
+
+The round on the closure round's database with its re-extracted parasitics
+(444 s) made::
+
+  worst slack max 51.8
+  worst slack min -7.5
+  [INFO RSZ-0034] Found 452 slew violations.
+  [INFO RSZ-0038] Inserted 523 buffers in 448 nets.
+  [INFO RSZ-0046] Found 1293 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1292 hold buffers.
+  eco: 1815 new cells, 16 resized or moved, 4 Vt swaps in place
+  eco: 3552 nets touched by the edits
+  eco: 13466 neighbour nets added, 17018 nets to reroute
+
+The incremental routing of 17,021 nets went from 96,214 violations after
+iteration 0 to 6,051 after iteration 1, and stopped in iteration 2 after
+2,260 s on DRT-1231, on two pins of untouched nets::
+
+  [ERROR DRT-1231] Pin g_bank\[2\].u_bank.g_slice\[0\].slice_data\[55\]$_DFF_P_/D does not have access point
+  [ERROR DRT-1231] Pin u_tx_acquire.entry_conn\[74\]$_DFFE_PP_/SI does not have access point
+
+The net of the second pin, ``_008048_``, had wires and no guides, and no
+cell within a micron of its flop was new. The round then routed in full in
+the same session (3,218 s, 29.9 GB peak): 59,903, 15,643, 12,743, 6,276
+and 6,055 violations after iterations 0 to 4, and then 6,051 after every
+iteration up to the twentieth, each of which took under a second. That is
+exactly the count of the stopped routing's iteration 1, and the markers
+were spread over the die (at most 262 in any 25 um square). A second
+``detailed_route`` in one session therefore keeps the router's state of the
+first. The round's cleanup then scanned every instance for each of the
+6,051 markers and was stopped before it saved anything, so the round left
+no database.
+
+What changed since (commits ``ef77add`` and ``ad84747``):
+
+* The routed database is saved as soon as detailed routing ends.
+* A DRT-1231 stop ends the round, and the make recipe runs the round again
+  with ``ECO_ROUTE=full`` in a new session.
+* The cleanup is a script of its own, ``flow/eco_cleanup.tcl``, run twice
+  after the round, each pass in its own session, for at most 100 markers,
+  with the instances binned and clock nets left alone unless a marker names
+  them. Its parser fails on a report line it does not know (planted case
+  in ``tests/cases/``).
+* The fix and kit rounds repair hold to 8 ps and slew and capacitance with
+  a 10% margin, to keep the rerouted nets near those of eco-2's fix round.
+
+4 Views of the fix round's database
+===================================
+
+``make views VIEW_DB=fix`` (commit ``bed73b3``, three threads) on eco-2's
+fix round database and its sign-off parasitics took 414 s, and every
+read-back passed::
+
+  PASS  ctx_cache.lef and ctx_cache.v, 22 physical-only masters left out
+  PASS  netlist holds 18 SRAM macros (18 expected)
+  PASS  abstract size 228.096 x 339.12 um against the die's 228.096 x 339.12 um
+  PASS  abstract signal pins (3740) match the netlist's port bits (3740)
+  PASS  model clock pins: core_clk ctl_clk
+  INFO  worst clock-to-output 924.8 ps over 3608 outputs
+  PASS  FF worst clock-to-output 574.8 ps is below SS's 924.8 ps
+
+The figures of the views are in the integration notes, section 6.5.
