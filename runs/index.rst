@@ -26,6 +26,8 @@ eco-1    7b94ab9      ECO route [8]_  n/a       n/a          n/a   n/a       129
 pass-3   4317109      sign-off [9]_   -112      -3.1         -20   0         181 [10]_    111,778  16,641
 eco-2    4317109      sign-off [11]_  +58       0            -7    n/a       0            113,895  16,856
 eco-2 f  4317109      sign-off [12]_  +51       0            -4    n/a       2 [13]_      n/a      n/a
+eco-3 f  4317109      ECO route [14]_ n/a       n/a          n/a   n/a       6,051        n/a      n/a
+eco-3 k  4317109      sign-off [15]_  -117      -1.3         -11   n/a       100 [16]_    n/a      16,986
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -55,11 +57,18 @@ Cells and area are the placed standard cells, taps and fill aside.
    worst of SS, TT and FF. Cells are those of the own cell-mix check.
 .. [12] The fix round on eco-2's database, rerouting 1,867 nets.
 .. [13] Two M2 shorts, which LVS also reports.
+.. [14] Second fix round on eco-2's closure database; its incremental
+   routing stopped on DRT-1231 and the full routing in the same session
+   kept the stopped routing's 6,051 markers. No database was saved.
+.. [15] Kit-update round on eco-2's fix round database, routing ended after
+   iteration 10; sign-off of ``signoff/ctx_cache_eco.toml``.
+.. [16] Router markers, 91 of them shorts.
 
 2 Records
 =========
 
 The record of each run is a file of the run's name in this folder:
 ``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst``,
-``pass-2.rst``, ``eco-1.rst``, ``pass-3.rst`` and ``eco-2.rst``, which
-also holds the fix round (row eco-2 f) and the kit round.
+``pass-2.rst``, ``eco-1.rst``, ``pass-3.rst``, ``eco-2.rst``, which
+also holds the fix round (row eco-2 f) and the kit round's first tries, and
+``eco-3.rst`` (second fix round, kit round and views).

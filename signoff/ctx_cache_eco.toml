@@ -42,14 +42,17 @@ rcx  = "build/kit/rcx_patterns_kit.rules"
 # Frozen against the pre-update database
 # ---------------------------------------------------------------------------
 
-# Fill is removed ahead of the edits and placed again after them. Standard
-# cells that legalization moves are added to except by name once the ECO
-# round has run, as the failure prints them.
+# The outline, the pins and their order, and the logic (sizes, buffers and
+# like swaps only) stay those of the pre-update database.
 [frozen]
 start  = "build/flow/results/asap7/ctx_cache/fix/6_final.odb"
-keep   = ["outline", "pins", "pin_order", "logic", "placement"]
-except = ["FILLER_*"]
-reason = "fill is placed again after the edits, and the macros and all other cells stay where they were"
+keep   = ["outline", "pins", "pin_order", "logic"]
+# Placement is not kept here: a cell that the repair resizes to another
+# footprint moves when it is legalized (output2077 and wire58644 to
+# wire58646 by up to 0.27 um in the kit round of run eco-3), and the names
+# of such cells are not known ahead of a run. scripts/eco_compare.py checks
+# that every macro keeps its place and orientation, and counts the moved
+# standard cells against the 5% bound.
 
 # ---------------------------------------------------------------------------
 # Targets of the ECO

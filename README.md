@@ -34,24 +34,30 @@ cells to SLVT, repairs on sign-off's parasitics and routes every net anew),
 the Vt-swap margin step for the kit update (`flow/eco_margin.tcl`), the
 finishing steps, and the fix round (the same round on the finished
 database, with its own sign-off parasitics, rerouting only what it touches).
-Run eco-2 (`runs/eco-2.rst`) ran these steps by hand on pass-3's routed
-database, with the commands of their make recipes, because the build's
-stamps belong to pass-3's commits. No `make signoff` from a clean checkout
-has run them yet.
+The kit-update database is the same round again on the pre-update one
+(`make eco`). Each detailed routing runs in an openroad session of its own:
+a DRT-1231 stop of an incremental routing reruns its round in full, and
+markers left by a round are cleared by `flow/eco_cleanup.tcl` in two more
+sessions. Runs eco-2 (`runs/eco-2.rst`) and eco-3 (`runs/eco-3.rst`) ran
+these steps by hand on pass-3's routed database, with the commands of their
+make recipes, because the build's stamps belong to pass-3's commits. No
+`make signoff` from a clean checkout has run them yet: a clean checkout of
+`1974f91` has built the base stages to the first finished database (0
+router violations, run eco-3, section 2), and the rounds are next.
 
 Sign-off of the closure round's database passed 22 groups, LVS, routing
-and DRC among them, with setup at +58.0 ps at SS. Hold at FF (23
-endpoints, worst -7.3 ps on a scan link), 27 slew pins, 2 capacitance pins
-and the static drop at four SLVT trunk buffers (2.11%) were left. The fix
-round repaired them, and its sign-off (23 groups pass) left the misses in
-`signoff/pending`: two M2 shorts that the router could not clear, 16 slew
-pins behind repeaters that the round had sized on wire-load models, and 3
-hold endpoints at FF, worst -3.9 ps. The round now reroutes the nets of the
-router's report and keeps guides on every net for the next round; the
-repeaters' slew is not yet solved. The kit-update round on the fix round's
-database found no banned instance and repaired its timing under the raised
-capacitance; its fifth try reached detailed routing, which had not ended
-when this session's runs ended (`runs/eco-2.rst`, section 8).
+and DRC among them, with setup at +58.0 ps at SS. The fix round's sign-off
+(23 groups pass) left the misses in `signoff/pending`: two M2 shorts, 16
+slew pins behind six long-wire repeaters of master `HB1xp67`, and 3 hold
+endpoints at FF, worst -3.9 ps. Their causes are found and the rounds
+changed (run eco-3, section 3), but a second fix round failed, so the fix
+round of run eco-2 is still the pre-update database. The kit round on it
+(run eco-3, sections 5 to 8) found no banned instance, changed 1.05% of
+the instances (limit 5%) and kept outline, pins and macros, but its
+sign-off fails: 91 shorts that its routing left, setup -116.9 ps at SS
+from `m_axi_rvalid` behind a hold delay cell the round put at the port,
+hold -11.4 ps at FF on untouched scan links and 4 slew pins. Neither
+database is signed off.
 
 The targets of the requirements are compared below with the latest measured
 figures, those of the fix round's database unless the row says otherwise.
@@ -81,7 +87,7 @@ rests on their typical-only Liberty views and is an estimate.
 | Starting utilization | 48% | 48.09% at floorplan, 49% placed | pass-3 |
 | Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | eco-2 |
 | Power at SS | none set | 125.9 mW with the bench's workload (sign-off, closure round) | eco-2 |
-| Kit update ECO | no banned cell, < 5% changed | 0 banned instances in the pre-update database; see `runs/eco-2.rst` | eco-2, kit round |
+| Kit update ECO | no banned cell, < 5% changed | 0 banned, 1,203 of 114,064 instances changed (1.05%), outline, pins and macros unchanged (`scripts/eco_compare.py`); kit database's sign-off fails: setup -116.9 ps at SS, hold -11.4 ps at FF, 91 shorts, 4 slew pins; IR 1.92%, power 127.0 mW | eco-3, kit round |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,600 flip-flops. The specification's size section
@@ -98,29 +104,42 @@ The reference model's 30 tests pass.
 
 ## Open items
 
-- The pre-update database is not closed. The fix round's database misses
-  LVS and routing on two M2 shorts (`_005583_` to `net41515`, `net40140` to
-  `net42757`) that the router kept through its last ten iterations, 16 slew
-  pins at SS and 3 hold endpoints at FF (worst -3.9 ps, in the TX read port
-  and the fetch tracker). The round sizes the repeaters it adds on wire-load models
-  (EST-0027), because a placement estimate read ahead of sign-off's SPEF
-  stopped its repair with EST-0104. A further round, which would reroute
-  the shorted nets, has not run on the pre-update database.
+- The pre-update database is not closed. The fix round's database of run
+  eco-2 misses LVS and routing on two M2 shorts (`_005583_` to `net41515`,
+  `net40140` to `net42757`), 16 slew pins at SS behind `HB1xp67` long-wire
+  repeaters, and 3 hold endpoints at FF (worst -3.9 ps, in the TX read
+  port and the fetch tracker). The rounds now keep HB cells from the design
+  repair, repair hold to 8 ps and clear markers in a session of their own;
+  no round with all of these has run on the pre-update database.
+- A second fix round (run eco-3, section 3) with a 10 ps hold margin and a
+  20% slew margin made 17,021 nets to reroute; its incremental routing
+  stopped on DRT-1231, and the full routing in the same session ended with
+  the 6,051 markers of the stopped routing. A second `detailed_route` in
+  one session keeps the router's state, so the rounds now rerun in a new
+  session. Incremental routing still stops on DRT-1231 when the router rips
+  up an untouched net, which has no guides; a full routing then costs
+  about an hour.
+- `flow/eco_cleanup.tcl`, the rerun of a round in full after DRT-1231 and
+  the rounds' end after the tenth routing iteration are written and their
+  parser's planted case fails as it must, but none of them has run on a
+  database yet.
 - Rerouting neighbours in an ECO round costs about ten minutes an iteration
   for the first three iterations, whatever the number of nets, because the
-  router sweeps the whole die. The fix round took 36 minutes of routing for
-  1,867 nets.
+  router sweeps the whole die.
 - In the kit-capacitance what-if of the fix round's database, FF hold
   misses by 3.5 ps on 2 endpoints; setup meets the plan's margin.
-- The kit round reached detailed routing only in its fifth try, once
-  touched nets left without guides got a plain global route
-  (`runs/eco-2.rst`, section 8), and it was still routing when this
-  session's runs ended. No kit-update database, sign-off or comparison
-  exists.
+- The kit-update database (run eco-3) misses routing and LVS on 91 shorts
+  between the round's new nets and untouched ones, setup at SS by 116.9 ps
+  on 29 endpoints from `m_axi_rvalid` (a hold delay cell at the port),
+  hold by 11.4 ps at FF and 4.1 ps at TT on untouched scan links, and slew
+  on 4 pins (`signoff/pending`). Its sign-off ran with a frozen table that
+  kept placement, which four legalized cells broke; the table now leaves
+  placement to `scripts/eco_compare.py` and has not run again.
+- The change list of `scripts/eco_compare.py` is written to
+  `build/eco/eco_changes.rst` and copied into the run record; it is not
+  yet built as a view.
 - No `make signoff` from a clean checkout has run the closure, margin and
-  fix steps or the kit round, and no views have been built from an ECO
-  database (the views were built once from pass-2's database). Release 1.0
-  has not been made.
+  fix steps or the kit round. Release 1.0 has not been made.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
   specification leaves undefined, so branch coverage is 99.8%.
@@ -192,4 +211,7 @@ from commits `44b1680` (synthesis to placement), `eac326e` (tree) and
 of the verification figures. Run eco-2 started from pass-3's routed
 database: its closure round ran at `b4bd9b0`, its margin and finishing
 steps at `907bc6b` and `f40b2ec`, its fix round at `94ca188`, and its kit
-round at `cd7a779`.
+round's first tries at `cd7a779`. Run eco-3's second fix round ran at
+`bed73b3`, the views of the fix round's database at `bed73b3`, and its
+kit round, finishing steps and sign-off at `ef77add` (the routing by a
+copy of the round's code with the end at iteration 10, as `b254ff0`).
