@@ -234,7 +234,7 @@ round's database of run eco-2 (the pre-update database, die 228.096 x
 eco-3, section 4). The build took 6 minutes 54 seconds on three threads,
 and every read-back passed. They will change with the database that
 closes, and the kit-update database has figures of its own (run record of
-eco-3). Timing that rests on the typical-only SRAM views is an estimate.
+eco-3, section 9). Timing that rests on the typical-only SRAM views is an estimate.
 
 The pins of this database's abstract, counted by edge from its LEF, are
 given in the following table. They are the same as pass-2's, since the

@@ -258,3 +258,34 @@ The kit round does not meet its targets: the shorts and the setup miss on
 ``m_axi_rvalid`` are the round's own, and the hold misses are on links it
 did not touch. The next round needs the cleanup in its own session, and a
 hold repair that keeps delay cells off port paths with little setup slack.
+
+9 Views and own checks of the kit-update database
+=================================================
+
+``make views VIEW_DB=kit`` (commit ``ef77add``, three threads) on the kit
+round's database with its sign-off parasitics (raised M2 to M5
+capacitance) took 351 s, and every read-back passed. The model figures,
+beside those of the fix round's database (section 4):
+
+==========================  =====================  =====================
+Figure                      fix round              kit round
+==========================  =====================  =====================
+core_clk insertion, SS      238.2 to 307.1 ps      246.1 to 316.5 ps
+core_clk insertion, FF      183.7 to 244.4 ps      190.8 to 249.7 ps
+ctl_clk insertion, SS       225.4 to 298.4 ps      230.8 to 308.7 ps
+Worst clock-to-output, SS   924.8 ps               959.9 ps
+Worst clock-to-output, TT   694.9 ps               716.2 ps
+Worst clock-to-output, FF   574.8 ps               593.7 ps
+==========================  =====================  =====================
+
+Own checks on the kit round's database and its sign-off parasitics
+(``make own-scan own-reset own-clock own-cells`` with the kit database):
+all pass.
+
+* Scan shift: 1,399 shift cycles through all 16 chains, 19,643 flops, 0
+  wrong bits (302 s).
+* Four-state reset: all 24 control outputs known from edge 2.
+* Clock tree at every corner and mode on the kit parasitics: core clock
+  at most 343.3 ps at SS (limit 350), skew 58.3 ps; control clock 330.3 ps,
+  skew 75.0 ps (limit 80).
+* Vt mix: SLVT 1.68% of cells (1,934 of 115,250).

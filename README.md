@@ -56,8 +56,11 @@ round of run eco-2 is still the pre-update database. The kit round on it
 the instances (limit 5%) and kept outline, pins and macros, but its
 sign-off fails: 91 shorts that its routing left, setup -116.9 ps at SS
 from `m_axi_rvalid` behind a hold delay cell the round put at the port,
-hold -11.4 ps at FF on untouched scan links and 4 slew pins. Neither
-database is signed off.
+hold -11.4 ps at FF on untouched scan links and 4 slew pins; the own
+checks (scan shift, reset, clock tree, Vt mix) pass on it. `make views`
+built the hand-off views of both databases, and every read-back passed
+(run eco-3, sections 4 and 9; figures in `doc/integration.rst`, 6.5).
+Neither database is signed off.
 
 The targets of the requirements are compared below with the latest measured
 figures, those of the fix round's database unless the row says otherwise.
