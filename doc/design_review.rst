@@ -149,7 +149,11 @@ following table.
        setup from -48.6 ps to +20.5 ps (``make own-margin``), the TT
        clock-pin slew in the same what-if is 46.4 ps, and FF hold misses by
        9.2 ps on 27 endpoints there. Setup and slew meet the margin, hold
-       does not. Open.
+       does not. In run eco-3 the kit round on eco-2's fix round database
+       needed only 7 Vt swaps to take the raised-RC setup from +6.8 ps to
+       +22.0 ps in the flow's estimate, but its hold repair put a delay
+       cell at the ``m_axi_rvalid`` port, and its sign-off reads -116.9 ps
+       at SS there. Open.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.
