@@ -289,3 +289,21 @@ all pass.
   at most 343.3 ps at SS (limit 350), skew 58.3 ps; control clock 330.3 ps,
   skew 75.0 ps (limit 80).
 * Vt mix: SLVT 1.68% of cells (1,934 of 115,250).
+
+10 Cleanup probe
+================
+
+``flow/eco_cleanup.tcl`` (pass 1, commit ``fafb54f``) was started by hand
+on a copy of the kit round's routed database and its router report,
+after the kit database's sign-off, in a session of its own::
+
+  eco_cleanup: pass 1: 100 markers, 3407 nets within 1.0 um rerouted (3095 routed globally first)
+
+The markers sit in dense regions, so a micron around them took in 3,407
+nets, and 3,095 of them had no guides, because the kit round's routing was
+rerun from a database that kept guides only on its rerouted nets (section
+5). The routing's iteration 0 had reached 40% with 27,173 violations after
+16 minutes when it was stopped, so that the session's work could land
+between runs. Its result is not known. The reach of one micron is too
+wide for markers in dense regions; the next try should take the nets that
+the markers name and the pins that touch the marker boxes.

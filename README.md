@@ -124,8 +124,10 @@ The reference model's 30 tests pass.
   about an hour.
 - `flow/eco_cleanup.tcl`, the rerun of a round in full after DRT-1231 and
   the rounds' end after the tenth routing iteration are written and their
-  parser's planted case fails as it must, but none of them has run on a
-  database yet.
+  parser's planted case fails as it must. None of them has finished on a
+  database: a cleanup probe on the kit database took 3,407 nets within a
+  micron of its 100 markers and was stopped in its first iteration (run
+  eco-3, section 10); its reach is too wide for dense regions.
 - Rerouting neighbours in an ECO round costs about ten minutes an iteration
   for the first three iterations, whatever the number of nets, because the
   router sweeps the whole die.
