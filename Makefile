@@ -40,6 +40,13 @@ check-cases: ci-flow
 	  openroad -exit -no_init tests/cases/eco_markers.tcl
 	! MARKERS_RPT=tests/cases/eco_markers_unknown.rpt MARKERS_EXPECT=2 \
 	  openroad -exit -no_init tests/cases/eco_markers.tcl
+	python3 flow/eco_spef_merge.py tests/cases/spef_merge_base.spef \
+	  tests/cases/spef_merge_lumped.spef $(CASES)/spef_merge.spef
+	grep -q '^\*D_NET split_net 0.0004' $(CASES)/spef_merge.spef
+	grep -q '^\*D_NET new_net ' $(CASES)/spef_merge.spef
+	! grep -q '^\*D_NET \*1 ' $(CASES)/spef_merge.spef
+	! python3 flow/eco_spef_merge.py tests/cases/spef_merge_base.spef \
+	  tests/cases/spef_merge_empty.spef $(CASES)/spef_merge_empty.spef
 	for fault in pin macro; do \
 	  openroad -python -exit tests/cases/bad_floorplan.py $$fault $(GP_DB) $(CASES)/$$fault.odb; \
 	  ! openroad -python -exit scripts/check_floorplan.py $(CASES)/$$fault.odb \

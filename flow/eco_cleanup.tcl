@@ -4,9 +4,9 @@
 
 # The round leaves 5_route.odb and the router's report of the markers it
 # could not clear. The nets that a marker names and every net on a pin of a
-# cell within a micron of it (three in the second pass) lose their wires,
-# every other net's guides are put aside, and the router runs on those nets
-# alone. The fix round of run eco-2 kept two M2 shorts through its last ten
+# cell that the marker's box touches (within a micron of it in the second
+# pass) lose their wires, every other net's guides are put aside, and the
+# router runs on those nets alone. The fix round of run eco-2 kept two M2 shorts through its last ten
 # iterations, each between a new or resized cell's pin and a neighbour's
 # wire, which `signoff help closing` says to clear this way.
 #
@@ -44,7 +44,11 @@ if {[llength $markers] > $limit} {
   exit 0
 }
 
-set reach [expr {$pass == 1 ? 1.0 : 3.0}]
+# A reach of a micron in the first pass took in 3,407 nets around the kit
+# round's 100 markers of run eco-3 (3,095 of them without guides), and that
+# cleanup was still in its first iteration when it was stopped. The first
+# pass therefore takes only the cells that a marker's box touches.
+set reach [expr {$pass == 1 ? 0.0 : 1.0}]
 set cleanup [cleanup_nets $markers $reach]
 
 # Every other net's guides are kept aside, since the router reroutes every

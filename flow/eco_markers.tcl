@@ -28,7 +28,8 @@ proc drc_markers {report} {
 }
 
 # The signal nets that a marker names, and every net on a pin of a cell
-# within reach_um microns of it, as a dict of names to nets. Clock nets stay
+# within reach_um microns of it (0: cells that the marker's box touches), as
+# a dict of names to nets. Clock nets stay
 # out unless a marker names them.
 proc cleanup_nets {markers reach_um} {
   set block [ord::get_db_block]

@@ -121,8 +121,69 @@ if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
 }
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
+report_worst_slack -max -digits 1
+
+# The nets that the repairs changed or made get a lumped wire capacitance
+# from their pins' box (flow/eco_lumped.tcl), merged into sign-off's SPEF
+# and read again, so that the hold repair does not read the whole original
+# wire on the loads left at a split net's driver. 0.2 fF/um is the
+# platform's signal wire capacitance (0.173) with the kit update's 15%.
+source $::env(BLOCK_ROOT)/flow/eco_lumped.tcl
+set lumped {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    lappend lumped $net
+  }
+}
+if {[llength $lumped] > 0} {
+  set written [eco_lumped_spef $results/eco_lumped.spef $lumped 0.0002]
+  foreach {corner file} $::env(ECO_SPEF) {
+    set merged $results/eco_merged_$corner.spef
+    exec python3 $::env(BLOCK_ROOT)/flow/eco_spef_merge.py $file $results/eco_lumped.spef $merged >@ stdout
+    read_spef -corner $corner $merged
+    file delete $merged
+  }
+  round_log "[llength $lumped] nets changed or made by the repairs, $written of them with lumped parasitics"
+  report_worst_slack -min -digits 1
+  # The new nets had no wire before, so setup is repaired again on them.
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
+  report_worst_slack -max -digits 1
+}
+
+# The hold repair times a new delay cell's output net on wire-load models,
+# but the cell takes over the wire that its driver had. The kit round of
+# run eco-3 put an HB4xp67 between the input m_axi_rvalid and its port
+# buffer: the flow read 115.9 ps for it and +21.7 ps of setup slack at SS,
+# sign-off read 187.3 ps on the 9.5 fF port wire and -116.9 ps. The nets of
+# the ports therefore take no delay cell (the port buffers' other side
+# does), and the hold repair keeps a setup margin of ECO_HOLD_SETUP_MARGIN
+# ps (default 40) on the paths it delays. A probe on that round's repaired
+# database, with hold59379 removed and the port nets closed, put the delay
+# cell behind the port buffer and kept 111.3 ps of setup on the port.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+set hold_setup_margin 40
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne ""} {
+  set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
+round_log "[llength $port_nets] port nets closed to the hold repair, setup margin $hold_setup_margin ps"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $hold_setup_margin -verbose
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 save_step eco_1_repair
 
 # ----------------------------------------------------------------------------
@@ -249,7 +310,11 @@ round_log "[dict size $violating] nets in [file tail $drc_report], $relaxed of t
 # abuts a changed cell, or lies within 0.3 um of it in the same or a
 # touching row, is rerouted too, on the guides of its original global
 # route. A reach of a micron took in 27,427 nets and left 129,093
-# violations after the first iteration.
+# violations after the first iteration. Clock nets stay as they are: the
+# kit round of run eco-3 rerouted 85 leaf clock nets so, and a scan link
+# under one of them (fill_data[126] to fill_data[124]) went from +19.3 ps
+# of hold at FF on the fix round's database to -11.4 ps, on a path that the
+# round did not touch and its hold repair did not see.
 set bin [expr {2 * [$block getDbUnitsPerMicron]}]
 set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
 set bins [dict create]
@@ -281,7 +346,7 @@ foreach inst $changed {
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] &&
-              [llength [$net getGuides]] > 0} {
+              [$net getSigType] ne "CLOCK" && [llength [$net getGuides]] > 0} {
             dict set touched [$net getName] $net
             incr neighbours
           }

@@ -146,7 +146,8 @@ flow-eco-parasitics: flow-finish
 # same round again with ECO_ROUTE=full; then two cleanup passes
 # (flow/eco_cleanup.tcl), which do nothing when no marker is left.
 # $(call eco_round_steps,ORFS command,flow variant,ECO_ROUTE,round variables)
-ECO_ROUND_FILES := flow/eco_round.tcl flow/eco_cleanup.tcl flow/eco_markers.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl
+ECO_ROUND_FILES := flow/eco_round.tcl flow/eco_cleanup.tcl flow/eco_markers.tcl flow/drt_guard.tcl flow/read_slvt.tcl flow/clock_vt.tcl \
+                   flow/eco_lumped.tcl flow/eco_spef_merge.py
 eco_round_steps = { { $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE=$(3) $(4) \
 	  || { grep -q DRT-1231 $(FLOW_BUILD)/logs/asap7/ctx_cache/$(2)/5_4_eco.log \
 	       && $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco_full ECO_ROUTE=full $(4); }; } \
