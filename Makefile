@@ -47,6 +47,11 @@ check-cases: ci-flow
 	! grep -q '^\*D_NET \*1 ' $(CASES)/spef_merge.spef
 	! python3 flow/eco_spef_merge.py tests/cases/spef_merge_base.spef \
 	  tests/cases/spef_merge_empty.spef $(CASES)/spef_merge_empty.spef
+	openroad -python -exit -no_init flow/eco_retry_nets.py $(GP_DB) tests/cases/eco_markers_two.rpt \
+	  $(CASES)/eco_retry.rpt tests/cases/eco_retry_stop.log
+	grep -q '^net:.* (DRT-1231 on u_tag_lookup' $(CASES)/eco_retry.rpt
+	! openroad -python -exit -no_init flow/eco_retry_nets.py $(GP_DB) tests/cases/eco_markers_two.rpt \
+	  $(CASES)/eco_retry_none.rpt tests/cases/eco_retry_none.log
 	for fault in pin macro; do \
 	  openroad -python -exit tests/cases/bad_floorplan.py $$fault $(GP_DB) $(CASES)/$$fault.odb; \
 	  ! openroad -python -exit scripts/check_floorplan.py $(CASES)/$$fault.odb \

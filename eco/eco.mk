@@ -49,18 +49,19 @@ flow-kit-parasitics: flow-fix-finish kit-update
 	  $(FLOW_STAMPS)/fix-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
 	  'signoff run $(KIT_CONFIG) -D database=fix --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
 
-# The kit round reroutes only what it touches. A stop on DRT-1231 runs the
-# round again with a full routing (flow/flow.mk, eco_round_steps).
+# The kit round reroutes only what it touches. A stop on DRT-1231 retries it
+# with the stopping pins' nets added (flow/flow.mk, eco_incremental_steps).
 flow-kit: flow-kit-parasitics
 	$(FLOW_STAGE) kit $(FLOW_KIT)/5_route.odb \
-	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) eco/kit_edits.tcl eco/kit_repair.tcl -- \
+	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) $(ECO_RETRY_FILES) \
+	  eco/kit_edits.tcl eco/kit_repair.tcl -- \
 	  'mkdir -p $(FLOW_KIT) \
 	   && cp $(FLOW_FIX)/6_final.odb $(FLOW_KIT)/eco_in.odb \
 	   && cp $(FLOW_FIX)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
-	   && $(call eco_round_steps,$(ORFS_KIT) $(KIT_FINISH_VT),kit,incremental,\
+	   && $(call eco_incremental_steps,$(ORFS_KIT) $(KIT_FINISH_VT),kit,\
+	        $(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt,\
 	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
-	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt \
 	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef")'
 
 flow-kit-finish: flow-kit

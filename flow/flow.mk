@@ -154,6 +154,34 @@ eco_round_steps = { { $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_N
 	  && $(1) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_4_cleanup_1 ECO_CLEANUP_PASS=1 \
 	  && $(1) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_4_cleanup_2 ECO_CLEANUP_PASS=2; }
 
+# Incremental rounds (fix and kit). A DRT-1231 stop names a pin of an
+# untouched net, which has wires but no guides. As `signoff help closing`
+# advises, the round is run again in a new session with every net of that
+# pin's instance added to the nets it reroutes (flow/eco_retry_nets.py,
+# through the router report that the round reads). After two such retries
+# the round routes in full. The fix round of run eco-4 stopped so after
+# 771 s on u_tag_lookup.a3_tags[7]/SE, and a full routing would have moved
+# every net that its hold repair had timed.
+# $(call eco_incremental_steps,ORFS command,flow variant,router report,round variables)
+ECO_RETRY_FILES := flow/eco_retry_nets.py
+eco_log     = $(FLOW_BUILD)/logs/asap7/ctx_cache/$(1)
+eco_results = $(FLOW_BUILD)/results/asap7/ctx_cache/$(1)
+eco_retry   = grep -q DRT-1231 $(call eco_log,$(1))/$(2).log \
+	      && openroad -python -exit -no_init flow/eco_retry_nets.py $(call eco_results,$(1))/eco_in.odb \
+	           $(3) $(call eco_results,$(1))/eco_$(4).rpt $(foreach log,$(5),$(call eco_log,$(1))/$(log).log)
+eco_incremental_steps = { rm -f $(call eco_log,$(2))/5_4_eco_retry*.log $(call eco_log,$(2))/5_4_eco_full.log \
+	  && { $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE=incremental ECO_DRC_REPORT=$(strip $(3)) $(4) \
+	  || { $(call eco_retry,$(2),5_4_eco,$(3),retry1,5_4_eco) \
+	       && $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco_retry1 ECO_ROUTE=incremental \
+	            ECO_DRC_REPORT=$(call eco_results,$(2))/eco_retry1.rpt $(4); } \
+	  || { $(call eco_retry,$(2),5_4_eco_retry1,$(3),retry2,5_4_eco 5_4_eco_retry1) \
+	       && $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco_retry2 ECO_ROUTE=incremental \
+	            ECO_DRC_REPORT=$(call eco_results,$(2))/eco_retry2.rpt $(4); } \
+	  || { grep -q DRT-1231 $(call eco_log,$(2))/5_4_eco_retry2.log \
+	       && $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_4_eco_full ECO_ROUTE=full ECO_DRC_REPORT=$(strip $(3)) $(4); }; } \
+	  && $(1) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_4_cleanup_1 ECO_CLEANUP_PASS=1 \
+	  && $(1) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_4_cleanup_2 ECO_CLEANUP_PASS=2; }
+
 # The closure round reroutes every net on its guides: pass-3's incremental
 # round (17,359 nets for 5,163 touched) stopped twice on DRT-1231 in the
 # router's third iteration, each restart costing about 30 minutes.
@@ -243,13 +271,13 @@ flow-fix-parasitics: flow-eco-finish
 
 flow-fix: flow-fix-parasitics
 	$(FLOW_STAGE) fix $(FLOW_FIX)/5_route.odb \
-	  $(FLOW_STAMPS)/fix-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) -- \
+	  $(FLOW_STAMPS)/fix-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) $(ECO_RETRY_FILES) -- \
 	  'mkdir -p $(FLOW_FIX) \
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_FIX)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_FIX)/eco_in.sdc \
-	   && $(call eco_round_steps,$(ORFS_FIX) $(ECO_FINISH_VT),fix,incremental,\
+	   && $(call eco_incremental_steps,$(ORFS_FIX) $(ECO_FINISH_VT),fix,\
+	        $(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt,\
 	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
-	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
 	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef")'
 
 flow-fix-finish: flow-fix
