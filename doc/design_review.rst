@@ -153,7 +153,12 @@ following table.
        needed only 7 Vt swaps to take the raised-RC setup from +6.8 ps to
        +22.0 ps in the flow's estimate, but its hold repair put a delay
        cell at the ``m_axi_rvalid`` port, and its sign-off reads -116.9 ps
-       at SS there. Open.
+       at SS there. Run eco-4 traced that to the delay cell taking over
+       the port's 9.5 fF wire, which the flow had timed on a wire-load
+       model; port nets are now closed to the hold repair. In the
+       clean-checkout build of run eco-4 the margin step's 52 Vt swaps took
+       the what-if's SS setup from -76.1 ps to +20.2 ps. Open until a kit
+       database is signed off.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.

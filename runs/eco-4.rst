@@ -152,3 +152,52 @@ The fix round on the finished database and its sign-off parasitics::
   worst slack min 8.0
   eco: 997 new cells, 111 resized or moved, 0 Vt swaps in place
   eco: 8262 neighbour nets added, 10435 nets to reroute
+
+The incremental routing of the 10,435 nets stopped in its first iteration
+after 771 s, on a pin of an untouched flop::
+
+  [ERROR DRT-1231] Pin u_tag_lookup.a3_tags\[7\]$_DFF_P_/SE does not have access point
+  eco: detailed routing (incremental) stopped after 771 s: DRT-1231
+
+The recipe then began the round again with a full routing, which was
+stopped: a full routing moves every net whose parasitics the hold repair
+had read, and the closure round's full routing had left 149 hold endpoints
+at FF. Commit ``ea3961c`` makes the fix and kit rounds retry first, as
+`signoff help closing` advises: ``flow/eco_retry_nets.py`` adds every net
+of each stopping pin's instance to the router report that the round reads
+(four nets here, the scan enable's among them), and the round runs again
+in a new session, twice at most, before it routes in full.
+
+At ``ea3961c`` the first try stopped again on the same pin (784 s). The
+first retry, with the flop's four nets added (10,439 nets), passed that
+point and ended its first two iterations with 55,476 and 3,000
+violations, then stopped in the third on another untouched flop, the pin
+on which run eco-3's second fix round had stopped too::
+
+  [ERROR DRT-1231] Pin g_bank\[2\].u_bank.g_slice\[0\].slice_data\[55\]$_DFF_P_/D does not have access point
+  eco: detailed routing (incremental) stopped after 2033 s: DRT-1231
+
+The second retry (eight nets added, 10,442 nets) stopped in its third
+iteration too, after 2,220 s, on two more untouched flops::
+
+  [INFO DRT-0199]   Number of violations = 55696.
+  [INFO DRT-0199]   Number of violations = 3066.
+  [ERROR DRT-1231] Pin g_bank\[3\].u_bank.g_slice\[1\].slice_data\[26\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin u_writeback_unit.g_row\[0\].data\[283\]$_DFF_P_/D does not have access point
+
+The recipe then began the full routing. On the second retry's global-route
+database, the net of ``slice_data[26]/SI`` (``_008897_``, five pins) had
+its wires and no guides, and no cell within 2 um of its flop in the same or
+a touching row was new or changed. ``data[283]`` has a new delay cell
+(``hold59435``) in the row above. The stopping pins are therefore not
+where the round changed cells: they belong to untouched nets that the
+router rips up in its repair iterations, and each try finds others.
+
+=============  =========  ======  ================================================
+Try            Nets       Time    End
+=============  =========  ======  ================================================
+first          10,435     784 s   DRT-1231 in iteration 0, ``a3_tags[7]/SE``
+retry 1        10,439     2,033   DRT-1231 in iteration 2, ``slice_data[55]/D``
+retry 2        10,442     2,220   DRT-1231 in iteration 2, two pins
+full           every net          running at the landing
+=============  =========  ======  ================================================

@@ -28,6 +28,8 @@ eco-2    4317109      sign-off [11]_  +58       0            -7    n/a       0  
 eco-2 f  4317109      sign-off [12]_  +51       0            -4    n/a       2 [13]_      n/a      n/a
 eco-3 f  4317109      ECO route [14]_ n/a       n/a          n/a   n/a       6,051        n/a      n/a
 eco-3 k  4317109      sign-off [15]_  -117      -1.3         -11   n/a       100 [16]_    n/a      16,986
+eco-4 c  4317109      ECO route [17]_ +20 [18]_ 0            +5    n/a       0            n/a      n/a
+eco-4 f  4317109      ECO route [19]_ +45 [18]_ 0            +8    n/a       n/a          n/a      n/a
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -63,6 +65,13 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [15] Kit-update round on eco-2's fix round database, routing ended after
    iteration 10; sign-off of ``signoff/ctx_cache_eco.toml``.
 .. [16] Router markers, 91 of them shorts.
+.. [17] Closure round of the clean-checkout build (commit ``e98a4ec``),
+   every net routed anew.
+.. [18] Flow estimate after the round's repair, on sign-off's parasitics
+   with lumped parasitics on the repaired nets; hold at FF.
+.. [19] Fix round of the same build (commit ``ea3961c``). Three
+   incremental routings stopped on DRT-1231; its full routing was running
+   at the landing.
 
 2 Records
 =========
@@ -71,4 +80,5 @@ The record of each run is a file of the run's name in this folder:
 ``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst``,
 ``pass-2.rst``, ``eco-1.rst``, ``pass-3.rst``, ``eco-2.rst``, which
 also holds the fix round (row eco-2 f) and the kit round's first tries, and
-``eco-3.rst`` (second fix round, kit round and views).
+``eco-3.rst`` (second fix round, kit round and views), and ``eco-4.rst``
+(causes of the kit round's misses and the clean-checkout build).

@@ -35,35 +35,36 @@ the Vt-swap margin step for the kit update (`flow/eco_margin.tcl`), the
 finishing steps, and the fix round (the same round on the finished
 database, with its own sign-off parasitics, rerouting only what it touches).
 The kit-update database is the same round again on the pre-update one
-(`make eco`). Each detailed routing runs in an openroad session of its own:
-a DRT-1231 stop of an incremental routing reruns its round in full, and
-markers left by a round are cleared by `flow/eco_cleanup.tcl` in two more
-sessions. Runs eco-2 (`runs/eco-2.rst`) and eco-3 (`runs/eco-3.rst`) ran
-these steps by hand on pass-3's routed database, with the commands of their
-make recipes, because the build's stamps belong to pass-3's commits. No
-`make signoff` from a clean checkout has run them yet: a clean checkout of
-`1974f91` has built the base stages to the first finished database (0
-router violations, run eco-3, section 2), and the rounds are next.
+(`make eco`). Each detailed routing runs in an openroad session of its own.
+The rounds give the nets that their repairs split or make a lumped
+capacitance merged into sign-off's SPEF before the hold repair, keep delay
+cells off port nets, leave clock nets alone, and clear leftover markers with
+`flow/eco_cleanup.tcl`. An incremental round that stops on DRT-1231 is
+retried twice with the stopping pins' nets added, then routed in full.
 
-Sign-off of the closure round's database passed 22 groups, LVS, routing
-and DRC among them, with setup at +58.0 ps at SS. The fix round's sign-off
-(23 groups pass) left the misses in `signoff/pending`: two M2 shorts, 16
-slew pins behind six long-wire repeaters of master `HB1xp67`, and 3 hold
-endpoints at FF, worst -3.9 ps. Their causes are found and the rounds
-changed (run eco-3, section 3), but a second fix round failed, so the fix
-round of run eco-2 is still the pre-update database. The kit round on it
-(run eco-3, sections 5 to 8) found no banned instance, changed 1.05% of
-the instances (limit 5%) and kept outline, pins and macros, but its
-sign-off fails: 91 shorts that its routing left, setup -116.9 ps at SS
-from `m_axi_rvalid` behind a hold delay cell the round put at the port,
-hold -11.4 ps at FF on untouched scan links and 4 slew pins; the own
-checks (scan shift, reset, clock tree, Vt mix) pass on it. `make views`
-built the hand-off views of both databases, and every read-back passed
-(run eco-3, sections 4 and 9; figures in `doc/integration.rst`, 6.5).
-Neither database is signed off.
+Runs eco-2 and eco-3 ran these steps by hand on pass-3's routed database.
+The fix round of run eco-2 is still the pre-update database of record: its
+sign-off (23 groups pass) left two M2 shorts, 16 slew pins and 3 hold
+endpoints at FF (worst -3.9 ps) in `signoff/pending`. The kit round on it
+(run eco-3) found no banned instance, changed 1.05% of the instances (limit
+5%) and kept outline, pins and macros, but its sign-off fails on 91 shorts,
+setup -116.9 ps at SS from `m_axi_rvalid`, hold -11.4 ps at FF and 4 slew
+pins. Run eco-4 (`runs/eco-4.rst`) found the causes of those misses and
+changed the rounds for them (commit `e98a4ec`).
+
+Run eco-4 also takes the clean-checkout build past its base stages, with
+`make signoff` at commit `e98a4ec` and then `make final` at `ea3961c`. The
+closure round routed every net with no violation left (53 minutes, 30.8
+GB), and the margin step's 52 Vt swaps took the kit what-if's SS setup from
+-76.1 ps to +20.2 ps. The fix
+round's incremental routing stopped three times on DRT-1231, each time on
+a pin of an untouched net that the router had ripped up, and its full
+routing was still running at the landing. No database of this build has
+been signed off, and neither database is signed off.
 
 The targets of the requirements are compared below with the latest measured
-figures, those of the fix round's database unless the row says otherwise.
+figures, those of run eco-2's fix round database unless the row says
+otherwise.
 Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says otherwise.
 Every figure names its run. Runs eco-2 and pass-3 are of the RTL of commit
 `4317109`; run pass-2 of `7b94ab9`. Timing that involves the SRAM macros
@@ -107,44 +108,34 @@ The reference model's 30 tests pass.
 
 ## Open items
 
-- The pre-update database is not closed. The fix round's database of run
-  eco-2 misses LVS and routing on two M2 shorts (`_005583_` to `net41515`,
-  `net40140` to `net42757`), 16 slew pins at SS behind `HB1xp67` long-wire
-  repeaters, and 3 hold endpoints at FF (worst -3.9 ps, in the TX read
-  port and the fetch tracker). The rounds now keep HB cells from the design
-  repair, repair hold to 8 ps and clear markers in a session of their own;
-  no round with all of these has run on the pre-update database.
-- A second fix round (run eco-3, section 3) with a 10 ps hold margin and a
-  20% slew margin made 17,021 nets to reroute; its incremental routing
-  stopped on DRT-1231, and the full routing in the same session ended with
-  the 6,051 markers of the stopped routing. A second `detailed_route` in
-  one session keeps the router's state, so the rounds now rerun in a new
-  session. Incremental routing still stops on DRT-1231 when the router rips
-  up an untouched net, which has no guides; a full routing then costs
-  about an hour.
-- `flow/eco_cleanup.tcl`, the rerun of a round in full after DRT-1231 and
-  the rounds' end after the tenth routing iteration are written and their
-  parser's planted case fails as it must. None of them has finished on a
-  database: a cleanup probe on the kit database took 3,407 nets within a
-  micron of its 100 markers and was stopped in its first iteration (run
-  eco-3, section 10); its reach is too wide for dense regions.
-- Rerouting neighbours in an ECO round costs about ten minutes an iteration
-  for the first three iterations, whatever the number of nets, because the
-  router sweeps the whole die.
-- In the kit-capacitance what-if of the fix round's database, FF hold
-  misses by 3.5 ps on 2 endpoints; setup meets the plan's margin.
-- The kit-update database (run eco-3) misses routing and LVS on 91 shorts
-  between the round's new nets and untouched ones, setup at SS by 116.9 ps
-  on 29 endpoints from `m_axi_rvalid` (a hold delay cell at the port),
-  hold by 11.4 ps at FF and 4.1 ps at TT on untouched scan links, and slew
-  on 4 pins (`signoff/pending`). Its sign-off ran with a frozen table that
-  kept placement, which four legalized cells broke; the table now leaves
-  placement to `scripts/eco_compare.py` and has not run again.
+- The pre-update database is not closed. The fix round of run eco-2 misses
+  LVS and routing on two M2 shorts, 16 slew pins at SS and 3 hold endpoints
+  at FF (worst -3.9 ps). The clean-checkout build of run eco-4 has reached
+  the full routing of its fix round; its sign-off, own checks and kit round
+  come next.
+- Incremental ECO routing stops on DRT-1231 on pins of untouched nets,
+  which keep their wires but have no guides, once the router rips them up
+  in its repair iterations. Adding each stopping pin's nets and running
+  again found new pins twice in run eco-4 (at 2,033 s and 2,220 s), so a
+  fix or kit round that reroutes about 10,000 nets ends in a full routing
+  (about an hour), which moves every net that its hold repair timed. The
+  kit update asks that only the touched nets be rerouted.
+- A full routing on the round's database has not yet been judged at
+  sign-off after a fix round. The closure round's full routing left 149
+  hold endpoints at FF (worst -6.7 ps) for the fix round to repair.
+- The lumped parasitics (0.2 fF/um of the pins' half-perimeter) cover the
+  nets changed before the hold repair; the nets that the hold repair splits
+  itself still keep their SPEF networks.
+- In the kit-capacitance what-if of the fix round's database of run eco-2,
+  FF hold misses by 3.5 ps on 2 endpoints; setup meets the plan's margin.
+- The kit-update database (run eco-3) misses routing and LVS on 91 shorts,
+  setup at SS by 116.9 ps from `m_axi_rvalid`, hold by 11.4 ps at FF and
+  4.1 ps at TT, and slew on 4 pins (`signoff/pending`). Its frozen table
+  now leaves placement to `scripts/eco_compare.py` and has not run again.
 - The change list of `scripts/eco_compare.py` is written to
   `build/eco/eco_changes.rst` and copied into the run record; it is not
   yet built as a view.
-- No `make signoff` from a clean checkout has run the closure, margin and
-  fix steps or the kit round. Release 1.0 has not been made.
+- Release 1.0 has not been made.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
   specification leaves undefined, so branch coverage is 99.8%.
@@ -219,4 +210,7 @@ steps at `907bc6b` and `f40b2ec`, its fix round at `94ca188`, and its kit
 round's first tries at `cd7a779`. Run eco-3's second fix round ran at
 `bed73b3`, the views of the fix round's database at `bed73b3`, and its
 kit round, finishing steps and sign-off at `ef77add` (the routing by a
-copy of the round's code with the end at iteration 10, as `b254ff0`).
+copy of the round's code with the end at iteration 10, as `b254ff0`). Run eco-4's
+probes ran at `fafb54f` and `e98a4ec` on eco-3's databases, and its
+clean-checkout build at `e98a4ec` (closure round and margin step) and
+`ea3961c` (fix round).
