@@ -165,3 +165,23 @@ puts "kit_edits: 0 banned instances left"
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] kit_repair.tcl]
+
+# ----------------------------------------------------------------------------
+# Rerouted nets
+# ----------------------------------------------------------------------------
+
+# The kit round reroutes only the nets that it touches. The database's
+# guides are cleared here, ahead of the round's repair, because the round
+# adds as neighbours the nets with guides on cells next to a changed one:
+# in run eco-4 the fix round took 8,262 such nets beside 2,173 touched ones,
+# and its incremental routing stopped three times on DRT-1231, while the
+# kit round of run eco-3 (419 neighbours, 2,868 nets) did not. Shorts that
+# this leaves at new cells are for the cleanup passes.
+set cleared 0
+foreach net [$::kit_block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "kit_edits: guides cleared on $cleared nets"
