@@ -201,3 +201,21 @@ retry 1        10,439     2,033   DRT-1231 in iteration 2, ``slice_data[55]/D``
 retry 2        10,442     2,220   DRT-1231 in iteration 2, two pins
 full           every net          running at the landing
 =============  =========  ======  ================================================
+
+5 Kit round without neighbours
+==============================
+
+Commit ``e1b1788`` clears the input database's guides in
+``eco/kit_edits.tcl``, so that the kit round adds no neighbour nets and
+reroutes only what it touches. The kit round at that commit on eco-2's fix
+round database, stopped at its saved global route::
+
+  kit_edits: guides cleared on 1867 nets
+  eco: 1194 new cells, 10 resized or moved, 7 Vt swaps in place
+  eco: 0 neighbour nets added, 2339 nets to reroute
+  eco: 21 nets lost their wires in the global router, 2360 nets to reroute
+  eco: 94 touched nets without guides routed globally
+
+Its detailed routing has not run. The database of the clean-checkout build
+will hold guides on every net after its full routing, where the old rule
+would have added thousands of neighbours.
