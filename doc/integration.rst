@@ -133,6 +133,9 @@ File                     Corner      Content
 ``ctx_cache_FF.spef``    FF          extracted parasitics
 ``ctx_cache_func.sdc``               functional mode constraints
 ``ctx_cache_shift.sdc``              scan shift constraints
+``eco_changes.rst``                  kit-update views only: instances that the
+                                     ECO changed, by kind, against the
+                                     pre-update database
 =======================  ==========  =============================================
 
 None of the views is committed. The build reads every view back and fails
@@ -146,6 +149,9 @@ when one of the following does not hold.
 * The FF model's clock-to-output is below the SS model's, for the worst
   output and for eight sampled outputs.
 * Every driver that the SPEF leaves out drives no load.
+* For the kit update, ``scripts/eco_compare.py`` passes: no banned
+  instance, under 5% of the instances changed beyond the banned ones, and
+  outline, pins and macros unchanged.
 
 6.1 Abstract and layout
 -----------------------

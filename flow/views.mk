@@ -37,6 +37,11 @@ VIEW_FILES := $(VIEW_OUT)/ctx_cache.gds \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/ctx_cache_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/ctx_cache_$(mode).sdc)
 
+# The kit-update database ships with the list of what the ECO changed.
+ifeq ($(VIEW_DB),kit)
+VIEW_FILES += $(VIEW_OUT)/eco_changes.rst
+endif
+
 .NOTPARALLEL: view-files
 
 view-files: $(VIEW_FILES)
@@ -55,6 +60,14 @@ $(VIEW_OUT)/ctx_cache.lef $(VIEW_OUT)/ctx_cache.v &: $(VIEW_INPUT)/6_final.odb s
 	  $(VIEW_TCL) scripts/views_layout.tcl > $(VIEW_OUT)/logs/layout.log 2>&1 \
 	  || { tail -20 $(VIEW_OUT)/logs/layout.log; rm -f $(VIEW_OUT)/ctx_cache.lef $(VIEW_OUT)/ctx_cache.v; exit 1; }
 	grep "^PASS" $(VIEW_OUT)/logs/layout.log
+
+$(VIEW_OUT)/eco_changes.rst: $(VIEW_INPUT)/6_final.odb build/flow/results/asap7/ctx_cache/fix/6_final.odb \
+                             scripts/eco_compare.py $(KIT_DIR)/banned.txt
+	mkdir -p $(VIEW_OUT)/logs
+	openroad -python -exit -no_init scripts/eco_compare.py build/flow/results/asap7/ctx_cache/fix/6_final.odb $< \
+	  --banned $(KIT_DIR)/banned.txt --out $@ > $(VIEW_OUT)/logs/eco_changes.log 2>&1 \
+	  || { tail -20 $(VIEW_OUT)/logs/eco_changes.log; rm -f $@; exit 1; }
+	grep "^PASS\|^FAIL" $(VIEW_OUT)/logs/eco_changes.log
 
 # ----------------------------------------------------------------------------
 # Timing models, one corner a session

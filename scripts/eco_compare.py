@@ -152,8 +152,11 @@ rule = f"{'=' * width}  {'=' * 16}"
 args.out.parent.mkdir(parents=True, exist_ok=True)
 with open(args.out, "w") as target:
     target.write("ECO changes\n===========\n\n")
-    target.write(f"The instances of ``{args.before.name}`` that ``{args.after.name}`` changes are "
-                 f"counted below by kind, out of {len(cells_before)} instances without fill and taps.\n\n")
+    before_name = f"{args.before.parent.name}/{args.before.name}"
+    after_name = f"{args.after.parent.name}/{args.after.name}"
+    target.write(f"The instances of ``{before_name}`` (pre-update) that ``{after_name}`` (kit update) "
+                 f"changes are counted below by kind, out of {len(cells_before)} instances without "
+                 f"fill and taps.\n\n")
     target.write(f"{rule}\n{'Kind':{width}s}  {'Instances':>16s}\n{rule}\n")
     for kind, count in rows:
         target.write(f"{kind:{width}s}  {count!s:>16s}\n")

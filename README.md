@@ -132,9 +132,10 @@ The reference model's 30 tests pass.
   setup at SS by 116.9 ps from `m_axi_rvalid`, hold by 11.4 ps at FF and
   4.1 ps at TT, and slew on 4 pins (`signoff/pending`). Its frozen table
   now leaves placement to `scripts/eco_compare.py` and has not run again.
-- The change list of `scripts/eco_compare.py` is written to
-  `build/eco/eco_changes.rst` and copied into the run record; it is not
-  yet built as a view.
+- `make views VIEW_DB=kit` now writes the change list of
+  `scripts/eco_compare.py` as `eco_changes.rst` beside the kit-update
+  views. Its rule ran on the databases of run eco-3 (0 banned, 1.05%
+  changed); the whole `make views` has not run since.
 - Release 1.0 has not been made.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
