@@ -199,8 +199,24 @@ Try            Nets       Time    End
 first          10,435     784 s   DRT-1231 in iteration 0, ``a3_tags[7]/SE``
 retry 1        10,439     2,033   DRT-1231 in iteration 2, ``slice_data[55]/D``
 retry 2        10,442     2,220   DRT-1231 in iteration 2, two pins
-full           every net          running at the landing
+full           every net  3,603   0 violations after iteration 7
 =============  =========  ======  ================================================
+
+The full routing in a new session (3,953 s for the round, 31.0 GB peak)
+ended clean::
+
+  [INFO DRT-0199]   Number of violations = 56567.
+  [INFO DRT-0199]   Number of violations = 9843.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco: detailed routing (full) took 3603 s
+  eco: 119305 nets have new wires, 0 of them untouched by the edits
+
+Its database (picture ``eco-4.png``, drawn from ``eco_4_route.odb``) has
+not been through the finishing steps or sign-off at the landing. Every net
+has moved since the fix round's hold repair read the closure round's
+parasitics, so its hold at FF is the first figure to read.
+
+.. image:: eco-4.png
 
 5 Kit round without neighbours
 ==============================

@@ -29,7 +29,7 @@ eco-2 f  4317109      sign-off [12]_  +51       0            -4    n/a       2 [
 eco-3 f  4317109      ECO route [14]_ n/a       n/a          n/a   n/a       6,051        n/a      n/a
 eco-3 k  4317109      sign-off [15]_  -117      -1.3         -11   n/a       100 [16]_    n/a      16,986
 eco-4 c  4317109      ECO route [17]_ +20 [18]_ 0            +5    n/a       0            n/a      n/a
-eco-4 f  4317109      ECO route [19]_ +45 [18]_ 0            +8    n/a       n/a          n/a      n/a
+eco-4 f  4317109      ECO route [19]_ +45 [18]_ 0            +8    n/a       0            n/a      n/a
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -70,8 +70,8 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [18] Flow estimate after the round's repair, on sign-off's parasitics
    with lumped parasitics on the repaired nets; hold at FF.
 .. [19] Fix round of the same build (commit ``ea3961c``). Three
-   incremental routings stopped on DRT-1231; its full routing was running
-   at the landing.
+   incremental routings stopped on DRT-1231, and the full routing ended
+   with no violation.
 
 2 Records
 =========
