@@ -6,9 +6,10 @@ Run eco-4: causes of the kit round's misses, clean-checkout signoff
 =====
 
 This run reads the causes of the misses that the kit round of run eco-3
-left, changes the routed ECO round for them (commit ``e98a4ec``), and
-starts ``make signoff`` in the clean-checkout build of run eco-3, section 2,
-at that commit. Probes ran on eco-3's databases with four threads; the
+left, changes the routed ECO round for them (commit ``e98a4ec``), and takes
+the clean-checkout build of run eco-3, section 2, through the closure
+round, the margin step and the fix round's routing (``make signoff`` at
+``e98a4ec``, then ``make final`` at ``ea3961c``). Probes ran on eco-3's databases with four threads; the
 build runs on eight. No two detailed routings ran side by side.
 
 2 Causes of the kit round's misses
@@ -99,9 +100,11 @@ The kit round of run eco-3 had 2,868 nets to reroute.
 4 Clean-checkout build at e98a4ec
 =================================
 
-The build of run eco-3, section 2, checked out at ``e98a4ec``, runs
+The build of run eco-3, section 2, checked out at ``e98a4ec``, ran
 ``make signoff FLOW_THREADS=8 JOBS=8``. Synthesis to sign-off's extraction
-of the first finished database were up to date.
+of the first finished database were up to date. After the fix round's
+first stop it was checked out at ``ea3961c`` and ran ``make final``, to be
+followed by the pre-update sign-off and own checks ahead of ``make eco``.
 
 4.1 Closure round
 -----------------
