@@ -214,8 +214,10 @@ ended clean::
   eco: detailed routing (full) took 3603 s
   eco: 119305 nets have new wires, 0 of them untouched by the edits
 
-Its database (picture ``eco-4.png``, drawn from ``eco_4_route.odb``) has
-not been through the finishing steps or sign-off at the landing. Every net
+Its database (picture ``eco-4.png``, drawn from ``eco_4_route.odb``) went
+through the finishing steps (450 s, ``make final`` done after 10,552 s).
+Its sign-off was started and stopped at the landing, so it has no sign-off
+figures yet. Every net
 has moved since the fix round's hold repair read the closure round's
 parasitics, so its hold at FF is the first figure to read.
 

@@ -59,9 +59,9 @@ GB), and the margin step's 52 Vt swaps took the kit what-if's SS setup from
 -76.1 ps to +20.2 ps. The fix
 round's incremental routing stopped three times on DRT-1231, each time on
 a pin of an untouched net that the router had ripped up, and its full
-routing then ended with no violation (60 minutes, 31.0 GB). That database
-has not yet been finished or signed off, and neither database is signed
-off.
+routing then ended with no violation (60 minutes, 31.0 GB), and `make
+final` completed. That database has not yet been signed off, and neither
+database is signed off.
 
 The targets of the requirements are compared below with the latest measured
 figures, those of run eco-2's fix round database unless the row says
@@ -111,9 +111,9 @@ The reference model's 30 tests pass.
 
 - The pre-update database is not closed. The fix round of run eco-2 misses
   LVS and routing on two M2 shorts, 16 slew pins at SS and 3 hold endpoints
-  at FF (worst -3.9 ps). The clean-checkout build of run eco-4 has routed
-  its fix round in full with no violation; its finishing steps, sign-off,
-  own checks and kit round come next.
+  at FF (worst -3.9 ps). The clean-checkout build of run eco-4 has
+  completed `make final`, its fix round routed in full with no violation;
+  its sign-off, own checks and kit round come next.
 - Incremental ECO routing stops on DRT-1231 on pins of untouched nets,
   which keep their wires but have no guides, once the router rips them up
   in its repair iterations. Adding each stopping pin's nets and running
