@@ -27,7 +27,7 @@ FLOW_SDC := flow/ctx_cache_flow.sdc constraints/ctx_cache_func.sdc
 .PHONY: place final ci-flow flow-synth flow-floorplan flow-macros flow-taps \
         flow-pdn flow-global-place flow-resize flow-detail-place flow-cts \
         flow-global-route flow-detail-route flow-finish flow-eco-parasitics flow-eco flow-eco-margin \
-        flow-eco-finish flow-fix-parasitics flow-fix flow-fix-finish \
+        flow-eco-finish flow-fix-parasitics flow-fix flow-fix-margin flow-fix-finish \
         flow-check-global \
         flow-check-detail
 
@@ -280,10 +280,49 @@ flow-fix: flow-fix-parasitics
 	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef")'
 
-flow-fix-finish: flow-fix
+# Vt swaps on the fix round's routed database, with the margin step's
+# scripts: setup 20 ps above zero at SS with the kit update's raised RC, no
+# new hold miss at FF with the stock RC, footprints and places kept, so no
+# wire moves. The fix round of run eco-4 routed every net anew after its
+# incremental routing stopped on DRT-1231, and sign-off then read -30.4 ps
+# of setup at SS on 7 endpoints, from the input tx_wr_handle[8] through
+# the hold delay cell behind its port buffer to the write crossbar's
+# select_tx flops. The delay cells are held, as in the margin step. The
+# step works in flow variant fixvt, from a copy of the round's database,
+# so that the round's own results stay as it wrote them.
+FLOW_FIXVT     := $(FLOW_BUILD)/results/asap7/ctx_cache/fixvt
+FIX_MARGIN_DIR := $(FLOW_BUILD)/fix-margin
+FIX_MARGIN_RC   = FLOW_HOME=$(FLOW_HOME) WHATIF_DB=$(FLOW_FIXVT)/5_4_fix.odb \
+                  openroad -exit -no_init -threads $(FLOW_THREADS) scripts/cap_whatif.tcl
+ORFS_FIXVT      = $(ORFS) FLOW_VARIANT=fixvt
+
+flow-fix-margin: flow-fix kit-update
+	$(FLOW_STAGE) fix-margin $(FLOW_FIXVT)/5_route.odb \
+	  $(FLOW_STAMPS)/fix.sha $(FLOW_LAYOUT) flow/eco_margin.tcl flow/read_slvt.tcl \
+	  scripts/cap_whatif.tcl flow/eco_margin_apply.py $(KIT_DIR)/dont_use.tcl $(KIT_DIR)/rcx_patterns_kit.rules -- \
+	  'rm -rf $(FLOW_FIXVT) $(FIX_MARGIN_DIR) && mkdir -p $(FLOW_FIXVT) $(FIX_MARGIN_DIR) \
+	   && cp $(FLOW_FIX)/5_route.odb $(FLOW_FIXVT)/5_4_fix.odb \
+	   && cp $(FLOW_FIX)/5_route.sdc $(FLOW_FIXVT)/5_4_fix.sdc \
+	   && { WHATIF_CORNER=SS WHATIF_SPEF=$(FIX_MARGIN_DIR)/raised.spef \
+	          $(FIX_MARGIN_RC) > $(FIX_MARGIN_DIR)/SS_before.log || test -s $(FIX_MARGIN_DIR)/raised.spef; } \
+	   && { WHATIF_CORNER=FF WHATIF_SPEF=$(FIX_MARGIN_DIR)/stock.spef \
+	          WHATIF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	          $(FIX_MARGIN_RC) > $(FIX_MARGIN_DIR)/FF_stock.log || test -s $(FIX_MARGIN_DIR)/stock.spef; } \
+	   && $(ORFS_FIXVT) $(ECO_FINISH_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_margin.tcl RUN_LOG_NAME_STEM=5_5_margin \
+	        MARGIN_IN=5_4_fix KIT_DIR=$(CURDIR)/$(KIT_DIR) \
+	        MARGIN_SPEF_SLOW=$(FIX_MARGIN_DIR)/raised.spef MARGIN_SPEF_FAST=$(FIX_MARGIN_DIR)/stock.spef \
+	   && openroad -python -exit -no_init flow/eco_margin_apply.py $(FLOW_FIXVT)/5_4_fix.odb \
+	        $(FLOW_FIXVT)/5_5_margin.odb $(FLOW_FIXVT)/5_route.odb'
+
+# The finishing steps run on the swapped database in flow variant fixvt,
+# and their results are copied to the fix folder, where sign-off, the
+# views and the kit round read the pre-update final database.
+flow-fix-finish: flow-fix-margin
 	$(FLOW_STAGE) fix-finish $(FLOW_FIX)/6_final.gds \
-	  $(FLOW_STAMPS)/fix.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
-	  '$(ORFS_FIX) $(ECO_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+	  $(FLOW_STAMPS)/fix-margin.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  'rm -f $(FLOW_FIX)/6_* \
+	   && $(ORFS_FIXVT) $(ECO_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	   && cp $(FLOW_FIXVT)/6_* $(FLOW_FIX)/'
 
 # ----------------------------------------------------------------------------
 # Checks and reports
