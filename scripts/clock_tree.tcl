@@ -164,5 +164,25 @@ foreach {clock limit} $limits {
        [dict get $limit skew]]
 }
 
+# Slack of the paths between the two clocks, as information for the design
+# review's crossing row: sign-off's slack group judges them with the rest.
+# In shift mode both clocks run at 10 ns, so only func is reported.
+if {$mode eq "func"} {
+  foreach {from to} {ctl_clk core_clk core_clk ctl_clk} {
+    foreach {delay name} {max setup min hold} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                   -path_delay $delay -group_path_count 1]
+      if {[llength $paths] == 0} {
+        puts "INFO  $name $from to $to: no path"
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "INFO  %s %s to %s: %.1f ps, %s to %s" $name $from $to \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+              [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 puts "clock_tree: $failures failures"
 exit [expr {$failures > 0}]
