@@ -128,8 +128,12 @@ following table.
        276.7 to 329.2 ps with 52.5 ps of skew on the core clock and 241.9
        to 317.3 ps with 75.4 ps on the control clock, within the limits.
        The four trunk buffers of node 2_0 keep LVT for the static drop,
-       which did not move the latest register. Met on that database; a
-       clean-checkout run has not confirmed it.
+       which did not move the latest register. Met on that database. The
+       clean-checkout build of run eco-5 confirms it on the signed-off
+       pre-update database: 272.6 to 329.9 ps with 57.2 ps of skew on the
+       core clock and 243.4 to 307.1 ps with 63.7 ps on the control clock
+       at SS (``scripts/clock_tree.tcl`` on sign-off's SPEF). Closed for
+       the pre-update database.
    * - B3
      - A path closed at 40 ps of slack loses about 55 ps to the kit update's
        capacitance alone. Clock-pin slew of 57 ps at TT rises to about 61 ps,
@@ -157,8 +161,11 @@ following table.
        the port's 9.5 fF wire, which the flow had timed on a wire-load
        model; port nets are now closed to the hold repair. In the
        clean-checkout build of run eco-4 the margin step's 52 Vt swaps took
-       the what-if's SS setup from -76.1 ps to +20.2 ps. Open until a kit
-       database is signed off.
+       the what-if's SS setup from -76.1 ps to +20.2 ps. In run eco-5 the
+       same swaps on the fix round's routed database (11 swaps) leave the
+       signed-off pre-update database +2.6 ps of SS setup and +4.2 ps of
+       FF hold in the what-if, and 50.2 ps of TT clock-pin slew
+       (``make own-margin``): the margin is met, by little. KITB3
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.
@@ -214,5 +221,10 @@ following table.
        the closure round left 23 hold misses at FF (worst -7.3 ps, a scan
        link in the control registers). The fix round left 3 (-3.9 ps to
        0.0 ps, in the TX read port and the fetch tracker), and none of
-       them runs between the clocks. Open until a pre-update database meets
-       hold.
+       them runs between the clocks. On the signed-off pre-update database
+       of run eco-5, ``scripts/clock_tree.tcl`` on sign-off's SPEF reads
+       the worst hold between the clocks at FF as +8.0 ps from ``ctl_clk``
+       to ``core_clk`` (``cfg_ctx_base[55]`` to ``m_axi_awaddr[55]``) and
+       +19.0 ps from ``core_clk`` to ``ctl_clk`` (``command_ack`` to
+       ``s_axil_bvalid``), and +100.2 ps or more at SS; setup between them
+       is +68.9 ps or more at SS. Closed for the pre-update database.

@@ -221,11 +221,10 @@ at the chip.
   synchronous with 30 ps of skew between the two clock ports, so the chip
   must deliver both clocks within that skew and with edges of a similar
   slew.
-* The internal misses of the database. The pre-update database (the fix
-  round of run eco-2) misses hold at FF by 3.9 ps on 3 register-to-register
-  endpoints, slew at SS on 16 pins and LVS on two M2 shorts inside the
-  block (run record of eco-2, section 7), and the models are written from
-  it as it is.
+* The internal margins of the database. The pre-update database of run
+  eco-5 is signed off; inside it hold at FF is met by 4.9 ps (a scan link)
+  and by 8.0 ps on the paths from ``ctl_clk`` to ``core_clk`` (run record
+  of eco-5, sections 4 and 5). The chip sees none of these paths.
 * The SRAM macros have a typical view only. Every path through a macro is
   timed on that view with a 10% derate, so figures that rest on it are
   estimates at SS and FF.
@@ -234,13 +233,12 @@ at the chip.
 6.5 Figures of the pre-update database
 --------------------------------------
 
-The figures below come from ``make views VIEW_DB=fix`` run on the fix
-round's database of run eco-2 (the pre-update database, die 228.096 x
-339.120 um) with the sign-off parasitics of that database (run record of
-eco-3, section 4). The build took 6 minutes 54 seconds on three threads,
-and every read-back passed. They will change with the database that
-closes, and the kit-update database has figures of its own (run record of
-eco-3, section 9). Timing that rests on the typical-only SRAM views is an estimate.
+The figures below come from ``make views VIEW_DB=fix`` run on the
+signed-off pre-update database of run eco-5 (die 228.096 x 339.120 um) with
+the sign-off parasitics of that database (run record of eco-5, section 6).
+The build took 6 minutes 56 seconds on three threads, and every read-back
+passed. The kit-update database has figures of its own (run record of
+eco-5). Timing that rests on the typical-only SRAM views is an estimate.
 
 The pins of this database's abstract, counted by edge from its LEF, are
 given in the following table. They are the same as pass-2's, since the
@@ -261,17 +259,17 @@ M7 0.032 x 0.320 um. ``VDD`` and ``VSS`` are 21 pin shapes each on M9.
 
 The clock insertion that each model carries is given in the following
 table. Own script ``scripts/clock_tree.tcl`` on the same database and
-parasitics read 276.7 to 333.4 ps on ``core_clk`` and 249.7 to 319.3 ps on
-``ctl_clk`` at SS with the driving cell in place (run record of eco-2,
-section 7).
+parasitics read 272.6 to 329.9 ps on ``core_clk`` and 243.4 to 307.1 ps on
+``ctl_clk`` at SS with the driving cell in place (run record of eco-5,
+section 5).
 
 ==========  ==============  ==============
 Corner      ``core_clk``    ``ctl_clk``
             model (ps)      model (ps)
 ==========  ==============  ==============
-SS          238.2 to 307.1  225.4 to 298.4
-TT          202.2 to 263.7  181.1 to 249.2
-FF          183.7 to 244.4  157.6 to 224.1
+SS          234.4 to 303.8  219.8 to 286.7
+TT          199.0 to 260.0  175.5 to 236.8
+FF          182.0 to 240.4  151.9 to 210.7
 ==========  ==============  ==============
 
 The clock-to-output of some outputs is given in the following table, read
@@ -282,12 +280,12 @@ and is the larger of rise and fall.
 ==========================  ========  ================  ================  ================
 Port                        Clock     SS (ps)           TT (ps)           FF (ps)
 ==========================  ========  ================  ================  ================
-``tx_acq_rsp_valid``        core      668.3             516.6             432.3
-``tx_rd_rsp_data[0]``       core      542.6             413.0             343.7
-``m_axi_arvalid``           core      461.2             362.2             309.4
-``m_axi_wdata[0]``          core      636.6             474.7             387.1
-``s_axil_rdata[0]``         control   481.9             370.1             309.8
-worst of 3,608 outputs                924.8             694.9             574.8
+``tx_acq_rsp_valid``        core      661.1             512.7             430.1
+``tx_rd_rsp_data[0]``       core      544.3             414.1             344.2
+``m_axi_arvalid``           core      458.2             359.8             307.1
+``m_axi_wdata[0]``          core      628.9             469.3             382.6
+``s_axil_rdata[0]``         control   467.6             354.7             294.3
+worst of 3,608 outputs                903.2             667.5             556.9
 ==========================  ========  ================  ================  ================
 
 The setup and hold times of some inputs are given in the following table,
@@ -296,33 +294,34 @@ as setup / hold.
 ==========================  ========  ================  ================  ================
 Port                        Clock     SS (ps)           TT (ps)           FF (ps)
 ==========================  ========  ================  ================  ================
-``tx_acq_req_valid``        core      184.9 / 117.3     71.9 / 135.0      9.9 / 146.8
-``tx_wr_data[0]``           core      -13.7 / 104.7     -62.6 / 119.3     -89.2 / 131.5
-``m_axi_rdata[0]``          core      -9.5 / 87.4       -61.5 / 108.3     -89.7 / 123.2
-``sched_hint_valid``        core      149.2 / 136.0     70.5 / 134.8      24.7 / 137.8
-``s_axil_awvalid``          control   146.9 / 23.5      43.7 / 68.5       -14.0 / 98.5
-``core_rst_n``              core      76.4 / 137.5      15.0 / 131.7      -23.3 / 135.0
+``tx_acq_req_valid``        core      188.4 / 112.2     78.5 / 131.1      24.1 / 144.1
+``tx_wr_data[0]``           core      -8.9 / 99.2       -58.6 / 114.9     -86.0 / 127.7
+``m_axi_rdata[0]``          core      -8.1 / 85.6       -59.7 / 106.4     -87.7 / 121.0
+``sched_hint_valid``        core      148.9 / 137.3     72.0 / 134.6      25.9 / 137.4
+``s_axil_awvalid``          control   8.2 / 144.8       -38.2 / 141.5     -63.5 / 144.0
+``core_rst_n``              core      72.3 / 129.8      13.0 / 123.9      -24.2 / 127.0
 ==========================  ========  ================  ================  ================
 
 The hold times follow from the block's clock insertion, so an input must
 stay valid up to about 150 ps after the clock edge at the block's pin. A
 chip tree balanced to the block's insertion clocks its launching registers
-later than that edge by about the insertion above (at least 157.6 ps at
+later than that edge by about the insertion above (at least 151.9 ps at
 FF), which exceeds the hold times in the table at every corner.
 
 The power that the sign-off of the same database computed at SS with the
 bench's workload activity is given in the following table (run record of
-eco-2, section 7). The static IR drop of that run was 1.89% on ``VDD``
-(11.9 mV) and 1.88% on ``VSS``, inside the 2% limit. Both rest on the
+eco-5, section 4), grouped from sign-off's power of each instance, with
+``power.macro_mw`` added to the macros. The static IR drop of that run was
+1.935% on ``VDD`` (12.2 mV) and 1.929% on ``VSS``, inside the 2% limit. Both rest on the
 macros' typical views and on ``power.macro_mw``, so they are estimates.
 
 ==========================  ==========
 Group                       Power (mW)
 ==========================  ==========
 SRAM macros                 92.0
-Clock network               13.7
+Clock network               13.6
 Registers                   10.7
-Combinational cells         9.5
-Total                       125.9
+Combinational cells         9.6
+Total                       126.0
 Leakage, in the total       3.6
 ==========================  ==========

@@ -1,0 +1,189 @@
+==================================================================
+Run eco-5: pre-update sign-off, Vt step on the fix round, kit round
+==================================================================
+
+1 Run
+=====
+
+This run signs off the pre-update database of the clean-checkout build of
+runs eco-3 and eco-4 (build folder checked out at ``762863c``, whose flow
+inputs are those of ``ea3961c``), adds a Vt-swap step on the fix round's
+routed database for the one class it missed (commit ``FIXVT``), signs off
+the result, and runs the kit round on it. Every step ran on eight threads
+(``FLOW_THREADS=8``, ``-j 8``), and no two detailed routings or a routing
+and a sign-off ran side by side.
+
+2 Sign-off of the fix round's database
+======================================
+
+``signoff run signoff/ctx_cache.toml --record -j 8`` on the database that
+``make final`` had written in run eco-4 (2,156 s)::
+
+  FAIL  lvs          7 of 8 items passed, 388 s
+          fail pending/*: nothing fails under the pending row ctx_cache:lvs:*: remove the row
+  FAIL  electrical   13 of 14 items passed, 585 s
+          fail pending/*: nothing fails under the pending row ctx_cache:electrical:*: remove the row
+  OPEN  slack        35 of 36 items passed, 588 s
+          fail setup/func/SS: -0.030384 ns (at least 0), tx_wr_handle[8] to u_write_crossbar.g_bank[0].g_slice[2].select_tx$_DFF_P_/D; 7 of 42292 endpoints miss, by 0.1278 ns in all
+  PASS  ir           2 of 2 items passed, 956 s
+  FAIL  routing      5 of 6 items passed, 1499 s
+          fail pending/*: nothing fails under the pending row ctx_cache:routing:*: remove the row
+  PASS  drc          3 of 3 items passed, 1606 s
+  SIGNOFF FAIL ctx_cache (not signed off): 23 passed; failed: routing, lvs, electrical; open: slack
+
+Routing, LVS and the electrical group failed only on the pending rows of
+eco-2's fix round database, whose misses this database does not have: 0
+router violations, 0 shorts, 0 opens, 0 slew or capacitance pins (worst
+slew 0.294 ns at SS against 0.32). Hold met at every corner after the full
+routing that ended the fix round, which run eco-4 had named as the first
+risk:
+
+=========  ===========  ==========
+Corner     Setup (ps)   Hold (ps)
+=========  ===========  ==========
+SS         -30.4        +22.6
+TT         +207.4       +13.2
+FF         +299.3       +4.9
+=========  ===========  ==========
+
+IR drop read 1.935% on VDD and 1.929% on VSS (at most 2%), at the core
+clock's trunk buffers ``core_clk_trunk_4_1_0_3`` and ``_4``; power 126.0 mW.
+
+The one miss is setup at SS on seven select flops of the write crossbar,
+from the input ``tx_wr_handle[8]``. The fix round's hold repair had put a
+delay cell behind the port buffer, and the full routing gave the path its
+new wires after the repair had timed it::
+
+       Cap      Slew     Delay      Time   Description
+                        0.5000    0.8106 v input external delay
+    1.6945    0.0174    0.0037    0.8143 v tx_wr_handle[8] (in)
+    5.4088    0.0366    0.0446    0.8589 v input1953/Y (BUFx2_ASAP7_75t_R)
+    5.5562    0.1114    0.1639    1.0227 v hold60045/Y (HB4xp67_ASAP7_75t_R)
+   10.2851    0.0516    0.0739    1.0967 v place47320/Y (BUFx3_ASAP7_75t_R)
+    ...
+    9.2681    0.1591    0.1051    1.4596 ^ _156185_/Y (NOR2x1_ASAP7_75t_R)
+                        0.0075    1.4671 ^ u_write_crossbar.g_bank[0].g_slice[2].select_tx$_DFF_P_/D
+                                 -0.0304   slack (VIOLATED)
+
+3 Vt step on the fix round's database
+=====================================
+
+The port path needs its delay cell for hold at FF, so the fix is a Vt swap
+of the logic behind it, which keeps footprints, places and wires. Commit
+``FIXVT`` adds the stage ``flow-fix-margin``: the margin step's scripts
+(``flow/eco_margin.tcl``, ``scripts/cap_whatif.tcl``,
+``flow/eco_margin_apply.py``) run unchanged on a copy of the fix round's
+routed database in flow variant ``fixvt``, and the finishing steps run
+there and copy their results to the fix folder. Its target is the margin
+step's: setup 20 ps above zero at SS with the kit update's raised M2 to M5
+capacitance, which also covers the stock RC, and no new hold miss at FF.
+The hold delay cells are held (3,296 of them).
+
+The step (478 s)::
+
+  margin: slow setup before: WNS -52.3 ps, TNS -348.9 ps, 14 endpoints failing
+  margin: fast hold before:  WNS 2.1 ps, TNS 0.0 ps, 0 endpoints failing
+  margin: 11 Vt swaps, SLVT 1.91% of the cells before, 1.92% after
+  margin: slow setup after:  WNS 20.1 ps, TNS 0.0 ps, 0 endpoints failing
+  margin: fast hold after:   WNS 2.1 ps, TNS 0.0 ps, 0 endpoints failing
+  margin_apply: 11 Vt swaps applied, 119305 routed nets keep their wires
+
+Ten of the eleven swaps went to SLVT, among them ``place47320`` and
+``_156185_`` of the port path above; the others are on the paths that the
+raised RC makes fail. The what-if of ``scripts/cap_whatif.tcl`` on the same
+database before the swaps read -70.4 ps at SS on 23 endpoints, 18 ps below
+the step's own figure.
+
+4 Sign-off of the pre-update database
+=====================================
+
+``make final`` at ``97b924f`` ran the finishing steps on the swapped
+database (424 s) and copied them to the fix folder, and the stale pending
+rows were removed (``85c3f4c``). ``signoff run signoff/ctx_cache.toml
+--record -j 8`` then passed (2,293 s)::
+
+  PASS  lvs          7 of 7 items passed, 362 s
+  PASS  electrical   13 of 13 items passed, 638 s
+  PASS  slack        36 of 36 items passed, 640 s
+  PASS  ir           2 of 2 items passed, 1241 s
+  PASS  drc          3 of 3 items passed, 1577 s
+  PASS  routing      5 of 5 items passed, 1663 s
+  PASS  clocks       16 of 16 items passed, 2275 s
+  figures: ... setup_slack_ns=0.025107 hold_slack_ns=0.004905 timed_endpoints=88192 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ctx_cache: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a checkout without the locked limits beside
+it; ``signoff/ctx_cache.limits.toml`` is the locked file, copied unchanged.
+
+====================  ==============================================================
+Figure                Sign-off (mode func)
+====================  ==============================================================
+Setup                 +25.1 ps at SS (``m_axi_arready`` to ``m_axi_araddr[55]``),
+                      +207.4 ps at TT, +305.4 ps at FF
+Output setup          +81.6 ps at SS
+Hold                  +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF
+                      (``bank_data[473]`` to ``bank_data[418]/SI``, a scan link)
+Slew, capacitance     0 pins over; worst slew 0.294 ns at SS (limit 0.32 ns)
+Clock-pin slew at TT  47.2 ps (limit 60 ps)
+Port-register skew    core 24.1 ps, control 46.8 ps at SS
+IR drop               1.935% VDD, 1.929% VSS (limit 2%)
+Power                 126.0 mW at SS on the workload test
+Routing, LVS, DRC     0 violations, 0 shorts, 0 opens; DRC deck 0 markers judged
+                      on 157 of 782 windows
+====================  ==============================================================
+
+The DRC deck runs on a draw of 157 of the die's 782 windows, so the other
+windows were not checked by it; sign-off's routing group read 0 rule
+violations, shorts and opens over the whole die.
+
+5 Own checks of the pre-update database
+=======================================
+
+``make -k own-checks`` on the same database (1,450 s, beside the kit
+round's first steps) passed every check::
+
+  PASS  all 19643 flops are on a chain
+  scan_shift: 0 failures in 390 s
+  reset_xsim: 0 failures over edges 9 to 41, 36 s
+  PASS  core_clk insertion 329.9 ps at u_fetch_tracker.pair_conn[70]$_DFFE_PP_/CLK, limit 350 ps
+  PASS  core_clk skew 57.2 ps, earliest 272.6 ps at u_rx_read_port.g_entry[2].stored[68]$_DFF_P_/CLK, limit 80 ps
+  PASS  ctl_clk insertion 307.1 ps at u_control_regs.cfg_ctx_base[42]$_SDFFE_PN0P_/CLK, limit 420 ps
+  PASS  ctl_clk skew 63.7 ps, earliest 243.4 ps at u_control_regs.s_axil_rdata[7]$_DFFE_PP_/CLK, limit 80 ps
+  INFO  utilization 32.84%: 16988.1 um2 of counted cells over 74920.2 um2 of core less 23194.0 um2 of macros
+  PASS  SLVT 1.92% of cells (2211 of 115357), limit 25.0%
+  PASS  setup WNS 2.6 ps, TNS 0.0 ps, 0 endpoints failing at SS
+  PASS  hold WNS 4.2 ps, TNS 0.0 ps, 0 endpoints failing at FF
+  PASS  clock-pin slew 50.2 ps at TT on 19661 pins, worst at u_rx_read_port.g_entry[0].stored[508]$_DFF_P_/CLK, limit 60 ps
+
+The clock lines are those at SS in mode func; TT and FF read less
+(core insertion 279.9 and 257.3 ps). The last three lines are the kit
+update's what-if (M2 to M5 capacitance 15% up): setup meets the plan's
+margin by 2.6 ps, 17.5 ps less than the Vt step's own figure, and FF hold
+by 4.2 ps. The what-if's planted case (``check-cases-margin``) failed as
+it must.
+
+6 Views of the pre-update database
+==================================
+
+``make views VIEW_DB=fix`` at ``85c3f4c`` on the signed-off database and
+its sign-off SPEF took 6 minutes 56 seconds on three threads, beside the
+kit round's detailed routing, and every read-back passed::
+
+  PASS  netlist holds 18 SRAM macros (18 expected)
+  PASS  abstract size 228.096 x 339.12 um against the die's 228.096 x 339.12 um
+  PASS  abstract signal pins (3740) match the netlist's port bits (3740)
+  PASS  model has 3740 signal pins for the netlist's 3740 port bits
+  PASS  FF worst clock-to-output 556.9 ps is below SS's 903.2 ps
+
+The models' figures are in the integration notes, section 6.5. The
+clock insertion that the SS model carries is 234.4 to 303.8 ps on
+``core_clk`` and 219.8 to 286.7 ps on ``ctl_clk``.
+
+The own clock script, which now also reports the paths between the two
+clocks (commit ``ab53033``), read on the same database and sign-off SPEF
+in mode func::
+
+  FF  INFO  hold ctl_clk to core_clk: 8.0 ps, u_control_regs.cfg_ctx_base[55]$_SDFFE_PN0P_/QN to u_host_axi_master.m_axi_awaddr[55]$_DFFE_PP_/D
+  FF  INFO  hold core_clk to ctl_clk: 19.0 ps, u_control_regs.command_ack$_DFF_P_/QN to u_control_regs.s_axil_bvalid$_SDFFE_PN0P_/D
+  SS  INFO  setup ctl_clk to core_clk: 68.9 ps, u_control_regs.cfg_ctx_base[7]$_SDFFE_PN0P_/QN to u_host_axi_master.m_axi_awaddr[51]$_DFFE_PP_/D
+  SS  INFO  setup core_clk to ctl_clk: 127.3 ps, u_writeback_unit.entry_state[18]$_SDFF_PN0_/QN to u_control_regs.s_axil_rdata[16]$_DFFE_PP_/D
