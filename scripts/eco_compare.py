@@ -141,6 +141,38 @@ verdict(share < CHANGED_LIMIT_PCT,
         f"({share:.2f}%, limit {CHANGED_LIMIT_PCT:.0f}%)")
 
 # ----------------------------------------------------------------------------
+# Signal nets
+# ----------------------------------------------------------------------------
+
+# A net's detailed wires count as unchanged when their length and number of
+# wire elements are the same in both databases. This is information for the
+# change list and has no limit.
+def wire_signatures(block):
+    signatures = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        signatures[net.getName()] = None if wire is None else (wire.getLength(), wire.count())
+    return signatures
+
+
+wires_before = wire_signatures(before)
+wires_after = wire_signatures(after)
+net_kinds = Counter()
+for name, signature in wires_before.items():
+    if name not in wires_after:
+        net_kinds["removed"] += 1
+    elif wires_after[name] == signature:
+        net_kinds["wires unchanged"] += 1
+    else:
+        net_kinds["wires changed"] += 1
+net_kinds["added"] = sum(1 for name in wires_after if name not in wires_before)
+print(f"INFO  signal nets of {args.before.name}: {len(wires_before)}; "
+      + ", ".join(f"{kind} {net_kinds[kind]}" for kind in
+                  ("wires unchanged", "wires changed", "removed", "added")))
+
+# ----------------------------------------------------------------------------
 # Change list
 # ----------------------------------------------------------------------------
 
@@ -159,6 +191,16 @@ with open(args.out, "w") as target:
                  f"fill and taps.\n\n")
     target.write(f"{rule}\n{'Kind':{width}s}  {'Instances':>16s}\n{rule}\n")
     for kind, count in rows:
+        target.write(f"{kind:{width}s}  {count!s:>16s}\n")
+    target.write(f"{rule}\n")
+    net_rows = [(kind, net_kinds[kind]) for kind in
+                ("wires unchanged", "wires changed", "removed", "added")]
+    target.write(f"\nThe {len(wires_before)} signal nets of the pre-update database are counted "
+                 f"below by whether their detailed wires (length and number of wire elements) "
+                 f"differ in the kit-update database; the nets that the update adds are counted "
+                 f"apart.\n\n")
+    target.write(f"{rule}\n{'Signal nets':{width}s}  {'Nets':>16s}\n{rule}\n")
+    for kind, count in net_rows:
         target.write(f"{kind:{width}s}  {count!s:>16s}\n")
     target.write(f"{rule}\n")
 print(f"INFO  change list written to {args.out}")
