@@ -64,10 +64,36 @@ flow-kit: flow-kit-parasitics
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef")'
 
-flow-kit-finish: flow-kit
+# Markers that both cleanup passes left at a cell that the round added are
+# cleared by moving that cell (flow/eco_move.tcl) and running the cleanup's
+# passes again. The step works in flow variant kitm on a copy of the round's
+# database and report, and does nothing when the round left no marker.
+FLOW_KITM   := $(FLOW_BUILD)/results/asap7/ctx_cache/kitm
+KIT_REPORTS := $(FLOW_BUILD)/reports/asap7/ctx_cache/kit
+KITM_REPORTS := $(FLOW_BUILD)/reports/asap7/ctx_cache/kitm
+ORFS_KITM    = $(subst FLOW_VARIANT=kit,FLOW_VARIANT=kitm,$(ORFS_KIT)) $(KIT_FINISH_VT)
+
+.PHONY: flow-kit-move
+
+flow-kit-move: flow-kit
+	$(FLOW_STAGE) kit-move $(FLOW_KITM)/5_route.odb \
+	  $(FLOW_STAMPS)/kit.sha flow/eco_move.tcl flow/eco_markers.tcl flow/eco_cleanup.tcl flow/drt_guard.tcl -- \
+	  'rm -rf $(FLOW_KITM) $(KITM_REPORTS) && mkdir -p $(FLOW_KITM) $(KITM_REPORTS) \
+	   && cp $(FLOW_KIT)/5_route.odb $(FLOW_KIT)/5_route.sdc $(FLOW_KITM)/ \
+	   && cp $(KIT_REPORTS)/5_route_drc.rpt $(KITM_REPORTS)/ \
+	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_move.tcl RUN_LOG_NAME_STEM=5_5_move \
+	        ECO_MOVE_BEFORE=$(FLOW_FIX)/6_final.odb \
+	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_5_cleanup_1 ECO_CLEANUP_PASS=1 \
+	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_5_cleanup_2 ECO_CLEANUP_PASS=2'
+
+# The finishing steps run in flow variant kitm and their results are copied
+# to the kit folder, where sign-off, the comparison and the views read them.
+flow-kit-finish: flow-kit-move
 	$(FLOW_STAGE) kit-finish $(FLOW_KIT)/6_final.gds \
-	  $(FLOW_STAMPS)/kit.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
-	  '$(ORFS_KIT) $(KIT_FINISH_VT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+	  $(FLOW_STAMPS)/kit-move.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  'rm -f $(FLOW_KIT)/6_* \
+	   && $(ORFS_KITM) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	   && cp $(FLOW_KITM)/6_* $(FLOW_KIT)/'
 
 eco: flow-kit-finish
 
