@@ -187,3 +187,95 @@ in mode func::
   FF  INFO  hold core_clk to ctl_clk: 19.0 ps, u_control_regs.command_ack$_DFF_P_/QN to u_control_regs.s_axil_bvalid$_SDFFE_PN0P_/D
   SS  INFO  setup ctl_clk to core_clk: 68.9 ps, u_control_regs.cfg_ctx_base[7]$_SDFFE_PN0P_/QN to u_host_axi_master.m_axi_awaddr[51]$_DFFE_PP_/D
   SS  INFO  setup core_clk to ctl_clk: 127.3 ps, u_writeback_unit.entry_state[18]$_SDFF_PN0_/QN to u_control_regs.s_axil_rdata[16]$_DFFE_PP_/D
+
+7 Kit round on the signed-off database
+======================================
+
+``make eco`` at ``85c3f4c`` (flow inputs as ``97b924f``) extracted the
+signed-off database with the kit update's raised M2 to M5 rules and ran the
+kit round on it, flow variant ``kit``. The round found no banned instance
+(the flow's dont-use list already keeps out the smallest XOR and XNOR
+cells, and no SLVT AOI or OAI cell with three or four inputs was used),
+and cleared the guides of every net, so that it reroutes only what it
+touches::
+
+  kit_edits: 0 banned instances
+  [INFO RSZ-0034] Found 99 slew violations.
+  [INFO RSZ-0038] Inserted 61 buffers in 65 nets.
+  worst slack max 20.1
+  eco: 117 nets changed or made by the repairs, 117 of them with lumped parasitics
+  worst slack min 3.5
+  [INFO RSZ-0046] Found 85 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 84 hold buffers.
+  worst slack min 8.0
+  eco: 145 new cells, 39 resized or moved, 0 Vt swaps in place
+  eco: 0 neighbour nets added, 359 nets to reroute
+  [INFO DRT-0199]   Number of violations = 3970.
+  [INFO DRT-0199]   Number of violations = 149.
+  ...
+  [INFO DRT-0199]   Number of violations = 24.
+  eco: detailed routing (incremental) took 2025 s
+  eco: round done in 2413 s
+
+The incremental routing of 359 nets did not stop on DRT-1231. Its peak
+memory was 37.5 GB (router's report), more than the full routings of
+run eco-4 (31.0 GB). The 24 markers it left after its tenth iteration
+were 15 M2 shorts, 2 spacing and 7 end-of-line markers, each between a
+new net (``net56xxx`` or ``net60xxx``) and a net that the round did not
+touch, two of them leaf clock nets.
+
+The round's own line ``119450 nets have new wires, 119091 of them
+untouched by the edits`` is wrong: ``dbWire getLength`` returns a pointer
+in Tcl, so its signature differs for every net. ``scripts/eco_compare.py``
+now compares the wires in Python (commit ``b1f0f5b``); between the round's
+input and its routed database it reads::
+
+  PASS  184 of 115357 instances changed beyond the banned ones (0.16%, limit 5%)
+  INFO  signal nets of eco_in.odb: 119348; wires unchanged 119133, wires changed 215, removed 0, added 145
+
+The cleanup's first pass rerouted the 41 nets of the cells that the
+markers touch (13 of them without guides, routed globally first) and left
+5 markers after 1,779 s, at two places by the north macros' pins
+(``read_data[24]`` of macro 3 of bank 0 against ``net45576``, and
+``bank_write_data[95]`` against ``net60146``). Its second pass took the
+58 nets within a micron.
+
+The second pass left 2 shorts after 1,722 s::
+
+  violation type: Short
+    srcs: net:bank_write_data\[95\] net:net60146
+    bbox = (44.5630, 224.6760) - (44.5910, 224.6940) on Layer M2
+  violation type: Short
+    srcs: net:g_bank\[0\].u_bank.g_macro\[3\].u_sram.read_data\[22\] net:net45576
+    bbox = (127.7770, 224.9820) - (127.8590, 225.0000) on Layer M2
+
+Each lies at the pin of a long-wire repeater that the round's design repair
+had added: ``wire60143`` (``BUFx2``, input ``net45576``) under the M2 wire
+of ``read_data[22]``, and ``wire60149`` (``BUFx2``, output ``net60146``)
+under that of ``bank_write_data[95]``. The two through-nets have names
+with escaped brackets. ``cleanup_nets`` in ``flow/eco_markers.tcl`` reads a
+marker's sources as a Tcl list, which drops the backslashes, so
+``findNet`` finds no such net and neither cleanup pass rerouted them: the
+router could move only the repeaters' nets and made the same short again.
+A probe confirmed that ``findNet`` finds ``bank_write_data\[95\]`` only
+with its backslashes.
+
+8 Move step on the kit database
+===============================
+
+Changing ``flow/eco_markers.tcl`` would rerun every round from the closure
+round on, since the rounds hash it, so the fix for this build is a new
+step after the kit round (commit ``bf6d9d9``): ``flow/eco_move.tcl`` moves
+each cell that a marker touches and that the pre-update database does not
+have four rows south, with every other cell locked, destroys the wires of
+its nets, and the cleanup's two passes run again, all in flow variant
+``kitm`` on a copy of the round's database and report::
+
+  eco_move: 2 markers, 2 new cells to move: wire60149 wire60143
+  eco_move: wire60149 now at (44.496, 223.560)
+  eco_move: wire60143 now at (127.764, 223.830)
+  eco_move: 4 nets of the moved cells lose their wires, 2 marker nets their guides
+  eco_cleanup: pass 1: 2 markers, 2 nets within 0.0 um rerouted (2 routed globally first)
+
+The move step reads the markers' sources the same way, so it too leaves
+the two through-nets as they are.
