@@ -165,7 +165,12 @@ following table.
        same swaps on the fix round's routed database (11 swaps) leave the
        signed-off pre-update database +2.6 ps of SS setup and +4.2 ps of
        FF hold in the what-if, and 50.2 ps of TT clock-pin slew
-       (``make own-margin``): the margin is met, by little. KITB3
+       (``make own-margin``): the margin is met, by little.
+       The kit round on it made no Vt swap (61 repair buffers and 84 hold
+       buffers), and the kit-update database's sign-off with the raised RC
+       reads setup +1.4 ps at SS, hold +8.0 ps at FF and 50.2 ps of TT
+       clock-pin slew, with one pin 0.8 ps over the slew limit at SS.
+       Open until the kit-update database is signed off.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.

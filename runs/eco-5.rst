@@ -279,3 +279,130 @@ its nets, and the cleanup's two passes run again, all in flow variant
 
 The move step reads the markers' sources the same way, so it too leaves
 the two through-nets as they are.
+
+The first pass rerouted the two repeaters' input nets and the nets that
+had lost their wires, and left one short next to the moved ``wire60143``,
+between its output ``net60140`` and the untouched ``_044010_``::
+
+  [INFO DRT-0199]   Number of violations = 76.
+  [INFO DRT-0199]   Number of violations = 2.
+  ...
+  eco_cleanup: pass 1: 1 markers left after 1647 s
+
+``_044010_`` has no brackets in its name, so the second pass found it and
+took the 21 nets within a micron, and routed clean::
+
+  eco_cleanup: pass 2: 1 markers, 21 nets within 1.0 um rerouted (17 routed globally first)
+  [INFO DRT-0199]   Number of violations = 324.
+  [INFO DRT-0199]   Number of violations = 10.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  eco_cleanup: pass 2: 0 markers left after 1693 s
+
+The step took 3,409 s (peak 24.9 GB in its routings), and the finishing
+steps 457 s.
+
+9 Sign-off of the kit-update database
+=====================================
+
+``signoff run signoff/ctx_cache_eco.toml --record -j 8`` at ``bf6d9d9`` on
+the kit-update database (2,352 s) passed every group but one::
+
+  PASS  frozen       4 of 4 items passed, 392 s
+  FAIL  electrical   11 of 13 items passed, 516 s
+          fail slew/func/SS: 1 pins over; worst _092100_/C1 0.3208 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst _092100_/C1 0.3208 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 520 s
+  PASS  lvs          7 of 7 items passed, 564 s
+  PASS  ir           2 of 2 items passed, 1000 s
+  PASS  routing      5 of 5 items passed, 1353 s
+  PASS  drc          3 of 3 items passed, 1733 s
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... setup_slack_ns=0.001398 hold_slack_ns=0.007978 ... eco_changed_cells_pct=0.1671
+  SIGNOFF FAIL ctx_cache_eco (not signed off): 27 passed; failed: electrical
+
+The one miss is the slew at the far end of ``net40675``, a 182 um net from
+``place40678`` (``BUFx5``, RVT) to three ``OA222x2`` inputs, which the kit
+round did not touch: 0.3208 ns at SS against 0.32 ns, with the kit update's
+M2 to M5 capacitance (0.294 ns was the worst slew of the pre-update
+database with the stock RC). The round's design repair, with a 10% slew
+margin on the same raised-RC parasitics, did not pick this net; why was
+not found in this run. It is listed in ``signoff/pending``.
+
+=====================  ======================  ======================
+Figure                 Pre-update (section 4)  Kit update
+=====================  ======================  ======================
+Setup at SS            +25.1 ps                +1.4 ps (``tx_wr_handle[8]``
+                                               to ``select_tx``)
+Setup at TT, FF        +207.4, +305.4 ps       +188.3, +288.7 ps
+Hold at SS, TT, FF     +22.6, +13.2, +4.9 ps   +22.3, +14.9, +8.0 ps
+Slew pins over         0                       1 (0.3208 ns at SS)
+Clock-pin slew at TT   47.2 ps                 50.2 ps
+IR drop VDD, VSS       1.935%, 1.929%          1.968%, 1.961%
+Power at SS            126.0 mW                127.0 mW
+Routing, LVS, DRC      clean                   clean
+Frozen outline, pins,  n/a                     0 changes
+pin order, logic
+Changed instances      n/a                     0.1671% (goal at most 4.99)
+=====================  ======================  ======================
+
+``scripts/eco_compare.py`` on the two final databases::
+
+  PASS  die and core outline unchanged
+  PASS  3742 pins unchanged
+  PASS  18 macros unchanged
+  PASS  0 banned instances in 6_final.odb
+  PASS  184 of 115357 instances changed beyond the banned ones (0.16%, limit 5%)
+  INFO  signal nets of 6_final.odb: 119348; wires unchanged 119058, wires changed 290, removed 0, added 145
+
+The kit round's run time from the signed-off database: extraction with the
+raised rules, the round (2,413 s), its two cleanup passes (1,779 s and
+1,722 s), the move step (3,409 s) and the finishing steps (457 s).
+
+.. image:: eco-5-kit.png
+
+10 Own checks and views of the kit-update database
+==================================================
+
+``make views VIEW_DB=kit`` at ``bf6d9d9`` on the kit-update database and
+its sign-off SPEF (raised RC) took 469 s on three threads, beside the own
+checks, and every read-back passed, the change list's comparison among
+them::
+
+  PASS  184 of 115357 instances changed beyond the banned ones (0.16%, limit 5%)
+  PASS  abstract signal pins (3740) match the netlist's port bits (3740)
+  PASS  FF worst clock-to-output 584.0 ps is below SS's 943.0 ps
+
+The SS model carries 242.0 to 314.3 ps of insertion on ``core_clk`` and
+224.5 to 296.0 ps on ``ctl_clk`` (pre-update: 234.4 to 303.8 and 219.8 to
+286.7 ps); the worst clock-to-output at SS is 943.0 ps (pre-update 903.2).
+
+``make -k own-checks-kit`` on the same database::
+
+  PASS  all 19643 flops are on a chain
+  scan_shift: 0 failures in 410 s
+  reset_xsim: 0 failures over edges 9 to 41, 34 s
+  PASS  core_clk insertion 341.0 ps at u_fetch_tracker.pair_conn[70]$_DFFE_PP_/CLK, limit 350 ps
+  PASS  core_clk skew 60.4 ps, earliest 280.6 ps at u_rx_read_port.g_entry[2].stored[68]$_DFF_P_/CLK, limit 80 ps
+  PASS  ctl_clk insertion 316.9 ps at u_control_regs.cfg_ctx_base[42]$_SDFFE_PN0P_/CLK, limit 420 ps
+  PASS  ctl_clk skew 68.9 ps, earliest 248.1 ps at u_control_regs.s_axil_rdata[7]$_DFFE_PP_/CLK, limit 80 ps
+  INFO  utilization 32.87%: 17001.7 um2 of counted cells over 74920.2 um2 of core less 23194.0 um2 of macros
+  PASS  SLVT 1.89% of cells (2183 of 115502), limit 25.0%
+  eco_compare: 0 failures
+
+The clock lines are at SS in mode func (TT 289.6 ps, FF 265.1 ps of core
+insertion). Every own check passes on the kit-update database; the
+capacitance what-if does not run on it, since it is the pre-update
+database's margin for this update.
+
+11 What is left
+===============
+
+* The kit-update database's one slew pin. Its driver ``place40678`` can
+  take a faster Vt or size on its routed database, as the Vt step does for
+  setup, once the reason the round's design repair missed it is known.
+* ``cleanup_nets`` in ``flow/eco_markers.tcl`` drops the backslashes of
+  escaped net names (section 7), and the rounds' ``nets have new wires``
+  line counts every net. Both are in files that every round hashes.
+* The release run: one ``make signoff`` from a clean checkout at one
+  commit, then ``signoff run --release`` on both configurations.

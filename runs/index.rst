@@ -30,6 +30,8 @@ eco-3 f  4317109      ECO route [14]_ n/a       n/a          n/a   n/a       6,0
 eco-3 k  4317109      sign-off [15]_  -117      -1.3         -11   n/a       100 [16]_    n/a      16,986
 eco-4 c  4317109      ECO route [17]_ +20 [18]_ 0            +5    n/a       0            n/a      n/a
 eco-4 f  4317109      ECO route [19]_ +45 [18]_ 0            +8    n/a       0            n/a      n/a
+eco-5 f  4317109      sign-off [20]_  +25       0            +5    n/a       0            115,357  16,988
+eco-5 k  4317109      sign-off [21]_  +1        0            +8    n/a       0            n/a      17,002
 =======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -72,6 +74,12 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [19] Fix round of the same build (commit ``ea3961c``). Three
    incremental routings stopped on DRT-1231, and the full routing ended
    with no violation.
+.. [20] The same fix round database after the Vt step (commit
+   ``97b924f``): SIGNOFF PASS for ``signoff/ctx_cache.toml``. Hold is the
+   worst of SS, TT and FF; cells are those of the own cell-mix check.
+.. [21] Kit round on eco-5 f, its cleanup and the move step (commit
+   ``bf6d9d9``); sign-off of ``signoff/ctx_cache_eco.toml`` fails on one
+   slew pin (0.3208 ns against 0.32 ns at SS).
 
 2 Records
 =========
@@ -80,5 +88,7 @@ The record of each run is a file of the run's name in this folder:
 ``place-1.rst`` to ``place-5.rst``, ``route-1.rst``, ``pass-1.rst``,
 ``pass-2.rst``, ``eco-1.rst``, ``pass-3.rst``, ``eco-2.rst``, which
 also holds the fix round (row eco-2 f) and the kit round's first tries, and
-``eco-3.rst`` (second fix round, kit round and views), and ``eco-4.rst``
-(causes of the kit round's misses and the clean-checkout build).
+``eco-3.rst`` (second fix round, kit round and views), ``eco-4.rst``
+(causes of the kit round's misses and the clean-checkout build), and
+``eco-5.rst`` (the pre-update database signed off, the kit round, its move
+step and its sign-off).

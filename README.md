@@ -11,88 +11,85 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/eco-2.png)
+![Layout](runs/eco-5.png)
 
-*Run eco-2, the pre-update database after its closure round: standard cells
-as a density map, fill and taps left out, macros in blue, pins in red. North
-row banks 0 and 1, south row banks 2 and 3, tag macros below the north gap.
-The gaps between the banks of each row are kept free of logic.*
+*Run eco-5, the pre-update final database: standard cells as a density
+map, fill and taps left out, macros in blue, pins in red. North row banks 0
+and 1, south row banks 2 and 3, tag macros below the north gap. The gaps
+between the banks of each row are kept free of logic.*
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at commit
-`7b94ab9`. Since then the RTL changed once, at commit `4317109`, for two
-reasons from run pass-2's sign-off: the write crossbar registers its
-selects at every data macro, and sixteen copies of WLAST select the WDATA
-rows. The frozen outline is a die of 228.096 um by 339.120 um
-(die_area_um2 = 77,351.9, a locked goal) with a core of 223.776 um by
-334.800 um, fixed in `flow/config.mk`.
+The pre-update database is **signed off**: `signoff run
+signoff/ctx_cache.toml` gives SIGNOFF PASS on the clean-checkout build of
+runs eco-4 and eco-5 (27 groups pass, `signoff/pending` holds no row for
+it), and every own script passes on it (run eco-5, `runs/eco-5.rst`). The
+kit-update database is **not signed off**: `signoff run signoff/ctx_cache_eco.toml` passes 27 groups and fails the electrical group on one pin, whose slew at SS is 0.3208 ns against 0.32 ns (run eco-5); the ECO changed 0.16% of the instances (`scripts/eco_compare.py`), none banned, with outline, pins, macros and logic unchanged. Release 1.0 has not been made.
 
-The pre-update database is built in four steps after the first detailed
+RTL freeze was declared at commit `7b94ab9`. Since then the RTL changed
+once, at commit `4317109`, for two reasons from run pass-2's sign-off: the
+write crossbar registers its selects at every data macro, and sixteen
+copies of WLAST select the WDATA rows. The frozen outline is a die of
+228.096 um by 339.120 um (die_area_um2 = 77,351.9, a locked goal) with a
+core of 223.776 um by 334.800 um, fixed in `flow/config.mk`.
+
+The pre-update database is built in five steps after the first detailed
 routing: the closure round (`flow/eco_round.tcl`, which moves the clock
 cells to SLVT, repairs on sign-off's parasitics and routes every net anew),
 the Vt-swap margin step for the kit update (`flow/eco_margin.tcl`), the
-finishing steps, and the fix round (the same round on the finished
-database, with its own sign-off parasitics, rerouting only what it touches).
+finishing steps, the fix round (the same round on the finished database,
+with its own sign-off parasitics), and the same Vt-swap step on the fix
+round's routed database (flow variant `fixvt`), whose finished results are
+the pre-update final database in `build/flow/results/asap7/ctx_cache/fix`.
 The kit-update database is the same round again on the pre-update one
-(`make eco`). Each detailed routing runs in an openroad session of its own.
-The rounds give the nets that their repairs split or make a lumped
-capacitance merged into sign-off's SPEF before the hold repair, keep delay
-cells off port nets, leave clock nets alone, and clear leftover markers with
-`flow/eco_cleanup.tcl`. An incremental round that stops on DRT-1231 is
-retried twice with the stopping pins' nets added, then routed in full.
+(`make eco`, flow variant `kit`). Each detailed routing runs in an openroad
+session of its own. The rounds give the nets that their repairs split or
+make a lumped capacitance merged into sign-off's SPEF before the hold
+repair, keep delay cells off port nets, leave clock nets alone, and clear
+leftover markers with `flow/eco_cleanup.tcl`. An incremental round that
+stops on DRT-1231 is retried twice with the stopping pins' nets added, then
+routed in full.
 
-Runs eco-2 and eco-3 ran these steps by hand on pass-3's routed database.
-The fix round of run eco-2 is still the pre-update database of record: its
-sign-off (23 groups pass) left two M2 shorts, 16 slew pins and 3 hold
-endpoints at FF (worst -3.9 ps) in `signoff/pending`. The kit round on it
-(run eco-3) found no banned instance, changed 1.05% of the instances (limit
-5%) and kept outline, pins and macros, but its sign-off fails on 91 shorts,
-setup -116.9 ps at SS from `m_axi_rvalid`, hold -11.4 ps at FF and 4 slew
-pins. Run eco-4 (`runs/eco-4.rst`) found the causes of those misses and
-changed the rounds for them (commit `e98a4ec`).
+In the clean-checkout build the fix round's incremental routing stopped
+three times on DRT-1231 and ended in a full routing (run eco-4). Sign-off of
+that database met everything but setup at SS, -30.4 ps on 7 endpoints
+behind a hold delay cell at input `tx_wr_handle[8]`; the Vt step's 11 swaps
+(commit `97b924f`) closed it without moving a wire, and the database then
+passed sign-off with +25.1 ps of setup at SS and +4.9 ps of hold at FF
+(run eco-5).
 
-Run eco-4 also takes the clean-checkout build past its base stages, with
-`make signoff` at commit `e98a4ec` and then `make final` at `ea3961c`. The
-closure round routed every net with no violation left (53 minutes, 30.8
-GB), and the margin step's 52 Vt swaps took the kit what-if's SS setup from
--76.1 ps to +20.2 ps. The fix
-round's incremental routing stopped three times on DRT-1231, each time on
-a pin of an untouched net that the router had ripped up, and its full
-routing then ended with no violation (60 minutes, 31.0 GB), and `make
-final` completed. That database has not yet been signed off, and neither
-database is signed off.
+The targets of the requirements are compared below with the figures of
+both databases of the clean-checkout build (run eco-5): the pre-update
+database from the build at commit `97b924f`, signed off with
+`runs/signoff.csv` at `85c3f4c`, and the kit-update database from the
+kit round at `85c3f4c` and its move step at `bf6d9d9`, with
+`runs/signoff.csv` of that sign-off. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
+otherwise. Both are of the RTL of commit `4317109`. Timing that involves
+the SRAM macros rests on their typical-only Liberty views and is an
+estimate.
 
-The targets of the requirements are compared below with the latest measured
-figures, those of run eco-2's fix round database unless the row says
-otherwise.
-Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says otherwise.
-Every figure names its run. Runs eco-2 and pass-3 are of the RTL of commit
-`4317109`; run pass-2 of `7b94ab9`. Timing that involves the SRAM macros
-rests on their typical-only Liberty views and is an estimate.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-5) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | +50.9 ps (sign-off, every endpoint; pass-3: -111.6 ps on 111 endpoints) | eco-2, fix round |
-| Hold at SS, TT and FF | slack >= 0 | +21.1 ps at SS, +11.4 ps at TT, -3.9 ps at FF on 3 endpoints (pass-3: -19.6 ps at FF on 761) | eco-2, fix round |
-| Clock insertion delay | core 350 ps, control 420 ps | core 333.4 ps, control 319.3 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode passes; pass-3: 367.4, 351.5) | eco-2, fix round |
-| Clock skew | 80 ps | core 56.7 ps, control 69.6 ps at SS (own script, same database) | eco-2, fix round |
-| Clock-pin slew at TT | 60 ps | 47.9 ps with M2-M5 capacitance 15% up (`make own-margin`); sign-off's clock group passes | eco-2, fix round |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows above | eco-2, fix round |
-| Slew and capacitance | Liberty limits | 16 pins over the slew limit at SS, worst 0.459 ns, behind the fix round's new repeaters; capacitance met (closure round: 27 and 2) | eco-2, fix round |
-| SLVT share | at most 25% of cells | 1.61% (1,839 of 114,064 cells, the clock cells and the margin step's 60 swaps) | eco-2, fix round |
-| Static IR drop | 2% per rail | 1.89% (11.9 mV on VDD and on VSS; the closure round read 2.11% at four SLVT trunk buffers, which the fix round gives LVT again; pass-3: 1.60%) | eco-2, fix round |
-| Routing, DRC, LVS | clean | closure round: 0 router violations, 0 DRC markers on 157 of 782 windows, LVS pass; fix round: 2 M2 shorts | eco-2 |
-| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +6.8 ps (`make own-margin`; closure round +20.5 ps after the margin step's 60 Vt swaps, -48.6 ps before it; pass-3: -181.8 ps); FF hold -3.5 ps on 2 endpoints in the same what-if | eco-2, fix round |
-| Hitting acquires per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
-| Rows per bank per cycle | at least 0.99 | 1.00 | bench `+test=workload`, commit `4317109` |
-| Hit acquire latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
-| First read row latency | at most 5 cycles | 4 | bench `+test=workload`, commit `4317109` |
-| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen) | pass-3 |
-| Starting utilization | 48% | 48.09% at floorplan, 49% placed | pass-3 |
-| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | eco-2 |
-| Power at SS | none set | 125.9 mW with the bench's workload (sign-off, closure round) | eco-2 |
-| Kit update ECO | no banned cell, < 5% changed | 0 banned, 1,203 of 114,064 instances changed (1.05%), outline, pins and macros unchanged (`scripts/eco_compare.py`); kit database's sign-off fails: setup -116.9 ps at SS, hold -11.4 ps at FF, 91 shorts, 4 slew pins; IR 1.92%, power 127.0 mW | eco-3, kit round |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) |
+| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF |
+| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) |
+| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) |
+| Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | **1 pin over at SS**: `_092100_/C1` 0.3208 ns on an untouched 182 um net; capacitance met |
+| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,183 of 115,502 cells) |
+| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass |
+| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply |
+| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 184 of 115,357 instances changed (0.16%; sign-off's figure 0.1671%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) |
+| Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW |
+| Hitting acquires per cycle | at least 0.99 | 1.00 (bench `+test=workload`, commit `4317109`) | same RTL |
+| Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL |
+| Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL |
+| First read row latency | at most 5 cycles | 4 (same run) | same RTL |
+| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen; run pass-3) | unchanged |
+| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) |
+| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,600 flip-flops. The specification's size section
@@ -109,35 +106,49 @@ The reference model's 30 tests pass.
 
 ## Open items
 
-- The pre-update database is not closed. The fix round of run eco-2 misses
-  LVS and routing on two M2 shorts, 16 slew pins at SS and 3 hold endpoints
-  at FF (worst -3.9 ps). The clean-checkout build of run eco-4 has
-  completed `make final`, its fix round routed in full with no violation;
-  its sign-off, own checks and kit round come next.
-- Incremental ECO routing stops on DRT-1231 on pins of untouched nets,
-  which keep their wires but have no guides, once the router rips them up
-  in its repair iterations. Adding each stopping pin's nets and running
-  again found new pins twice in run eco-4 (at 2,033 s and 2,220 s), so a
-  fix or kit round that reroutes about 10,000 nets ends in a full routing
-  (about an hour), which moves every net that its hold repair timed. The
-  kit update asks that only the touched nets be rerouted.
-- A full routing on the round's database has not yet been judged at
-  sign-off after a fix round. The closure round's full routing left 149
-  hold endpoints at FF (worst -6.7 ps) for the fix round to repair.
+- The kit-update database misses the slew limit at SS on one pin,
+  `_092100_/C1`, 0.3208 ns against 0.32 ns, at the far end of the 182 um
+  net `net40675` from `place40678` (`BUFx5`, RVT), which the kit round did
+  not touch and its design repair (10% slew margin) did not pick
+  (`signoff/pending`, run eco-5). Its setup at SS is met by 1.4 ps only.
+- `cleanup_nets` in `flow/eco_markers.tcl` reads a marker's sources as a
+  Tcl list, which drops the backslashes of escaped names, so the cleanup
+  passes never reroute a marker's net whose name has brackets (such as
+  `bank_write_data\[95\]`). This left the kit round's two shorts in run
+  eco-5, which the move step (`flow/eco_move.tcl`, with the same reading)
+  then cleared by moving the new cells. Fixing it reruns every round,
+  since the rounds hash the file.
+- The rounds' log line `N nets have new wires` counts every net, because
+  `dbWire getLength` returns a pointer in Tcl; `scripts/eco_compare.py`
+  gives the real count (kit update: 290 of 119,348 nets with changed
+  wires, 145 added).
+- The kit round's detailed routing peaked at 37.5 GB (router's report) on
+  eight threads of a 47 GB machine.
+- Both databases were built in one build folder from a clean checkout,
+  advanced across commits with each stage redone when its inputs' content
+  changed; a single `make signoff` from a clean checkout has not yet run
+  at one commit.
+- Release 1.0 has not been made.
+- Incremental ECO routing of about 10,000 nets stopped on DRT-1231 on pins
+  of untouched nets, which keep their wires but have no guides, once the
+  router ripped them up in its repair iterations; adding each stopping
+  pin's nets found new pins twice (run eco-4). The pre-update database's
+  fix round therefore ended in a full routing, which moved every net that
+  its hold repair had timed; its sign-off passed all the same. The cause
+  inside the router is not known.
 - The lumped parasitics (0.2 fF/um of the pins' half-perimeter) cover the
   nets changed before the hold repair; the nets that the hold repair splits
   itself still keep their SPEF networks.
-- In the kit-capacitance what-if of the fix round's database of run eco-2,
-  FF hold misses by 3.5 ps on 2 endpoints; setup meets the plan's margin.
-- The kit-update database (run eco-3) misses routing and LVS on 91 shorts,
-  setup at SS by 116.9 ps from `m_axi_rvalid`, hold by 11.4 ps at FF and
-  4.1 ps at TT, and slew on 4 pins (`signoff/pending`). Its frozen table
-  now leaves placement to `scripts/eco_compare.py` and has not run again.
-- `make views VIEW_DB=kit` now writes the change list of
-  `scripts/eco_compare.py` as `eco_changes.rst` beside the kit-update
-  views. Its rule ran on the databases of run eco-3 (0 banned, 1.05%
-  changed); the whole `make views` has not run since.
-- Release 1.0 has not been made.
+- The Vt steps time setup with their own session and SDC, and read 12 to
+  18 ps more slack than `scripts/cap_whatif.tcl` on the same database
+  (+20.1 ps against +2.6 ps on the pre-update database of run eco-5), so
+  the kit-update margin is met by 2.6 ps only.
+- Hold at FF is met by 4.9 ps on the pre-update database. The sign-off
+  command's closing notes give flat timing at a chip 4 to 6 ps less hold
+  inside a block than the block alone, which is about this margin; the
+  block was not timed flat in a chip here.
+- Sign-off's DRC deck checks 157 of the die's 782 windows; the other
+  windows are covered only by the router's and sign-off's routing checks.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, which the interface
   specification leaves undefined, so branch coverage is 99.8%.
@@ -163,8 +174,8 @@ Other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place` | the flow through detailed placement, with its checks |
-| `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the fix round (flow variant `fix`, the pre-update final database) and the GDS |
-| `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), then the routed ECO round as flow variant `kit` |
+| `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the fix round (flow variant `fix`), the same Vt-swap step on it (flow variant `fixvt`), and the finishing steps and GDS of the pre-update final database (copied to `fix`) |
+| `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), the routed ECO round as flow variant `kit`, the move step for markers at new cells (`flow/eco_move.tcl`, flow variant `kitm`), and the finishing steps (copied to `kit`) |
 | `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py` |
 | `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
 | `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=fix` or `kit` for one) |
@@ -215,4 +226,7 @@ kit round, finishing steps and sign-off at `ef77add` (the routing by a
 copy of the round's code with the end at iteration 10, as `b254ff0`). Run eco-4's
 probes ran at `fafb54f` and `e98a4ec` on eco-3's databases, and its
 clean-checkout build at `e98a4ec` (closure round and margin step) and
-`ea3961c` (fix round).
+`ea3961c` (fix round). Run eco-5 continued that build: the pre-update
+sign-off at `762863c`, the Vt step and finishing steps at `97b924f`, the
+signed-off sign-off at `85c3f4c`, the kit round at `85c3f4c`, the move step
+and the kit-update sign-off at `bf6d9d9`.
