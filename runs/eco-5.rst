@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Run eco-5: pre-update sign-off, Vt step on the fix round, kit round
-==================================================================
+===================================================================
 
 1 Run
 =====
@@ -8,10 +8,12 @@ Run eco-5: pre-update sign-off, Vt step on the fix round, kit round
 This run signs off the pre-update database of the clean-checkout build of
 runs eco-3 and eco-4 (build folder checked out at ``762863c``, whose flow
 inputs are those of ``ea3961c``), adds a Vt-swap step on the fix round's
-routed database for the one class it missed (commit ``FIXVT``), signs off
-the result, and runs the kit round on it. Every step ran on eight threads
-(``FLOW_THREADS=8``, ``-j 8``), and no two detailed routings or a routing
-and a sign-off ran side by side.
+routed database for the one class it missed (commit ``97b924f``), signs off
+the result, runs the kit round on it, and signs off the kit-update
+database. The flow steps and sign-offs ran on eight threads
+(``FLOW_THREADS=8``, ``-j 8``), the views and own checks on two or three,
+and no two detailed routings, nor a routing and a sign-off, ran side by
+side. CI dry runs ran beside the kit round and the kit sign-off.
 
 2 Sign-off of the fix round's database
 ======================================
@@ -70,7 +72,7 @@ new wires after the repair had timed it::
 
 The port path needs its delay cell for hold at FF, so the fix is a Vt swap
 of the logic behind it, which keeps footprints, places and wires. Commit
-``FIXVT`` adds the stage ``flow-fix-margin``: the margin step's scripts
+``97b924f`` adds the stage ``flow-fix-margin``: the margin step's scripts
 (``flow/eco_margin.tcl``, ``scripts/cap_whatif.tcl``,
 ``flow/eco_margin_apply.py``) run unchanged on a copy of the fix round's
 routed database in flow variant ``fixvt``, and the finishing steps run

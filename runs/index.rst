@@ -11,28 +11,28 @@ and placement parasitics unless the record says otherwise. Hold, overflow and
 DRC are given once the run reaches the clock tree, global route and detailed
 route.
 
-=======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
-Run      RTL commit   Stage reached   WNS (ps)  TNS (ns)     Hold  Overflow  DRC          Cells    Area (um2)
-=======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
-place-1  pre-d1b6135  detailed place  -730      -3,815 [1]_  n/a   n/a       n/a          127,769  17,399
-place-2  ac62d6e      detailed place  -533      -298         n/a   n/a       n/a          110,883  16,193
-place-3  d70d1fc      detailed place  -326      -137         n/a   n/a       n/a          109,218  16,076
-place-4  0675679      detailed place  -136      -190         n/a   n/a       n/a          107,997  16,082
-place-5  cc0ce97      detailed place  +21       0            n/a   n/a       n/a          104,192  15,420
-route-1  0675679      global route    -48 [2]_  n/a          -118  0         n/a          n/a      n/a
-pass-1   cc0ce97      detail route    +21 [3]_  n/a          -67   57 [4]_   57,473 [5]_  129,700  17,544
-pass-2   7b94ab9      sign-off        -79 [6]_  -5.0         -44   0         2 [7]_       115,290  16,843
-eco-1    7b94ab9      ECO route [8]_  n/a       n/a          n/a   n/a       129,093      n/a      n/a
-pass-3   4317109      sign-off [9]_   -112      -3.1         -20   0         181 [10]_    111,778  16,641
-eco-2    4317109      sign-off [11]_  +58       0            -7    n/a       0            113,895  16,856
-eco-2 f  4317109      sign-off [12]_  +51       0            -4    n/a       2 [13]_      n/a      n/a
-eco-3 f  4317109      ECO route [14]_ n/a       n/a          n/a   n/a       6,051        n/a      n/a
-eco-3 k  4317109      sign-off [15]_  -117      -1.3         -11   n/a       100 [16]_    n/a      16,986
-eco-4 c  4317109      ECO route [17]_ +20 [18]_ 0            +5    n/a       0            n/a      n/a
-eco-4 f  4317109      ECO route [19]_ +45 [18]_ 0            +8    n/a       0            n/a      n/a
-eco-5 f  4317109      sign-off [20]_  +25       0            +5    n/a       0            115,357  16,988
-eco-5 k  4317109      sign-off [21]_  +1        0            +8    n/a       0            n/a      17,002
-=======  ===========  ==============  ========  ===========  ====  ========  ===========  =======  ==========
+=======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
+Run      RTL commit   Stage reached    WNS (ps)   TNS (ns)     Hold  Overflow  DRC          Cells    Area (um2)
+=======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
+place-1  pre-d1b6135  detailed place   -730       -3,815 [1]_  n/a   n/a       n/a          127,769  17,399
+place-2  ac62d6e      detailed place   -533       -298         n/a   n/a       n/a          110,883  16,193
+place-3  d70d1fc      detailed place   -326       -137         n/a   n/a       n/a          109,218  16,076
+place-4  0675679      detailed place   -136       -190         n/a   n/a       n/a          107,997  16,082
+place-5  cc0ce97      detailed place   +21        0            n/a   n/a       n/a          104,192  15,420
+route-1  0675679      global route     -48 [2]_   n/a          -118  0         n/a          n/a      n/a
+pass-1   cc0ce97      detail route     +21 [3]_   n/a          -67   57 [4]_   57,473 [5]_  129,700  17,544
+pass-2   7b94ab9      sign-off         -79 [6]_   -5.0         -44   0         2 [7]_       115,290  16,843
+eco-1    7b94ab9      ECO route [8]_   n/a        n/a          n/a   n/a       129,093      n/a      n/a
+pass-3   4317109      sign-off [9]_    -112       -3.1         -20   0         181 [10]_    111,778  16,641
+eco-2    4317109      sign-off [11]_   +58        0            -7    n/a       0            113,895  16,856
+eco-2 f  4317109      sign-off [12]_   +51        0            -4    n/a       2 [13]_      n/a      n/a
+eco-3 f  4317109      ECO route [14]_  n/a        n/a          n/a   n/a       6,051        n/a      n/a
+eco-3 k  4317109      sign-off [15]_   -117       -1.3         -11   n/a       100 [16]_    n/a      16,986
+eco-4 c  4317109      ECO route [17]_  +20 [18]_  0            +5    n/a       0            n/a      n/a
+eco-4 f  4317109      ECO route [19]_  +45 [18]_  0            +8    n/a       0            n/a      n/a
+eco-5 f  4317109      sign-off [20]_   +25        0            +5    n/a       0            115,357  16,988
+eco-5 k  4317109      sign-off [21]_   +1         0            +8    n/a       0            n/a      17,002
+=======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
 
