@@ -86,14 +86,45 @@ flow-kit-move: flow-kit
 	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_5_cleanup_1 ECO_CLEANUP_PASS=1 \
 	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_5_cleanup_2 ECO_CLEANUP_PASS=2'
 
-# The finishing steps run in flow variant kitm and their results are copied
+# Cell pins that the kit update's raised RC still takes over the slew limit
+# get their drivers swapped to a faster Vt of the same footprint
+# (flow/eco_slew.tcl), on the parasitics that scripts/cap_whatif.tcl
+# extracts from the moved database with the raised rules. No wire moves:
+# the swaps are carried onto the routed database by flow/eco_margin_apply.py,
+# or the database is copied unchanged when nothing was swapped. The step
+# works in flow variant kits.
+FLOW_KITS    := $(FLOW_BUILD)/results/asap7/ctx_cache/kits
+KIT_SLEW_DIR := $(FLOW_BUILD)/kit-slew
+ORFS_KITS     = $(subst FLOW_VARIANT=kit,FLOW_VARIANT=kits,$(ORFS_KIT)) $(KIT_FINISH_VT)
+
+.PHONY: flow-kit-slew
+
+flow-kit-slew: flow-kit-move
+	$(FLOW_STAGE) kit-slew $(FLOW_KITS)/5_route.odb \
+	  $(FLOW_STAMPS)/kit-move.sha flow/eco_slew.tcl flow/read_slvt.tcl scripts/cap_whatif.tcl \
+	  flow/eco_margin_apply.py $(KIT_DIR)/dont_use.tcl $(KIT_DIR)/rcx_patterns_kit.rules -- \
+	  'rm -rf $(FLOW_KITS) $(KIT_SLEW_DIR) && mkdir -p $(FLOW_KITS) $(KIT_SLEW_DIR) \
+	   && cp $(FLOW_KITM)/5_route.odb $(FLOW_KITS)/5_5_moved.odb \
+	   && cp $(FLOW_KITM)/5_route.sdc $(FLOW_KITS)/5_5_moved.sdc \
+	   && cp $(FLOW_KITM)/5_route.sdc $(FLOW_KITS)/5_route.sdc \
+	   && { WHATIF_DB=$(FLOW_KITS)/5_5_moved.odb WHATIF_CORNER=SS WHATIF_SPEF=$(KIT_SLEW_DIR)/raised.spef \
+	          FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/cap_whatif.tcl \
+	          > $(KIT_SLEW_DIR)/SS_before.log || test -s $(KIT_SLEW_DIR)/raised.spef; } \
+	   && $(ORFS_KITS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_slew \
+	        SLEW_IN=5_5_moved KIT_DIR=$(CURDIR)/$(KIT_DIR) SLEW_SPEF=$(KIT_SLEW_DIR)/raised.spef \
+	   && if test -s $(FLOW_KITS)/5_6_slew.odb; then \
+	        openroad -python -exit -no_init flow/eco_margin_apply.py $(FLOW_KITS)/5_5_moved.odb \
+	          $(FLOW_KITS)/5_6_slew.odb $(FLOW_KITS)/5_route.odb; \
+	      else cp $(FLOW_KITS)/5_5_moved.odb $(FLOW_KITS)/5_route.odb; fi'
+
+# The finishing steps run in flow variant kits and their results are copied
 # to the kit folder, where sign-off, the comparison and the views read them.
-flow-kit-finish: flow-kit-move
+flow-kit-finish: flow-kit-slew
 	$(FLOW_STAGE) kit-finish $(FLOW_KIT)/6_final.gds \
-	  $(FLOW_STAMPS)/kit-move.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  $(FLOW_STAMPS)/kit-slew.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
 	  'rm -f $(FLOW_KIT)/6_* \
-	   && $(ORFS_KITM) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
-	   && cp $(FLOW_KITM)/6_* $(FLOW_KIT)/'
+	   && $(ORFS_KITS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	   && cp $(FLOW_KITS)/6_* $(FLOW_KIT)/'
 
 eco: flow-kit-finish
 
