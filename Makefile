@@ -88,12 +88,15 @@ SIGNOFF_OUT := build/signoff/ctx_cache
 # Both databases are built, the pre-update one with its closure round and the
 # kit-update one by the ECO of eco/eco.mk. Every check of both runs, and the
 # target fails at the end if any failed. The runs' figures are written to
-# runs/signoff.csv, which is committed with their run record.
+# runs/signoff.csv, which is committed with their run record. The release
+# run gives SIGNOFF_FLAGS=--release, so that an open item fails.
+SIGNOFF_FLAGS :=
+
 signoff: final eco
 	status=0; \
-	signoff run $(CONFIG) --record -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) --record $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run $(KIT_CONFIG) --record -j $(JOBS) || status=1; \
+	signoff run $(KIT_CONFIG) --record $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-kit || status=1; \
 	exit $$status
 
