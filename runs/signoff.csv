@@ -22,12 +22,12 @@ ctx_cache_eco,bench_rows_per_bank_cycle,1
 ctx_cache_eco,cell_area_um2,17001.7
 ctx_cache_eco,core_area_um2,74920.2
 ctx_cache_eco,die_area_um2,77351.9
-ctx_cache_eco,eco_changed_cells_pct,0.167097
+ctx_cache_eco,eco_changed_cells_pct,0.169694
 ctx_cache_eco,excepted_endpoints,0
 ctx_cache_eco,exceptions,2
 ctx_cache_eco,hold_slack_ns,0.007978
 ctx_cache_eco,period_ns,1.25
-ctx_cache_eco,power_mw,126.996
+ctx_cache_eco,power_mw,126.997
 ctx_cache_eco,setup_slack_ns,0.001398
 ctx_cache_eco,synth_cells,91310
 ctx_cache_eco,timed_endpoints,88192
