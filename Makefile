@@ -89,14 +89,16 @@ SIGNOFF_OUT := build/signoff/ctx_cache
 # kit-update one by the ECO of eco/eco.mk. Every check of both runs, and the
 # target fails at the end if any failed. The runs' figures are written to
 # runs/signoff.csv, which is committed with their run record. The release
-# run gives SIGNOFF_FLAGS=--release, so that an open item fails.
-SIGNOFF_FLAGS :=
+# run gives SIGNOFF_FLAGS=--release instead, so that an open item fails and
+# the figures are compared with runs/signoff.csv (a release run may not
+# record them).
+SIGNOFF_FLAGS := --record
 
 signoff: final eco
 	status=0; \
-	signoff run $(CONFIG) --record $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run $(KIT_CONFIG) --record $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
+	signoff run $(KIT_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-kit || status=1; \
 	exit $$status
 
