@@ -170,7 +170,12 @@ following table.
        buffers), and the kit-update database's sign-off with the raised RC
        reads setup +1.4 ps at SS, hold +8.0 ps at FF and 50.2 ps of TT
        clock-pin slew, with one pin 0.8 ps over the slew limit at SS.
-       Open until the kit-update database is signed off.
+       Run eco-6 adds a slew step after the kit round's move step: three
+       Vt swaps of drivers, no wire moved, took that pin from 0.3208 ns
+       to 0.2956 ns, and the kit-update database then passed every check
+       of ``signoff/ctx_cache_eco.toml`` (worst slew 0.3074 ns at FF,
+       setup +1.4 ps at SS, hold +8.0 ps at FF). The margin held, by
+       1.4 ps of setup at SS.
    * - N1
      - Asserting ``core_rst_n`` and ``ctl_rst_n`` together cleared the host
        interface while the shared host fabric still held its transactions.

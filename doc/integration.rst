@@ -237,8 +237,10 @@ The figures below come from ``make views VIEW_DB=fix`` run on the
 signed-off pre-update database of run eco-5 (die 228.096 x 339.120 um) with
 the sign-off parasitics of that database (run record of eco-5, section 6).
 The build took 6 minutes 56 seconds on three threads, and every read-back
-passed. The kit-update database has figures of its own (run record of
-eco-5). Timing that rests on the typical-only SRAM views is an estimate.
+passed. The release run of eco-6 built the same views again from the
+same database and read the same figures. The kit-update database's
+figures are in section 6.6. Timing that rests on the typical-only SRAM
+views is an estimate.
 
 The pins of this database's abstract, counted by edge from its LEF, are
 given in the following table. They are the same as pass-2's, since the
@@ -325,3 +327,56 @@ Combinational cells         9.6
 Total                       126.0
 Leakage, in the total       3.6
 ==========================  ==========
+
+6.6 Figures of the kit-update database
+--------------------------------------
+
+The figures below come from ``make views`` run at the release commit
+``555a07f`` on the signed-off kit-update database with the parasitics of
+its release sign-off, extracted with the kit update's raised M2 to M5
+capacitance (run record of eco-6, section 6). Every read-back passed. The
+outline, the pins and their layers are those of section 6.5, since the ECO
+keeps them (``scripts/eco_compare.py``: 3,742 pins and 18 macros
+unchanged). The netlist has 115,520 instances, 145 more than the
+pre-update one. Timing that rests on the typical-only SRAM views is an
+estimate.
+
+The clock insertion that each model carries is given in the following
+table. Own script ``scripts/clock_tree.tcl`` on the same database and
+parasitics read 280.6 to 341.0 ps on ``core_clk`` and 248.1 to 316.9 ps on
+``ctl_clk`` at SS with the driving cell in place.
+
+==========  ==============  ==============
+Corner      ``core_clk``    ``ctl_clk``
+            model (ps)      model (ps)
+==========  ==============  ==============
+SS          242.0 to 314.3  224.5 to 296.0
+TT          205.7 to 269.2  179.3 to 245.2
+FF          188.2 to 247.8  155.3 to 218.5
+==========  ==============  ==============
+
+The clock-to-output of some outputs, and the setup and hold times of some
+inputs as setup / hold, are given in the following table, read back as in
+section 6.5.
+
+==========================  ========  ================  ================  ================
+Port                        Clock     SS (ps)           TT (ps)           FF (ps)
+==========================  ========  ================  ================  ================
+``tx_acq_rsp_valid``        core      691.5             537.0             450.9
+``m_axi_wdata[0]``          core      650.4             483.9             394.3
+worst of 3,608 outputs                943.0             697.8             584.0
+``tx_acq_req_valid``        core      207.1 / 110.3     88.9 / 132.3      25.0 / 146.7
+``tx_wr_data[0]``           core      -16.7 / 107.5     -65.7 / 122.4     -92.8 / 134.8
+``s_axil_awvalid``          control   5.0 / 147.0       -41.8 / 145.1     -67.5 / 148.1
+==========================  ========  ================  ================  ================
+
+The raised wire capacitance adds about 10 ps of model insertion and up to
+40 ps of clock-to-output at SS against the pre-update views. An input must
+stay valid up to about 150 ps after the clock edge at the block's pin, as
+in section 6.5, and the chip tree's insertion above (at least 155.3 ps at
+FF) covers it.
+
+The release sign-off of this database computed 127.0 mW at SS with the
+bench's workload activity, and a static IR drop of 1.968% on ``VDD``
+(12.4 mV) and 1.961% on ``VSS``, inside the 2% limit. Both rest on the
+macros' typical views and on ``power.macro_mw``, so they are estimates.

@@ -32,6 +32,7 @@ eco-4 c  4317109      ECO route [17]_  +20 [18]_  0            +5    n/a       0
 eco-4 f  4317109      ECO route [19]_  +45 [18]_  0            +8    n/a       0            n/a      n/a
 eco-5 f  4317109      sign-off [20]_   +25        0            +5    n/a       0            115,357  16,988
 eco-5 k  4317109      sign-off [21]_   +1         0            +8    n/a       0            n/a      17,002
+eco-6 k  4317109      sign-off [22]_   +1         0            +8    n/a       0            115,502  17,002
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -80,6 +81,10 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [21] Kit round on eco-5 f, its cleanup and the move step (commit
    ``bf6d9d9``); sign-off of ``signoff/ctx_cache_eco.toml`` fails on one
    slew pin (0.3208 ns against 0.32 ns at SS).
+.. [22] Slew step on eco-5 k (commit ``f170194``, three Vt swaps, no wire
+   moved): SIGNOFF PASS for ``signoff/ctx_cache_eco.toml``, also in the
+   release run of ``make signoff`` at ``555a07f``. Hold is the worst of SS,
+   TT and FF; cells are those of the own cell-mix check.
 
 2 Records
 =========
@@ -91,4 +96,5 @@ also holds the fix round (row eco-2 f) and the kit round's first tries, and
 ``eco-3.rst`` (second fix round, kit round and views), ``eco-4.rst``
 (causes of the kit round's misses and the clean-checkout build), and
 ``eco-5.rst`` (the pre-update database signed off, the kit round, its move
-step and its sign-off).
+step and its sign-off), and ``eco-6.rst`` (the slew step, the kit-update
+database signed off, and the release run).

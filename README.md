@@ -20,11 +20,22 @@ between the banks of each row are kept free of logic.*
 
 ## Status
 
-The pre-update database is **signed off**: `signoff run
-signoff/ctx_cache.toml` gives SIGNOFF PASS on the clean-checkout build of
-runs eco-4 and eco-5 (27 groups pass, `signoff/pending` holds no row for
-it), and every own script passes on it (run eco-5, `runs/eco-5.rst`). The
-kit-update database is **not signed off**: `signoff run signoff/ctx_cache_eco.toml` passes 27 groups and fails the electrical group on one pin, whose slew at SS is 0.3208 ns against 0.32 ns (run eco-5); the ECO changed 0.16% of the instances (`scripts/eco_compare.py`), none banned, with outline, pins, macros and logic unchanged. Release 1.0 has not been made.
+**Release 1.0** is commit `555a07f`. Both databases are **signed off**:
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
+commit gave SIGNOFF PASS for `signoff/ctx_cache.toml` (the pre-update
+database) and for `signoff/ctx_cache_eco.toml` (the kit-update database),
+each with the release bars, the locked limits compared and the figures
+compared with `runs/signoff.csv`, and every own script passed on both
+(run eco-6, `runs/eco-6.rst`). `signoff/pending` is empty. `make views`
+built the hand-off views of both databases (`doc/integration.rst`). The
+kit update changed 187 of the 115,357 instances, 0.16%
+(`scripts/eco_compare.py`; sign-off's own count 0.1697%), none banned, with outline, pins, macros and logic unchanged.
+
+The release run found every flow stage up to date in the build folder of
+the clean-checkout build of runs eco-4 to eco-6, by the content of each
+stage's inputs, and ran the two sign-offs and the own scripts; it did not
+rebuild the databases from an empty build folder in one run (about ten
+hours of flow on this machine).
 
 RTL freeze was declared at commit `7b94ab9`. Since then the RTL changed
 once, at commit `4317109`, for two reasons from run pass-2's sign-off: the
@@ -42,7 +53,9 @@ with its own sign-off parasitics), and the same Vt-swap step on the fix
 round's routed database (flow variant `fixvt`), whose finished results are
 the pre-update final database in `build/flow/results/asap7/ctx_cache/fix`.
 The kit-update database is the same round again on the pre-update one
-(`make eco`, flow variant `kit`). Each detailed routing runs in an openroad
+(`make eco`, flow variant `kit`), then a move step for markers at new
+cells (flow variant `kitm`) and a slew step of Vt swaps (flow variant
+`kits`, `flow/eco_slew.tcl`). Each detailed routing runs in an openroad
 session of its own. The rounds give the nets that their repairs split or
 make a lumped capacitance merged into sign-off's SPEF before the hold
 repair, keep delay cells off port nets, leave clock nets alone, and clear
@@ -56,19 +69,24 @@ that database met everything but setup at SS, -30.4 ps on 7 endpoints
 behind a hold delay cell at input `tx_wr_handle[8]`; the Vt step's 11 swaps
 (commit `97b924f`) closed it without moving a wire, and the database then
 passed sign-off with +25.1 ps of setup at SS and +4.9 ps of hold at FF
-(run eco-5).
+(run eco-5). The kit-update database missed one slew pin at SS by
+0.8 ps in run eco-5; the slew step's three Vt swaps (commit `f170194`)
+took it to 0.2956 ns without moving a wire, and the database then passed
+sign-off (run eco-6).
 
 The targets of the requirements are compared below with the figures of
-both databases of the clean-checkout build (run eco-5): the pre-update
-database from the build at commit `97b924f`, signed off with
-`runs/signoff.csv` at `85c3f4c`, and the kit-update database from the
-kit round at `85c3f4c` and its move step at `bf6d9d9`, with
-`runs/signoff.csv` of that sign-off. Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
+both databases of the clean-checkout build: the pre-update database from
+the build at commit `97b924f`, signed off with `runs/signoff.csv` at
+`85c3f4c` (run eco-5), and the kit-update database from the kit round at
+`85c3f4c`, its move step at `bf6d9d9` and its slew step at `f170194`,
+signed off with `runs/signoff.csv` at `f170194` (run eco-6). The release
+run at `555a07f` read both databases' figures within sign-off's 2% of
+that record (run eco-6). Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
 otherwise. Both are of the RTL of commit `4317109`. Timing that involves
 the SRAM macros rests on their typical-only Liberty views and is an
 estimate.
 
-| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-5) |
+| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) |
 |---|---|---|---|
 | Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) |
 | Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF |
@@ -76,12 +94,12 @@ estimate.
 | Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) |
 | Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps |
-| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | **1 pin over at SS**: `_092100_/C1` 0.3208 ns on an untouched 182 um net; capacitance met |
-| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,183 of 115,502 cells) |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step |
+| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) |
 | Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS |
 | Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass |
 | Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply |
-| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 184 of 115,357 instances changed (0.16%; sign-off's figure 0.1671%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) |
+| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) |
 | Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW |
 | Hitting acquires per cycle | at least 0.99 | 1.00 (bench `+test=workload`, commit `4317109`) | same RTL |
 | Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL |
@@ -106,11 +124,17 @@ The reference model's 30 tests pass.
 
 ## Open items
 
-- The kit-update database misses the slew limit at SS on one pin,
-  `_092100_/C1`, 0.3208 ns against 0.32 ns, at the far end of the 182 um
-  net `net40675` from `place40678` (`BUFx5`, RVT), which the kit round did
-  not touch and its design repair (10% slew margin) did not pick
-  (`signoff/pending`, run eco-5). Its setup at SS is met by 1.4 ps only.
+- Every target of the requirements is met on both databases. The items
+  below are weaknesses and limits of what was run.
+- The kit-update database's setup at SS is met by 1.4 ps only, and three
+  of its pins stay between 0.304 and 0.308 ns of slew against 0.32 ns
+  (the slew step's target is 5% under the limit; their drivers are
+  already the widest buffers, run eco-6).
+- The kit round's design repair left a pin 0.8 ps over the slew limit in
+  run eco-5: it reported 8 slew violations at its 10% margin and changed
+  no cell for them, reading wire-load models for the nets it changes
+  (EST-0027). The slew step now mends such pins after the round; why the
+  repair did not was not traced further.
 - `cleanup_nets` in `flow/eco_markers.tcl` reads a marker's sources as a
   Tcl list, which drops the backslashes of escaped names, so the cleanup
   passes never reroute a marker's net whose name has brackets (such as
@@ -126,9 +150,9 @@ The reference model's 30 tests pass.
   eight threads of a 47 GB machine.
 - Both databases were built in one build folder from a clean checkout,
   advanced across commits with each stage redone when its inputs' content
-  changed; a single `make signoff` from a clean checkout has not yet run
-  at one commit.
-- Release 1.0 has not been made.
+  changed. The release run of `make signoff` at `555a07f` found every
+  stage up to date and ran the sign-offs and own scripts only; a rebuild
+  from an empty build folder in one run has not been made.
 - Incremental ECO routing of about 10,000 nets stopped on DRT-1231 on pins
   of untouched nets, which keep their wires but have no guides, once the
   router ripped them up in its repair iterations; adding each stopping
@@ -175,8 +199,8 @@ Other targets are listed below.
 |---|---|
 | `make place` | the flow through detailed placement, with its checks |
 | `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the fix round (flow variant `fix`), the same Vt-swap step on it (flow variant `fixvt`), and the finishing steps and GDS of the pre-update final database (copied to `fix`) |
-| `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), the routed ECO round as flow variant `kit`, the move step for markers at new cells (`flow/eco_move.tcl`, flow variant `kitm`), and the finishing steps (copied to `kit`) |
-| `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py` |
+| `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), the routed ECO round as flow variant `kit`, the move step for markers at new cells (`flow/eco_move.tcl`, flow variant `kitm`), the slew step of Vt swaps (`flow/eco_slew.tcl`, flow variant `kits`), and the finishing steps (copied to `kit`) |
+| `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py`; `make signoff SIGNOFF_FLAGS=--release` is the release run, which compares the figures with `runs/signoff.csv` instead of recording them |
 | `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
 | `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=fix` or `kit` for one) |
 | `make model` | the two Murphi models, outside CI |
@@ -229,4 +253,6 @@ clean-checkout build at `e98a4ec` (closure round and margin step) and
 `ea3961c` (fix round). Run eco-5 continued that build: the pre-update
 sign-off at `762863c`, the Vt step and finishing steps at `97b924f`, the
 signed-off sign-off at `85c3f4c`, the kit round at `85c3f4c`, the move step
-and the kit-update sign-off at `bf6d9d9`.
+and the kit-update sign-off at `bf6d9d9`. Run eco-6 continued it: the slew
+step, finishing steps and kit-update sign-off at `f170194`, the release
+run of `make signoff` at `555a07f`, and the views at `555a07f`.
