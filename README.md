@@ -135,6 +135,11 @@ The reference model's 30 tests pass.
   no cell for them, reading wire-load models for the nets it changes
   (EST-0027). The slew step now mends such pins after the round; why the
   repair did not was not traced further.
+- The slew step (`flow/eco_slew.tcl`) stops on a line of
+  `report_check_types` that it cannot parse, and on a report whose text it
+  does not catch (a 0.001 ps limit must list pins). Both guards ran in
+  the step's one run on the database, and neither has been seen to fail
+  on a planted input.
 - `cleanup_nets` in `flow/eco_markers.tcl` reads a marker's sources as a
   Tcl list, which drops the backslashes of escaped names, so the cleanup
   passes never reroute a marker's net whose name has brackets (such as
