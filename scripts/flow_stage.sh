@@ -29,18 +29,31 @@ digest=$( {
   printf '%s\n' "${listing//$PWD/.}"
 } | sha256sum | cut -d' ' -f1)
 
+# Each stage that runs, and each that is found up to date, is logged with
+# the checkout's commit (marked +dirty with uncommitted changes) and its
+# times, so that a build resumed across sessions says which stages ran when
+# and at which commit. The log is outside the digest.
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+[[ -z $(git status --porcelain --untracked-files=no 2>/dev/null) ]] || commit+="+dirty"
+history=$stamps/history.tsv
+[[ -f $history ]] || printf 'stage\tcommit\tstart_utc\tend_utc\tseconds\tresult\n' > "$history"
+
 if [[ -e $output && -f $stamps/$stage.sha && $(<"$stamps/$stage.sha") == "$digest" ]]; then
   echo "flow: $stage is up to date"
+  now=$(date -u +%FT%TZ)
+  printf '%s\t%s\t%s\t%s\t0\tup to date\n' "$stage" "$commit" "$now" "$now" >> "$history"
   exit 0
 fi
 
 rm -f "$stamps/$stage.sha"
 echo "flow: running $stage"
 start=$(date +%s)
-bash -o pipefail -c "$command"
-if [[ ! -e $output ]]; then
-  echo "flow: $stage left no $output" >&2
-  exit 1
-fi
-echo $(( $(date +%s) - start )) > "$stamps/$stage.seconds"
+status=0
+bash -o pipefail -c "$command" || status=$?
+[[ $status -ne 0 || -e $output ]] || { echo "flow: $stage left no $output" >&2; status=1; }
+end=$(date +%s)
+printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$stage" "$commit" "$(date -u -d @"$start" +%FT%TZ)" \
+  "$(date -u -d @"$end" +%FT%TZ)" $(( end - start )) "$([[ $status -eq 0 ]] && echo ran || echo "failed ($status)")" >> "$history"
+[[ $status -eq 0 ]] || exit "$status"
+echo $(( end - start )) > "$stamps/$stage.seconds"
 echo "$digest" > "$stamps/$stage.sha"
