@@ -148,6 +148,7 @@ own-margin: kit-update
 	exit $$status
 
 include eco/eco.mk
+include eco/spare.mk
 include flow/views.mk
 
 clean:
