@@ -16,7 +16,8 @@ export NUM_CORES ?= $(JOBS)
 # CI entry point
 # ----------------------------------------------------------------------------
 
-ci: check-function check-model ci-flow early check-cases check-cases-kit
+ci: check-function check-model check-function-rev2 check-model-rev2 ci-flow early check-cases \
+    check-cases-kit check-cases-spare
 
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
@@ -149,6 +150,7 @@ own-margin: kit-update
 
 include eco/eco.mk
 include eco/spare.mk
+include eco/rev2/rev2.mk
 include flow/views.mk
 
 clean:

@@ -380,3 +380,31 @@ The release sign-off of this database computed 127.0 mW at SS with the
 bench's workload activity, and a static IR drop of 1.968% on ``VDD``
 (12.4 mV) and 1.961% on ``VSS``, inside the 2% limit. Both rest on the
 macros' typical views and on ``power.macro_mw``, so they are estimates.
+
+7 Version 2
+===========
+
+Release 1.1 of the block reads version 2 in its ``ID`` register, and release
+1.0 reads version 1. Software tells them apart as given in the following
+table.
+
+==============  =======  =======  ===================================
+``ID`` value    Version  Release  ``ERROR`` flags
+==============  =======  =======  ===================================
+0x43584301      1        1.0      bits 0 to 2
+0x43584302      2        1.1      bits 0 to 3, with ``host_error``
+==============  =======  =======  ===================================
+
+Version 2 adds ``ERROR.host_error`` (bit 3, write 1 to clear). It is set
+when the host fabric returns an R beat or a B response that answers no
+request of this instance, for example a response steered to the wrong one of
+the two instances or sent twice. The block drops such a response, as version
+1 does, and keeps working, so the flag reports a fault of the fabric. Like
+the other flags it is cleared by ``core_rst_n`` and ``host_rst_n`` and kept
+through ``ctl_rst_n``. The Context staging cache interface specification,
+sections 7.1, 7.2 and 10.2, gives which responses are stray and when the flag
+is set.
+
+Version 2 is a metal-only change of the tape-out database, so its ports,
+pins, clocks, resets and outline are those of version 1. The figures of
+section 6 belong to version 1.

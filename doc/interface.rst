@@ -443,9 +443,19 @@ after its R beat has returned. At most 32 reads are outstanding. The host may
 return R beats in any order. The two rows of one fetch may be requested in
 either order and may be interleaved with other fetches.
 
-Any RRESP other than OKAY is a row error. RLAST is not checked. A read whose
-ID has no outstanding request is a fault of the host, and the block's
-behaviour after it is not specified.
+Any RRESP other than OKAY is a row error. RLAST is not checked.
+
+An R beat is stray when no read of its ID is outstanding, for example a
+second beat for one read or a beat for an ID that the block has not used. The
+block takes a stray beat and drops it, whatever its RRESP. It changes no
+slot, count, row, tracker entry or counter. Release 1.1 (version 2) also sets
+``ERROR.host_error`` (section 10.2), and release 1.0 (version 1) drops the
+beat without a flag. A beat of a read presented before a core reset is not
+stray (section 9.2). A read counts as outstanding from the cycle in which the
+master commits to its address, and the master commits to at most two
+addresses behind the one that it presents on the AR channel. A beat for one
+of these before its AR transfer breaks the AXI4 rules, and its outcome is not
+specified.
 
 A fetch of a connection is never issued while a write-back of the same
 connection is waiting for its B response or is held failed.
@@ -464,6 +474,14 @@ return in any order.
 
 A B response with BRESP OKAY retires its entry. Any other BRESP is a
 write-back error.
+
+A B response is stray when its ID is 8 or more, or when no burst of its ID
+waits for a response. A burst waits from the edge after its last W transfer
+until its B response, so a response that completes at the edge of the last W
+transfer or earlier is stray too. The block takes a stray response and drops
+it, whatever its BRESP. It retires no entry, marks none failed and sets no
+``writeback_error``. Release 1.1 (version 2) sets ``ERROR.host_error``, and
+release 1.0 (version 1) drops the response without a flag.
 
 7.3 Failed write-backs
 ----------------------
@@ -693,8 +711,9 @@ addresses. Bits not named read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43584301
-     - Block identifier (ASCII ``CXC``) and version 1.
+     - 0x43584302
+     - Block identifier (ASCII ``CXC``) and version 2, which is release 1.1.
+       Release 1.0 reads 0x43584301 (version 1).
    * - 0x004
      - ``CONFIG``
      - RW
@@ -726,7 +745,8 @@ addresses. Bits not named read 0 and ignore writes.
      - ``ERROR``
      - RW1C
      - 0
-     - [0] ``fill_error``, [1] ``writeback_error``, [2] ``release_error``
+     - [0] ``fill_error``, [1] ``writeback_error``, [2] ``release_error``,
+       [3] ``host_error`` (version 2, reads 0 in version 1)
    * - 0x024
      - ``WB_FAILED``
      - RO
@@ -798,12 +818,23 @@ The flags in ``ERROR`` are set by the following events.
 
 * ``fill_error`` is set when a fetch fails, the event that
   ``STAT_FILL_ERROR`` counts.
-* ``writeback_error`` is set by a B response other than OKAY.
+* ``writeback_error`` is set by a B response other than OKAY that is not
+  stray.
 * ``release_error`` is set by a release of a slot with a count of zero.
+* ``host_error`` is set by a stray R beat or B response (sections 7.1 and
+  7.2). Version 1 has no such flag.
 
 A fetch cancelled by a write-back error (section 4.4) therefore sets both
 ``writeback_error`` and ``fill_error``. Events that occur while a core or host
 reset is asserted are neither flagged nor counted.
+
+``host_error`` is set at the second ``core_clk`` edge after the edge at which
+the stray transfer completes. A stray transfer that completes at an edge at
+which ``core_rst_n`` or ``host_rst_n`` is sampled low is not flagged, and one
+that completes at the edge at which the reset ends is. A write of 1 to a bit
+of ``ERROR`` clears it at the ``core_clk`` edge before the one at which
+``s_axil_bvalid`` rises for that write. A flag whose event sets it at that
+same edge stays set.
 
 The resets that clear each group of registers are given in the following
 table.

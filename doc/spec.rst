@@ -21,6 +21,14 @@ no partition is hardened and flat timing across a hierarchy does not apply.
 What the ports and registers show is specified in the Context staging cache
 interface specification. This document covers the structure behind them.
 
+Release 1.0 of the block reads version 1 in its ``ID`` register. Release 1.1
+reads version 2 and adds one error flag, ``host_error``, for host responses
+that answer no request of the block (section 6.1). It is delivered as a
+metal-only ECO on spare cells of the tape-out database. Its RTL, testbench
+and reference model are one patch set, ``eco/rev2/rev2.patch``, which
+``make rev2`` applies to copies of the release 1.0 files, so those files and
+their checks stay as they are.
+
 2 Sizes
 =======
 
@@ -397,6 +405,58 @@ core reset alone. It completes what it has presented, discards responses whose
 slots are gone and reuses no ID until its response has returned. It is cleared
 only by ``host_rst_n``.
 
+6.1 Stray responses
+-------------------
+
+A host response that answers no request of the block is stray. Both
+releases drop it, and release 1.1 also sets ``ERROR.host_error``. The unit
+that owns the response's ID detects it in the cycle after the transfer, from
+the registered beat (``r_valid`` or ``b_valid``), as given in the following
+table.
+
+=========================  ===================  ==============================================
+Response                   Unit                 Stray when
+=========================  ===================  ==============================================
+R beat                     ``fetch_tracker``    its entry is neither ISSUED nor DRAIN
+B response, ID 0 to 7      ``writeback_unit``   its entry is not WAIT_B
+B response, ID 8 to 31     ``host_axi_master``  always, because no write-back uses these IDs
+=========================  ===================  ==============================================
+
+The filter that keeps B responses with ``m_axi_bid[4:3]`` other than 0 away
+from the write-back table stays as it is. Beside ``b_valid``, the master
+registers such a response as ``b_stray``, and the write-back unit takes it
+into its own event register together with the responses of its table.
+
+Each of the two units registers its detection once (``ev_host_error``), and
+``control_regs`` ORs the two events into bit 3 of ``error_flags`` on
+``core_clk``. The event register adds one cycle, so the flag is set at the
+second ``core_clk`` edge after the edge of the stray transfer. Both event
+registers are held at 0 by the core logic reset, so a response taken while a
+core or host reset is sampled low is not flagged. The clear comes from the
+``ctl_clk`` side. Bit 3 of an ``ERROR`` write travels in ``command_error``
+with the other three bits, and the clear is applied on ``core_clk`` as for
+the other flags, so a new event in the clearing cycle wins.
+
+The revision adds the registers in the following table. They all have
+synchronous resets, so each can be rebuilt from a spare scan flip-flop with
+the reset as logic on its D input.
+
+=====================================  ========  ==============  ===========================================
+Register                               Clock     Reset           Next state
+=====================================  ========  ==============  ===========================================
+``u_fetch_tracker.ev_host_error``      core_clk  ``rst_n``       R beat on an entry neither ISSUED nor DRAIN
+``u_host_axi_master.b_stray``          core_clk  ``host_rst_n``  B transfer with ``m_axi_bid[4:3]`` not 0
+``u_writeback_unit.ev_host_error``     core_clk  ``rst_n``       B on an entry not WAIT_B, or ``b_stray``
+``u_control_regs.error_flags[3]``      core_clk  ``rst_n``       set by either event, cleared by a command
+``u_control_regs.command_error[3]``    ctl_clk   ``ctl_rst_n``   bit 3 of an ``ERROR`` write
+=====================================  ========  ==============  ===========================================
+
+Of the existing registers, only the read data register ``r_data`` of
+``control_regs`` has a new next state, in bits 0 and 1 (the ``ID`` value
+``0x43584302``) and bit 3 (``ERROR[3]``). Every other register keeps its
+name and its next-state function, so that a synthesis of the revision
+differs from the 1.0 netlist only in these cones.
+
 7 Clocks and resets
 ===================
 
@@ -707,15 +767,105 @@ rebuilds the pre-update database. The ECO is a script on that database. Any
 RTL or test change that it needs is a patch in ``eco/`` that ``make`` applies
 to a copy.
 
-12 Sign-off
+12 Spare cells and metal-only changes
+=====================================
+
+12.1 Spare cells
+----------------
+
+The tape-out database carries spare cells, so that a functional fix after
+tape-out can be made in the metal layers alone. The spares are added by a
+routed ECO round on the signed-off kit-update database (flow variant
+``spare``). No existing cell moves or changes master.
+
+Each cluster holds the same mix, chosen for the patches that are usual
+after tape-out: decodes and gating, and-or terms, compares, polarity and
+drive fixes, and a register or two. The gates are RVT cells of the middle
+drive, none of them a master that the kit update bans. The flip-flop is the
+design's scan flop, so that a later use touches only D and QN. The mix of one
+cluster is given in the following table.
+
+=====================  =====  ===========================================
+Master                 Count  Use
+=====================  =====  ===========================================
+``NAND2x1``            2      two-input inverting gate
+``NOR2x1``             2      two-input inverting gate
+``NAND3x1``            1      three-input inverting gate
+``NOR3x1``             1      three-input inverting gate
+``AOI21x1``            2      and-or-invert
+``OAI21x1``            2      or-and-invert
+``AOI22x1``            1      and-or-invert, two pairs
+``OAI22x1``            1      or-and-invert, two pairs
+``XOR2x1``             1      compare, parity, polarity select
+``INVx1``              2      inverter
+``INVx3``              1      strong inverter
+``BUFx2``              1      buffer
+``BUFx4``              1      strong buffer
+``TIEHIx1``            1      constant one for a patch
+``TIELOx1``            1      ties every spare input of the cluster
+``SDFHx1`` (LVT)       0 to 2 register, see below
+=====================  =====  ===========================================
+
+The spare area is about 2% of the standard-cell area. Of the 142 clusters,
+86 lie on a 20 um grid over the logic area, outside the macros, their halo
+and the channels between the banks, so that no logic is more than about
+14 um from a cluster. The other 56 are placed where changes are likeliest:
+14 clusters each at the control registers, the fetch tracker, the
+write-back unit and the host master, at the centres of a k-means split of
+each unit's registers. The spares take 319.1 um2, 1.88% of the 17,001.7 um2
+of standard cells (fill, decap and taps aside).
+
+A spare flip-flop is useful only if it is clocked and on a scan chain, so it
+is placed beside a register of a free, ungated leaf net of the tree: a leaf
+net with fewer than 24 sinks that no clock gate drives. The spare takes
+that register's leaf net and scan enable, and its place in the chain: the
+spare's scan input is the register's old one, and its QN feeds the
+register's scan input. A cluster gets a ``core_clk`` flip-flop only where
+such a register lies within 20 um of its centre, which leaves 60 clusters
+without one (most of the fetch tracker's registers are gated). The four
+``ctl_clk`` spares sit in the four control-register clusters nearest to the
+control clock's registers, on chain 15, so that the chain does not cross
+the die. In all, 86 spare flip-flops are added: 82 on ``core_clk`` and 4 on
+``ctl_clk``.
+
+Spare inputs are tied low through the cluster's ``TIELOx1``, outputs are
+left open, and every spare is dont_touch. Because the spare round
+rerouted leaf clock nets and scan links, a fix round on sign-off's
+parasitics of its result follows, as for the pre-update database.
+
+12.2 Metal-only changes
+-----------------------
+
+A metal-only change reconnects spares and nothing else: no cell is added,
+removed, resized or moved, the fill stays, and only wires and vias on V1
+and above change. The patch is found by synthesising the revised RTL and
+comparing it, register by register, with the spare database's netlist. It
+is then mapped onto the nearest unused spares of each type, and its timing
+is closed by the choice of spares, spare buffers included, since no repair
+runs. Only the changed nets are rerouted, incrementally. A stop of the
+detailed router on a pin without access ends the change, because a full
+routing is not a metal-only change.
+
+13 Sign-off
 ===========
 
-Sign-off uses the installed ``signoff`` command with two configurations.
-``signoff/ctx_cache.toml`` covers the pre-update database and
+Sign-off uses the installed ``signoff`` command with two configurations for
+release 1.0. ``signoff/ctx_cache.toml`` covers the pre-update database and
 ``signoff/ctx_cache_eco.toml`` the ECO database. Both include the locked
 ``signoff/ctx_cache.limits.toml``. The ECO configuration adds its own corners
 with the updated RC rules, a ``[frozen]`` table and its own targets. The modes
 are ``func`` and ``shift``, and the clocks ``core_clk`` and ``ctl_clk``.
+
+Release 1.1 adds two. ``signoff/ctx_cache_spare.toml`` covers the spare
+database, with the ECO configuration's corners and a ``[frozen]`` table
+against the kit-update database that lists the spare flip-flops and their
+chain neighbours as changed registers (``signoff/ctx_cache_spare_frozen.toml``,
+written by ``eco/spare_plan.py``). ``signoff/ctx_cache_meco.toml`` covers
+the metal-only ECO database. It reads the design file
+``eco/rev2/design.json``, whose RTL, testbench and reference model are the
+patched copies under ``build/rev2`` and whose testbench adds the runs
+``stray`` and ``host_error``. Its function checks run in CI beside those of
+release 1.0.
 
 The testbench's workload run (``+test=workload``) prints the figures
 ``hit_acquires_per_cycle``, ``rows_per_bank_cycle``, ``acquire_hit_cycles``

@@ -6,7 +6,8 @@
 # two routed rounds: the spare round places the clusters of eco/spare_plan.py
 # (flow variant sparer), and a fix round on sign-off's parasitics of its
 # result repairs what the rerouted clock and scan nets cost (flow variant
-# sparefix). Its finished results are copied to flow variant spare, where
+# sparefix). The spare flops are then marked dont_touch like the other
+# spares, and the finished results are copied to flow variant spare, where
 # sign-off, the comparison and the metal-only ECO read them. The 1.0 stages
 # and their files are not touched.
 FLOW_SPARER      := $(FLOW_BUILD)/results/asap7/ctx_cache/sparer
@@ -19,16 +20,19 @@ SPAREFIX_EXTRACT := build/signoff/sparefix-parasitics
 SPARE_CONFIG     := signoff/ctx_cache_spare.toml
 SPARE_DB          = $(FLOW_SPARE)/6_final.odb
 
-# The rounds keep the kit update's RC and banned masters. They repair setup
-# only below zero, so that no existing cell is resized and moved for margin
-# (the tape-out database has +1.4 ps at SS with the raised RC), and hold to
-# the fix round's 8 ps.
+# The rounds keep the kit update's RC and banned masters. They repair setup,
+# slew and capacitance only below the limits, so that no existing cell is
+# resized and moved for margin, and hold to the fix round's 8 ps. The
+# tape-out database has +1.4 ps of setup at SS with the raised RC and three
+# pins at 0.304 to 0.308 ns against 0.32 ns; with the rounds' 10% slew
+# margin the first spare round resized wire56749 from HB1xp67 to BUFx2 and
+# moved it by one site.
 ORFS_SPARER   = $(subst FLOW_VARIANT=kit,FLOW_VARIANT=sparer,$(ORFS_KIT)) $(KIT_FINISH_VT)
 ORFS_SPAREFIX = $(subst FLOW_VARIANT=kit,FLOW_VARIANT=sparefix,$(ORFS_KIT)) $(KIT_FINISH_VT)
-SPARE_ROUND   = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
+SPARE_ROUND   = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=0 \
                 KIT_DIR=$(CURDIR)/$(KIT_DIR)
 
-.PHONY: spare flow-spare-plan flow-spare-parasitics flow-spare-round flow-spare-round-finish \
+.PHONY: check-cases-spare spare flow-spare-plan flow-spare-parasitics flow-spare-round flow-spare-round-finish \
         flow-sparefix-parasitics flow-sparefix flow-spare-finish spare-compare signoff-spare \
         own-checks-spare
 
@@ -99,9 +103,46 @@ flow-sparefix: flow-sparefix-parasitics
 
 flow-spare-finish: flow-sparefix
 	$(FLOW_STAGE) spare-finish $(FLOW_SPARE)/6_final.gds \
-	  $(FLOW_STAMPS)/sparefix.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  $(FLOW_STAMPS)/sparefix.sha $(FLOW_LAYOUT) flow/final_pre.tcl eco/spare_mark.py -- \
 	  'rm -rf $(FLOW_SPARE) && mkdir -p $(FLOW_SPARE) \
+	   && openroad -python -exit -no_init eco/spare_mark.py $(FLOW_SPAREFIX)/5_route.odb $(FLOW_SPARER)/spare_flops.txt \
 	   && $(ORFS_SPAREFIX) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	   && cp $(FLOW_SPAREFIX)/6_* $(FLOW_SPARER)/spare_flops.txt $(FLOW_SPARER)/spare_rewired.txt $(FLOW_SPARE)/'
 
 spare: flow-spare-finish
+
+# ----------------------------------------------------------------------------
+# Sign-off and own checks of the spare database
+# ----------------------------------------------------------------------------
+
+# The own clock script and FF hold are read here before the spare database
+# becomes the start of the metal-only ECO.
+own-checks-spare: spare
+	status=0; \
+	$(MAKE) --no-print-directory -k own-scan own-reset own-clock own-cells \
+	  FINAL_DB=$(SPARE_DB) SIGNOFF_OUT=build/signoff/ctx_cache_spare OWN=build/own/spare || status=1; \
+	$(MAKE) --no-print-directory spare-compare || status=1; \
+	exit $$status
+
+spare-compare: spare
+	openroad -python -exit -no_init scripts/eco_compare.py $(KIT_DB) $(SPARE_DB) \
+	  --banned $(KIT_DIR)/banned.txt --out build/eco/spare_changes.rst
+
+signoff-spare: spare
+	status=0; \
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-spare || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Planted cases of the spare hook
+# ----------------------------------------------------------------------------
+
+check-cases-spare: ci-flow kit-update
+	mkdir -p $(CASES)/spare
+	CASE_DB=$(GP_DB) SPARE_PLAN=tests/cases/spare_plan_one.tsv SPARE_EXPECT=3 KIT_DIR=$(KIT_DIR) \
+	  RESULTS_DIR=$(CASES)/spare openroad -exit -no_init tests/cases/spare_edits.tcl
+	! CASE_DB=$(GP_DB) SPARE_PLAN=tests/cases/spare_plan_banned.tsv SPARE_EXPECT=2 KIT_DIR=$(KIT_DIR) \
+	  RESULTS_DIR=$(CASES)/spare openroad -exit -no_init tests/cases/spare_edits.tcl
+	! CASE_DB=$(GP_DB) SPARE_PLAN=tests/cases/spare_plan_scan.tsv SPARE_EXPECT=2 KIT_DIR=$(KIT_DIR) \
+	  RESULTS_DIR=$(CASES)/spare openroad -exit -no_init tests/cases/spare_edits.tcl

@@ -140,10 +140,16 @@ foreach line $::spare_lines {
   error "spare_edits: unparsed plan line: $line"
 }
 
-# The round's repairs leave the spares and their tie nets alone. The flag
-# also bars new connections, so it is set once everything is connected.
+# The round's repairs leave the spare gates and their tie nets alone. The
+# flag also bars new connections, so it is set once everything is
+# connected. The flops stay free in the rounds, because the hold repair
+# stops with RSZ-3009 when the only load that it may buffer on a scan link
+# is dont_touch (u_fetch_tracker.fill_valid to a spare's scan input in the
+# first try); they are marked when the spare database is finished.
 foreach inst $::spare_insts {
-  $inst setDoNotTouch 1
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 dict for {cluster net} $::spare_ties {
   $net setDoNotTouch 1

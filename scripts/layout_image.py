@@ -2,9 +2,11 @@
 # layout_image.py    PNG picture of a placed or routed database
 # ============================================================================
 #
-# Usage: openroad -python -exit scripts/layout_image.py DB PNG [WIDTH]
+# Usage: openroad -python -exit scripts/layout_image.py DB PNG [WIDTH] [PREFIX]
 # Cells are drawn as a density map (darker is denser), macros in blue, their
-# halos in light blue, and signal pins in red.
+# halos in light blue, and signal pins in red. Instances whose names start
+# with PREFIX (the spares) are marked in green, flip-flops among them in
+# orange.
 
 import struct
 import sys
@@ -14,6 +16,7 @@ import odb
 
 database_path, picture_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 400
+marked_prefix = sys.argv[4] if len(sys.argv) > 4 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -69,6 +72,17 @@ for port in block.getBTerms():
         for shape in pin.getBoxes():
             x0, y0, x1, y1 = pixel_box(shape)
             image[y0][x0] = (220, 30, 30)
+
+# Marked instances, at least two pixels wide
+if marked_prefix:
+    for instance in block.getInsts():
+        if not instance.getName().startswith(marked_prefix):
+            continue
+        x0, y0, x1, y1 = pixel_box(instance.getBBox())
+        flop = instance.getMaster().isSequential()
+        for y in range(y0, min(max(y1, y0 + 1), height - 1) + 1):
+            for x in range(x0, min(max(x1, x0 + 1), width - 1) + 1):
+                image[y][x] = (230, 130, 0) if flop else (20, 160, 40)
 
 # PNG file
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
