@@ -151,6 +151,7 @@ own-margin: kit-update
 include eco/eco.mk
 include eco/spare.mk
 include eco/rev2/rev2.mk
+include eco/meco.mk
 include flow/views.mk
 
 clean:
