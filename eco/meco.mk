@@ -58,3 +58,58 @@ check-meco-compare:
 	grep -q '^FAIL  wiring below V1 unchanged: 1 shapes changed, first on M1 of net meco_planted_patch' \
 	  $(MECO_CASES)/compare_patch.log
 	rm -f $(MECO_CASES)/compare_*.odb
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO on the spare database (flow variant meco)
+# ----------------------------------------------------------------------------
+
+# The registers whose next state the revision changes are found by proof
+# against the spare database (eco/meco_diff.py). The patch is the revision's
+# cone for each added register and, for each changed one, its old D net
+# XOR the difference of the two next states over the inputs it provably
+# depends on (eco/meco_patch.py), mapped to the spare gate types. The
+# patch gates go onto the nearest free spares (eco/meco_map.py), and only
+# the nets that this touches are routed again (eco/meco_route.tcl): no
+# cell is added, moved or resized, and no repair runs.
+FLOW_MECO   := $(FLOW_BUILD)/results/asap7/ctx_cache/meco
+MECO_DIR    := $(FLOW_BUILD)/meco
+MECO_CONFIG := signoff/ctx_cache_meco.toml
+MECO_DB      = $(FLOW_MECO)/6_final.odb
+ORFS_MECO    = $(subst FLOW_VARIANT=kit,FLOW_VARIANT=meco,$(ORFS_KIT)) $(KIT_FINISH_VT)
+
+.PHONY: meco flow-meco-diff flow-meco-patch flow-meco-map flow-meco-route flow-meco-finish
+
+flow-meco-diff: spare flow-rev2-synth
+	$(FLOW_STAGE) meco-diff $(MECO_DIR)/diff.tsv \
+	  $(FLOW_STAMPS)/spare-finish.sha $(FLOW_STAMPS)/rev2-synth.sha eco/meco_diff.py scripts/gate_netlist.py -- \
+	  'rm -rf $(MECO_DIR) && mkdir -p $(MECO_DIR) \
+	   && python3 eco/meco_diff.py $(REV2_SYNTH) $(SPARE_DB) --work $(MECO_DIR)/diff \
+	        --out $(MECO_DIR)/diff.rst --list $(MECO_DIR)/diff.tsv'
+
+flow-meco-patch: flow-meco-diff
+	$(FLOW_STAGE) meco-patch $(MECO_DIR)/patch/patch_gates.v \
+	  $(FLOW_STAMPS)/meco-diff.sha eco/meco_patch.py eco/meco_diff.py scripts/gate_netlist.py -- \
+	  'rm -rf $(MECO_DIR)/patch \
+	   && python3 eco/meco_patch.py $(REV2_SYNTH) $(MECO_DIR)/diff/database/6_final.v $(MECO_DIR)/diff.tsv \
+	        --work $(MECO_DIR)/patch'
+
+flow-meco-map: flow-meco-patch
+	$(FLOW_STAGE) meco-map $(FLOW_MECO)/5_0_mapped.odb \
+	  $(FLOW_STAMPS)/meco-patch.sha eco/meco_map.py -- \
+	  'rm -rf $(FLOW_MECO) && mkdir -p $(FLOW_MECO) \
+	   && openroad -python -exit -no_init eco/meco_map.py $(SPARE_DB) $(MECO_DIR)/patch/patch_gates.v \
+	        $(MECO_DIR)/patch/registers.tsv $(FLOW_MECO)/5_0_mapped.odb --table $(MECO_DIR)/map.tsv \
+	   && cp $(FLOW_SPARE)/6_final.sdc $(FLOW_MECO)/5_0_mapped.sdc'
+
+flow-meco-route: flow-meco-map
+	$(FLOW_STAGE) meco-route $(FLOW_MECO)/5_route.odb \
+	  $(FLOW_STAMPS)/meco-map.sha eco/meco_route.tcl flow/drt_guard.tcl -- \
+	  '$(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/eco/meco_route.tcl RUN_LOG_NAME_STEM=5_4_meco \
+	     MECO_TABLE=$(MECO_DIR)/map.tsv'
+
+flow-meco-finish: flow-meco-route
+	$(FLOW_STAGE) meco-finish $(FLOW_MECO)/6_final.gds \
+	  $(FLOW_STAMPS)/meco-route.sha $(FLOW_LAYOUT) flow/final_pre.tcl -- \
+	  '$(ORFS_MECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
+
+meco: flow-meco-finish

@@ -339,8 +339,15 @@ def export_json(netlist, liberty, work, tag):
     return design["modules"][tops[0]]
 
 
+# Spare flops that a metal-only ECO made into registers of the revision
+# carry the spare's instance name, so they are compared under the
+# register's name (--rename).
+RENAMED = {}
+
+
 def register_name(instance):
-    return YOSYS_SUFFIX.sub("", instance.replace("\\", ""))
+    name = YOSYS_SUFFIX.sub("", instance.replace("\\", ""))
+    return RENAMED.get(name, name)
 
 
 def port_bit_name(name, bits, index):
@@ -740,10 +747,19 @@ def main():
     parser.add_argument("--out", type=Path, help="table of the differences")
     parser.add_argument("--list", type=Path, help="one line per difference: kind and name")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--rename", type=Path,
+                        help="table of eco/meco_map.py: spare flops taken as registers of the revision")
     parser.add_argument("--platform", type=Path, default=KIT)
     args = parser.parse_args()
     started = time.time()
     args.work.mkdir(parents=True, exist_ok=True)
+    if args.rename:
+        for line in args.rename.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "register":
+                RENAMED[fields[2]] = fields[1]
+        if not RENAMED:
+            raise Failure(f"{args.rename} names no register")
 
     # Netlists and cell kinds
     (args.work / "database").mkdir(exist_ok=True)

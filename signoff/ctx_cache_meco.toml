@@ -14,10 +14,13 @@ related_clocks = [["core_clk", "ctl_clk"]]
 # make rev2 writes under build/rev2. Its database is the metal-only ECO
 # (flow variant meco) on the tape-out database, and its netlist the synthesis
 # of the revised RTL. The function checks read none of these three files.
+[vars]
+database = "meco"
+
 [files]
 synth = "build/flow/results/asap7/ctx_cache/rev2/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ctx_cache/meco/6_final.odb"
-gds   = "build/flow/results/asap7/ctx_cache/meco/6_final.gds"
+odb   = "build/flow/results/asap7/ctx_cache/$database/6_final.odb"
+gds   = "build/flow/results/asap7/ctx_cache/$database/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Corners: M2 to M5 capacitance raised by the kit update

@@ -1,0 +1,331 @@
+# ============================================================================
+# meco_map.py    Patch gates onto the nearest free spare cells
+# ============================================================================
+
+import argparse
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+
+import gate_netlist
+from gate_netlist import Failure
+
+SPARE_OF = {
+    "$_NOT_":  ("INVx1_ASAP7_75t_R",   {"A": "A"}),
+    "$_BUF_":  ("BUFx2_ASAP7_75t_R",   {"A": "A"}),
+    "$_NAND_": ("NAND2x1_ASAP7_75t_R", {"A": "A", "B": "B"}),
+    "$_NOR_":  ("NOR2x1_ASAP7_75t_R",  {"A": "A", "B": "B"}),
+    "$_XOR_":  ("XOR2x1_ASAP7_75t_R",  {"A": "A", "B": "B"}),
+    "$_AOI3_": ("AOI21x1_ASAP7_75t_R", {"A": "A1", "B": "A2", "C": "B"}),
+    "$_OAI3_": ("OAI21x1_ASAP7_75t_R", {"A": "A1", "B": "A2", "C": "B"}),
+    "$_AOI4_": ("AOI22x1_ASAP7_75t_R", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
+    "$_OAI4_": ("OAI22x1_ASAP7_75t_R", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
+}
+SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
+RELAXATION = 30
+
+
+def register_name(instance):
+    return instance.replace("\\", "").split("$")[0]
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def mean(points):
+    points = list(points)
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+
+class Database:
+    def __init__(self, path):
+        self.db = odb.dbDatabase.create()
+        if odb.read_db(self.db, str(path)) is None:
+            raise Failure(f"cannot read {path}")
+        self.block = self.db.getChip().getBlock()
+        self.registers = {}
+        self.spares = defaultdict(list)
+        for inst in self.block.getInsts():
+            master = inst.getMaster().getName()
+            if inst.getName().startswith("spare_"):
+                if self.unused(inst):
+                    self.spares[master].append(inst)
+            elif master.startswith("SDF"):
+                self.registers[register_name(inst.getName())] = inst
+
+    @staticmethod
+    def unused(inst):
+        """A spare is free while every input is on a tie net and, for a
+        gate, its output is open."""
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            name = iterm.getMTerm().getName()
+            if inst.getMaster().isSequential():
+                if name == "D" and (net is None or not net.getName().endswith("_tie")):
+                    return False
+            elif iterm.isOutputSignal():
+                if net is not None and not inst.getMaster().getName().startswith(("TIELO", "TIEHI")):
+                    return False
+            elif net is None or not net.getName().endswith("_tie"):
+                return False
+        return True
+
+    def net_of_port(self, name):
+        bterm = self.block.findBTerm(name)
+        if bterm is None:
+            raise Failure(f"no port {name}")
+        net = bterm.getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
+            buffer = loads[0].getInst()
+            return [iterm for iterm in buffer.getITerms() if iterm.isOutputSignal()][0].getNet(), buffer
+        return net, None
+
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database", type=Path, help="spare database")
+    parser.add_argument("patch", type=Path, help="patch gates of eco/meco_patch.py")
+    parser.add_argument("registers", type=Path, help="registers.tsv of eco/meco_patch.py")
+    parser.add_argument("output", type=Path, help="database with the spares reconnected")
+    parser.add_argument("--table", type=Path, required=True, help="spares used and their connections")
+    args = parser.parse_args()
+
+    base = Database(args.database)
+    block = base.block
+    patch = gate_netlist.read(args.patch)
+    registers = [line.split("\t") for line in args.registers.read_text().splitlines() if line]
+
+    # Patch nets: where each is driven, and which gate pins read it
+    drivers = {}
+    readers = defaultdict(list)
+    gates = []
+    for cell in patch.cells:
+        kind = cell.master if cell.master.startswith("$") else "$" + cell.master
+        if kind not in SPARE_OF:
+            raise Failure(f"patch cell {cell.name} is a {cell.master}, which no spare builds")
+        gates.append((cell, kind))
+        for pin, net in cell.pins.items():
+            if pin == "Y":
+                drivers[net] = cell.name
+            else:
+                readers[net].append((cell.name, pin))
+    aliases = {left: right for left, right in patch.assigns}
+
+    def resolve(net):
+        while net in aliases:
+            net = aliases[net]
+        return net
+
+    # Registers: the added ones take the nearest free spare flop of their
+    # clock, near the registers that their next state reads
+    fixed = {}            # patch net -> database net
+    anchors = {}          # patch net -> location
+    rewires = []          # (iterm, patch net)
+    flops_used = {}
+    inputs = [name for name, (direction, _, _) in patch.ports.items() if direction == "input"]
+
+    def input_net(name):
+        kind, _, rest = name.partition(":")
+        if kind == "reg":
+            if rest in base.registers:
+                inst = base.registers[rest]
+                return inst.findITerm("QN").getNet(), centre(inst)
+            if rest in flops_used:
+                inst = flops_used[rest]
+                return inst.findITerm("QN").getNet(), centre(inst)
+            raise Failure(f"no register {rest} in the database")
+        if kind == "port":
+            net, buffer = base.net_of_port(rest)
+            where = centre(buffer) if buffer else (0.0, 0.0)
+            return net, where
+        if kind == "old":
+            inst = base.registers[rest]
+            return inst.findITerm("D").getNet(), centre(inst)
+        if kind == "pin":
+            instance, pin = rest.rsplit("/", 1)
+            inst = block.findInst(instance)
+            if inst is None:
+                raise Failure(f"no instance {instance}")
+            return inst.findITerm(pin).getNet(), centre(inst)
+        raise Failure(f"patch input {name} is of an unknown kind")
+
+    def cone_inputs(net, seen=None):
+        seen = set() if seen is None else seen
+        net = resolve(net)
+        if net in seen:
+            return set()
+        seen.add(net)
+        if net in inputs:
+            return {net}
+        found = set()
+        cell = next(c for c, _ in gates if c.name == drivers[net])
+        for pin, source in cell.pins.items():
+            if pin != "Y":
+                found |= cone_inputs(source, seen)
+        return found
+
+    for kind, name, clock in registers:
+        if kind != "added":
+            continue
+        leaves = [leaf for leaf in cone_inputs(f"new:{name}")
+                  if not leaf.startswith("reg:") or leaf[4:] in base.registers]
+        target = mean(input_net(leaf)[1] for leaf in leaves)
+        domain = "ctl" if clock == "ctl_clk" else "core"
+        candidates = [inst for inst in base.spares[SPARE_FLOP]
+                      if inst.getName().endswith(f"dff_{domain}") and inst not in flops_used.values()]
+        if not candidates:
+            raise Failure(f"no free {domain} spare flop for {name}")
+        flop = min(candidates, key=lambda inst: distance(centre(inst), target))
+        flops_used[name] = flop
+        rewires.append((flop.findITerm("D"), f"new:{name}"))
+
+    for kind, name, clock in registers:
+        if kind == "changed":
+            rewires.append((base.registers[name].findITerm("D"), f"new:{name}"))
+
+    for name in inputs:
+        fixed[name], anchors[name] = input_net(name)
+    sinks = defaultdict(list)
+    for iterm, net in rewires:
+        sinks[resolve(net)].append(centre(iterm.getInst()))
+
+    # Gate places: each gate is pulled to the mean of what it connects to,
+    # anchors fixed, until the places settle
+    place = {}
+    for cell, _ in gates:
+        nets = [resolve(n) for n in cell.pins.values()]
+        points = [anchors[n] for n in nets if n in anchors] + [p for n in nets for p in sinks.get(n, [])]
+        place[cell.name] = mean(points) if points else mean(anchors.values())
+    for _ in range(RELAXATION):
+        for cell, _ in gates:
+            points = []
+            for pin, net in cell.pins.items():
+                net = resolve(net)
+                if net in anchors:
+                    points.append(anchors[net])
+                points += sinks.get(net, [])
+                if pin != "Y" and net in drivers:
+                    points.append(place[drivers[net]])
+                if pin == "Y":
+                    points += [place[reader] for reader, _ in readers[net]]
+            place[cell.name] = mean(points)
+
+    # Nearest free spare of each gate's type, gates with the most fixed
+    # connections first
+    def fixed_count(cell):
+        return sum(resolve(n) in anchors or resolve(n) in sinks for n in cell.pins.values())
+
+    assigned = {}
+    for cell, kind in sorted(gates, key=lambda g: (-fixed_count(g[0]), g[0].name)):
+        master, _ = SPARE_OF[kind]
+        free = [inst for inst in base.spares[master] if inst not in assigned.values()]
+        if not free:
+            raise Failure(f"no free {master} left for {cell.name}")
+        assigned[cell.name] = min(free, key=lambda inst: distance(centre(inst), place[cell.name]))
+
+    # ------------------------------------------------------------------------
+    # Reconnection
+    # ------------------------------------------------------------------------
+
+    nets = dict(fixed)
+    made = 0
+
+    def database_net(patch_net):
+        nonlocal made
+        patch_net = resolve(patch_net)
+        if patch_net in ("1'b0", "1'b1"):
+            raise Failure("the patch holds a constant, which it should not after mapping")
+        if patch_net not in nets:
+            name = "meco_" + patch_net.replace(":", "_").replace("[", "_").replace("]", "").replace(".", "_")
+            if block.findNet(name) is not None:
+                raise Failure(f"net {name} exists already")
+            nets[patch_net] = odb.dbNet_create(block, name)
+            made += 1
+        return nets[patch_net]
+
+    touched = set()
+    rows = []
+    for cell, kind in gates:
+        inst = assigned[cell.name]
+        _, pins = SPARE_OF[kind]
+        inst.setDoNotTouch(False)
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                touched.add(iterm.getNet().getName())
+                iterm.getNet().setDoNotTouch(False)
+                iterm.disconnect()
+        for pin, net in cell.pins.items():
+            spare_pin = "Y" if pin == "Y" else pins[pin]
+            target = database_net(net)
+            inst.findITerm(spare_pin).connect(target)
+            touched.add(target.getName())
+            rows.append((inst.getName(), inst.getMaster().getName(), spare_pin, target.getName()))
+        inst.setDoNotTouch(True)
+
+    for iterm, net in rewires:
+        inst = iterm.getInst()
+        old = iterm.getNet()
+        inst.setDoNotTouch(False)
+        if old is not None:
+            touched.add(old.getName())
+            old.setDoNotTouch(False)
+            iterm.disconnect()
+        target = database_net(net)
+        iterm.connect(target)
+        touched.add(target.getName())
+        rows.append((inst.getName(), inst.getMaster().getName(), iterm.getMTerm().getName(), target.getName()))
+        if inst.getName().startswith("spare_"):
+            inst.setDoNotTouch(True)
+
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("TIELO"):
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                    iterm.getNet().setDoNotTouch(True)
+
+    odb.write_db(base.db, str(args.output))
+    with open(args.table, "w") as table:
+        table.write("# generated by eco/meco_map.py\n")
+        for name, flop in flops_used.items():
+            table.write(f"register\t{name}\t{flop.getName()}\n")
+        for row in rows:
+            table.write("pin\t" + "\t".join(row) + "\n")
+        for name in sorted(touched):
+            table.write(f"net\t{name}\n")
+    used = defaultdict(int)
+    for inst in assigned.values():
+        used[inst.getMaster().getName()] += 1
+    reach = max(distance(centre(assigned[c.name]), place[c.name]) for c, _ in gates) / 1000
+    print(f"meco_map: {len(gates)} gates on spares, {len(flops_used)} spare flops, {len(rewires)} D pins "
+          f"rewired, {made} nets made, {len(touched)} nets touched; farthest spare {reach:.1f} um from its place")
+    for master, count in sorted(used.items()):
+        print(f"meco_map: {count:4d} {master}")
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failure as failure:
+        print(f"meco_map: {failure}")
+        sys.exit(2)
