@@ -27,6 +27,8 @@ SPARE_OF = {
 }
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 RELAXATION = 30
+FANOUT_LIMIT = 8
+ROOT_REACH = 20000         # dbu, 20 um
 
 
 def register_name(instance):
@@ -162,6 +164,12 @@ def main():
         if kind == "old":
             inst = base.registers[rest]
             return inst.findITerm("D").getNet(), centre(inst)
+        if kind == "net":
+            net = block.findNet(rest)
+            if net is None:
+                raise Failure(f"no net {rest}")
+            driver = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            return net, centre(driver[0]) if driver else (0.0, 0.0)
         if kind == "pin":
             instance, pin = rest.rsplit("/", 1)
             inst = block.findInst(instance)
@@ -248,55 +256,126 @@ def main():
     # Reconnection
     # ------------------------------------------------------------------------
 
+    # Sinks of every patch net: gate inputs, and the D pins it rewires
+    sink_pins = defaultdict(list)
+    for cell, kind in gates:
+        _, pins = SPARE_OF[kind]
+        for pin, net in cell.pins.items():
+            if pin != "Y":
+                sink_pins[resolve(net)].append((assigned[cell.name], pins[pin]))
+    for iterm, net in rewires:
+        sink_pins[resolve(net)].append((iterm.getInst(), iterm.getMTerm().getName()))
+
+    # Buffers from spares: an existing net is tapped once, by a buffer
+    # beside its driver, unless a single sink lies close by, so that the
+    # patch adds one pin to it; a net with more sinks than FANOUT_LIMIT is
+    # split into groups, each behind a buffer at its centre. The trial
+    # mapping without them read -1.9 ns of setup at SS into
+    # u_fetch_tracker.ev_host_error, with 75 loads on r_id[1] of the host
+    # master.
+    buffers_used = []
+
+    def spare_buffer(where, strong):
+        order = ["BUFx4_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"] if strong else ["BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R"]
+        for master in order:
+            free = [inst for inst in base.spares[master]
+                    if inst not in assigned.values() and inst not in buffers_used]
+            if free:
+                chosen = min(free, key=lambda inst: distance(centre(inst), where))
+                buffers_used.append(chosen)
+                return chosen
+        raise Failure("no free spare buffer left")
+
+    def source_point(net):
+        return anchors[net] if net in anchors else centre(assigned[drivers[net]])
+
+    def groups_of(points, size):
+        count = -(-len(points) // size)
+        if count <= 1:
+            return [list(range(len(points)))]
+        ordered = sorted(range(len(points)), key=lambda i: (points[i][1], points[i][0]))
+        centres = [points[ordered[int((k + 0.5) * len(ordered) / count)]] for k in range(count)]
+        for _ in range(20):
+            members = [[] for _ in centres]
+            for index in ordered:
+                members[min(range(count), key=lambda k: distance(points[index], centres[k]))].append(index)
+            centres = [mean(points[i] for i in group) if group else centres[k] for k, group in enumerate(members)]
+        return [group for group in members if group]
+
     nets = dict(fixed)
     made = 0
 
-    def database_net(patch_net):
+    def new_net(label):
         nonlocal made
+        name = "meco_" + label.replace(":", "_").replace("[", "_").replace("]", "").replace(".", "_")
+        name = name.replace("\\", "")
+        if block.findNet(name) is not None:
+            raise Failure(f"net {name} exists already")
+        made += 1
+        return odb.dbNet_create(block, name)
+
+    def database_net(patch_net):
         patch_net = resolve(patch_net)
         if patch_net in ("1'b0", "1'b1"):
             raise Failure("the patch holds a constant, which it should not after mapping")
         if patch_net not in nets:
-            name = "meco_" + patch_net.replace(":", "_").replace("[", "_").replace("]", "").replace(".", "_")
-            if block.findNet(name) is not None:
-                raise Failure(f"net {name} exists already")
-            nets[patch_net] = odb.dbNet_create(block, name)
-            made += 1
+            nets[patch_net] = new_net(patch_net)
         return nets[patch_net]
 
     touched = set()
     rows = []
-    for cell, kind in gates:
-        inst = assigned[cell.name]
-        _, pins = SPARE_OF[kind]
-        inst.setDoNotTouch(False)
-        for iterm in inst.getITerms():
-            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
-                touched.add(iterm.getNet().getName())
-                iterm.getNet().setDoNotTouch(False)
-                iterm.disconnect()
-        for pin, net in cell.pins.items():
-            spare_pin = "Y" if pin == "Y" else pins[pin]
-            target = database_net(net)
-            inst.findITerm(spare_pin).connect(target)
-            touched.add(target.getName())
-            rows.append((inst.getName(), inst.getMaster().getName(), spare_pin, target.getName()))
-        inst.setDoNotTouch(True)
 
-    for iterm, net in rewires:
-        inst = iterm.getInst()
+    def connect(inst, pin, net):
+        iterm = inst.findITerm(pin)
         old = iterm.getNet()
         inst.setDoNotTouch(False)
         if old is not None:
             touched.add(old.getName())
             old.setDoNotTouch(False)
             iterm.disconnect()
-        target = database_net(net)
-        iterm.connect(target)
-        touched.add(target.getName())
-        rows.append((inst.getName(), inst.getMaster().getName(), iterm.getMTerm().getName(), target.getName()))
-        if inst.getName().startswith("spare_"):
-            inst.setDoNotTouch(True)
+        iterm.connect(net)
+        touched.add(net.getName())
+        rows.append((inst.getName(), inst.getMaster().getName(), pin, net.getName()))
+
+    # Gate outputs
+    for cell, kind in gates:
+        inst = assigned[cell.name]
+        inst.setDoNotTouch(False)
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                touched.add(iterm.getNet().getName())
+                iterm.getNet().setDoNotTouch(False)
+                iterm.disconnect()
+        connect(inst, "Y", database_net(cell.pins["Y"]))
+
+    # Sinks, through buffers where needed
+    for patch_net, sinks in sorted(sink_pins.items()):
+        source = database_net(patch_net)
+        start = source_point(patch_net)
+        points = [centre(inst) for inst, _ in sinks]
+        if patch_net in fixed and (len(sinks) > 1 or distance(start, points[0]) > ROOT_REACH):
+            root = spare_buffer(start, len(sinks) > 4)
+            connect(root, "A", source)
+            source = new_net(patch_net + ":root")
+            connect(root, "Y", source)
+        groups = groups_of(points, FANOUT_LIMIT)
+        for number, group in enumerate(groups):
+            target = source
+            if len(groups) > 1:
+                buffer = spare_buffer(mean(points[i] for i in group), len(group) > 4)
+                connect(buffer, "A", source)
+                target = new_net(f"{patch_net}:group{number}")
+                connect(buffer, "Y", target)
+            for index in group:
+                inst, pin = sinks[index]
+                connect(inst, pin, target)
+
+    for inst in assigned.values():
+        inst.setDoNotTouch(True)
+    for inst in buffers_used:
+        inst.setDoNotTouch(True)
+    for inst in flops_used.values():
+        inst.setDoNotTouch(True)
 
     for inst in block.getInsts():
         if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("TIELO"):
@@ -314,10 +393,10 @@ def main():
         for name in sorted(touched):
             table.write(f"net\t{name}\n")
     used = defaultdict(int)
-    for inst in assigned.values():
+    for inst in list(assigned.values()) + buffers_used:
         used[inst.getMaster().getName()] += 1
     reach = max(distance(centre(assigned[c.name]), place[c.name]) for c, _ in gates) / 1000
-    print(f"meco_map: {len(gates)} gates on spares, {len(flops_used)} spare flops, {len(rewires)} D pins "
+    print(f"meco_map: {len(gates)} gates and {len(buffers_used)} buffers on spares, {len(flops_used)} spare flops, {len(rewires)} D pins "
           f"rewired, {made} nets made, {len(touched)} nets touched; farthest spare {reach:.1f} um from its place")
     for master, count in sorted(used.items()):
         print(f"meco_map: {count:4d} {master}")

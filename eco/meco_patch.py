@@ -293,10 +293,100 @@ def leaf_wire(leaf):
     return {"reg": "reg:", "port": "port:", "pin": "pin:"}[kind] + name
 
 
-def emit_cells(lines, cells, prefix, rename):
+def emit_cells(lines, cells, prefix, rename, graph=None, output_rename=None):
     for cell in cells.values():
-        pins = ", ".join(f".{pin}({rename(net)})" for pin, net in cell.pins.items() if isinstance(net, str))
+        outputs = graph.model(cell)["output"] if graph is not None else []
+        pins = ", ".join(f".{pin}({(output_rename if pin in outputs else rename)(net)})"
+                         for pin, net in cell.pins.items() if isinstance(net, str))
         lines.append(f"  {cell.master} {identifier(prefix + cell.name)}({pins});")
+
+
+SIGNATURE_BITS = 2048
+CUT_LIMIT      = 3000
+
+
+def internal_cuts(work, liberty_reads, simulator, gold, database, gold_cells, leaves):
+    """Nets of the database that equal, or complement, nets inside the
+    revision's cones, proved by SAT. The patch then reads those nets and
+    needs no gates of its own for what lies behind them."""
+    import random
+    generator = random.Random(7)
+    mask = (1 << SIGNATURE_BITS) - 1
+    values = {leaf: generator.getrandbits(SIGNATURE_BITS) for leaf in leaves}
+
+    # Database nets computed from these leaves alone
+    loads = defaultdict(list)
+    for cell in database.netlist.cells:
+        model = database.model(cell)
+        for pin in model["input"]:
+            net = cell.pins.get(pin)
+            if isinstance(net, str):
+                loads[database.resolve(net)].append(cell)
+    inside = set()
+    pending = []
+    for net in list(database.driver) + list(database.inputs):
+        leaf = database.leaf(net)
+        if leaf is not None and leaf in leaves:
+            inside.add(database.resolve(net))
+            pending.append(database.resolve(net))
+    ready = defaultdict(int)
+    while pending:
+        net = pending.pop()
+        for cell in loads.get(net, []):
+            if gate_netlist.is_flop(cell.master) or database.leaf(
+                    [n for p, n in cell.pins.items() if p in database.model(cell)["output"]][0]) is not None:
+                continue
+            model = database.model(cell)
+            nets = [database.resolve(cell.pins[p]) for p in model["input"] if isinstance(cell.pins.get(p), str)]
+            if all(n in inside or database.leaf(n) is not None and database.leaf(n)[0] == "const" for n in nets):
+                for pin in model["output"]:
+                    out = database.resolve(cell.pins.get(pin))
+                    if isinstance(out, str) and out not in inside:
+                        inside.add(out)
+                        pending.append(out)
+
+    memo = {}
+    by_signature = {}
+    for net in sorted(inside):
+        if database.leaf(net) is not None:
+            continue
+        by_signature.setdefault(simulator.run(database, net, values, mask, memo), net)
+
+    memo = {}
+    candidates = []
+    for cell in gold_cells.values():
+        for pin in gold.model(cell)["output"]:
+            net = gold.resolve(cell.pins[pin])
+            signature = simulator.run(gold, net, values, mask, memo)
+            if signature in by_signature:
+                candidates.append((net, by_signature[signature], False))
+            elif signature ^ mask in by_signature:
+                candidates.append((net, by_signature[signature ^ mask], True))
+    candidates = candidates[:CUT_LIMIT]
+    if not candidates:
+        return {}
+
+    # Proof of each candidate pair
+    gold_nets = [g for g, _, _ in candidates]
+    base_nets = [d for _, d, _ in candidates]
+    text = cone_module([("gold:", gold, gold_nets), ("base:", database, base_nets)], leaves, "pairs", "1'b0")
+    text = text.replace("output y", ",\n  ".join(f"output c{i}" for i in range(len(candidates))))
+    checks = [f"  assign c{i} = {identifier('gold:' + g)} ^ {'~' if inverted else ''}{identifier('base:' + d)};"
+              for i, (g, d, inverted) in enumerate(candidates)]
+    text = text.replace("  assign y = 1'b0;", "\n".join(checks))
+    verilog = work / "cuts.v"
+    verilog.write_text(text)
+    script = work / "cuts.ys"
+    log = work / "cuts.log"
+    commands = liberty_reads + [f"read_verilog {verilog}", "hierarchy -top pairs", "flatten", "opt_clean -purge"]
+    commands += [f"sat -prove c{i} 0 -timeout 20" for i in range(len(candidates))]
+    script.write_text("\n".join(commands) + "\n")
+    subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True, text=True, timeout=7200)
+    verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)|"
+                          r"(SAT solving finished - timeout|Interrupt|timeout)", log.read_text())
+    if len(verdicts) != len(candidates):
+        raise Failure(f"{len(verdicts)} cut proofs in {log}, {len(candidates)} expected")
+    return {g: (d, inverted) for (g, d, inverted), verdict in zip(candidates, verdicts) if "SUCCESS" in verdict[0]}
 
 
 def write_patch(path, gold, database, added, changed, simulator, work, liberty_reads):
@@ -316,14 +406,32 @@ def write_patch(path, gold, database, added, changed, simulator, work, liberty_r
             return identifier(prefix + graph.resolve(net))
         return rename
 
-    gold_rename = renamer(gold, "gold:")
+    # Cones of the added registers, cut wherever the database already
+    # holds the same function
     gold_cells = {}
+    gold_leaves = set()
+    for name in added:
+        flop = gold.registers[name]
+        cells, leaves = gold.cone([flop.pins["D"]] + gold.enables(flop))
+        gold_cells.update(cells)
+        gold_leaves |= leaves
+    cuts = internal_cuts(work, liberty_reads, simulator, gold, database, gold_cells, gold_leaves) if gold_cells else {}
+    for register in added:
+        cuts.pop(gold.resolve(gold.registers[register].pins["D"]), None)
+
+    plain_rename = renamer(gold, "gold:")
+
+    def gold_rename(net):
+        resolved = gold.resolve(net)
+        if isinstance(resolved, str) and resolved in cuts:
+            target, inverted = cuts[resolved]
+            inputs.add(f"net:{target}")
+            return ("~" if inverted else "") + identifier(f"net:{target}")
+        return plain_rename(net)
+
     for name in added + changed:
         flop = gold.registers[name]
         enables = gold.enables(flop)
-        if name in added:
-            cells, _ = gold.cone([flop.pins["D"]] + enables)
-            gold_cells.update(cells)
         next_state = gold_rename(flop.pins["D"])
         if name in added and enables:
             enable = " & ".join(gold_rename(e) for e in enables)
@@ -352,13 +460,14 @@ def write_patch(path, gold, database, added, changed, simulator, work, liberty_r
         out = identifier(f"new:{name}")
         outputs.append(f"new:{name}")
         body.append(f"  assign {out} = {next_state};")
-    emit_cells(body, gold_cells, "gold:", gold_rename)
+    emit_cells(body, gold_cells, "gold:", gold_rename, gold, plain_rename)
 
     ports = [f"input {identifier(name)}" for name in sorted(inputs)]
     ports += [f"output {identifier(name)}" for name in outputs]
     with open(path, "w") as verilog:
         verilog.write("module patch (\n  " + ",\n  ".join(ports) + "\n);\n")
         verilog.write("\n".join(body) + "\nendmodule\n")
+    print(f"meco_patch: {len(cuts)} nets of the revision's cones are proved equal to database nets")
     return sorted(inputs), outputs, differences
 
 
