@@ -10,8 +10,11 @@ work, by working concrete cases through it. The cases covered ordinary
 operation, limits, errors and resets, and the area, pin, timing and power
 budgets. Each finding was shown with a failing case, and the architecture was
 fixed before the RTL was written. Later changes to the architecture were
-reviewed the same way, which gave the cases N1 to N6. The fixes are part of
-the Context staging cache specification.
+reviewed the same way, which gave the cases N1 to N6. The plan of release
+1.1 (spare cells in the tape-out database and a functional change made in
+the metal layers on them) was reviewed by reading against the release 1.0
+flow and its sign-off configurations, which gave G1, G2 and S1 to S5. The
+fixes are part of the Context staging cache specification.
 
 Bench runs are runs of the testbench with ``+test=NAME``. The Murphi models
 are run by ``make model``. "Placed timing at SS" is the flow run through
@@ -238,3 +241,77 @@ following table.
        +19.0 ps from ``core_clk`` to ``ctl_clk`` (``command_ack`` to
        ``s_axil_bvalid``), and +100.2 ps or more at SS; setup between them
        is +68.9 ps or more at SS. Closed for the pre-update database.
+   * - G1
+     - The tape-out database (the kit-update database) holds no spare cell,
+       so any functional fix after tape-out would remake every layer.
+     - high
+     - A routed round adds 142 clusters of spare gates, 86 spare scan
+       flip-flops and their tie cells to the tape-out database, about 2% of
+       the standard-cell area (specification, section 12.1).
+     - ``eco/spare_plan.py``, ``make spare`` and ``signoff/ctx_cache_spare.toml``.
+   * - G2
+     - An R beat whose ID has no read outstanding, or a B response whose ID
+       has no write-back waiting, is dropped without a trace, so firmware
+       cannot tell that the host misbehaved. It was the one branch that the
+       testbench never reached (99.8% branch coverage).
+     - medium
+     - Release 1.1 sets ``ERROR[3]`` (``host_error``) for such a response
+       and reads version 2 in ``ID``. The response is still dropped.
+     - ``+test=stray`` and ``+test=host_error`` of the revision's testbench
+       (``make check-function-rev2``): 11 runs pass, coverage 1,277 of
+       1,277 lines and 506 of 506 branches, mutants 30 of 30 and 20 of 20.
+   * - S1
+     - The metal-only patch routed by the 1.0 round is resized, buffered
+       and swapped by its repairs on the +1.4 ps paths of the tape-out
+       database, which fails ``[frozen] base_layers``. Editing the round
+       instead changes files that the 1.0 stages hash.
+     - high
+     - The metal-only step has scripts of its own (``eco/meco_patch.py``,
+       ``eco/meco_map.py``, ``eco/meco_route.tcl``): it reconnects spares,
+       reroutes only the touched nets, runs no repair, leaves the fill and
+       stops on DRT-1231 or a marker left. No 1.0 file changed.
+     - ``scripts/meco_compare.py`` and ``[frozen] base_layers`` of
+       ``signoff/ctx_cache_meco.toml`` on the routed ECO database.
+   * - S2
+     - ``[frozen] logic`` reports each spare flip-flop as an added register
+       and each flop whose scan input now comes from a spare as changed.
+     - high
+     - ``eco/spare_plan.py`` writes both lists into
+       ``signoff/ctx_cache_spare_frozen.toml``, which the spare
+       configuration includes under ``except`` with the reason. The spare
+       stage stops when the plan's lists differ from the committed ones.
+     - ``--only frozen`` on the first, unrouted spare database: 172 changes,
+       exactly the 86 spare flops and their 86 chain neighbours; with the
+       exceptions it passes, with 0 cells moved.
+   * - S3
+     - Spare flops hung on the tree after routing cost hold and control-clock
+       skew, and a ``ctl_clk`` spare far from the control registers would
+       stretch chain 15 across the die.
+     - high
+     - The ``ctl_clk`` spares sit in the control-register clusters on chain
+       15, each ``core_clk`` spare on a free, ungated leaf net beside the
+       register that it precedes on the chain, and a fix round on sign-off's
+       parasitics of the spare database follows the spare round.
+     - The own clock script and hold at FF on the spare database, before
+       it becomes the start of the metal-only ECO.
+   * - S4
+     - Tests of the new flag in the shared ``tb/`` break the 1.0 testbench,
+       whose package fixes the version 1 ``ID`` and checks ``ERROR`` under a
+       full mask.
+     - high
+     - The RTL, testbench and reference model changes are one patch set,
+       ``eco/rev2/rev2.patch``, applied to copies by ``make rev2``, with its
+       own design file ``eco/rev2/design.json``.
+     - CI runs ``make check-function`` on the 1.0 files and
+       ``make check-function-rev2`` on the revision; both pass.
+   * - S5
+     - ``equiv`` of the ECO netlist may stay undecided, as the fetch
+       tracker's busy count was against the RTL in 1.0, and in ``equiv`` an
+       undecided point fails.
+     - medium
+     - ``--only equiv`` on a trial ECO netlist before routing.
+     - On the patch (122 gates, 37 buffers and 5 flip-flops, all spares)
+       mapped onto the unrouted spare trial database, ``equiv`` against the
+       revision's synthesis passed (6 of 6 items, 43 s), so ``files.synth``
+       stays the revision's synthesis, and ``eco/meco_diff.py`` proved all
+       19,648 registers equal (0 undecided).
