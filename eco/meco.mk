@@ -101,11 +101,24 @@ flow-meco-map: flow-meco-patch
 	        $(MECO_DIR)/patch/registers.tsv $(FLOW_MECO)/5_0_mapped.odb --table $(MECO_DIR)/map.tsv \
 	   && cp $(FLOW_SPARE)/6_final.sdc $(FLOW_MECO)/5_0_mapped.sdc'
 
+# Markers that the routing leaves are cleared by two more passes on the
+# nets that they name, each in a session of its own; a marker left after
+# the third pass fails the step.
+MECO_REPORT := $(FLOW_BUILD)/reports/asap7/ctx_cache/meco/5_route_drc.rpt
+
 flow-meco-route: flow-meco-map
 	$(FLOW_STAGE) meco-route $(FLOW_MECO)/5_route.odb \
 	  $(FLOW_STAMPS)/meco-map.sha eco/meco_route.tcl flow/drt_guard.tcl -- \
-	  '$(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/eco/meco_route.tcl RUN_LOG_NAME_STEM=5_4_meco \
-	     MECO_TABLE=$(MECO_DIR)/map.tsv'
+	  'rm -f $(FLOW_MECO)/5_route.* $(MECO_REPORT) \
+	   && $(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/eco/meco_route.tcl RUN_LOG_NAME_STEM=5_4_meco \
+	        MECO_PASS=1 MECO_TABLE=$(MECO_DIR)/map.tsv \
+	   && for pass in 2 3; do \
+	        grep -q "violation type" $(MECO_REPORT) || break; \
+	        $(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/eco/meco_route.tcl RUN_LOG_NAME_STEM=5_4_meco_$$pass \
+	          MECO_PASS=$$pass || exit 1; \
+	      done \
+	   && if grep -q "violation type" $(MECO_REPORT); then \
+	        echo "meco: markers left after three passes"; rm -f $(FLOW_MECO)/5_route.odb; exit 1; fi'
 
 flow-meco-finish: flow-meco-route
 	$(FLOW_STAGE) meco-finish $(FLOW_MECO)/6_final.gds \

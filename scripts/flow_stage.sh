@@ -29,10 +29,10 @@ digest=$( {
   printf '%s\n' "${listing//$PWD/.}"
 } | sha256sum | cut -d' ' -f1)
 
-# Each stage that runs, and each that is found up to date, is logged with
-# the checkout's commit (marked +dirty with uncommitted changes) and its
-# times, so that a build resumed across sessions says which stages ran when
-# and at which commit. The log is outside the digest.
+# Each stage that runs is logged with the checkout's commit (marked +dirty
+# with uncommitted changes) and its times, so that a build resumed across
+# sessions says which stages ran when and at which commit. The log is
+# outside the digest.
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 [[ -z $(git status --porcelain --untracked-files=no 2>/dev/null) ]] || commit+="+dirty"
 history=$stamps/history.tsv
@@ -40,8 +40,6 @@ history=$stamps/history.tsv
 
 if [[ -e $output && -f $stamps/$stage.sha && $(<"$stamps/$stage.sha") == "$digest" ]]; then
   echo "flow: $stage is up to date"
-  now=$(date -u +%FT%TZ)
-  printf '%s\t%s\t%s\t%s\t0\tup to date\n' "$stage" "$commit" "$now" "$now" >> "$history"
   exit 0
 fi
 
