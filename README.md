@@ -31,6 +31,36 @@ built the hand-off views of both databases (`doc/integration.rst`). The
 kit update changed 187 of the 115,357 instances, 0.16%
 (`scripts/eco_compare.py`; sign-off's own count 0.1697%), none banned, with outline, pins, macros and logic unchanged.
 
+**Release 1.1** is under way and not released. It adds `ERROR[3]`
+(`host_error`) for R beats and B responses that answer no request of the
+block, and reads version 2 (`0x43584302`) in `ID`, delivered as a
+metal-only ECO on spare cells of the tape-out database. What has landed:
+
+- The revision is one patch set over the RTL, testbench and reference
+  model (`eco/rev2/rev2.patch`, design file `eco/rev2/design.json`),
+  which `make rev2` applies to copies in `build/rev2`; `rtl/`, `tb/`,
+  `model/` and `design.json` are those of release 1.0. On the revision all
+  11 bench runs pass, coverage is 1,277 of 1,277 lines and 506 of 506
+  branches, mutants 30 of 30 and 20 of 20, and the model's 36 tests pass;
+  CI runs these beside the 1.0 checks (CI dry run at `4380226`, green in
+  1,318 s).
+- Spare cells (`eco/spare_plan.py`, `eco/spare_edits.tcl`, `make spare`):
+  142 clusters of 20 gates and ties, 86 on a 20 um grid and 14 at each of
+  the control registers, fetch tracker, write-back unit and host master,
+  with 86 spare scan flops (4 on `ctl_clk`, chain 15), 319.1 um2 or 1.88% of
+  the standard-cell area (specification, section 12.1). The spare round
+  and its fix round have run (run spare-1); the spare database is not yet
+  signed off.
+- The metal-only ECO steps (`eco/meco_diff.py`, `eco/meco_patch.py`,
+  `eco/meco_map.py`, `eco/meco_route.tcl`, `make meco`) and its comparison
+  (`scripts/meco_compare.py`). On an unrouted trial of the spare database
+  the comparison found 5 added and 3 changed registers; the patch of 122
+  spare gates, 37 spare buffers and 5 spare flops was proved equal to the
+  revision's synthesis by `eco/meco_diff.py` (19,648 registers, 0
+  undecided) and by `signoff --only equiv` (6 of 6 items), and read
+  +139 ps or more of setup at SS on placement estimates. It has not been
+  routed.
+
 The release run found every flow stage up to date in the build folder of
 the clean-checkout build of runs eco-4 to eco-6, by the content of each
 stage's inputs, and ran the two sign-offs and the own scripts; it did not
@@ -124,6 +154,30 @@ The reference model's 30 tests pass.
 
 ## Open items
 
+Release 1.1 is open:
+
+- The spare database is not signed off yet (run spare-1). The spare
+  round's incremental routing left 783 markers, 483 of them shorts
+  between the clusters' tie nets and M2 wires of nets that the round did
+  not touch, which keep their wires and have no guides; the fix round
+  reroutes the nets that the router report names.
+- The metal-only ECO has been tried on an unrouted spare trial database
+  only: its routing, `[frozen] base_layers`, `scripts/meco_compare.py` on
+  real data, the gate-level run of the new tests on the ECO netlist and
+  its sign-off are not done.
+- `make signoff` still runs the two 1.0 configurations; the spare and
+  metal-only configurations are run by their own targets. No release run
+  of 1.1 has been made, and no rebuild from an empty build folder has
+  finished: one at `ba48c41` ran synthesis to global routing in 35
+  minutes and was stopped to leave the machine to the spare rounds.
+- `make check-meco-diff` and `make check-meco-compare` (the planted cases
+  of the metal-only tools) ran on the release build's databases, outside
+  CI.
+- The integration notes do not yet give the revised figures or the spares
+  that remain after the metal-only ECO.
+
+Release 1.0:
+
 - Every target of the requirements is met on both databases. The items
   below are weaknesses and limits of what was run.
 - The kit-update database's setup at SS is met by 1.4 ps only, and three
@@ -179,8 +233,9 @@ The reference model's 30 tests pass.
 - Sign-off's DRC deck checks 157 of the die's 782 windows; the other
   windows are covered only by the router's and sign-off's routing checks.
 - A branch of the fetch tracker (an R beat for an ID with no read
-  outstanding) is reached only by a faulty host, which the interface
-  specification leaves undefined, so branch coverage is 99.8%.
+  outstanding) is reached only by a faulty host, so branch coverage of the
+  1.0 RTL is 99.8%. The release 1.1 revision flags such beats, and its
+  testbench reaches every branch.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
@@ -196,7 +251,10 @@ uses). It runs:
   unconnected supply, and `scripts/check_floorplan.py` (utilization,
   keep-outs, pin sides, macro orientation, scan chains, routing layers),
 - `signoff run --early` on the globally placed database,
-- each own check on its planted fault in `tests/cases/`, which must fail.
+- each own check on its planted fault in `tests/cases/`, which must fail,
+- the same function checks and model tests on the release 1.1 revision
+  (`make check-function-rev2`, `make check-model-rev2`), and the planted
+  cases of the spare hook (`make check-cases-spare`).
 
 Other targets are listed below.
 
@@ -208,6 +266,11 @@ Other targets are listed below.
 | `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py`; `make signoff SIGNOFF_FLAGS=--release` is the release run, which compares the figures with `runs/signoff.csv` instead of recording them |
 | `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
 | `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=fix` or `kit` for one) |
+| `make rev2`, `make check-function-rev2`, `make check-model-rev2` | release 1.1: the revision's patched copies under `build/rev2`, and its function checks and model tests (both in CI) |
+| `make spare` | release 1.1: the spare database from the kit-update one: plan (`eco/spare_plan.py`), spare round (flow variant `sparer`), fix round on its sign-off parasitics (`sparefix`), finishing steps (copied to `spare`) |
+| `make signoff-spare` | sign-off of `signoff/ctx_cache_spare.toml` and the own scripts on the spare database |
+| `make meco` | release 1.1: the revision's synthesis, the register comparison, the patch, its mapping onto spares and the metal-only routing (flow variant `meco`) |
+| `make check-meco-diff`, `make check-meco-compare` | planted cases of `eco/meco_diff.py` and `scripts/meco_compare.py`, outside CI because they read routed databases |
 | `make model` | the two Murphi models, outside CI |
 
 Each flow stage is redone only when the content of its inputs changes.
@@ -237,8 +300,8 @@ The project needs these tools, all installed on the `chip` machine:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, hooks, floorplan, power grid, scan, routed ECO round and view scripts |
 | `scripts/` | own checks and the layout picture generator |
-| `signoff/` | sign-off configurations (pre-update and kit-update databases) and the locked limits |
-| `eco/` | the kit-update ECO: edits, repair and its make rules |
+| `signoff/` | sign-off configurations (pre-update, kit-update, spare and metal-only ECO databases) and the locked limits |
+| `eco/` | the kit-update ECO, the spare cells, the release 1.1 revision's patch set (`eco/rev2/`) and the metal-only ECO, with their make rules |
 | `doc/` | specification, interface, design review table, integration notes |
 | `runs/` | run table and run records |
 | `tests/cases/` | inputs that make the own checks fail |
@@ -260,4 +323,11 @@ sign-off at `762863c`, the Vt step and finishing steps at `97b924f`, the
 signed-off sign-off at `85c3f4c`, the kit round at `85c3f4c`, the move step
 and the kit-update sign-off at `bf6d9d9`. Run eco-6 continued it: the slew
 step, finishing steps and kit-update sign-off at `f170194`, the release
-run of `make signoff` at `555a07f`, and the views at `555a07f`.
+run of `make signoff` at `555a07f`, and the views at `555a07f`. Run
+spare-1 continued the same build folder: the spare plan and the
+kit-update database's sign-off parasitics at `ba48c41`, the spare round
+at `884801b` (its hook as committed in `ff4ceea`), its finishing steps and
+parasitics at `4380226`, and its fix round from `4380226`; the stage log
+`build/flow/stamps/history.tsv` gives each stage's times and commit. The
+revision's checks ran at `ff4ceea` and in the CI dry run at `4380226`; the
+metal-only trials at `6dd4f2a`.
