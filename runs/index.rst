@@ -33,6 +33,7 @@ eco-4 f  4317109      ECO route [19]_  +45 [18]_  0            +8    n/a       0
 eco-5 f  4317109      sign-off [20]_   +25        0            +5    n/a       0            115,357  16,988
 eco-5 k  4317109      sign-off [21]_   +1         0            +8    n/a       0            n/a      17,002
 eco-6 k  4317109      sign-off [22]_   +1         0            +8    n/a       0            115,502  17,002
+spare-1  4317109      sign-off [23]_   +1         0            +7    n/a       0            118,445  17,323
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -85,6 +86,11 @@ Cells and area are the placed standard cells, taps and fill aside.
    moved): SIGNOFF PASS for ``signoff/ctx_cache_eco.toml``, also in the
    release run of ``make signoff`` at ``555a07f``. Hold is the worst of SS,
    TT and FF; cells are those of the own cell-mix check.
+.. [23] Spare round and fix round on eco-6 k (flow variants ``sparer``
+   and ``sparefix``, 2,926 spare cells): SIGNOFF PASS for
+   ``signoff/ctx_cache_spare.toml`` at ``230c3c1``. The spare round's
+   routing had left 783 markers, which the fix round cleared. Cells are
+   sign-off's placed cells.
 
 2 Records
 =========
@@ -96,5 +102,6 @@ also holds the fix round (row eco-2 f) and the kit round's first tries, and
 ``eco-3.rst`` (second fix round, kit round and views), ``eco-4.rst``
 (causes of the kit round's misses and the clean-checkout build), and
 ``eco-5.rst`` (the pre-update database signed off, the kit round, its move
-step and its sign-off), and ``eco-6.rst`` (the slew step, the kit-update
-database signed off, and the release run).
+step and its sign-off), ``eco-6.rst`` (the slew step, the kit-update
+database signed off, and the release run), and ``spare-1.rst`` (the spare
+database and the metal-only trials of release 1.1).

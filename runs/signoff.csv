@@ -32,3 +32,20 @@ ctx_cache_eco,setup_slack_ns,0.001398
 ctx_cache_eco,synth_cells,91310
 ctx_cache_eco,timed_endpoints,88192
 ctx_cache_eco,wire_length_um,2.24925e+06
+ctx_cache_spare,bench_acquire_hit_cycles,4
+ctx_cache_spare,bench_hit_acquires_per_cycle,1
+ctx_cache_spare,bench_read_first_row_cycles,4
+ctx_cache_spare,bench_rows_per_bank_cycle,1
+ctx_cache_spare,cell_area_um2,17322.6
+ctx_cache_spare,core_area_um2,74920.2
+ctx_cache_spare,die_area_um2,77351.9
+ctx_cache_spare,excepted_endpoints,0
+ctx_cache_spare,exceptions,2
+ctx_cache_spare,hold_slack_ns,0.00717
+ctx_cache_spare,period_ns,1.25
+ctx_cache_spare,power_mw,127.086
+ctx_cache_spare,setup_slack_ns,0.001408
+ctx_cache_spare,spare_moved_cells,0
+ctx_cache_spare,synth_cells,91310
+ctx_cache_spare,timed_endpoints,88364
+ctx_cache_spare,wire_length_um,2.25133e+06

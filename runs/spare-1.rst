@@ -105,10 +105,74 @@ the spare round's router report names::
   [ERROR DRT-1231] Pin g_bank\[0\].u_bank.g_slice\[1\].slice_data\[63\]$_DFF_P_/SI does not have access point
 
 The incremental routing stopped on DRT-1231 after 1,659 s, on a pin of an
-untouched net, like the 1.0 fix rounds. Its first retry was still routing
-when this record was written; the spare database is not signed off.
+untouched net, like the 1.0 fix rounds. The retry with that instance's
+nets added routed in 1,724 s; its markers after each of the ten
+iterations were::
 
-5 Metal-only trials
+  10115, 463, 160, 13, 3, 3, 1, 1, 1, 1
+
+The one marker left, a short on M3 between ``net528`` and
+``spare_134_tie``, was cleared by the first cleanup pass (2 nets, 0
+markers left after 1,541 s), and the second had nothing to do. The whole
+stage took 5,473 s. The stage script's own bookkeeping then failed,
+because ``scripts/flow_stage.sh`` was edited while the stage was running
+and bash reads a script as it runs it; the stage's stamp and log line were
+written afterwards from the same digest, without running the stage again.
+
+5 Sign-off of the spare database
+================================
+
+``eco/spare_mark.py`` marked the 86 spare flops dont_touch, and the
+finishing steps made the spare database (flow variant ``spare``). Its first
+sign-off (``signoff/ctx_cache_spare.toml``) was stopped after 858 s with
+two groups failed, for one cause::
+
+  FAIL  grid         6 of 7 items passed, 348 s
+        fail pins: 5680 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_141_tiehi_0/VDD, ...
+  ERROR ir           0 of 1 items passed, 858 s
+        error run: the current of spare_141_tiehi_0, spare_141_bufx4_0, spare_141_buf_0 and 2837 more cannot be counted, since their supply pins are on no supply net
+
+The rounds' ``global_connect`` skips dont_touch instances, and the spare
+round's hook marks the spare gates before it. Every other group that had
+run by then passed, among them ``frozen`` (5 of 5), ``slack`` (36 of 36),
+``electrical``, ``equiv``, ``rtl``, ``lvs``, ``gatesim`` and ``power``.
+``eco/spare_mark.py`` now connects the spares' supply pins (5,680 pins,
+commit ``230c3c1``), and the finishing steps and sign-off were run again
+at that commit (``make signoff-spare``, ``--record``, 2,299 s)::
+
+  PASS  frozen       5 of 5 items passed, 349 s
+  PASS  grid         7 of 7 items passed, 354 s
+  PASS  slack        36 of 36 items passed, 482 s
+  PASS  ir           2 of 2 items passed, 1352 s
+  PASS  routing      5 of 5 items passed, 1370 s
+  PASS  drc          3 of 3 items passed, 1826 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS ctx_cache_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's figures of the spare database against those of the kit-update
+database (run eco-6) are given in the following table.
+
+============================  ==================  ===================
+Figure                        Kit-update (eco-6)  Spare (spare-1)
+============================  ==================  ===================
+Setup at SS                   +1.4 ps             +1.4 ps
+Hold at SS, TT, FF            +22.3, +14.9, +8.0  +22.8, +15.0, +7.2
+Clock skew, clock-pin slew    60.4, 50.2 ps       63.6, 50.2 ps
+Static IR drop                1.968%              1.970%
+Power at SS                   127.0 mW            127.1 mW
+Cells added, moved, removed   n/a                 2,801, 0, 0
+Nets rerouted                 n/a                 1,002
+Standard-cell area            17,002 um2          17,323 um2
+Router violations, DRC, LVS   0, 0, pass          0, 0, pass
+============================  ==================  ===================
+
+The skew of eco-6 is the own clock script's figure; sign-off's
+``clock_skew_ns`` of the spare database is 63.6 ps. ``cells_added``
+counts the spares less their 142 ``TIELOx1`` cells, and the 17 hold
+buffers of the two rounds. Timing that involves the SRAM macros rests on their typical-only
+Liberty views and is an estimate.
+
+6 Metal-only trials
 ===================
 
 The revision was synthesised by the flow (stage ``rev2-synth``, 112 s)
@@ -151,11 +215,21 @@ passed::
 So ``files.synth`` of ``signoff/ctx_cache_meco.toml`` stays the
 revision's synthesis (review finding S5). The trial was not routed.
 
-6 Not run or not met
+The same three stages then ran on the first finished spare database
+(``make flow-meco-map``, 622 s), with the same findings::
+
+  meco_diff: 19643 registers compared, 3 changed, 5 added, 0 removed, 86 spare flops, 0 of 1909 outputs and 0 of 2372 macro pins changed, 0 undecided (212 s)
+  meco_patch: 278 nets of the revision's cones are proved equal to database nets
+  meco_map: 125 gates and 46 buffers on spares, 5 spare flops, 8 D pins rewired, 171 nets made, 311 nets touched; farthest spare 34.7 um from its place
+
+Its routing was not run, since no detailed routing runs beside a sign-off.
+
+7 Not run or not met
 ====================
 
-* The spare database is not signed off, and the own scripts have not run
-  on it; the fix round's routing had not ended.
+* The own scripts on the spare database (scan shift, reset, clock,
+  cell mix and ``scripts/eco_compare.py``) are given in section 5 only
+  as far as they had run at the landing.
 * The metal-only ECO has not run on a routed spare database, so
   ``[frozen] base_layers``, the comparison script on real data and the
   gate-level run of the new tests on the ECO netlist are not done.

@@ -48,9 +48,13 @@ metal-only ECO on spare cells of the tape-out database. What has landed:
   142 clusters of 20 gates and ties, 86 on a 20 um grid and 14 at each of
   the control registers, fetch tracker, write-back unit and host master,
   with 86 spare scan flops (4 on `ctl_clk`, chain 15), 319.1 um2 or 1.88% of
-  the standard-cell area (specification, section 12.1). The spare round
-  and its fix round have run (run spare-1); the spare database is not yet
-  signed off.
+  the standard-cell area (specification, section 12.1). The spare
+  database (flow variant `spare`, a spare round and a fix round on the
+  kit-update database) passed sign-off: SIGNOFF PASS for
+  `signoff/ctx_cache_spare.toml` at `230c3c1` with `--record` (29 groups;
+  setup +1.4 ps at SS, hold +7.2 ps at FF, IR 1.970%, 0 cells moved,
+  removed or resized, frozen outline, pins, pin order and logic with the
+  172 listed spare registers; run spare-1).
 - The metal-only ECO steps (`eco/meco_diff.py`, `eco/meco_patch.py`,
   `eco/meco_map.py`, `eco/meco_route.tcl`, `make meco`) and its comparison
   (`scripts/meco_compare.py`). On an unrouted trial of the spare database
@@ -156,11 +160,14 @@ The reference model's 30 tests pass.
 
 Release 1.1 is open:
 
-- The spare database is not signed off yet (run spare-1). The spare
-  round's incremental routing left 783 markers, 483 of them shorts
-  between the clusters' tie nets and M2 wires of nets that the round did
-  not touch, which keep their wires and have no guides; the fix round
-  reroutes the nets that the router report names.
+- The own scripts on the spare database (scan shift, reset, clock, cell
+  mix, `scripts/eco_compare.py`) are recorded in run spare-1 only as far as
+  they had run at the landing.
+- The spare round's incremental routing left 783 markers, 483 of them
+  shorts between the clusters' tie nets and M2 wires of nets that the round
+  did not touch, which keep their wires and have no guides; the fix round
+  cleared them by rerouting the nets that the router report named. A round
+  that reroutes the nets crossing the new clusters is not written.
 - The metal-only ECO has been tried on an unrouted spare trial database
   only: its routing, `[frozen] base_layers`, `scripts/meco_compare.py` on
   real data, the gate-level run of the new tests on the ECO netlist and
