@@ -172,6 +172,33 @@ counts the spares less their 142 ``TIELOx1`` cells, and the 17 hold
 buffers of the two rounds. Timing that involves the SRAM macros rests on their typical-only
 Liberty views and is an estimate.
 
+The own scripts then ran on the spare database (``make
+own-checks-spare``), all passing. The clock script and FF hold were read
+here before the spare database becomes the start of the metal-only ECO
+(review finding S3)::
+
+  PASS     15  ctl_clk              174      174     1265      0
+  PASS  all 19729 flops are on a chain
+  scan_shift: 0 failures in 426 s
+  PASS  core_clk insertion 340.8 ps at u_fetch_tracker.pair_conn[70]$_DFFE_PP_/CLK, limit 350 ps
+  PASS  core_clk skew 60.1 ps, earliest 280.7 ps at u_rx_read_port.g_entry[2].stored[68]$_DFF_P_/CLK, limit 80 ps
+  PASS  ctl_clk insertion 316.9 ps at u_control_regs.cfg_ctx_base[42]$_SDFFE_PN0P_/CLK, limit 420 ps
+  PASS  ctl_clk skew 68.9 ps, earliest 248.0 ps at u_control_regs.s_axil_rdata[7]$_DFFE_PP_/CLK, limit 80 ps
+  INFO  hold ctl_clk to core_clk: 11.7 ps, u_control_regs.cfg_ctx_base[52]$_SDFFE_PN0P_/QN to u_host_axi_master.m_axi_awaddr[55]$_DFFE_PP_/D
+  INFO  hold core_clk to ctl_clk: 22.1 ps, u_control_regs.command_ack$_DFF_P_/QN to u_control_regs.s_axil_bvalid$_SDFFE_PN0P_/D
+  PASS  SLVT 1.85% of cells (2186 of 118445), limit 25.0%
+  PASS  2943 of 115502 instances changed beyond the banned ones (2.55%, limit 5%)
+
+The scan shift passes all 16 chains with the 86 spare flops on them
+(chain 15 has 174 flops, the 4 ``ctl_clk`` spares among them), and the
+four-state reset simulation passes. The clock figures at SS equal those
+of the kit-update database within 0.2 ps, so the control clock keeps its
+11.1 ps of skew margin; the hold at FF between the clocks is +11.7 ps
+(``ctl_clk`` to ``core_clk``) and +22.1 ps, against +8.0 ps and +19.0 ps
+on the pre-update database. ``scripts/eco_compare.py`` counts the 2,943
+instances that the spare rounds added (2.55%; it has no rule that tells
+spares apart), 0 banned, with outline, pins and macros unchanged.
+
 6 Metal-only trials
 ===================
 
@@ -227,9 +254,6 @@ Its routing was not run, since no detailed routing runs beside a sign-off.
 7 Not run or not met
 ====================
 
-* The own scripts on the spare database (scan shift, reset, clock,
-  cell mix and ``scripts/eco_compare.py``) are given in section 5 only
-  as far as they had run at the landing.
 * The metal-only ECO has not run on a routed spare database, so
   ``[frozen] base_layers``, the comparison script on real data and the
   gate-level run of the new tests on the ECO netlist are not done.

@@ -54,7 +54,10 @@ metal-only ECO on spare cells of the tape-out database. What has landed:
   `signoff/ctx_cache_spare.toml` at `230c3c1` with `--record` (29 groups;
   setup +1.4 ps at SS, hold +7.2 ps at FF, IR 1.970%, 0 cells moved,
   removed or resized, frozen outline, pins, pin order and logic with the
-  172 listed spare registers; run spare-1).
+  172 listed spare registers; run spare-1), and every own script passed
+  on it (scan shift through all 16 chains with the spare flops, reset,
+  clock insertion and skew equal to the kit-update database's within
+  0.2 ps, FF hold between the clocks +11.7 ps).
 - The metal-only ECO steps (`eco/meco_diff.py`, `eco/meco_patch.py`,
   `eco/meco_map.py`, `eco/meco_route.tcl`, `make meco`) and its comparison
   (`scripts/meco_compare.py`). On an unrouted trial of the spare database
@@ -160,9 +163,6 @@ The reference model's 30 tests pass.
 
 Release 1.1 is open:
 
-- The own scripts on the spare database (scan shift, reset, clock, cell
-  mix, `scripts/eco_compare.py`) are recorded in run spare-1 only as far as
-  they had run at the landing.
 - The spare round's incremental routing left 783 markers, 483 of them
   shorts between the clusters' tie nets and M2 wires of nets that the round
   did not touch, which keep their wires and have no guides; the fix round
