@@ -248,7 +248,8 @@ following table.
      - A routed round adds 142 clusters of spare gates, 86 spare scan
        flip-flops and their tie cells to the tape-out database, about 2% of
        the standard-cell area (specification, section 12.1).
-     - ``eco/spare_plan.py``, ``make spare`` and ``signoff/ctx_cache_spare.toml``.
+     - Run spare-1: SIGNOFF PASS for ``signoff/ctx_cache_spare.toml``
+       (0 cells moved, removed or resized), and every own script passed.
    * - G2
      - An R beat whose ID has no read outstanding, or a B response whose ID
        has no write-back waiting, is dropped without a trace, so firmware
@@ -282,7 +283,8 @@ following table.
        stage stops when the plan's lists differ from the committed ones.
      - ``--only frozen`` on the first, unrouted spare database: 172 changes,
        exactly the 86 spare flops and their 86 chain neighbours; with the
-       exceptions it passes, with 0 cells moved.
+       exceptions it passes, with 0 cells moved, and it passed again in the
+       sign-off of the routed spare database (run spare-1).
    * - S3
      - Spare flops hung on the tree after routing cost hold and control-clock
        skew, and a ``ctl_clk`` spare far from the control registers would
@@ -293,7 +295,12 @@ following table.
        register that it precedes on the chain, and a fix round on sign-off's
        parasitics of the spare database follows the spare round.
      - The own clock script and hold at FF on the spare database, before
-       it becomes the start of the metal-only ECO.
+       it becomes the start of the metal-only ECO. Run spare-1: sign-off
+       of the spare database passed (hold +7.2 ps at FF); the clock script
+       reads the control clock's skew at 68.9 ps and the core clock's at
+       60.1 ps at SS, as on the kit-update database, and hold between the
+       clocks at FF +11.7 ps; the scan shift passes chain 15 with its 4
+       ``ctl_clk`` spares. Closed for the spare database.
    * - S4
      - Tests of the new flag in the shared ``tb/`` break the 1.0 testbench,
        whose package fixes the version 1 ``ID`` and checks ``ERROR`` under a

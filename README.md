@@ -42,8 +42,8 @@ metal-only ECO on spare cells of the tape-out database. What has landed:
   `model/` and `design.json` are those of release 1.0. On the revision all
   11 bench runs pass, coverage is 1,277 of 1,277 lines and 506 of 506
   branches, mutants 30 of 30 and 20 of 20, and the model's 36 tests pass;
-  CI runs these beside the 1.0 checks (CI dry run at `4380226`, green in
-  1,318 s).
+  CI runs these beside the 1.0 checks (CI dry runs green at `4380226` in
+  1,318 s and at `74fccff` in 1,364 s).
 - Spare cells (`eco/spare_plan.py`, `eco/spare_edits.tcl`, `make spare`):
   142 clusters of 20 gates and ties, 86 on a 20 um grid and 14 at each of
   the control registers, fetch tracker, write-back unit and host master,
