@@ -86,21 +86,26 @@ FINAL_SPEF := $(FLOW_FIX)/6_final.spef
 OWN        := build/own
 SIGNOFF_OUT := build/signoff/ctx_cache
 
-# Both databases are built, the pre-update one with its closure round and the
-# kit-update one by the ECO of eco/eco.mk. Every check of both runs, and the
-# target fails at the end if any failed. The runs' figures are written to
-# runs/signoff.csv, which is committed with their run record. The release
-# run gives SIGNOFF_FLAGS=--release instead, so that an open item fails and
-# the figures are compared with runs/signoff.csv (a release run may not
-# record them).
+# All four databases are built: the pre-update one with its closure round,
+# the kit-update one by the ECO of eco/eco.mk, the spare database of
+# eco/spare.mk and the metal-only ECO of eco/meco.mk (release 1.1). Every
+# check of all four runs, and the target fails at the end if any failed. The
+# runs' figures are written to runs/signoff.csv, which is committed with
+# their run record. The release run gives SIGNOFF_FLAGS=--release instead,
+# so that an open item fails and the figures are compared with
+# runs/signoff.csv (a release run may not record them).
 SIGNOFF_FLAGS := --record
 
-signoff: final eco
+signoff: final eco spare meco
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run $(KIT_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-kit || status=1; \
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-spare || status=1; \
+	signoff run $(MECO_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-meco || status=1; \
 	exit $$status
 
 own-checks: own-scan own-reset own-clock own-cells own-margin check-cases-margin

@@ -126,3 +126,29 @@ flow-meco-finish: flow-meco-route
 	  '$(ORFS_MECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
 
 meco: flow-meco-finish
+
+# ----------------------------------------------------------------------------
+# Sign-off of the metal-only ECO database
+# ----------------------------------------------------------------------------
+
+# The comparison with the spare database writes the change list that
+# make views ships beside the views of the ECO database.
+.PHONY: meco-compare own-checks-meco signoff-meco
+
+meco-compare: meco
+	mkdir -p build/eco
+	openroad -python -exit -no_init scripts/meco_compare.py $(SPARE_DB) $(MECO_DB) \
+	  --out build/eco/meco_changes.rst
+
+own-checks-meco: meco
+	status=0; \
+	$(MAKE) --no-print-directory -k own-scan own-reset own-clock own-cells \
+	  FINAL_DB=$(MECO_DB) SIGNOFF_OUT=build/signoff/ctx_cache_meco OWN=build/own/meco || status=1; \
+	$(MAKE) --no-print-directory meco-compare || status=1; \
+	exit $$status
+
+signoff-meco: meco
+	status=0; \
+	signoff run $(MECO_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-meco || status=1; \
+	exit $$status

@@ -2,8 +2,9 @@
 # views.mk    Hand-off views of the final databases
 # ============================================================================
 
-# fix is the pre-update final database, kit the kit-update database
-VIEW_DB      ?= fix kit
+# fix is the pre-update final database, kit the kit-update database (release
+# 1.0), meco the metal-only ECO on the spare database (release 1.1)
+VIEW_DB      ?= fix kit meco
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_THREADS ?= 3
@@ -13,12 +14,13 @@ VIEW_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 VIEW_SPEF_fix := build/signoff/ctx_cache/parasitics
 VIEW_SPEF_kit := build/signoff/ctx_cache_eco/parasitics
+VIEW_SPEF_meco := build/signoff/ctx_cache_meco/parasitics
 
 .PHONY: views view-files view-check
 
 # One database at a time, so that two model sessions never share the memory
 views:
-	$(foreach database,$(VIEW_DB),$(if $(VIEW_SPEF_$(database)),,$(error VIEW_DB names fix or kit, not $(database))))
+	$(foreach database,$(VIEW_DB),$(if $(VIEW_SPEF_$(database)),,$(error VIEW_DB names fix, kit or meco, not $(database))))
 	for database in $(VIEW_DB); do \
 	  $(VIEW_MAKE) view-check VIEW_DB=$$database || exit 1; \
 	done
@@ -40,6 +42,12 @@ VIEW_FILES := $(VIEW_OUT)/ctx_cache.gds \
 # The kit-update database ships with the list of what the ECO changed.
 ifeq ($(VIEW_DB),kit)
 VIEW_FILES += $(VIEW_OUT)/eco_changes.rst
+endif
+
+# The metal-only ECO database ships with its change list against the spare
+# database: cells, spares used, pins reconnected, nets rerouted, wire added.
+ifeq ($(VIEW_DB),meco)
+VIEW_FILES += $(VIEW_OUT)/meco_changes.rst
 endif
 
 .NOTPARALLEL: view-files
@@ -68,6 +76,14 @@ $(VIEW_OUT)/eco_changes.rst: $(VIEW_INPUT)/6_final.odb build/flow/results/asap7/
 	  --banned $(KIT_DIR)/banned.txt --out $@ > $(VIEW_OUT)/logs/eco_changes.log 2>&1 \
 	  || { tail -20 $(VIEW_OUT)/logs/eco_changes.log; rm -f $@; exit 1; }
 	grep "^PASS\|^FAIL" $(VIEW_OUT)/logs/eco_changes.log
+
+$(VIEW_OUT)/meco_changes.rst: $(VIEW_INPUT)/6_final.odb build/flow/results/asap7/ctx_cache/spare/6_final.odb \
+                              scripts/meco_compare.py
+	mkdir -p $(VIEW_OUT)/logs
+	openroad -python -exit -no_init scripts/meco_compare.py build/flow/results/asap7/ctx_cache/spare/6_final.odb $< \
+	  --out $@ > $(VIEW_OUT)/logs/meco_changes.log 2>&1 \
+	  || { tail -20 $(VIEW_OUT)/logs/meco_changes.log; rm -f $@; exit 1; }
+	grep "^PASS\|^FAIL" $(VIEW_OUT)/logs/meco_changes.log
 
 # ----------------------------------------------------------------------------
 # Timing models, one corner a session

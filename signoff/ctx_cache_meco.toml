@@ -39,6 +39,28 @@ name = "FF"
 rcx  = "build/kit/rcx_patterns_kit.rules"
 
 # ---------------------------------------------------------------------------
+# Frozen against the spare database
+# ---------------------------------------------------------------------------
+
+# A metal-only change: the outline, the pins and their order, and every cell
+# of the spare database with its master and place, fill included, stay as
+# they are; only connections on V1 and above change. The logic is not kept,
+# since the revision changes it.
+[frozen]
+start  = "build/flow/results/asap7/ctx_cache/spare/6_final.odb"
+keep   = ["outline", "pins", "pin_order", "base_layers"]
+
+# ---------------------------------------------------------------------------
+# Targets of the metal-only ECO
+# ---------------------------------------------------------------------------
+
+# No cell of the spare database is added, removed, resized or moved.
+[[goal]]
+figure = "meco_cell_changes"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 0
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
