@@ -77,7 +77,7 @@ MECO_CONFIG := signoff/ctx_cache_meco.toml
 MECO_DB      = $(FLOW_MECO)/6_final.odb
 ORFS_MECO    = $(subst FLOW_VARIANT=kit,FLOW_VARIANT=meco,$(ORFS_KIT)) $(KIT_FINISH_VT)
 
-.PHONY: meco flow-meco-diff flow-meco-patch flow-meco-map flow-meco-route flow-meco-finish
+.PHONY: meco flow-meco-diff flow-meco-patch flow-meco-parasitics flow-meco-map flow-meco-route flow-meco-finish
 
 flow-meco-diff: spare flow-rev2-synth
 	$(FLOW_STAGE) meco-diff $(MECO_DIR)/diff.tsv \
@@ -93,13 +93,38 @@ flow-meco-patch: flow-meco-diff
 	   && python3 eco/meco_patch.py $(REV2_SYNTH) $(MECO_DIR)/diff/database/6_final.v $(MECO_DIR)/diff.tsv \
 	        --work $(MECO_DIR)/patch'
 
-flow-meco-map: flow-meco-patch
+# Sign-off's parasitics of the spare database, for the patch's timing
+# estimate before routing
+MECO_EXTRACT := build/signoff/meco-parasitics
+
+flow-meco-parasitics: spare
+	$(FLOW_STAGE) meco-parasitics $(MECO_EXTRACT)/parasitics/SS.spef \
+	  $(FLOW_STAMPS)/spare-finish.sha $(SPARE_CONFIG) signoff/ctx_cache.limits.toml -- \
+	  'signoff run $(SPARE_CONFIG) --only parasitics -j $(FLOW_THREADS) --out $(MECO_EXTRACT)'
+
+# The mapped patch is timed before routing (eco/meco_timing.tcl): the spare
+# database's sign-off SPEF with lumped wire on the touched nets, setup at SS
+# and hold at FF on the patch's endpoints. A negative estimate stops the
+# stage. It is an estimate: on the first routed ECO it read +147.7 ps where
+# sign-off read -21.9 ps (a chain of nine new nets), and -10.7 ps of hold
+# where sign-off read -5.6 ps.
+MECO_ESTIMATE = MECO_DB=$(FLOW_MECO)/5_0_mapped.odb MECO_TABLE=$(MECO_DIR)/map.tsv MECO_DETOUR=1.0 MECO_MARGIN=0
+
+flow-meco-map: flow-meco-patch flow-meco-parasitics
 	$(FLOW_STAGE) meco-map $(FLOW_MECO)/5_0_mapped.odb \
-	  $(FLOW_STAMPS)/meco-patch.sha eco/meco_map.py -- \
+	  $(FLOW_STAMPS)/meco-patch.sha $(FLOW_STAMPS)/meco-parasitics.sha eco/meco_map.py eco/meco_timing.tcl \
+	  flow/eco_lumped.tcl flow/eco_spef_merge.py constraints/ctx_cache_func.sdc -- \
 	  'rm -rf $(FLOW_MECO) && mkdir -p $(FLOW_MECO) \
 	   && openroad -python -exit -no_init eco/meco_map.py $(SPARE_DB) $(MECO_DIR)/patch/patch_gates.v \
-	        $(MECO_DIR)/patch/registers.tsv $(FLOW_MECO)/5_0_mapped.odb --table $(MECO_DIR)/map.tsv \
-	   && cp $(FLOW_SPARE)/6_final.sdc $(FLOW_MECO)/5_0_mapped.sdc'
+	        $(MECO_DIR)/patch/registers.tsv $(FLOW_MECO)/5_0_mapped.tmp.odb --table $(MECO_DIR)/map.tsv \
+	   && cp $(FLOW_SPARE)/6_final.sdc $(FLOW_MECO)/5_0_mapped.sdc \
+	   && mv $(FLOW_MECO)/5_0_mapped.tmp.odb $(FLOW_MECO)/5_0_mapped.odb \
+	   && for corner in SS FF; do \
+	        $(MECO_ESTIMATE) MECO_CORNER=$$corner MECO_SPEF=$(MECO_EXTRACT)/parasitics/$$corner.spef \
+	          openroad -exit -no_init -threads $(FLOW_THREADS) eco/meco_timing.tcl > $(MECO_DIR)/timing_$$corner.log 2>&1 \
+	          || { grep "^FAIL\|^meco_timing" $(MECO_DIR)/timing_$$corner.log; rm -f $(FLOW_MECO)/5_0_mapped.odb; exit 1; }; \
+	        grep "^INFO\|^PASS\|^meco_timing" $(MECO_DIR)/timing_$$corner.log; \
+	      done'
 
 # Markers that the routing leaves are cleared by two more passes on the
 # nets that they name, each in a session of its own; a marker left after

@@ -26,6 +26,20 @@ SPARE_OF = {
     "$_OAI4_": ("OAI22x1_ASAP7_75t_R", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
 }
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
+
+# An inverter with three loads or more takes the strong spare inverter: in
+# the first routed ECO an INVx1 with four loads and 17 fF took 132 ps at SS
+# on the path into u_writeback_unit.ev_host_error, which missed setup by
+# 21.9 ps.
+STRONG_INVERTER = "INVx3_ASAP7_75t_R"
+STRONG_FANOUT = 3
+
+# A patch input from a port reaches its gates through this many spare
+# buffers in series beside the port buffer: in the first routed ECO the
+# path from m_axi_bid[4] through two spare NOR2 gates into
+# u_host_axi_master.b_stray missed hold at FF by 5.6 ps, with the input's
+# external delay 0.
+PORT_BUFFERS = 2
 RELAXATION = 30
 FANOUT_LIMIT = 8
 ROOT_REACH = 20000         # dbu, 20 um
@@ -225,8 +239,19 @@ def main():
         nets = [resolve(n) for n in cell.pins.values()]
         points = [anchors[n] for n in nets if n in anchors] + [p for n in nets for p in sinks.get(n, [])]
         place[cell.name] = mean(points) if points else mean(anchors.values())
+    # The XOR of a changed register (eco/meco_patch.py) sits at the
+    # register, whose old D net and D pin it joins, so that the old path
+    # gains one gate and no wire; the difference logic comes to it. Placed
+    # by the mean instead, it went 15 um away on s_axil_rdata[1].
+    pinned = set()
+    for cell, _ in gates:
+        if cell.name.startswith("xor:"):
+            place[cell.name] = anchors[resolve(cell.pins["A"])]
+            pinned.add(cell.name)
     for _ in range(RELAXATION):
         for cell, _ in gates:
+            if cell.name in pinned:
+                continue
             points = []
             for pin, net in cell.pins.items():
                 net = resolve(net)
@@ -244,9 +269,18 @@ def main():
     def fixed_count(cell):
         return sum(resolve(n) in anchors or resolve(n) in sinks for n in cell.pins.values())
 
+    def load_count(cell):
+        net = resolve(cell.pins["Y"])
+        return len(readers[net]) + len(sinks.get(net, []))
+
+    def master_of(cell, kind):
+        if kind == "$_NOT_" and load_count(cell) >= STRONG_FANOUT:
+            return STRONG_INVERTER
+        return SPARE_OF[kind][0]
+
     assigned = {}
     for cell, kind in sorted(gates, key=lambda g: (-fixed_count(g[0]), g[0].name)):
-        master, _ = SPARE_OF[kind]
+        master = master_of(cell, kind)
         free = [inst for inst in base.spares[master] if inst not in assigned.values()]
         if not free:
             raise Failure(f"no free {master} left for {cell.name}")
@@ -353,6 +387,13 @@ def main():
         source = database_net(patch_net)
         start = source_point(patch_net)
         points = [centre(inst) for inst, _ in sinks]
+        if patch_net.startswith("port:"):
+            for number in range(PORT_BUFFERS):
+                root = spare_buffer(start, False)
+                connect(root, "A", source)
+                source = new_net(f"{patch_net}:delay{number}")
+                connect(root, "Y", source)
+                start = centre(root)
         if patch_net in fixed and (len(sinks) > 1 or distance(start, points[0]) > ROOT_REACH):
             root = spare_buffer(start, len(sinks) > 4)
             connect(root, "A", source)

@@ -393,6 +393,7 @@ def write_patch(path, gold, database, added, changed, simulator, work, liberty_r
     differences = {}
     inputs = set()
     outputs = []
+    deltas = []
     body = []
 
     def renamer(graph, prefix):
@@ -453,20 +454,37 @@ def write_patch(path, gold, database, added, changed, simulator, work, liberty_r
                             for position, leaf in enumerate(support)]
                 terms.append("(" + " & ".join(literals) + ")")
             delta = " | ".join(terms) if terms else "1'b0"
-            old_d = identifier(f"old:{name}")
             inputs.add(f"old:{name}")
-            next_state = f"{old_d} ^ ({delta})"
             differences[name] = (support, rows)
+            # The old D net feeds its XOR directly: the XOR is a cell of
+            # the top module, which the mapping leaves as it is, so that no
+            # inverter lands on the old path (the mapping of the whole
+            # expression put one there, 21 ps at SS on s_axil_rdata[1]).
+            deltas.append(name)
+            body.append(f"  assign {identifier('delta:' + name)} = {delta};")
+            continue
         out = identifier(f"new:{name}")
         outputs.append(f"new:{name}")
         body.append(f"  assign {out} = {next_state};")
     emit_cells(body, gold_cells, "gold:", gold_rename, gold, plain_rename)
 
     ports = [f"input {identifier(name)}" for name in sorted(inputs)]
-    ports += [f"output {identifier(name)}" for name in outputs]
+    logic_ports = ports + [f"output {identifier(name)}" for name in outputs]
+    logic_ports += [f"output {identifier('delta:' + name)}" for name in deltas]
+    outputs += [f"new:{name}" for name in deltas]
+    top_ports = ports + [f"output {identifier(name)}" for name in outputs]
+    connections = [f".{identifier(name)}({identifier(name)})" for name in sorted(inputs)]
+    connections += [f".{identifier(name)}({identifier(name)})" for name in outputs if not name[4:] in deltas]
+    connections += [f".{identifier('delta:' + name)}({identifier('delta:' + name)})" for name in deltas]
+    top = [f"  wire {identifier('delta:' + name)};" for name in deltas]
+    top.append("  patch_logic logic (" + ", ".join(connections) + ");")
+    top += [f"  \\$_XOR_ {identifier('xor:' + name)}(.A({identifier('old:' + name)}), "
+            f".B({identifier('delta:' + name)}), .Y({identifier('new:' + name)}));" for name in deltas]
     with open(path, "w") as verilog:
-        verilog.write("module patch (\n  " + ",\n  ".join(ports) + "\n);\n")
-        verilog.write("\n".join(body) + "\nendmodule\n")
+        verilog.write("module patch_logic (\n  " + ",\n  ".join(logic_ports) + "\n);\n")
+        verilog.write("\n".join(body) + "\nendmodule\n\n")
+        verilog.write("module patch (\n  " + ",\n  ".join(top_ports) + "\n);\n")
+        verilog.write("\n".join(top) + "\nendmodule\n")
     print(f"meco_patch: {len(cuts)} nets of the revision's cones are proved equal to database nets")
     return sorted(inputs), outputs, differences
 
@@ -500,10 +518,12 @@ def map_patch(work, patch):
     script.write_text("\n".join(liberty_reads(work) + [
         f"read_verilog {patch}",
         "hierarchy -top patch",
-        "flatten",
+        "flatten patch_logic",
         "techmap",
         "opt_clean -purge",
-        f"abc -g {GATE_TYPES} -script +" + ";".join(c.strip().replace(" ", ",") for c in ABC_SCRIPT.split(";")),
+        f"abc -g {GATE_TYPES} -script +" + ";".join(c.strip().replace(" ", ",") for c in ABC_SCRIPT.split(";"))
+        + " patch_logic",
+        "flatten",
         "opt_clean -purge",
         "stat",
         f"write_verilog -noattr -noexpr {mapped}",

@@ -2,11 +2,12 @@
 # layout_image.py    PNG picture of a placed or routed database
 # ============================================================================
 #
-# Usage: openroad -python -exit scripts/layout_image.py DB PNG [WIDTH] [PREFIX]
+# Usage: openroad -python -exit scripts/layout_image.py DB PNG [WIDTH] [PREFIX] [USED]
 # Cells are drawn as a density map (darker is denser), macros in blue, their
 # halos in light blue, and signal pins in red. Instances whose names start
 # with PREFIX (the spares) are marked in green, flip-flops among them in
-# orange.
+# orange. The instances named in the file USED, one a line (the spares that
+# a metal-only ECO uses), are drawn over them in magenta, three pixels wide.
 
 import struct
 import sys
@@ -16,7 +17,8 @@ import odb
 
 database_path, picture_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 400
-marked_prefix = sys.argv[4] if len(sys.argv) > 4 else None
+marked_prefix = sys.argv[4] if len(sys.argv) > 4 and sys.argv[4] else None
+used_path = sys.argv[5] if len(sys.argv) > 5 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -83,6 +85,21 @@ if marked_prefix:
         for y in range(y0, min(max(y1, y0 + 1), height - 1) + 1):
             for x in range(x0, min(max(x1, x0 + 1), width - 1) + 1):
                 image[y][x] = (230, 130, 0) if flop else (20, 160, 40)
+
+# Used instances, three pixels wide; a name that the database lacks stops
+# the picture
+if used_path:
+    with open(used_path) as source:
+        used = [line.strip() for line in source if line.strip() and not line.startswith("#")]
+    for name in used:
+        instance = block.findInst(name)
+        if instance is None:
+            sys.exit(f"layout_image: no instance {name} in {database_path}")
+        x0, y0, x1, y1 = pixel_box(instance.getBBox())
+        for y in range(max(y0 - 1, 0), min(max(y1, y0) + 1, height - 1) + 1):
+            for x in range(max(x0 - 1, 0), min(max(x1, x0) + 1, width - 1) + 1):
+                image[y][x] = (200, 0, 200)
+    print(f"layout_image: {len(used)} used instances drawn")
 
 # PNG file
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
