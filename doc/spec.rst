@@ -846,6 +846,29 @@ runs. Only the changed nets are rerouted, incrementally. A stop of the
 detailed router on a pin without access ends the change, because a full
 routing is not a metal-only change.
 
+The mapping follows four rules, which the first routed change of release
+1.1 gave (run meco-1):
+
+* A register whose next state changes keeps its D cone. Its new D is the
+  old D net XOR the difference of the two next states, and the XOR is a
+  spare at the register, so that the old path gains one gate and no wire.
+* An inverter with three loads or more takes a strong spare inverter
+  (``INVx3``).
+* A patch input from a port passes two spare buffers beside the port
+  buffer, since the ports' external delay is 0 for hold.
+* A net of the database that the patch reads is tapped once, by a spare
+  buffer beside its driver, and a patch net with more than eight loads is
+  split behind spare buffers.
+
+The mapped patch is timed before its routing, on the spare database's
+sign-off parasitics with a lumped wire on each touched net: setup at SS
+and hold at FF on the patch's endpoints must not be negative. This is an
+estimate; the routed database's sign-off decides.
+
+``signoff/ctx_cache_meco.toml`` keeps the outline, the pins, their order
+and ``base_layers`` of the spare database (``[frozen]``), with the goal
+that no cell is added, removed, resized or moved.
+
 13 Sign-off
 ===========
 
