@@ -86,11 +86,13 @@ flow-meco-diff: spare flow-rev2-synth
 	   && python3 eco/meco_diff.py $(REV2_SYNTH) $(SPARE_DB) --work $(MECO_DIR)/diff \
 	        --out $(MECO_DIR)/diff.rst --list $(MECO_DIR)/diff.tsv'
 
+# Python's string hashing is fixed for the patch and the mapping, so that a
+# rerun gives the same patch on the same spares.
 flow-meco-patch: flow-meco-diff
 	$(FLOW_STAGE) meco-patch $(MECO_DIR)/patch/patch_gates.v \
 	  $(FLOW_STAMPS)/meco-diff.sha eco/meco_patch.py eco/meco_diff.py scripts/gate_netlist.py -- \
 	  'rm -rf $(MECO_DIR)/patch \
-	   && python3 eco/meco_patch.py $(REV2_SYNTH) $(MECO_DIR)/diff/database/6_final.v $(MECO_DIR)/diff.tsv \
+	   && PYTHONHASHSEED=0 python3 eco/meco_patch.py $(REV2_SYNTH) $(MECO_DIR)/diff/database/6_final.v $(MECO_DIR)/diff.tsv \
 	        --work $(MECO_DIR)/patch'
 
 # Sign-off's parasitics of the spare database, for the patch's timing
@@ -115,7 +117,7 @@ flow-meco-map: flow-meco-patch flow-meco-parasitics
 	  $(FLOW_STAMPS)/meco-patch.sha $(FLOW_STAMPS)/meco-parasitics.sha eco/meco_map.py eco/meco_timing.tcl \
 	  flow/eco_lumped.tcl flow/eco_spef_merge.py constraints/ctx_cache_func.sdc -- \
 	  'rm -rf $(FLOW_MECO) && mkdir -p $(FLOW_MECO) \
-	   && openroad -python -exit -no_init eco/meco_map.py $(SPARE_DB) $(MECO_DIR)/patch/patch_gates.v \
+	   && PYTHONHASHSEED=0 openroad -python -exit -no_init eco/meco_map.py $(SPARE_DB) $(MECO_DIR)/patch/patch_gates.v \
 	        $(MECO_DIR)/patch/registers.tsv $(FLOW_MECO)/5_0_mapped.tmp.odb --table $(MECO_DIR)/map.tsv \
 	   && cp $(FLOW_SPARE)/6_final.sdc $(FLOW_MECO)/5_0_mapped.sdc \
 	   && mv $(FLOW_MECO)/5_0_mapped.tmp.odb $(FLOW_MECO)/5_0_mapped.odb \

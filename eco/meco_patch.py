@@ -312,7 +312,11 @@ def internal_cuts(work, liberty_reads, simulator, gold, database, gold_cells, le
     import random
     generator = random.Random(7)
     mask = (1 << SIGNATURE_BITS) - 1
-    values = {leaf: generator.getrandbits(SIGNATURE_BITS) for leaf in leaves}
+    # Sorted, so that each leaf draws the same bits in every run: in a set's
+    # order, which follows Python's per-process string hashing, three runs
+    # on the same netlists proved 277, 278 and 280 cut points and gave
+    # patches of 122 to 126 gates.
+    values = {leaf: generator.getrandbits(SIGNATURE_BITS) for leaf in sorted(leaves)}
 
     # Database nets computed from these leaves alone
     loads = defaultdict(list)
@@ -379,13 +383,18 @@ def internal_cuts(work, liberty_reads, simulator, gold, database, gold_cells, le
     script = work / "cuts.ys"
     log = work / "cuts.log"
     commands = liberty_reads + [f"read_verilog {verilog}", "hierarchy -top pairs", "flatten", "opt_clean -purge"]
-    commands += [f"sat -prove c{i} 0 -timeout 20" for i in range(len(candidates))]
+    commands += [f"sat -prove c{i} 0 -timeout 120" for i in range(len(candidates))]
     script.write_text("\n".join(commands) + "\n")
     subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True, text=True, timeout=7200)
     verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)|"
                           r"(SAT solving finished - timeout|Interrupt|timeout)", log.read_text())
     if len(verdicts) != len(candidates):
         raise Failure(f"{len(verdicts)} cut proofs in {log}, {len(candidates)} expected")
+    # A cut proof that times out would give another patch on a busier
+    # machine, so the stage stops instead.
+    undecided = sum(1 for verdict in verdicts if verdict[1])
+    if undecided:
+        raise Failure(f"{undecided} cut proofs in {log} timed out")
     return {g: (d, inverted) for (g, d, inverted), verdict in zip(candidates, verdicts) if "SUCCESS" in verdict[0]}
 
 
