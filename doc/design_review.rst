@@ -272,7 +272,14 @@ following table.
        reroutes only the touched nets, runs no repair, leaves the fill and
        stops on DRT-1231 or a marker left. No 1.0 file changed.
      - ``scripts/meco_compare.py`` and ``[frozen] base_layers`` of
-       ``signoff/ctx_cache_meco.toml`` on the routed ECO database.
+       ``signoff/ctx_cache_meco.toml`` on the routed ECO database. Run
+       meco-1: on both routed ECO databases the comparison read 0 cells
+       added, removed, resized and moved and 0 shapes changed below V1,
+       and ``frozen`` passed its four items (outline, pins, pin order,
+       ``base_layers``) with ``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved`` all 0.
+       The metal-only database is not signed off (slew of one patch
+       net), so this row stays open.
    * - S2
      - ``[frozen] logic`` reports each spare flip-flop as an added register
        and each flop whose scan input now comes from a spare as changed.
@@ -321,4 +328,6 @@ following table.
        mapped onto the unrouted spare trial database, ``equiv`` against the
        revision's synthesis passed (6 of 6 items, 43 s), so ``files.synth``
        stays the revision's synthesis, and ``eco/meco_diff.py`` proved all
-       19,648 registers equal (0 undecided).
+       19,648 registers equal (0 undecided). Run meco-1: ``equiv`` passed
+       again (6 of 6 items) in the sign-off of each routed ECO database.
+       Closed.

@@ -785,26 +785,26 @@ drive, none of them a master that the kit update bans. The flip-flop is the
 design's scan flop, so that a later use touches only D and QN. The mix of one
 cluster is given in the following table.
 
-=====================  =====  ===========================================
-Master                 Count  Use
-=====================  =====  ===========================================
-``NAND2x1``            2      two-input inverting gate
-``NOR2x1``             2      two-input inverting gate
-``NAND3x1``            1      three-input inverting gate
-``NOR3x1``             1      three-input inverting gate
-``AOI21x1``            2      and-or-invert
-``OAI21x1``            2      or-and-invert
-``AOI22x1``            1      and-or-invert, two pairs
-``OAI22x1``            1      or-and-invert, two pairs
-``XOR2x1``             1      compare, parity, polarity select
-``INVx1``              2      inverter
-``INVx3``              1      strong inverter
-``BUFx2``              1      buffer
-``BUFx4``              1      strong buffer
-``TIEHIx1``            1      constant one for a patch
-``TIELOx1``            1      ties every spare input of the cluster
-``SDFHx1`` (LVT)       0 to 2 register, see below
-=====================  =====  ===========================================
+=====================  ======  ===========================================
+Master                 Count   Use
+=====================  ======  ===========================================
+``NAND2x1``            2       two-input inverting gate
+``NOR2x1``             2       two-input inverting gate
+``NAND3x1``            1       three-input inverting gate
+``NOR3x1``             1       three-input inverting gate
+``AOI21x1``            2       and-or-invert
+``OAI21x1``            2       or-and-invert
+``AOI22x1``            1       and-or-invert, two pairs
+``OAI22x1``            1       or-and-invert, two pairs
+``XOR2x1``             1       compare, parity, polarity select
+``INVx1``              2       inverter
+``INVx3``              1       strong inverter
+``BUFx2``              1       buffer
+``BUFx4``              1       strong buffer
+``TIEHIx1``            1       constant one for a patch
+``TIELOx1``            1       ties every spare input of the cluster
+``SDFHx1`` (LVT)       0 to 2  register, see below
+=====================  ======  ===========================================
 
 The spare area is about 2% of the standard-cell area. Of the 142 clusters,
 86 lie on a 20 um grid over the logic area, outside the macros, their halo
@@ -862,8 +862,10 @@ The mapping follows four rules, which the first routed change of release
 
 The mapped patch is timed before its routing, on the spare database's
 sign-off parasitics with a lumped wire on each touched net: setup at SS
-and hold at FF on the patch's endpoints must not be negative. This is an
-estimate; the routed database's sign-off decides.
+and hold at FF on the patch's endpoints must not be negative, and the slew
+at SS on the patch's new nets must stay under 0.25 ns, since the lumped
+wire reads about a fifth low (0.2578 ns where sign-off read 0.3244 ns in
+run meco-1). This is an estimate; the routed database's sign-off decides.
 
 ``signoff/ctx_cache_meco.toml`` keeps the outline, the pins, their order
 and ``base_layers`` of the spare database (``[frozen]``), with the goal

@@ -109,8 +109,11 @@ flow-meco-parasitics: spare
 # and hold at FF on the patch's endpoints. A negative estimate stops the
 # stage. It is an estimate: on the first routed ECO it read +147.7 ps where
 # sign-off read -21.9 ps (a chain of nine new nets), and -10.7 ps of hold
-# where sign-off read -5.6 ps.
-MECO_ESTIMATE = MECO_DB=$(FLOW_MECO)/5_0_mapped.odb MECO_TABLE=$(MECO_DIR)/map.tsv MECO_DETOUR=1.0 MECO_MARGIN=0
+# where sign-off read -5.6 ps. The slew on the patch's new nets must stay
+# under 0.25 ns at SS in the estimate: on the second mapping it read
+# 0.2578 ns where sign-off read 0.3244 ns against the limit of 0.32 ns.
+MECO_ESTIMATE = MECO_DB=$(FLOW_MECO)/5_0_mapped.odb MECO_TABLE=$(MECO_DIR)/map.tsv MECO_DETOUR=1.0 MECO_MARGIN=0 \
+                MECO_SLEW=0.25
 
 flow-meco-map: flow-meco-patch flow-meco-parasitics
 	$(FLOW_STAGE) meco-map $(FLOW_MECO)/5_0_mapped.odb \

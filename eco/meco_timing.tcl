@@ -8,11 +8,13 @@
 # (flow/eco_lumped.tcl), scaled by MECO_DETOUR for the routed wire's detour
 # over the box. It prints the worst setup (SS) or hold (FF) slack of the
 # design and of the patch's endpoints (the D pins that the mapping rewired)
-# and fails when a patch endpoint is below MECO_MARGIN ps. An estimate, not
-# sign-off: the routed database's sign-off decides.
+# and fails when a patch endpoint is below MECO_MARGIN ps. At SS, with
+# MECO_SLEW (ns) set, it also fails when a pin of a net that the patch made
+# (meco_*) has more slew. An estimate, not sign-off: the routed database's
+# sign-off decides.
 #
 # Environment: MECO_DB, MECO_SPEF, MECO_TABLE (map.tsv), MECO_CORNER (SS or
-# FF), MECO_DETOUR, MECO_MARGIN (ps).
+# FF), MECO_DETOUR, MECO_MARGIN (ps), MECO_SLEW (ns, optional).
 
 proc stop {message} {
   puts "FAIL  $message"
@@ -118,11 +120,45 @@ foreach endpoint $endpoints {
     set worst [list $endpoint $slack]
   }
 }
+# Slew at SS on the pins of the nets that the patch made, against MECO_SLEW
+# (ns) if set: the lumped wire has no resistance, so the estimate reads low
+if {$corner eq "SS" && [info exists ::env(MECO_SLEW)]} {
+  set worst_slew {"" 0}
+  set slews {}
+  foreach net $nets {
+    if {![string match meco_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins [string map {\\ "" [ ? ] ?} $name]]
+      if {[llength $pin] != 1} {
+        stop "meco_timing: no single pin $name"
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lappend slews [list $name $slew]
+      if {$slew > [lindex $worst_slew 1]} {
+        set worst_slew [list $name $slew]
+      }
+    }
+  }
+  if {[llength $slews] == 0} {
+    stop "meco_timing: no pin of a new net to read slew on"
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $slews] 0 4] {
+    puts [format "INFO  slew %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  set passed [expr {[lindex $worst_slew 1] <= $::env(MECO_SLEW) * 1000}]
+  puts [format "%s  worst slew on the new nets %.1f ps at %s (at most %.1f ps)" \
+    [expr {$passed ? "PASS" : "FAIL"}] [lindex $worst_slew 1] [lindex $worst_slew 0] [expr {$::env(MECO_SLEW) * 1000}]]
+  incr failures [expr {!$passed}]
+}
+
 report_checks -path_delay $kind -to [get_pins [string map {\\ "" [ ? ] ?} [lindex $worst 0]]] -format full_clock_expanded \
   -fields {fanout cap slew} -digits 4
 if {[info exists ::env(MECO_REPORT_TO)]} {
   report_checks -path_delay $kind -to [get_pins $::env(MECO_REPORT_TO)] -format full_clock_expanded \
     -fields {fanout cap slew} -digits 4
 }
-puts "meco_timing: $corner, worst patch endpoint [lindex $worst 0] [format %+.1f [lindex $worst 1]] ps, $failures below $::env(MECO_MARGIN) ps"
+puts "meco_timing: $corner, worst patch endpoint [lindex $worst 0] [format %+.1f [lindex $worst 1]] ps, $failures failed (endpoints below $::env(MECO_MARGIN) ps, slew)"
 exit [expr {$failures > 0}]

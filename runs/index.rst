@@ -34,6 +34,8 @@ eco-5 f  4317109      sign-off [20]_   +25        0            +5    n/a       0
 eco-5 k  4317109      sign-off [21]_   +1         0            +8    n/a       0            n/a      17,002
 eco-6 k  4317109      sign-off [22]_   +1         0            +8    n/a       0            115,502  17,002
 spare-1  4317109      sign-off [23]_   +1         0            +7    n/a       0            118,445  17,323
+meco-1a  rev2 [24]_   sign-off [25]_   -22        0.0          -6    n/a       0            118,445  17,323
+meco-1b  rev2 [24]_   sign-off [26]_   +0         0            +7    n/a       0            118,445  17,323
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -91,6 +93,15 @@ Cells and area are the placed standard cells, taps and fill aside.
    ``signoff/ctx_cache_spare.toml`` at ``230c3c1``. The spare round's
    routing had left 783 markers, which the fix round cleared. Cells are
    sign-off's placed cells.
+.. [24] The RTL of commit ``4317109`` with the release 1.1 revision
+   (``eco/rev2/rev2.patch``).
+.. [25] Metal-only ECO on spare-1, first mapping (``663c6d1``): SIGNOFF
+   FAIL for ``signoff/ctx_cache_meco.toml``, setup -21.9 ps on 2 endpoints
+   (TNS -0.023 ns) and hold at FF -5.6 ps; 164 spares used, 0 cells added,
+   moved, removed or resized.
+.. [26] Second mapping (``82c915b``, ``860dfa1``): slack met (+0.2 ps at
+   SS, the database's own path), SIGNOFF FAIL on the slew of one patch net
+   at SS (0.3244 ns against 0.32 ns); 161 spares used.
 
 2 Records
 =========
@@ -104,4 +115,5 @@ also holds the fix round (row eco-2 f) and the kit round's first tries, and
 ``eco-5.rst`` (the pre-update database signed off, the kit round, its move
 step and its sign-off), ``eco-6.rst`` (the slew step, the kit-update
 database signed off, and the release run), and ``spare-1.rst`` (the spare
-database and the metal-only trials of release 1.1).
+database and the metal-only trials of release 1.1), and ``meco-1.rst``
+(the two routed metal-only ECOs of release 1.1).

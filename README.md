@@ -58,15 +58,34 @@ metal-only ECO on spare cells of the tape-out database. What has landed:
   on it (scan shift through all 16 chains with the spare flops, reset,
   clock insertion and skew equal to the kit-update database's within
   0.2 ps, FF hold between the clocks +11.7 ps).
-- The metal-only ECO steps (`eco/meco_diff.py`, `eco/meco_patch.py`,
-  `eco/meco_map.py`, `eco/meco_route.tcl`, `make meco`) and its comparison
-  (`scripts/meco_compare.py`). On an unrouted trial of the spare database
-  the comparison found 5 added and 3 changed registers; the patch of 122
-  spare gates, 37 spare buffers and 5 spare flops was proved equal to the
-  revision's synthesis by `eco/meco_diff.py` (19,648 registers, 0
-  undecided) and by `signoff --only equiv` (6 of 6 items), and read
-  +139 ps or more of setup at SS on placement estimates. It has not been
-  routed.
+- `make signoff` now builds all four databases and runs the sign-off of
+  all four configurations and the own scripts on each (`make
+  signoff-meco` for the metal-only database alone); `make views
+  VIEW_DB=meco` builds the metal-only database's views with its change
+  list. Neither has run yet on a signed-off metal-only database.
+- The metal-only ECO (`eco/meco_diff.py`, `eco/meco_patch.py`,
+  `eco/meco_map.py`, `eco/meco_timing.tcl`, `eco/meco_route.tcl`, `make
+  meco`, flow variant `meco`) ran on the spare database twice (run
+  meco-1). `eco/meco_diff.py` found 5 added and 3 changed registers. The
+  second mapping (commits `82c915b` and `860dfa1`) put the patch on 161
+  spares (114 gates, 42 buffers, 5 flops, of 2,926); the routing of its
+  292 touched nets left 2 markers, which a second pass on the 4 nets they
+  name cleared, with no DRT-1231 stop. `scripts/meco_compare.py` and
+  sign-off's `frozen` group (outline, pins, pin order, `base_layers`)
+  both found 0 cells added, removed, resized or moved and no wire changed
+  below V1, so the change is metal-only. Sign-off of that database
+  (`signoff/ctx_cache_meco.toml`, `--record`, at `860dfa1`) passed
+  `slack` (36 of 36), `equiv` (so `files.synth` stays the revision's
+  synthesis), `rtl`, `frozen` and `gatesim` (the
+  revision's 11 bench runs, `stray` and `host_error` among them, on the
+  ECO netlist) but failed `electrical`: two pins of one patch net are over
+  the slew limit at SS (`spare_062_dff_core/D` 0.3244 ns and
+  `spare_022_aoi21_0/Y` 0.3207 ns against 0.32 ns), where a spare
+  `AOI21x1` drives 19.6 fF of wire to the write-back unit's new flag. It
+  is not signed off. Setup at SS is +0.2 ps (the database's own
+  `tx_wr_handle[8]` path, +1.4 ps on the spare database), hold +22.8 /
+  +15.0 / +7.2 ps at SS / TT / FF, IR 1.970%, 127.1 mW, and every own
+  script passed on it.
 
 The release run found every flow stage up to date in the build folder of
 the clean-checkout build of runs eco-4 to eco-6, by the content of each
@@ -163,25 +182,39 @@ The reference model's 30 tests pass.
 
 Release 1.1 is open:
 
+- The metal-only ECO database is not signed off. Its second sign-off
+  (run meco-1, at `860dfa1`) failed `electrical` on one patch net: a spare
+  `AOI21x1` (`spare_022_aoi21_0`) drives 19.6 fF of wire to the spare flop
+  of the write-back unit's `ev_host_error` (`spare_062_dff_core`), 0.3244
+  ns of slew at SS against 0.32 ns. The mapping took that flop by the mean
+  place of its cone's inputs and pulled the gates between them, so the
+  last gate ended far from the flop. The mapping's timing estimate
+  (`eco/meco_timing.tcl`) does not read slew. Two mappings have run; the
+  third is not written.
+- The first routed ECO missed setup by 21.9 ps and 1.3 ps and hold at FF
+  by 5.6 ps (run meco-1); the second mapping's rules cleared all three.
+  The estimate before routing read 170 ps more setup slack than sign-off
+  on the first mapping's nine-stage path, since its lumped wire has no
+  resistance; it stops the stage only on a negative estimate.
+- The metal-only routing leaves 2 markers at the same two places in both
+  runs, shorts between patch nets and untouched nets beside spare
+  clusters, which its second pass clears by rerouting those untouched
+  nets (on V1 and above).
+- No release run of 1.1 has been made, and no rebuild from an empty build
+  folder has finished: one at `ba48c41` ran synthesis to global routing in
+  35 minutes and was stopped to leave the machine to the spare and
+  metal-only routing. The views of the metal-only database and the
+  integration notes' revised figures wait for its sign-off.
 - The spare round's incremental routing left 783 markers, 483 of them
   shorts between the clusters' tie nets and M2 wires of nets that the round
   did not touch, which keep their wires and have no guides; the fix round
   cleared them by rerouting the nets that the router report named. A round
   that reroutes the nets crossing the new clusters is not written.
-- The metal-only ECO has been tried on an unrouted spare trial database
-  only: its routing, `[frozen] base_layers`, `scripts/meco_compare.py` on
-  real data, the gate-level run of the new tests on the ECO netlist and
-  its sign-off are not done.
-- `make signoff` still runs the two 1.0 configurations; the spare and
-  metal-only configurations are run by their own targets. No release run
-  of 1.1 has been made, and no rebuild from an empty build folder has
-  finished: one at `ba48c41` ran synthesis to global routing in 35
-  minutes and was stopped to leave the machine to the spare rounds.
 - `make check-meco-diff` and `make check-meco-compare` (the planted cases
   of the metal-only tools) ran on the release build's databases, outside
-  CI.
-- The integration notes do not yet give the revised figures or the spares
-  that remain after the metal-only ECO.
+  CI. The timing estimate's failure was seen on the first mapping's rules
+  (a replay of the first mapping: hold at FF -10.7 ps into `b_stray`),
+  not on a planted case in `tests/cases/`.
 
 Release 1.0:
 
@@ -270,13 +303,14 @@ Other targets are listed below.
 | `make place` | the flow through detailed placement, with its checks |
 | `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the fix round (flow variant `fix`), the same Vt-swap step on it (flow variant `fixvt`), and the finishing steps and GDS of the pre-update final database (copied to `fix`) |
 | `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), the routed ECO round as flow variant `kit`, the move step for markers at new cells (`flow/eco_move.tcl`, flow variant `kitm`), the slew step of Vt swaps (`flow/eco_slew.tcl`, flow variant `kits`), and the finishing steps (copied to `kit`) |
-| `make signoff` | both databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml` and `signoff/ctx_cache_eco.toml`, and the own scripts on both: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py`; `make signoff SIGNOFF_FLAGS=--release` is the release run, which compares the figures with `runs/signoff.csv` instead of recording them |
+| `make signoff` | all four databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml`, `signoff/ctx_cache_eco.toml`, `signoff/ctx_cache_spare.toml` and `signoff/ctx_cache_meco.toml`, and the own scripts on each: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py`; `make signoff SIGNOFF_FLAGS=--release` is the release run, which compares the figures with `runs/signoff.csv` instead of recording them |
 | `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
-| `make views` | the hand-off views of both databases into `build/views/` (`VIEW_DB=fix` or `kit` for one) |
+| `make views` | the hand-off views of the pre-update, kit-update and metal-only ECO databases into `build/views/` (`VIEW_DB=fix`, `kit` or `meco` for one; `meco` ships its change list) |
 | `make rev2`, `make check-function-rev2`, `make check-model-rev2` | release 1.1: the revision's patched copies under `build/rev2`, and its function checks and model tests (both in CI) |
 | `make spare` | release 1.1: the spare database from the kit-update one: plan (`eco/spare_plan.py`), spare round (flow variant `sparer`), fix round on its sign-off parasitics (`sparefix`), finishing steps (copied to `spare`) |
 | `make signoff-spare` | sign-off of `signoff/ctx_cache_spare.toml` and the own scripts on the spare database |
-| `make meco` | release 1.1: the revision's synthesis, the register comparison, the patch, its mapping onto spares and the metal-only routing (flow variant `meco`) |
+| `make meco` | release 1.1: the revision's synthesis, the register comparison, the patch, its mapping onto spares with the timing estimate on the spare database's sign-off parasitics, and the metal-only routing (flow variant `meco`) |
+| `make signoff-meco` | sign-off of `signoff/ctx_cache_meco.toml` and the own scripts on the metal-only database, with `scripts/meco_compare.py` against the spare database (`build/eco/meco_changes.rst`) |
 | `make check-meco-diff`, `make check-meco-compare` | planted cases of `eco/meco_diff.py` and `scripts/meco_compare.py`, outside CI because they read routed databases |
 | `make model` | the two Murphi models, outside CI |
 
@@ -337,4 +371,12 @@ at `884801b` (its hook as committed in `ff4ceea`), its finishing steps and
 parasitics at `4380226`, and its fix round from `4380226`; the stage log
 `build/flow/stamps/history.tsv` gives each stage's times and commit. The
 revision's checks ran at `ff4ceea` and in the CI dry run at `4380226`; the
-metal-only trials at `6dd4f2a`.
+metal-only trials at `6dd4f2a`. Run meco-1 continued it: the first
+mapping and its routing at `663c6d1`, its sign-off at `12ce941`, the
+second mapping at `82c915b` with the repeatable patch of `860dfa1` (its
+patch, map and routing stages ran from the working tree of `f251752`
+with the content of `860dfa1`), and its sign-off and own scripts at
+`860dfa1`. The CI dry run at `f251752` on a clean clone with an empty
+HOME passed in 1,591 s; the later commits change only files outside CI
+(`eco/meco_patch.py`, `eco/meco.mk`), the records, the documents and this
+file.
