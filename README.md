@@ -203,7 +203,9 @@ Release 1.1 is open:
 - No release run of 1.1 has been made, and no rebuild from an empty build
   folder has finished: one at `ba48c41` ran synthesis to global routing in
   35 minutes and was stopped to leave the machine to the spare and
-  metal-only routing. The views of the metal-only database and the
+  metal-only routing; resumed at `7c3453d`, it found those stages up to
+  date and was stopped again in the first iteration of its detailed
+  routing. The views of the metal-only database and the
   integration notes' revised figures wait for its sign-off.
 - The spare round's incremental routing left 783 markers, 483 of them
   shorts between the clusters' tie nets and M2 wires of nets that the round
@@ -376,7 +378,6 @@ mapping and its routing at `663c6d1`, its sign-off at `12ce941`, the
 second mapping at `82c915b` with the repeatable patch of `860dfa1` (its
 patch, map and routing stages ran from the working tree of `f251752`
 with the content of `860dfa1`), and its sign-off and own scripts at
-`860dfa1`. The CI dry run at `f251752` on a clean clone with an empty
-HOME passed in 1,591 s; the later commits change only files outside CI
-(`eco/meco_patch.py`, `eco/meco.mk`), the records, the documents and this
-file.
+`860dfa1`. The CI dry runs on a clean clone with an empty HOME passed at `f251752`
+in 1,591 s and at `7c3453d` in 1,859 s (beside a detailed routing); the
+commit after `7c3453d` changes only this file.
