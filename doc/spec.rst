@@ -846,8 +846,8 @@ runs. Only the changed nets are rerouted, incrementally. A stop of the
 detailed router on a pin without access ends the change, because a full
 routing is not a metal-only change.
 
-The mapping follows four rules, which the first routed change of release
-1.1 gave (run meco-1):
+The mapping follows six rules, which the first two routed changes of
+release 1.1 gave (runs meco-1 and meco-2):
 
 * A register whose next state changes keeps its D cone. Its new D is the
   old D net XOR the difference of the two next states, and the XOR is a
@@ -859,6 +859,17 @@ The mapping follows four rules, which the first routed change of release
 * A net of the database that the patch reads is tapped once, by a spare
   buffer beside its driver, and a patch net with more than eight loads is
   split behind spare buffers.
+* The gate that drives an added register's D pin is the spare nearest to
+  the register's spare flip-flop, so that the flop's D wire is short; only
+  the gate's inputs travel. Placed by the mean of its connections, the
+  ``AOI21x1`` before the write-back unit's new flag drove 19.6 fF to its
+  flop in run meco-1, with 0.3244 ns of slew at SS against the limit of
+  0.32 ns.
+* No patch wire spans more than 80 um between a driver and the centre of
+  its loads: a longer one passes strong spare buffers (``BUFx4``) spaced
+  evenly along it. With the rule before it, the stray-B flag's 213 um wire
+  to the write-back unit behind a ``BUFx2`` read 0.313 ns of slew in the
+  estimate.
 
 The mapped patch is timed before its routing, on the spare database's
 sign-off parasitics with a lumped wire on each touched net: setup at SS

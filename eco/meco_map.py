@@ -40,6 +40,13 @@ STRONG_FANOUT = 3
 # u_host_axi_master.b_stray missed hold at FF by 5.6 ps, with the input's
 # external delay 0.
 PORT_BUFFERS = 2
+# No patch wire spans more than REPEAT_REACH: a longer one passes strong
+# spare buffers spaced evenly between its ends. In the second routed ECO the
+# write-back flag's D net spanned 64 um from an AOI21x1 (0.3244 ns of slew at
+# SS, limit 0.32 ns); with its gate at the flop, the 213 um wire from the
+# stray-B flop behind a BUFx2 read 0.313 ns in the estimate.
+REPEAT_REACH = 80000       # dbu, 80 um
+REPEATER = "BUFx4_ASAP7_75t_R"
 RELAXATION = 30
 FANOUT_LIMIT = 8
 ROOT_REACH = 20000         # dbu, 20 um
@@ -248,6 +255,17 @@ def main():
         if cell.name.startswith("xor:"):
             place[cell.name] = anchors[resolve(cell.pins["A"])]
             pinned.add(cell.name)
+    # The gate that drives an added register's D pin sits at the register's
+    # spare flop, for the same reason: only the gate's inputs travel, and
+    # they are driven by gates and buffers of the patch. Placed by the
+    # mean instead, in the second routed ECO the AOI21x1 before
+    # u_writeback_unit.ev_host_error drove 19.6 fF to its flop, with
+    # 0.3244 ns of slew at SS against the limit of 0.32 ns.
+    for name, flop in flops_used.items():
+        net = resolve(f"new:{name}")
+        if net in drivers:
+            place[drivers[net]] = centre(flop)
+            pinned.add(drivers[net])
     for _ in range(RELAXATION):
         for cell, _ in gates:
             if cell.name in pinned:
@@ -264,8 +282,8 @@ def main():
                     points += [place[reader] for reader, _ in readers[net]]
             place[cell.name] = mean(points)
 
-    # Nearest free spare of each gate's type, gates with the most fixed
-    # connections first
+    # Nearest free spare of each gate's type: pinned gates first, then the
+    # gates with the most fixed connections
     def fixed_count(cell):
         return sum(resolve(n) in anchors or resolve(n) in sinks for n in cell.pins.values())
 
@@ -279,7 +297,7 @@ def main():
         return SPARE_OF[kind][0]
 
     assigned = {}
-    for cell, kind in sorted(gates, key=lambda g: (-fixed_count(g[0]), g[0].name)):
+    for cell, kind in sorted(gates, key=lambda g: (g[0].name not in pinned, -fixed_count(g[0]), g[0].name)):
         master = master_of(cell, kind)
         free = [inst for inst in base.spares[master] if inst not in assigned.values()]
         if not free:
@@ -335,6 +353,25 @@ def main():
                 members[min(range(count), key=lambda k: distance(points[index], centres[k]))].append(index)
             centres = [mean(points[i] for i in group) if group else centres[k] for k, group in enumerate(members)]
         return [group for group in members if group]
+
+    def along(start, end, fraction):
+        return (start[0] + fraction * (end[0] - start[0]), start[1] + fraction * (end[1] - start[1]))
+
+    def bridge(source, start, end, label):
+        """Strong spare buffers evenly from start to end, each segment at
+        most REPEAT_REACH; returns the last net and its driver's place."""
+        length = distance(start, end)
+        segments = -(-int(length) // REPEAT_REACH)
+        origin = start
+        for number in range(1, segments):
+            repeater = spare_buffer(along(origin, end, number / segments), True)
+            if distance(centre(repeater), end) >= distance(start, end):
+                raise Failure(f"no spare buffer between {start} and {end} for {label}")
+            connect(repeater, "A", source)
+            source = new_net(f"{label}:repeat{number}")
+            connect(repeater, "Y", source)
+            start = centre(repeater)
+        return source, start
 
     nets = dict(fixed)
     made = 0
@@ -394,17 +431,19 @@ def main():
                 source = new_net(f"{patch_net}:delay{number}")
                 connect(root, "Y", source)
                 start = centre(root)
+        groups = groups_of(points, FANOUT_LIMIT)
+        far = any(distance(start, mean(points[i] for i in group)) > REPEAT_REACH for group in groups)
         if patch_net in fixed and (len(sinks) > 1 or distance(start, points[0]) > ROOT_REACH):
-            root = spare_buffer(start, len(sinks) > 4)
+            root = spare_buffer(start, len(sinks) > 4 or far)
             connect(root, "A", source)
             source = new_net(patch_net + ":root")
             connect(root, "Y", source)
-        groups = groups_of(points, FANOUT_LIMIT)
+            start = centre(root)
         for number, group in enumerate(groups):
-            target = source
+            target, _ = bridge(source, start, mean(points[i] for i in group), f"{patch_net}:{number}")
             if len(groups) > 1:
                 buffer = spare_buffer(mean(points[i] for i in group), len(group) > 4)
-                connect(buffer, "A", source)
+                connect(buffer, "A", target)
                 target = new_net(f"{patch_net}:group{number}")
                 connect(buffer, "Y", target)
             for index in group:
