@@ -278,8 +278,10 @@ following table.
        and ``frozen`` passed its four items (outline, pins, pin order,
        ``base_layers``) with ``cells_added``, ``cells_removed``,
        ``cells_resized`` and ``cells_moved`` all 0.
-       The metal-only database is not signed off (slew of one patch
-       net), so this row stays open.
+       Run meco-2: the third mapping's routed database passed sign-off
+       (SIGNOFF PASS for ``signoff/ctx_cache_meco.toml``) with the same
+       counts (``nets_rerouted`` 298) and 0 shapes changed below V1, and
+       every own script passed on it. Closed.
    * - S2
      - ``[frozen] logic`` reports each spare flip-flop as an added register
        and each flop whose scan input now comes from a spare as changed.
@@ -329,5 +331,5 @@ following table.
        revision's synthesis passed (6 of 6 items, 43 s), so ``files.synth``
        stays the revision's synthesis, and ``eco/meco_diff.py`` proved all
        19,648 registers equal (0 undecided). Run meco-1: ``equiv`` passed
-       again (6 of 6 items) in the sign-off of each routed ECO database.
-       Closed.
+       again (6 of 6 items) in the sign-off of each routed ECO database,
+       and in run meco-2 on the signed-off one. Closed.

@@ -407,4 +407,63 @@ is set.
 
 Version 2 is a metal-only change of the tape-out database, so its ports,
 pins, clocks, resets and outline are those of version 1. The figures of
-section 6 belong to version 1.
+section 6 belong to version 1; those of version 2 are in section 7.1.
+
+7.1 Figures of the metal-only database
+--------------------------------------
+
+Version 2's database is the spare database (the kit-update database with
+spare cells) with the patch on spares: no cell added, removed, resized or
+moved, and no wire changed below V1 (``scripts/meco_compare.py`` and
+sign-off's ``frozen`` group, run meco-2). Its hand-off views come from
+``make views VIEW_DB=meco``, which also ships the change list
+``meco_changes.rst``. The figures below are from sign-off of this database
+at ``b6f581d`` (run meco-2), with the kit update's raised M2 to M5
+capacitance. Timing that rests on the typical-only SRAM views, and power
+and IR drop, which rest on the macros' typical views, are estimates.
+
+===============================  ========================  ========================
+Figure                           Spare database            Version 2
+===============================  ========================  ========================
+Setup at SS                      +1.4 ps                   +0.8 ps
+Hold at SS, TT, FF               +22.8, +15.0, +7.2 ps     +22.8, +15.0, +7.2 ps
+Worst slew at SS                 under 0.32 ns             0.3184 ns
+Clock insertion at SS, own       340.8 / 316.9 ps          340.8 / 317.0 ps
+script (``core_clk`` /
+``ctl_clk``)
+Static IR drop                   1.970%                    1.970%
+Power at SS                      127.1 mW                  127.1 mW
+Spares used                      none                      165 of 2,926
+===============================  ========================  ========================
+
+The worst setup path is the database's own, from ``tx_wr_handle[8]`` to
+the write crossbar's ``select_tx``, in both. The patch's tightest path at
+SS runs from a write-back state register on ``core_clk`` into the
+``ctl_clk`` register ``s_axil_rdata[1]``, +5.8 ps (own clock script,
+``core_clk`` to ``ctl_clk``).
+
+The spares that remain for later changes are given in the following
+table. Version 2 uses 165 of the 2,926 spare cells of the 142 clusters;
+of the 2,761 that it leaves, the 142 ``TIELOx1`` tie the clusters' unused
+inputs, so 2,619 are free for a later patch.
+
+=====================  =====  =========  =========
+Master                 All    Used (v2)  Free
+=====================  =====  =========  =========
+``NAND2x1``            284    33         251
+``NOR2x1``             284    23         261
+``NAND3x1``            142    0          142
+``NOR3x1``             142    0          142
+``AOI21x1``            284    12         272
+``OAI21x1``            284    8          276
+``AOI22x1``            142    7          135
+``OAI22x1``            142    2          140
+``XOR2x1``             142    3          139
+``INVx1``              284    22         262
+``INVx3``              142    4          138
+``BUFx2``              142    37         105
+``BUFx4``              142    9          133
+``TIEHIx1``            142    0          142
+``TIELOx1``            142    0          none (ties)
+``SDFHx1``             86     5          81 (78 ``core_clk``, 3 ``ctl_clk``)
+=====================  =====  =========  =========

@@ -36,6 +36,7 @@ eco-6 k  4317109      sign-off [22]_   +1         0            +8    n/a       0
 spare-1  4317109      sign-off [23]_   +1         0            +7    n/a       0            118,445  17,323
 meco-1a  rev2 [24]_   sign-off [25]_   -22        0.0          -6    n/a       0            118,445  17,323
 meco-1b  rev2 [24]_   sign-off [26]_   +0         0            +7    n/a       0            118,445  17,323
+meco-2   rev2 [24]_   sign-off [27]_   +1         0            +7    n/a       0            118,445  17,323
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -102,6 +103,11 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [26] Second mapping (``82c915b``, ``860dfa1``): slack met (+0.2 ps at
    SS, the database's own path), SIGNOFF FAIL on the slew of one patch net
    at SS (0.3244 ns against 0.32 ns); 161 spares used.
+.. [27] Third mapping (``b6f581d``: the gate before an added register's
+   D at its flop, ``BUFx4`` repeaters on patch wires over 80 um): SIGNOFF
+   PASS for ``signoff/ctx_cache_meco.toml``, setup +0.8 ps at SS (the
+   database's own path), worst slew 0.3184 ns at SS; 165 spares used, 0
+   cells added, moved, removed or resized.
 
 2 Records
 =========
@@ -115,5 +121,6 @@ also holds the fix round (row eco-2 f) and the kit round's first tries, and
 ``eco-5.rst`` (the pre-update database signed off, the kit round, its move
 step and its sign-off), ``eco-6.rst`` (the slew step, the kit-update
 database signed off, and the release run), and ``spare-1.rst`` (the spare
-database and the metal-only trials of release 1.1), and ``meco-1.rst``
-(the two routed metal-only ECOs of release 1.1).
+database and the metal-only trials of release 1.1), ``meco-1.rst``
+(the first two routed metal-only ECOs of release 1.1), and ``meco-2.rst``
+(the third, signed off).

@@ -32,6 +32,23 @@ ctx_cache_eco,setup_slack_ns,0.001398
 ctx_cache_eco,synth_cells,91310
 ctx_cache_eco,timed_endpoints,88192
 ctx_cache_eco,wire_length_um,2.24925e+06
+ctx_cache_meco,bench_acquire_hit_cycles,4
+ctx_cache_meco,bench_hit_acquires_per_cycle,1
+ctx_cache_meco,bench_read_first_row_cycles,4
+ctx_cache_meco,bench_rows_per_bank_cycle,1
+ctx_cache_meco,cell_area_um2,17322.6
+ctx_cache_meco,core_area_um2,74920.2
+ctx_cache_meco,die_area_um2,77351.9
+ctx_cache_meco,excepted_endpoints,0
+ctx_cache_meco,exceptions,2
+ctx_cache_meco,hold_slack_ns,0.00717
+ctx_cache_meco,meco_cell_changes,0
+ctx_cache_meco,period_ns,1.25
+ctx_cache_meco,power_mw,127.106
+ctx_cache_meco,setup_slack_ns,0.000834
+ctx_cache_meco,synth_cells,91078
+ctx_cache_meco,timed_endpoints,88374
+ctx_cache_meco,wire_length_um,2.25661e+06
 ctx_cache_spare,bench_acquire_hit_cycles,4
 ctx_cache_spare,bench_hit_acquires_per_cycle,1
 ctx_cache_spare,bench_read_first_row_cycles,4

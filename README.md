@@ -58,34 +58,35 @@ metal-only ECO on spare cells of the tape-out database. What has landed:
   on it (scan shift through all 16 chains with the spare flops, reset,
   clock insertion and skew equal to the kit-update database's within
   0.2 ps, FF hold between the clocks +11.7 ps).
-- `make signoff` now builds all four databases and runs the sign-off of
-  all four configurations and the own scripts on each (`make
-  signoff-meco` for the metal-only database alone); `make views
-  VIEW_DB=meco` builds the metal-only database's views with its change
-  list. Neither has run yet on a signed-off metal-only database.
+- `make signoff` builds all four databases and runs the sign-off of all
+  four configurations and the own scripts on each (`make signoff-meco`
+  for the metal-only database alone); `make views VIEW_DB=meco` builds the
+  metal-only database's views with its change list. `make signoff` has
+  not yet run the four configurations in one run.
 - The metal-only ECO (`eco/meco_diff.py`, `eco/meco_patch.py`,
   `eco/meco_map.py`, `eco/meco_timing.tcl`, `eco/meco_route.tcl`, `make
-  meco`, flow variant `meco`) ran on the spare database twice (run
-  meco-1). `eco/meco_diff.py` found 5 added and 3 changed registers. The
-  second mapping (commits `82c915b` and `860dfa1`) put the patch on 161
-  spares (114 gates, 42 buffers, 5 flops, of 2,926); the routing of its
-  292 touched nets left 2 markers, which a second pass on the 4 nets they
-  name cleared, with no DRT-1231 stop. `scripts/meco_compare.py` and
-  sign-off's `frozen` group (outline, pins, pin order, `base_layers`)
-  both found 0 cells added, removed, resized or moved and no wire changed
-  below V1, so the change is metal-only. Sign-off of that database
-  (`signoff/ctx_cache_meco.toml`, `--record`, at `860dfa1`) passed
-  `slack` (36 of 36), `equiv` (so `files.synth` stays the revision's
-  synthesis), `rtl`, `frozen` and `gatesim` (the
+  meco`, flow variant `meco`) is **signed off** on the spare database:
+  SIGNOFF PASS for `signoff/ctx_cache_meco.toml` at `b6f581d` with
+  `--record` (29 groups; run meco-2), and every own script passed on it.
+  `eco/meco_diff.py` found 5 added and 3 changed registers; the third
+  mapping (commit `b6f581d`) put the patch on 165 of the 2,926 spares
+  (114 gates, 46 buffers, 5 flops), and the routing of its 295 touched
+  nets left 3 markers, which a second pass on the 5 nets they name
+  cleared, with no DRT-1231 stop. `scripts/meco_compare.py` and sign-off's
+  `frozen` group (outline, pins, pin order, `base_layers`) both found 0
+  cells added, removed, resized or moved and no wire changed below V1
+  (298 nets rerouted), so the change is metal-only. `equiv` passed against
+  the revision's synthesis, so `files.synth` is the revision's synthesised
+  netlist and no spliced netlist was needed; `rtl` and `gatesim` (the
   revision's 11 bench runs, `stray` and `host_error` among them, on the
-  ECO netlist) but failed `electrical`: two pins of one patch net are over
-  the slew limit at SS (`spare_062_dff_core/D` 0.3244 ns and
-  `spare_022_aoi21_0/Y` 0.3207 ns against 0.32 ns), where a spare
-  `AOI21x1` drives 19.6 fF of wire to the write-back unit's new flag. It
-  is not signed off. Setup at SS is +0.2 ps (the database's own
+  ECO netlist) passed. Setup at SS is +0.8 ps (the database's own
   `tx_wr_handle[8]` path, +1.4 ps on the spare database), hold +22.8 /
-  +15.0 / +7.2 ps at SS / TT / FF, IR 1.970%, 127.1 mW, and every own
-  script passed on it.
+  +15.0 / +7.2 ps at SS / TT / FF, worst slew 0.3184 ns at SS (limit
+  0.32 ns, on a patch net), IR 1.970%, 127.1 mW. It took three routed
+  mappings (runs meco-1 and meco-2): the first missed setup by 21.9 ps and
+  hold at FF by 5.6 ps, the second the slew limit on one net (0.3244 ns),
+  and each following mapping added rules for the cause
+  (specification, section 12.2).
 
 The release run found every flow stage up to date in the build folder of
 the clean-checkout build of runs eco-4 to eco-6, by the content of each
@@ -182,31 +183,27 @@ The reference model's 30 tests pass.
 
 Release 1.1 is open:
 
-- The metal-only ECO database is not signed off. Its second sign-off
-  (run meco-1, at `860dfa1`) failed `electrical` on one patch net: a spare
-  `AOI21x1` (`spare_022_aoi21_0`) drives 19.6 fF of wire to the spare flop
-  of the write-back unit's `ev_host_error` (`spare_062_dff_core`), 0.3244
-  ns of slew at SS against 0.32 ns. The mapping took that flop by the mean
-  place of its cone's inputs and pulled the gates between them, so the
-  last gate ended far from the flop. The mapping's timing estimate
-  (`eco/meco_timing.tcl`) does not read slew. Two mappings have run; the
-  third is not written.
-- The first routed ECO missed setup by 21.9 ps and 1.3 ps and hold at FF
-  by 5.6 ps (run meco-1); the second mapping's rules cleared all three.
-  The estimate before routing read 170 ps more setup slack than sign-off
-  on the first mapping's nine-stage path, since its lumped wire has no
-  resistance; it stops the stage only on a negative estimate.
-- The metal-only routing leaves 2 markers at the same two places in both
-  runs, shorts between patch nets and untouched nets beside spare
-  clusters, which its second pass clears by rerouting those untouched
-  nets (on V1 and above).
-- No release run of 1.1 has been made, and no rebuild from an empty build
-  folder has finished: one at `ba48c41` ran synthesis to global routing in
-  35 minutes and was stopped to leave the machine to the spare and
-  metal-only routing; resumed at `7c3453d`, it found those stages up to
-  date and was stopped again in the first iteration of its detailed
-  routing. The views of the metal-only database and the
-  integration notes' revised figures wait for its sign-off.
+- No release run of 1.1 has been made: `make signoff` has not run the
+  four configurations in one run, with `--release`, from an empty build
+  folder. A rebuild from an empty build folder (started at `ba48c41`,
+  source advanced to `b6f581d`) has run synthesis to global routing and
+  is in its detailed routing; no rebuild from empty has finished, and
+  the 1.0 figures have not yet been reproduced by one.
+- The metal-only database's worst slew at SS is 1.6 ps under the limit,
+  on a patch net (`spare_126_inv_1`, an `INVx1`, driving 69 um). The
+  mapping's estimate (`eco/meco_timing.tcl`) read 0.2166 ns there, 32%
+  under sign-off's 0.3184 ns; its limit of 0.25 ns assumed at most 28%, so
+  a mapping that the estimate passes can still fail `electrical`. Its
+  setup estimate read up to 170 ps more slack than sign-off on the first
+  mapping's nine-stage path, since its lumped wire has no resistance.
+- Setup at SS on the metal-only database is +0.8 ps on an untouched path
+  of the database (`tx_wr_handle[8]` to `select_tx`), whose slack moved by
+  0.6 to 1.2 ps between the spare database and the three routed ECOs with
+  the rerouting near it; no mapping rule keeps patch wires away from it.
+- The metal-only routing has left 2 or 3 markers in each of its three
+  runs (in run meco-1 M2 shorts between patch nets and untouched nets
+  beside spare clusters), which its second pass clears by rerouting the
+  nets that they name (on V1 and above).
 - The spare round's incremental routing left 783 markers, 483 of them
   shorts between the clusters' tie nets and M2 wires of nets that the round
   did not touch, which keep their wires and have no guides; the fix round
@@ -215,8 +212,9 @@ Release 1.1 is open:
 - `make check-meco-diff` and `make check-meco-compare` (the planted cases
   of the metal-only tools) ran on the release build's databases, outside
   CI. The timing estimate's failure was seen on the first mapping's rules
-  (a replay of the first mapping: hold at FF -10.7 ps into `b_stray`),
-  not on a planted case in `tests/cases/`.
+  (a replay of the first mapping: hold at FF -10.7 ps into `b_stray`) and
+  its slew check on the second mapping (0.2578 ns), not on a planted case
+  in `tests/cases/`.
 
 Release 1.0:
 
@@ -378,6 +376,8 @@ mapping and its routing at `663c6d1`, its sign-off at `12ce941`, the
 second mapping at `82c915b` with the repeatable patch of `860dfa1` (its
 patch, map and routing stages ran from the working tree of `f251752`
 with the content of `860dfa1`), and its sign-off and own scripts at
-`860dfa1`. The CI dry runs on a clean clone with an empty HOME passed at `f251752`
-in 1,591 s and at `7c3453d` in 1,859 s (beside a detailed routing); the
-commit after `7c3453d` changes only this file.
+`860dfa1`. Run meco-2 continued it: the third mapping and its routing
+ran from the working tree of `c2f7c87` with the content of `b6f581d`, its
+finishing steps, sign-off, own scripts and views at `b6f581d`. The
+release rebuild from an empty build folder started at `ba48c41` and was
+resumed at `7c3453d` and `b6f581d`.
