@@ -442,6 +442,28 @@ SS runs from a write-back state register on ``core_clk`` into the
 ``ctl_clk`` register ``s_axil_rdata[1]``, +5.8 ps (own clock script,
 ``core_clk`` to ``ctl_clk``).
 
+``make views VIEW_DB=meco`` at ``b6f581d`` built the views of this
+database from sign-off's parasitics, and every read-back passed: the
+abstract is 228.096 um by 339.12 um with 3,740 signal pins, the netlist
+has 118,463 instances and 18 macros, and the change list reads 0 cells
+added, removed, resized or moved. Against the kit-update views of section
+6.6, model insertion and port timing moved by at most 3.1 ps
+(``m_axi_wdata[0]`` at SS), as given in the following table
+(clock-to-output, or setup / hold of an input).
+
+==========================  ================  ================  ================
+Figure                      SS (ps)           TT (ps)           FF (ps)
+==========================  ================  ================  ================
+``core_clk`` insertion      242.0 to 314.1    205.8 to 269.0    188.2 to 247.6
+``ctl_clk`` insertion       224.5 to 296.1    179.4 to 245.3    155.4 to 218.6
+``tx_acq_rsp_valid``        690.0             535.9             450.0
+``m_axi_wdata[0]``          647.3             483.2             394.4
+worst of 3,608 outputs      944.7             700.2             584.0
+``tx_acq_req_valid``        206.6 / 110.4     88.3 / 132.3      25.9 / 146.7
+``tx_wr_data[0]``           -16.8 / 107.5     -65.8 / 122.4     -92.9 / 134.8
+``s_axil_awvalid``          5.1 / 149.9       -41.5 / 147.0     -67.3 / 149.3
+==========================  ================  ================  ================
+
 The spares that remain for later changes are given in the following
 table. Version 2 uses 165 of the 2,926 spare cells of the 142 clusters;
 of the 2,761 that it leaves, the 142 ``TIELOx1`` tie the clusters' unused

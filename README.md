@@ -61,8 +61,9 @@ metal-only ECO on spare cells of the tape-out database. What has landed:
 - `make signoff` builds all four databases and runs the sign-off of all
   four configurations and the own scripts on each (`make signoff-meco`
   for the metal-only database alone); `make views VIEW_DB=meco` builds the
-  metal-only database's views with its change list. `make signoff` has
-  not yet run the four configurations in one run.
+  metal-only database's views with its change list (built at `b6f581d`,
+  every read-back passed; integration notes, section 7.1). `make signoff`
+  has not yet run the four configurations in one run.
 - The metal-only ECO (`eco/meco_diff.py`, `eco/meco_patch.py`,
   `eco/meco_map.py`, `eco/meco_timing.tcl`, `eco/meco_route.tcl`, `make
   meco`, flow variant `meco`) is **signed off** on the spare database:
