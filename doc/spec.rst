@@ -875,8 +875,12 @@ The mapped patch is timed before its routing, on the spare database's
 sign-off parasitics with a lumped wire on each touched net: setup at SS
 and hold at FF on the patch's endpoints must not be negative, and the slew
 at SS on the patch's new nets must stay under 0.25 ns, since the lumped
-wire reads about a fifth low (0.2578 ns where sign-off read 0.3244 ns in
-run meco-1). This is an estimate; the routed database's sign-off decides.
+wire has no resistance and reads low: 0.2578 ns where sign-off read
+0.3244 ns in run meco-1, and 0.2166 ns where sign-off read 0.3184 ns in
+run meco-2, on an ``INVx1`` driving 69 um. The second ratio, 1.47, is over
+what the limit allows for (1.28), so the check can pass a mapping that
+sign-off fails. This is an estimate; the routed database's sign-off
+decides.
 
 ``signoff/ctx_cache_meco.toml`` keeps the outline, the pins, their order
 and ``base_layers`` of the spare database (``[frozen]``), with the goal
