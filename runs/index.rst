@@ -122,5 +122,6 @@ also holds the fix round (row eco-2 f) and the kit round's first tries, and
 step and its sign-off), ``eco-6.rst`` (the slew step, the kit-update
 database signed off, and the release run), and ``spare-1.rst`` (the spare
 database and the metal-only trials of release 1.1), ``meco-1.rst``
-(the first two routed metal-only ECOs of release 1.1), and ``meco-2.rst``
-(the third, signed off).
+(the first two routed metal-only ECOs of release 1.1), ``meco-2.rst``
+(the third, signed off), and ``rel-1.rst`` (the release rebuild of 1.1
+from an empty build folder, in progress).

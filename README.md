@@ -186,10 +186,12 @@ Release 1.1 is open:
 
 - No release run of 1.1 has been made: `make signoff` has not run the
   four configurations in one run, with `--release`, from an empty build
-  folder. A rebuild from an empty build folder (started at `ba48c41`,
-  source advanced to `b6f581d`) has run synthesis to global routing and
-  is in its detailed routing; no rebuild from empty has finished, and
-  the 1.0 figures have not yet been reproduced by one.
+  folder. The rebuild from an empty build folder that it will rest on
+  (run rel-1, started at `ba48c41`, checkout advanced to `b6f581d`) has
+  run synthesis to sign-off's extraction of the first finished database
+  (stage times in its record), and that database is the same as the
+  working build's (same DEF and netlist, same SPEF). No rebuild from empty
+  has finished, and the 1.0 figures have not yet been reproduced by one.
 - The metal-only database's worst slew at SS is 1.6 ps under the limit,
   on a patch net (`spare_126_inv_1`, an `INVx1`, driving 69 um). The
   mapping's estimate (`eco/meco_timing.tcl`) read 0.2166 ns there, 32%
@@ -380,5 +382,7 @@ with the content of `860dfa1`), and its sign-off and own scripts at
 `860dfa1`. Run meco-2 continued it: the third mapping and its routing
 ran from the working tree of `c2f7c87` with the content of `b6f581d`, its
 finishing steps, sign-off, own scripts and views at `b6f581d`. The
-release rebuild from an empty build folder started at `ba48c41` and was
-resumed at `7c3453d` and `b6f581d`.
+release rebuild from an empty build folder (run rel-1) started at
+`ba48c41` and was resumed at `7c3453d` and `b6f581d`. The CI dry run on a
+clean clone with an empty HOME passed at `efb6763` in 2,007 s (beside a
+detailed routing); the commits after it change only documents.
