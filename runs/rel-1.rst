@@ -66,10 +66,35 @@ of the working build::
   detailedroute__route__drc_errors__iter:7 0
   detailedroute__route__wirelength 2240260
 
-4 Not run yet
+4 Closure round, stopped
+========================
+
+The closure round (stage ``eco``) started at 10:24 UTC at ``b6f581d``
+and printed::
+
+  worst slack max -112.5
+  worst slack min -25.2
+  [INFO RSZ-0038] Inserted 533 buffers in 460 nets.
+  worst slack max 21.9
+  [INFO RSZ-0032] Inserted 2056 hold buffers.
+  worst slack min 5.0
+  eco: 2589 new cells, 8 resized or moved, 1784 Vt swaps in place
+  eco: full routing: 99150 nets lose their wires, 0 trunk layer rules back to default width
+  [INFO DRT-0199]   Number of violations = 56654.
+  [INFO DRT-0199]   Number of violations = 9635.
+  [INFO DRT-0199]   Number of violations = 7337.
+
+Each line down to the first marker count is also in run eco-4's quote
+of its closure round (section 4.1), which does not quote the counts of the
+second and third iterations.
+The round was stopped at 11:54 UTC after its third iteration, with no
+database saved, to land between runs; the stage is redone at the next
+resume.
+
+5 Not run yet
 =============
 
-The closure round and every stage after it (margin step, finishing
+The rest of the closure round and every stage after it (margin step, finishing
 steps, fix round, its Vt step, kit round, move and slew steps, spare and
 fix rounds of the spare database, the revision's synthesis and the
 metal-only ECO), the four sign-offs and the own scripts, and the release

@@ -190,8 +190,10 @@ Release 1.1 is open:
   (run rel-1, started at `ba48c41`, checkout advanced to `b6f581d`) has
   run synthesis to sign-off's extraction of the first finished database
   (stage times in its record), and that database is the same as the
-  working build's (same DEF and netlist, same SPEF). No rebuild from empty
-  has finished, and the 1.0 figures have not yet been reproduced by one.
+  working build's (same DEF and netlist, same SPEF). Its closure round
+  matched the 1.0 record's markers for three routing iterations and was
+  stopped there, unfinished, for the landing. No rebuild from empty has
+  finished, and the 1.0 figures have not yet been reproduced by one.
 - The metal-only database's worst slew at SS is 1.6 ps under the limit,
   on a patch net (`spare_126_inv_1`, an `INVx1`, driving 69 um). The
   mapping's estimate (`eco/meco_timing.tcl`) read 0.2166 ns there, 32%
