@@ -146,6 +146,9 @@ signoff-eco: eco
 # Planted cases of the kit-update checks
 # ----------------------------------------------------------------------------
 
+# The slew step's report reading (flow/eco_slew.tcl) runs on planted
+# reports: one of OpenSTA's own must give its six misses, and one with a line
+# that the step does not know and an empty one must stop it with its error.
 check-cases-kit: ci-flow
 	mkdir -p $(CASES)
 	python3 scripts/kit_update.py --out $(CASES)/kit
@@ -153,6 +156,14 @@ check-cases-kit: ci-flow
 	openroad -python -exit -no_init tests/cases/kit_planted.py macro $(GP_DB) $(CASES)/kit_macro.odb
 	! openroad -python -exit -no_init scripts/eco_compare.py $(GP_DB) $(CASES)/kit_macro.odb \
 	  --banned $(CASES)/kit/banned.txt --out $(CASES)/kit_macro.rst
+	SLEW_REPORT=tests/cases/eco_slew_report.rpt SLEW_EXPECT=6 \
+	  openroad -exit -no_init tests/cases/eco_slew_guards.tcl
+	for planted in unparsed empty; do \
+	  ! SLEW_REPORT=tests/cases/eco_slew_$$planted.rpt SLEW_EXPECT=6 \
+	    openroad -exit -no_init tests/cases/eco_slew_guards.tcl > $(CASES)/eco_slew_$$planted.log 2>&1 || exit 1; \
+	done
+	grep -q 'slew: unparsed report line: Warning: u3/A' $(CASES)/eco_slew_unparsed.log
+	grep -q 'slew: no text caught from report_check_types' $(CASES)/eco_slew_empty.log
 
 # Extraction needs a routed database, so the what-if's planted case runs on
 # the final one, outside CI. It shares the margin check's SPEF.

@@ -236,9 +236,13 @@ Release 1.0:
   repair did not was not traced further.
 - The slew step (`flow/eco_slew.tcl`) stops on a line of
   `report_check_types` that it cannot parse, and on a report whose text it
-  does not catch (a 0.001 ps limit must list pins). Both guards ran in
-  the step's one run on the database, and neither has been seen to fail
-  on a planted input.
+  does not catch (a 0.001 ps limit must list pins). Both guards are seen
+  to fail in `make check-cases-kit` (CI), which runs the step's own
+  procedures, taken from the file unchanged, on planted reports
+  (`tests/cases/eco_slew_*.rpt`) in place of OpenSTA's: a line that the
+  step does not know and an empty report each stop it with its error, and
+  a report of OpenSTA's own gives its six misses. On a database they ran
+  only in the step's one run.
 - `cleanup_nets` in `flow/eco_markers.tcl` reads a marker's sources as a
   Tcl list, which drops the backslashes of escaped names, so the cleanup
   passes never reroute a marker's net whose name has brackets (such as
