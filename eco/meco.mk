@@ -7,7 +7,7 @@ MECO_GOLD       ?= $(FLOW_RESULTS)/1_2_yosys.v
 MECO_DIFF_DB    ?= $(KIT_DB)
 MECO_COMPARE_DB ?= $(SPARE_DB)
 
-.PHONY: check-meco-diff check-meco-compare
+.PHONY: check-meco-diff check-meco-compare check-meco-timing
 
 # ----------------------------------------------------------------------------
 # Register diff
@@ -58,6 +58,27 @@ check-meco-compare:
 	grep -q '^FAIL  wiring below V1 unchanged: 1 shapes changed, first on M1 of net meco_planted_patch' \
 	  $(MECO_CASES)/compare_patch.log
 	rm -f $(MECO_CASES)/compare_*.odb
+
+# ----------------------------------------------------------------------------
+# Timing estimate of a mapping
+# ----------------------------------------------------------------------------
+
+# The stage's mapped database with one INVx1 spare of the patch placed
+# 150 um away (tests/cases/meco_planted_timing.py): the estimate must fail
+# at SS, on the slew of the patch's new nets and on nothing else. It runs
+# on a copy of the map table, since the estimate writes beside it.
+check-meco-timing:
+	mkdir -p $(MECO_CASES)/timing
+	cp $(MECO_DIR)/map.tsv $(MECO_CASES)/timing/map.tsv
+	openroad -python -exit -no_init tests/cases/meco_planted_timing.py $(FLOW_MECO)/5_0_mapped.odb \
+	  $(MECO_CASES)/timing/map.tsv $(MECO_CASES)/timing/far.odb
+	! $(MECO_ESTIMATE) MECO_DB=$(MECO_CASES)/timing/far.odb MECO_TABLE=$(MECO_CASES)/timing/map.tsv \
+	  MECO_CORNER=SS MECO_SPEF=$(MECO_EXTRACT)/parasitics/SS.spef \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) eco/meco_timing.tcl > $(MECO_CASES)/timing/far_SS.log 2>&1
+	grep "^FAIL" $(MECO_CASES)/timing/far_SS.log
+	test $$(grep -c '^FAIL' $(MECO_CASES)/timing/far_SS.log) -eq 1
+	grep -q '^FAIL  worst slew on the new nets' $(MECO_CASES)/timing/far_SS.log
+	rm -f $(MECO_CASES)/timing/far.odb
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO on the spare database (flow variant meco)

@@ -214,12 +214,14 @@ Release 1.1 is open:
   did not touch, which keep their wires and have no guides; the fix round
   cleared them by rerouting the nets that the router report named. A round
   that reroutes the nets crossing the new clusters is not written.
-- `make check-meco-diff` and `make check-meco-compare` (the planted cases
-  of the metal-only tools) ran on the release build's databases, outside
-  CI. The timing estimate's failure was seen on the first mapping's rules
-  (a replay of the first mapping: hold at FF -10.7 ps into `b_stray`) and
-  its slew check on the second mapping (0.2578 ns), not on a planted case
-  in `tests/cases/`.
+- `make check-meco-diff`, `make check-meco-compare` and
+  `make check-meco-timing` (the planted cases of the metal-only tools) run
+  on the release build's databases, outside CI. The timing estimate's slew
+  check fails on the planted case (one INVx1 of the patch placed 150 um
+  away: 555.6 ps against 0.25 ns at SS, its only failure; working build at
+  `b51a029`); its setup and hold checks were seen to fail only on real
+  mappings (a replay of the first mapping: hold at FF -10.7 ps into
+  `b_stray`), not on a planted case.
 
 Release 1.0:
 
@@ -320,7 +322,7 @@ Other targets are listed below.
 | `make signoff-spare` | sign-off of `signoff/ctx_cache_spare.toml` and the own scripts on the spare database |
 | `make meco` | release 1.1: the revision's synthesis, the register comparison, the patch, its mapping onto spares with the timing estimate on the spare database's sign-off parasitics, and the metal-only routing (flow variant `meco`) |
 | `make signoff-meco` | sign-off of `signoff/ctx_cache_meco.toml` and the own scripts on the metal-only database, with `scripts/meco_compare.py` against the spare database (`build/eco/meco_changes.rst`) |
-| `make check-meco-diff`, `make check-meco-compare` | planted cases of `eco/meco_diff.py` and `scripts/meco_compare.py`, outside CI because they read routed databases |
+| `make check-meco-diff`, `make check-meco-compare`, `make check-meco-timing` | planted cases of `eco/meco_diff.py`, `scripts/meco_compare.py` and the mapping's timing estimate (`eco/meco_timing.tcl`), outside CI because they read routed databases |
 | `make model` | the two Murphi models, outside CI |
 
 Each flow stage is redone only when the content of its inputs changes.
