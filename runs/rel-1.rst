@@ -34,11 +34,21 @@ global-route      ba48c41   2026-12-26 18:42                   1,083
 detail-route      b6f581d   2026-12-27 10:04                   4,702
 finish            b6f581d   2026-12-27 10:13                   562
 eco-parasitics    b6f581d   2026-12-27 10:23                   624
+eco               aedff74   2026-12-27 14:09                   6,050
+eco-margin        aedff74   2026-12-27 14:20                   655
+eco-finish        aedff74   2026-12-27 14:30                   635
+fix-parasitics    aedff74   2026-12-27 14:39                   523
+fix               aedff74   2026-12-27 17:25                   9,972
+fix-margin        aedff74   2026-12-27 17:32                   438
+fix-finish        aedff74   2026-12-27 17:39                   399
+kit-parasitics    aedff74   2026-12-27 17:46                   398
 ================  ========  =================================  =========
 
-The checkout was advanced from ``ba48c41`` to ``7c3453d`` and to
-``b6f581d`` between sessions; at each resume every earlier stage was found
-up to date by the content of its inputs. A detailed routing started at
+The checkout was advanced from ``ba48c41`` to ``7c3453d``, to
+``b6f581d`` and to ``aedff74`` between sessions; at each resume every
+earlier stage was found up to date by the content of its inputs. The
+stages from ``eco`` to ``fix-finish`` ran alone on the machine but for a
+CI dry run during the closure round's first routing iteration. A detailed routing started at
 ``7c3453d`` was stopped in its first iteration for a landing and redone
 in full at ``b6f581d``. The detailed routing ran beside the views of the
 metal-only database and a CI dry run, which slowed it (3,769 s alone in
@@ -66,11 +76,13 @@ of the working build::
   detailedroute__route__drc_errors__iter:7 0
   detailedroute__route__wirelength 2240260
 
-4 Closure round, stopped
-========================
+4 Closure round, margin step and fix round
+==========================================
 
-The closure round (stage ``eco``) started at 10:24 UTC at ``b6f581d``
-and printed::
+The closure round (stage ``eco``) was started at 10:24 UTC at ``b6f581d``
+and stopped after its third routing iteration at 11:54, with no database
+saved, to land between runs. It was redone in full at ``aedff74`` from
+12:28 to 14:09 UTC (6,050 s) and printed::
 
   worst slack max -112.5
   worst slack min -25.2
@@ -83,19 +95,63 @@ and printed::
   [INFO DRT-0199]   Number of violations = 56654.
   [INFO DRT-0199]   Number of violations = 9635.
   [INFO DRT-0199]   Number of violations = 7337.
+  [INFO DRT-0199]   Number of violations = 236.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
 
-Each line down to the first marker count is also in run eco-4's quote
-of its closure round (section 4.1), which does not quote the counts of the
-second and third iterations.
-The round was stopped at 11:54 UTC after its third iteration, with no
-database saved, to land between runs; the stage is redone at the next
-resume.
+Its log (``5_4_eco.log``) has the same size as the working build's, 99,029
+bytes, and the same repair, slack, cell and marker lines. The margin step
+(655 s) and the finishing steps (635 s) followed; the closure round's
+``6_final.def`` and ``6_final.v`` (flow variant ``eco``) have the same MD5
+sums as the working build's (``265892c8...`` and ``6f0518d9...``).
+
+The fix round (stage ``fix``, 9,972 s, 14:39 to 17:25 UTC at ``aedff74``)
+ran on sign-off's parasitics of that database (stage ``fix-parasitics``,
+523 s) and printed the repair lines of the working build's round::
+
+  worst slack max 48.7
+  worst slack min -6.7
+  [INFO RSZ-0038] Inserted 42 buffers in 99 nets.
+  [INFO RSZ-0032] Inserted 509 hold buffers.
+  worst slack max 45.4
+  worst slack min 8.0
+  eco: 2173 nets touched by the edits
+  eco: 8262 neighbour nets added, 10439 nets to reroute
+
+Its incremental routing stopped on DRT-1231 three times, on the pins of
+the working build's three stops and in the same order
+(``u_tag_lookup.a3_tags[7]$_DFF_P_/SE`` after 744 s; ``slice_data[55]/D``
+of bank 2 after the first retry; ``slice_data[26]/SI`` of bank 3 and
+``u_writeback_unit.g_row[0].data[283]/D`` after the second), and the full
+routing that follows then gave the working build's markers per
+iteration::
+
+  56567, 9843, 7333, 189, 5, 1, 1, 0
+
+Apart from the routers' run times, the repair, slack, net and stop lines
+of the round's logs are the same as the working build's (compared with
+``diff`` after ``grep`` of those lines).
+
+The fix round's Vt step (stage ``fix-margin``, 438 s) printed the working
+build's line, ``margin: 11 Vt swaps, SLVT 1.91% of the cells before,
+1.92% after`` (the closure round's margin step: ``52 Vt swaps, SLVT 1.98%
+of the cells before, 2.02% after``), and the finishing steps
+(``fix-finish``, 399 s) wrote the pre-update final database. Its
+``6_final.def`` and ``6_final.v`` (flow variant ``fix``) have the same MD5
+sums as the working build's (``14f06bfb...`` and ``45227eee...``): the
+database that release 1.0's sign-off of ``signoff/ctx_cache.toml`` passed.
+Its sign-off has not run in this rebuild yet. Sign-off's extraction of it
+for the kit round (stage ``kit-parasitics``, 398 s) followed; the kit round
+that was started next was stopped within seconds at 17:46 UTC, before it
+saved anything, to land between runs.
 
 5 Not run yet
 =============
 
-The rest of the closure round and every stage after it (margin step, finishing
-steps, fix round, its Vt step, kit round, move and slew steps, spare and
-fix rounds of the spare database, the revision's synthesis and the
-metal-only ECO), the four sign-offs and the own scripts, and the release
-comparison with ``runs/signoff.csv``.
+The kit round and its move, slew and finishing steps, the spare and fix
+rounds of the spare database, the revision's synthesis and the metal-only
+ECO, the four sign-offs and the own scripts, and the release comparison
+with ``runs/signoff.csv``. Stages that ran are not redone at a resume
+while their inputs' content is unchanged.

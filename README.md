@@ -187,13 +187,15 @@ Release 1.1 is open:
 - No release run of 1.1 has been made: `make signoff` has not run the
   four configurations in one run, with `--release`, from an empty build
   folder. The rebuild from an empty build folder that it will rest on
-  (run rel-1, started at `ba48c41`, checkout advanced to `b6f581d`) has
-  run synthesis to sign-off's extraction of the first finished database
-  (stage times in its record), and that database is the same as the
-  working build's (same DEF and netlist, same SPEF). Its closure round
-  matched the 1.0 record's markers for three routing iterations and was
-  stopped there, unfinished, for the landing. No rebuild from empty has
-  finished, and the 1.0 figures have not yet been reproduced by one.
+  (run rel-1, started at `ba48c41`, checkout advanced to `aedff74`) has
+  run every stage from synthesis to the pre-update final database (the
+  closure round, its margin step, the fix round with its three DRT-1231
+  stops and full routing, its Vt step and finishing steps; stage times in
+  its record). That database is the same as the working build's, whose
+  sign-off gave release 1.0's figures (same `6_final.def` and `6_final.v`,
+  and the same repair, slack and marker lines in every round's log); it
+  has not been signed off in this rebuild yet. The kit round, the spare
+  and metal-only stages and the four sign-offs are still to run.
 - The metal-only database's worst slew at SS is 1.6 ps under the limit,
   on a patch net (`spare_126_inv_1`, an `INVx1`, driving 69 um). The
   mapping's estimate (`eco/meco_timing.tcl`) read 0.2166 ns there, 32%
@@ -218,10 +220,10 @@ Release 1.1 is open:
   `make check-meco-timing` (the planted cases of the metal-only tools) run
   on the release build's databases, outside CI. The timing estimate's slew
   check fails on the planted case (one INVx1 of the patch placed 150 um
-  away: 555.6 ps against 0.25 ns at SS, its only failure; working build at
-  `b51a029`); its setup and hold checks were seen to fail only on real
-  mappings (a replay of the first mapping: hold at FF -10.7 ps into
-  `b_stray`), not on a planted case.
+  away: 555.6 ps against 0.25 ns at SS, its only failure; working build,
+  target as committed in `32cec11`); its setup and hold checks were seen
+  to fail only on real mappings (a replay of the first mapping: hold at
+  FF -10.7 ps into `b_stray`), not on a planted case.
 
 Release 1.0:
 
@@ -261,8 +263,10 @@ Release 1.0:
 - Both databases were built in one build folder from a clean checkout,
   advanced across commits with each stage redone when its inputs' content
   changed. The release run of `make signoff` at `555a07f` found every
-  stage up to date and ran the sign-offs and own scripts only; a rebuild
-  from an empty build folder in one run has not been made.
+  stage up to date and ran the sign-offs and own scripts only. The
+  rebuild from an empty build folder of run rel-1, resumed across
+  sessions, has remade the pre-update database byte for byte (same DEF
+  and netlist); the kit-update database has not been remade from empty.
 - Incremental ECO routing of about 10,000 nets stopped on DRT-1231 on pins
   of untouched nets, which keep their wires but have no guides, once the
   router ripped them up in its repair iterations; adding each stopping
@@ -391,6 +395,9 @@ with the content of `860dfa1`), and its sign-off and own scripts at
 ran from the working tree of `c2f7c87` with the content of `b6f581d`, its
 finishing steps, sign-off, own scripts and views at `b6f581d`. The
 release rebuild from an empty build folder (run rel-1) started at
-`ba48c41` and was resumed at `7c3453d` and `b6f581d`. The CI dry run on a
-clean clone with an empty HOME passed at `efb6763` in 2,007 s (beside a
-detailed routing); the commits after it change only documents.
+`ba48c41` and was resumed at `7c3453d`, `b6f581d` and `aedff74`. The
+planted cases of the slew step's guards (in CI) and of the mapping's
+timing estimate (`make check-meco-timing`, run on the working build) were
+added at `b51a029` and `32cec11`. The CI dry run on a clean clone with an
+empty HOME passed at `32cec11` in 2,106 s (beside the closure round); the
+commits after it change only documents.
