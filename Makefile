@@ -53,7 +53,7 @@ check-cases: ci-flow
 	grep -q '^net:.* (DRT-1231 on u_tag_lookup' $(CASES)/eco_retry.rpt
 	! openroad -python -exit -no_init flow/eco_retry_nets.py $(GP_DB) tests/cases/eco_markers_two.rpt \
 	  $(CASES)/eco_retry_none.rpt tests/cases/eco_retry_none.log
-	for fault in pin macro; do \
+	for fault in pin macro outline; do \
 	  openroad -python -exit tests/cases/bad_floorplan.py $$fault $(GP_DB) $(CASES)/$$fault.odb; \
 	  ! openroad -python -exit scripts/check_floorplan.py $(CASES)/$$fault.odb \
 	    $(FLOW_RESULTS)/1_synth.odb flow/config.mk || exit 1; \

@@ -4,6 +4,7 @@
     "rtl/acquire_port.sv",
     "rtl/clock_gate.sv",
     "rtl/context_bank.sv",
+    "rtl/engine_order.sv",
     "rtl/control_regs.sv",
     "rtl/ctx_cache.sv",
     "rtl/engine_read_port.sv",

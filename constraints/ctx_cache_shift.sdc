@@ -37,13 +37,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-
-# Every scan flop takes SI while shifting.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
 

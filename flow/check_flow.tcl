@@ -42,19 +42,13 @@ if {[catch {tee -variable sdc_log -quiet [list read_sdc $sdc]} error]} {
   }
 }
 
-# With scan_en held at 1, OpenSTA passes no edge through the ICG cells, so
-# the gated registers look unclocked in shift mode. Sign-off times them.
-if {$::env(FLOW_MODE) eq "shift"} {
-  puts "NOTE  check_setup is left to sign-off in shift mode"
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops}
+set setup_lines [lsearch -all -inline -not [split [string trim $setup_log] "\n"] {}]
+if {[llength $setup_lines] > 0} {
+  miss "check_setup with $sdc:"
+  puts [join [lrange $setup_lines 0 40] "\n"]
 } else {
-  tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops}
-  set setup_lines [lsearch -all -inline -not [split [string trim $setup_log] "\n"] {}]
-  if {[llength $setup_lines] > 0} {
-    miss "check_setup with $sdc:"
-    puts [join [lrange $setup_lines 0 40] "\n"]
-  } else {
-    puts "PASS  no unconstrained endpoint, unclocked register or loop with $sdc"
-  }
+  puts "PASS  no unconstrained endpoint, unclocked register or loop with $sdc"
 }
 
 # ----------------------------------------------------------------------------

@@ -57,11 +57,14 @@ export PDN_TCL                 = $(BLOCK_ROOT)/flow/pdn.tcl
 # for over ten minutes at about -190 ps with no wires to size for.
 export REMOVE_ABC_BUFFERS      = 1
 
-# Die and core, frozen at RTL freeze from the outline that floorplan.py
-# derived from the synthesized area of the RTL of commit cc0ce97. The script
-# still writes its derived outline to the build folder, for comparison only.
-export DIE_AREA  = 0 0 228.096 339.120
-export CORE_AREA = 2.160 2.160 225.936 336.960
+# Die and core, frozen at RTL freeze. The core is the one that floorplan.py
+# derived from the synthesized area of the RTL of commit cc0ce97, and the die
+# around it is exactly 1.5 times as high as it is wide. The core keeps the
+# cell rows on the M2 track pattern and the north macro row on the M4 tracks.
+# The script still writes its derived outline to the build folder, for
+# comparison only.
+export DIE_AREA  = 0 0 226.800 340.200
+export CORE_AREA = 1.512 2.160 225.288 336.960
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -7,6 +7,7 @@ module control_regs (
   input  logic         ctl_rst_n,
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         host_rst_n,
 
   // AXI4-Lite slave (ctl_clk)
   input  logic         s_axil_awvalid,
@@ -194,11 +195,19 @@ module control_regs (
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
       hint_enable <= 1'b1;
-      ctx_base    <= '0;
-    end else if (write_start) begin
-      if (write_word == WORD_CONFIG && write_strobe[0]) begin
-        hint_enable <= write_value[0];
-      end
+    end else if (write_start && write_word == WORD_CONFIG && write_strobe[0]) begin
+      hint_enable <= write_value[0];
+    end
+  end
+
+  // The host interface forms every fetch and write-back address from the
+  // base, also for work claimed before a control reset, so the base clears
+  // with the host interface and not with ctl_rst_n. The core-domain reset
+  // lasts at least 8 core_clk cycles, which spans 4 ctl_clk edges.
+  always_ff @(posedge ctl_clk) begin
+    if (!host_rst_n) begin
+      ctx_base <= '0;
+    end else if (write_start && ctl_rst_n) begin
       if (write_word == WORD_CTX_BASE_LO) begin
         ctx_base[31:7] <= (ctx_base[31:7] & ~write_mask[31:7]) | write_bits[31:7];
       end

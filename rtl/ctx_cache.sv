@@ -358,6 +358,13 @@ module ctx_cache #(
   logic [8:0]   rx_write_next_handle;
   logic         rx_write_next_after_read;
 
+  logic         tx_wr_to_next;
+  logic         tx_wr_leave;
+  logic         rx_wr_to_next;
+  logic         rx_wr_leave;
+  logic         tx_rd_to_next;
+  logic         tx_rd_leave;
+
   logic         tx_wr_request;
   logic [8:0]   tx_wr_bank_handle;
   logic         tx_wr_bank_row;
@@ -777,6 +784,17 @@ module ctx_cache #(
     .write_next_valid      (tx_write_next_valid),
     .write_next_handle     (tx_write_next_handle),
     .write_next_after_read (tx_write_next_after_read),
+    .other_write_accept    (rx_wr_accept),
+    .other_write_handle    (rx_wr_handle),
+    .other_write_to_next   (rx_wr_to_next),
+    .other_write_leave     (rx_wr_leave),
+    // TX reads are served ahead of RX reads and wait for none
+    .other_read_accept     (1'b0),
+    .other_read_handle     (9'd0),
+    .other_read_to_next    (1'b0),
+    .other_read_leave      (1'b0),
+    .order_to_next         (tx_rd_to_next),
+    .order_leave           (tx_rd_leave),
     .bank_request          (tx_rd_request),
     .bank_handle           (tx_rd_bank_handle),
     .bank_row              (tx_rd_bank_row),
@@ -806,6 +824,14 @@ module ctx_cache #(
     .write_next_valid      (tx_write_next_valid),
     .write_next_handle     (tx_write_next_handle),
     .write_next_after_read (tx_write_next_after_read),
+    // TX updates are written ahead of RX updates and wait for none
+    .other_accept          (1'b0),
+    .other_handle          (9'd0),
+    .other_row             (1'b0),
+    .other_to_next         (1'b0),
+    .other_leave           (1'b0),
+    .order_to_next         (tx_wr_to_next),
+    .order_leave           (tx_wr_leave),
     .bank_request          (tx_wr_request),
     .bank_handle           (tx_wr_bank_handle),
     .bank_row              (tx_wr_bank_row),
@@ -837,6 +863,17 @@ module ctx_cache #(
     .write_next_valid      (rx_write_next_valid),
     .write_next_handle     (rx_write_next_handle),
     .write_next_after_read (rx_write_next_after_read),
+    .other_write_accept    (tx_wr_accept),
+    .other_write_handle    (tx_wr_handle),
+    .other_write_to_next   (tx_wr_to_next),
+    .other_write_leave     (tx_wr_leave),
+    .other_read_accept     (tx_rd_accept),
+    .other_read_handle     (tx_rd_req_handle),
+    .other_read_to_next    (tx_rd_to_next),
+    .other_read_leave      (tx_rd_leave),
+    // no request waits for an RX read
+    .order_to_next         (),
+    .order_leave           (),
     .bank_request          (rx_rd_request),
     .bank_handle           (rx_rd_bank_handle),
     .bank_row              (rx_rd_bank_row),
@@ -866,6 +903,13 @@ module ctx_cache #(
     .write_next_valid      (rx_write_next_valid),
     .write_next_handle     (rx_write_next_handle),
     .write_next_after_read (rx_write_next_after_read),
+    .other_accept          (tx_wr_accept),
+    .other_handle          (tx_wr_handle),
+    .other_row             (tx_wr_row),
+    .other_to_next         (tx_wr_to_next),
+    .other_leave           (tx_wr_leave),
+    .order_to_next         (rx_wr_to_next),
+    .order_leave           (rx_wr_leave),
     .bank_request          (rx_wr_request),
     .bank_handle           (rx_wr_bank_handle),
     .bank_row              (rx_wr_bank_row),
@@ -958,6 +1002,7 @@ module ctx_cache #(
     .ctl_rst_n         (ctl_rst_n),
     .core_clk          (core_clk),
     .rst_n             (rst_n),
+    .host_rst_n        (host_reset_n),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
     .s_axil_awaddr     (s_axil_awaddr),

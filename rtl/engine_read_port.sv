@@ -32,6 +32,18 @@ module engine_read_port #(
   input  logic [8:0]      write_next_handle,
   input  logic            write_next_after_read,
 
+  // same-edge order against the other engine's updates and reads
+  input  logic            other_write_accept,
+  input  logic [8:0]      other_write_handle,
+  input  logic            other_write_to_next,
+  input  logic            other_write_leave,
+  input  logic            other_read_accept,
+  input  logic [8:0]      other_read_handle,
+  input  logic            other_read_to_next,
+  input  logic            other_read_leave,
+  output logic            order_to_next,
+  output logic            order_leave,
+
   // bank request and read data
   output logic            bank_request,
   output logic [8:0]      bank_handle,
@@ -124,6 +136,59 @@ module engine_read_port #(
   assign rd_accept    = accept;
 
   // --------------------------------------------------------------------------
+  // Order against the other engine
+  // --------------------------------------------------------------------------
+
+  // A read waits for an update of its slot, and an RX read for a TX read of
+  // it, that the other engine's ports take at the same edge, also when that
+  // request still sits behind one of another bank there.
+  logic       new_to_next;
+  logic [1:0] new_to_next_case;
+  logic       write_meet;
+  logic       read_meet;
+  logic       write_hold;
+  logic       read_hold;
+
+  always_comb begin
+    for (int granted = 0; granted < 2; granted++) begin
+      if (granted == 1 && head_row) begin
+        new_to_next_case[granted] = accept && next_valid;
+      end else begin
+        new_to_next_case[granted] = accept && head_valid;
+      end
+    end
+  end
+
+  assign new_to_next = new_to_next_case[grant];
+  assign write_meet  = accept && other_write_accept && other_write_handle == rd_req_handle;
+  assign read_meet   = accept && other_read_accept && other_read_handle == rd_req_handle;
+
+  engine_order u_write_order (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .meet          (write_meet),
+    .other_to_next (other_write_to_next),
+    .other_leave   (other_write_leave),
+    .new_to_next   (new_to_next),
+    .head_leave    (head_leave),
+    .head_hold     (write_hold)
+  );
+
+  engine_order u_read_order (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .meet          (read_meet),
+    .other_to_next (other_read_to_next),
+    .other_leave   (other_read_leave),
+    .new_to_next   (new_to_next),
+    .head_leave    (head_leave),
+    .head_hold     (read_hold)
+  );
+
+  assign order_to_next = new_to_next;
+  assign order_leave   = head_leave;
+
+  // --------------------------------------------------------------------------
   // Bank request
   // --------------------------------------------------------------------------
 
@@ -136,7 +201,7 @@ module engine_read_port #(
   assign blocked = write_next_valid && write_next_handle == head_handle && !write_next_after_read;
   assign credit  = credit_used < 3'(DEPTH);
 
-  assign bank_request = head_valid && credit && !blocked;
+  assign bank_request = head_valid && credit && !blocked && !write_hold && !read_hold;
   assign bank_handle  = head_handle;
   assign bank_row     = head_row;
 

@@ -31,6 +31,15 @@ module engine_write_port #(
   output logic [8:0]      write_next_handle,
   output logic            write_next_after_read,
 
+  // same-edge order against the other engine's updates
+  input  logic            other_accept,
+  input  logic [8:0]      other_handle,
+  input  logic            other_row,
+  input  logic            other_to_next,
+  input  logic            other_leave,
+  output logic            order_to_next,
+  output logic            order_leave,
+
   // bank request
   output logic            bank_request,
   output logic [8:0]      bank_handle,
@@ -242,10 +251,36 @@ module engine_write_port #(
   end
 
   // --------------------------------------------------------------------------
+  // Order against the other engine
+  // --------------------------------------------------------------------------
+
+  // An update of the same row that the other engine's port takes at the same
+  // edge and must write first can still sit behind an update of another
+  // bank there. Such an entry holds this one until it has been written.
+  logic meet;
+  logic hold;
+
+  assign meet = accept && other_accept && other_handle == wr_handle && other_row == wr_row;
+
+  engine_order u_order (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .meet          (meet),
+    .other_to_next (other_to_next),
+    .other_leave   (other_leave),
+    .new_to_next   (entry_next_load),
+    .head_leave    (grant),
+    .head_hold     (hold)
+  );
+
+  assign order_to_next = entry_next_load;
+  assign order_leave   = grant;
+
+  // --------------------------------------------------------------------------
   // Bank request and events
   // --------------------------------------------------------------------------
 
-  assign bank_request = head_valid;
+  assign bank_request = head_valid && !hold;
   assign bank_handle  = head_handle;
   assign bank_row     = head_row;
   assign bank_data    = head_data;

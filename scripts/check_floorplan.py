@@ -10,7 +10,7 @@ import odb
 UTILIZATION           = 48.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT                = 1.5
-ASPECT_TOLERANCE      = 0.01
+ASPECT_TOLERANCE      = 0.001
 MIN_HALO              = 1.0
 CHANNEL               = 14.0
 CHANNEL_TOLERANCE     = 0.2
@@ -66,23 +66,24 @@ def area(master, dbu):
 # ----------------------------------------------------------------------------
 
 def check_outline(block, synth_block, dbu):
-    core = block.getCoreArea()
-    width = core.dx() / dbu
-    height = core.dy() / dbu
+    die = block.getDieArea()
+    width = die.dx() / dbu
+    height = die.dy() / dbu
     aspect = height / width
     report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
-           f"core {width:.3f} x {height:.3f} um, height/width {aspect:.3f} "
+           f"die {width:.3f} x {height:.3f} um, height/width {aspect:.4f} "
            f"(target {ASPECT} +/- {ASPECT_TOLERANCE})")
 
     synthesized = sum(area(inst.getMaster(), dbu) for inst in synth_block.getInsts())
-    utilization = 100 * synthesized / (width * height)
+    core = block.getCoreArea()
+    utilization = 100 * synthesized / (core.dx() / dbu * core.dy() / dbu)
     report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
            f"{utilization:.2f}% of macros and synthesized cells at floorplan "
            f"(target {UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
 
     placed = sum(area(inst.getMaster(), dbu) for inst in block.getInsts()
                  if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
-    print(f"INFO  {'placed utilization':<24} {100 * placed / (width * height):.2f}% "
+    print(f"INFO  {'placed utilization':<24} {100 * placed / (core.dx() / dbu * core.dy() / dbu):.2f}% "
           f"including scan, taps and repair")
 
 

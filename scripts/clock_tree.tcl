@@ -78,13 +78,6 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/ctx_cache_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift mode every gated register would lose its arrival. The case on
-# scan_en is lifted, which leaves the clock network itself unchanged.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

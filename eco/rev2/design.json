@@ -4,6 +4,7 @@
     "build/rev2/rtl/acquire_port.sv",
     "build/rev2/rtl/clock_gate.sv",
     "build/rev2/rtl/context_bank.sv",
+    "build/rev2/rtl/engine_order.sv",
     "build/rev2/rtl/control_regs.sv",
     "build/rev2/rtl/ctx_cache.sv",
     "build/rev2/rtl/engine_read_port.sv",

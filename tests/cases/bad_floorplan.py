@@ -31,6 +31,11 @@ elif fault == "macro":
     second.setLocation(*first.getLocation())
     second.setPlacementStatus("FIRM")
 
+# Die of 228.096 x 339.120 um, an aspect of 1.487
+elif fault == "outline":
+    dbu = block.getDbUnitsPerMicron()
+    block.setDieArea(odb.Rect(0, 0, round(228.096 * dbu), round(339.120 * dbu)))
+
 # One macro cut off its supply
 elif fault == "supply":
     macros[0].findITerm("VDD").disconnect()
