@@ -74,7 +74,8 @@
       "+test=newcases",
       "+test=resets",
       "+test=registers",
-      "+test=workload"
+      "+test=workload",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -165,9 +165,11 @@ class ContextCache:
 
     def _reset_registers(self):
         self.hint_enable = True
-        self.ctx_base = 0
 
+    # Every fetch and write-back address is formed from the base, so it is
+    # cleared with the host interface and kept through a control reset.
     def _reset_host_interface(self):
+        self.ctx_base = 0
         self.fetch = [FetchEntry() for _ in range(TRACKER_ENTRIES)]
         self.writeback = [WritebackEntry() for _ in range(WRITEBACK_ENTRIES)]
 

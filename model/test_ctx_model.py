@@ -423,6 +423,40 @@ def test_statistics_clear_and_control_reset(cache, host):
     assert cache.reg_read(REG_STAT_ACQ_MISS) == (0, OKAY)
 
 
+def test_base_kept_through_control_reset(cache, host):
+    base = 0xABC_0000_0000
+    cache.reg_write(REG_CTX_BASE_LO, base & 0xFFFF_FFFF)
+    cache.reg_write(REG_CTX_BASE_HI, base >> 32)
+    conns = same_set(0x3C, 5)
+    handle = acquire_now(cache, host, "tx", conns[0])
+    cache.update("tx", handle, 0, 0xD0)
+    cache.release("tx", handle)
+    for conn in conns[1:4]:
+        acquire_now(cache, host, "tx", conn)
+
+    # claim of the dirty victim after a control reset alone
+    cache.ctl_reset()
+    assert cache.reg_read(REG_CTX_BASE_HI) == (base >> 32, OKAY)
+    cache.acquire("rx", conns[4])
+    (request,) = cache.aw_requests
+    assert request["awaddr"] == base + conns[0] * 128
+    assert sorted(r["araddr"] for r in cache.ar_requests) == [
+        base + conns[4] * 128 + 64 * row for row in (0, 1)]
+    host.answer_write()
+    assert host.memory[base + conns[0] * 128] == 0xD0
+    host.return_reads()
+    (response,) = cache.take_responses("rx")
+    assert cache.read("rx", response.handle) == [
+        host.pattern(base + conns[4] * 128 + 64 * row) for row in (0, 1)]
+
+    # only a host reset clears it
+    cache.core_reset()
+    assert cache.reg_read(REG_CTX_BASE_HI) == (base >> 32, OKAY)
+    cache.host_reset()
+    assert cache.reg_read(REG_CTX_BASE_LO) == (0, OKAY)
+    assert cache.reg_read(REG_CTX_BASE_HI) == (0, OKAY)
+
+
 def test_error_flags_follow_core_and_host_resets(cache, host):
     handle = acquire_now(cache, host, "tx", 0x31)
     cache.release("tx", handle)

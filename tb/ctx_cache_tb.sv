@@ -393,6 +393,39 @@ module ctx_cache_tb;
   endfunction
 
   // ==========================================================================
+  // Host addresses
+  // ==========================================================================
+
+  // While `watch_host` is set, every AW and AR address must be listed. It is
+  // checked at the falling edge before the transfer completes, so that a
+  // wrong address is named here before host memory refuses it.
+  bit          watch_host = 0;
+  logic [63:0] aw_expected[$];
+  logic [63:0] ar_expected[$];
+  int          aw_watched = 0;
+  int          ar_watched = 0;
+
+  function automatic bit listed(logic [63:0] address, logic [63:0] addresses[$]);
+    foreach (addresses[i]) if (addresses[i] == address) return 1;
+    return 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (watch_host && m_axi_awvalid && m_axi_awready) begin
+      if (!listed(m_axi_awaddr, aw_expected))
+        fail($sformatf("write-back sent with AWADDR %h, expected %h", m_axi_awaddr,
+                       aw_expected.size() > 0 ? aw_expected[0] : 64'h0));
+      aw_watched++;
+    end
+    if (watch_host && m_axi_arvalid && m_axi_arready) begin
+      if (!listed(m_axi_araddr, ar_expected))
+        fail($sformatf("fetch sent with ARADDR %h, expected one of %p", m_axi_araddr,
+                       ar_expected));
+      ar_watched++;
+    end
+  end
+
+  // ==========================================================================
   // Engine access
   // ==========================================================================
 
@@ -2032,7 +2065,8 @@ module ctx_cache_tb;
     end
     if (with_control) begin
       reg_expect(REG_CONFIG, 32'h1, 32'hFFFF_FFFF, "after the control reset");
-      reg_expect(REG_CTX_BASE_LO, 32'h0, 32'hFFFF_FFFF, "after the control reset");
+      reg_expect(REG_CTX_BASE_LO, board.base[31:0], 32'hFFFF_FFFF, "after the control reset");
+      reg_expect(REG_CTX_BASE_HI, board.base[63:32], 32'hFFFF_FFFF, "after the control reset");
     end
     wait_quiet();
     wait_host_idle();
@@ -2170,6 +2204,7 @@ module ctx_cache_tb;
     int              writebacks;
 
     // case 1, core and control resets during a write-back
+    program_base(64'h0000_0155_2468_0000);
     reset_during_writeback(0, 1);
 
     // case 2, release behind a held read
@@ -2602,6 +2637,77 @@ module ctx_cache_tb;
     expect_status_idle();
   endtask
 
+  // A control reset alone from `lead` cycles after the acceptance of a claim
+  // whose dirty victim is written back and whose rows are fetched. Software
+  // programs the same base again as soon as the reset ends, and both host
+  // addresses must be formed from that base.
+  task automatic control_reset_under_claim(logic [23:0] victim, logic [23:0] claimer, int lead);
+    logic [23:0]     conns[$];
+    logic [8:0]      keep[$];
+    logic [8:0]      handle;
+    logic [511:0]    row;
+    acquire_result_t result;
+
+    // victim dirty and the only victim of its set
+    acquire_wait(ENGINE_TX, victim, handle);
+    fill_set(ENGINE_TX, int'(set_of(victim)), WAYS - 1, conns, keep);
+    row = new_update(ENGINE_TX, victim, 0);
+    write_row(ENGINE_TX, handle, 0, row);
+    release_handle(ENGINE_TX, handle);
+    wait_cycles(8);
+
+    aw_expected = '{address_of(victim, 0)};
+    ar_expected = '{address_of(claimer, 0), address_of(claimer, 1)};
+    aw_watched  = 0;
+    ar_watched  = 0;
+    watch_host  = 1;
+    fork
+      begin
+        wait_cycles(lead > 0 ? lead : 0);
+        pulse_ctl_reset(4);
+        program_base(board.base);
+      end
+      begin
+        wait_cycles(lead < 0 ? -lead : 0);
+        acquire(ENGINE_RX, claimer);
+      end
+    join
+    wait_answer(ENGINE_RX, claimer, result);
+    if (result.error) fail("claim across a control reset answered with an error");
+    read_expect(ENGINE_RX, result.handle, host_row(claimer, 0), host_row(claimer, 1),
+                "fetched across a control reset");
+    release_handle(ENGINE_RX, result.handle);
+    release_all(ENGINE_TX, keep);
+    wait_quiet();
+    wait_host_idle();
+    watch_host = 0;
+    if (aw_watched != 1 || ar_watched != 2)
+      fail($sformatf("%0d write-backs and %0d reads sent for one claim of a dirty victim",
+                     aw_watched, ar_watched));
+    if (host_row(victim, 0) != row)
+      fail($sformatf("the write-back of connection %h did not reach its context", victim));
+  endtask
+
+  // ctl_rst_n in each cycle of a CTX_BASE_HI write
+  task automatic base_write_across_reset(logic [31:0] value, int offset);
+    logic [31:0]      earlier;
+    logic [31:0]      after;
+    register_result_t result;
+
+    reg_read(REG_CTX_BASE_HI, earlier);
+    regs.push(1, REG_CTX_BASE_HI, value, 0);
+    repeat (offset) wait_ctl_edge();
+    pulse_ctl_reset(4);
+    wait_register(result);
+    reg_read(REG_CTX_BASE_HI, after);
+    if (!result.aborted && after != value)
+      fail($sformatf("CTX_BASE_HI write of %h answered OKAY but the register reads %h", value,
+                     after));
+    if (after != value && after != earlier)
+      fail($sformatf("CTX_BASE_HI reads %h after a write of %h cut by a control reset (was %h)",
+                     after, value, earlier));
+  endtask
+
   function automatic int entry_of(logic [23:0] conn, logic [23:0] entry_conns[8]);
     for (int n = 0; n < 8; n++) if (entry_conns[n] == conn) return n;
     return -1;
@@ -2657,7 +2763,8 @@ module ctx_cache_tb;
     wait_host_idle();
     expect_status_idle();
     reg_expect(REG_CONFIG, 32'h1, 32'hFFFF_FFFF, "after control resets");
-    reg_expect(REG_CTX_BASE_LO, 32'h0, 32'hFFFF_FFFF, "after control resets");
+    reg_expect(REG_CTX_BASE_LO, 32'h0, 32'hFFFF_FFFF, "after host resets");
+    reg_expect(REG_CTX_BASE_HI, 32'h0, 32'hFFFF_FFFF, "after host resets");
 
     // core reset in each cycle of a victim's write-back read
     for (int offset = 0; offset < 12; offset++) begin
@@ -2707,6 +2814,38 @@ module ctx_cache_tb;
     end
     reg_write(REG_ERROR, 32'h7);
     expect_status_idle();
+
+    // control reset alone under a write-back and a fetch
+    program_base(64'h0000_0ABC_0000_0000);
+    control_reset_under_claim(24'h95AF30, 24'h7724AA, 0);
+    for (int lead = -3; lead <= 6; lead++) begin
+      if (lead != 0)
+        control_reset_under_claim(fresh_conn(80 + lead), fresh_conn(80 + lead), lead);
+    end
+    reg_expect(REG_CTX_BASE_LO, 32'h0, 32'hFFFF_FFFF, "after a control reset");
+    reg_expect(REG_CTX_BASE_HI, 32'h0000_0ABC, 32'hFFFF_FFFF, "after a control reset");
+
+    // ctl_rst_n in each cycle of a CTX_BASE write
+    for (int offset = 0; offset < 10; offset++)
+      base_write_across_reset(32'h0000_0ABC ^ (32'(offset + 1) << 12), offset);
+
+    // only a host reset clears CTX_BASE
+    pulse_host_reset(8);
+    clear_logs();
+    wait_cycles(8);
+    reg_expect(REG_CTX_BASE_LO, 32'h0, 32'hFFFF_FFFF, "after a host reset");
+    reg_expect(REG_CTX_BASE_HI, 32'h0, 32'hFFFF_FFFF, "after a host reset");
+    set_base(64'h0);
+    conn = fresh_conn(90);
+    ar_expected = '{address_of(conn, 0), address_of(conn, 1)};
+    ar_watched  = 0;
+    watch_host  = 1;
+    acquire_wait(ENGINE_TX, conn, handle);
+    read_expect(ENGINE_TX, handle, host_row(conn, 0), host_row(conn, 1), "after a host reset");
+    release_handle(ENGINE_TX, handle);
+    wait_quiet();
+    watch_host = 0;
+    if (ar_watched != 2) fail($sformatf("%0d reads sent for one fetch", ar_watched));
   endtask
 
   // ==========================================================================
@@ -2919,11 +3058,13 @@ module ctx_cache_tb;
     acquire_wait(ENGINE_TX, conn, handle);
     release_handle(ENGINE_TX, handle);
     reg_write(REG_CONFIG, 32'h0);
+    reg_write(REG_CTX_BASE_LO, 32'h0123_4580);
     reg_write(REG_CTX_BASE_HI, 32'h7);
     wait_cycles(8);
     pulse_ctl_reset(4);
     reg_expect(REG_CONFIG, 32'h1, 32'hFFFF_FFFF, "after a control reset");
-    reg_expect(REG_CTX_BASE_HI, 32'h0, 32'hFFFF_FFFF, "after a control reset");
+    reg_expect(REG_CTX_BASE_LO, 32'h0123_4580, 32'hFFFF_FFFF, "after a control reset");
+    reg_expect(REG_CTX_BASE_HI, 32'h7, 32'hFFFF_FFFF, "after a control reset");
     reg_expect(REG_ERROR, 32'h2, 32'hFFFF_FFFF, "after a control reset");
     reg_read(REG_STAT_WRITEBACK, data);
     if (data != 1) fail($sformatf("a control reset changed STAT_WRITEBACK to %0d", data));
@@ -2932,12 +3073,15 @@ module ctx_cache_tb;
     pulse_core_reset(8);
     wait_cycles(8);
     reg_expect(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "after a core reset");
+    reg_expect(REG_CTX_BASE_HI, 32'h7, 32'hFFFF_FFFF, "after a core reset");
     expect_statistics(0, 0, 0, 0, 0, 0, "after a core reset");
     reg_read(REG_WB_FAILED, data);
     if ($countones(data[7:0]) != 1) fail("a core reset changed WB_FAILED");
     pulse_host_reset(8);
     wait_cycles(8);
     reg_expect(REG_WB_FAILED, 32'h0, 32'hFFFF_FFFF, "after a host reset");
+    reg_expect(REG_CTX_BASE_LO, 32'h0, 32'hFFFF_FFFF, "after a host reset");
+    reg_expect(REG_CTX_BASE_HI, 32'h0, 32'hFFFF_FFFF, "after a host reset");
     board.clear_wb_failed(failed[0]);
     expect_status_idle();
     program_base(64'h0000_0002_0000_0000);
@@ -3099,6 +3243,210 @@ module ctx_cache_tb;
     $display("FIGURE read_first_row_cycles %0d", read_latency);
   endtask
 
+  // ==========================================================================
+  // Run: order
+  // ==========================================================================
+
+  localparam int ORDER_UPDATES  = 0;
+  localparam int ORDER_TX_FIRST = 1;
+  localparam int ORDER_RX_FIRST = 2;
+  localparam int ORDER_READS    = 3;
+
+  typedef struct {
+    logic [23:0] y_conn;
+    logic [8:0]  y_handle;
+    logic [23:0] x_conn;
+    logic [8:0]  x_handle;
+    int          claim_set;
+  } order_slots_t;
+
+  // Y in way 3 and X in way 0, both held by both engines, and a set whose
+  // only victim is way 3, so that each claim there fills bank 3
+  task automatic order_setup(output order_slots_t slots, ref logic [8:0] tx_keep[$],
+                             ref logic [8:0] rx_keep[$]);
+    logic [23:0] conns[$];
+    logic [8:0]  handles[$];
+    logic [8:0]  handle;
+
+    fill_set(ENGINE_TX, 13, WAYS, conns, handles);
+    fill_set(ENGINE_TX, 29, WAYS, conns, handles);
+    foreach (handles[i]) begin
+      if (handles[i] == make_handle(3, 13)) slots.y_conn = conns[i];
+      if (handles[i] == make_handle(0, 29)) slots.x_conn = conns[i];
+      tx_keep.push_back(handles[i]);
+    end
+    slots.y_handle  = make_handle(3, 13);
+    slots.x_handle  = make_handle(0, 29);
+    slots.claim_set = 45;
+    acquire_wait(ENGINE_RX, slots.y_conn, handle);
+    rx_keep.push_back(handle);
+    acquire_wait(ENGINE_RX, slots.x_conn, handle);
+    rx_keep.push_back(handle);
+
+    conns.delete();
+    handles.delete();
+    fill_set(ENGINE_TX, slots.claim_set, WAYS, conns, handles);
+    foreach (handles[i]) begin
+      if (way_of(handles[i]) == 3) release_handle(ENGINE_TX, handles[i]);
+      else tx_keep.push_back(handles[i]);
+    end
+    wait_quiet();
+  endtask
+
+  // The first engine sends requests for Y up to edge T+1 and for X at T+2,
+  // where the other engine's request for X is taken too. The R beats of a
+  // claim of way 3 are taken at T+offset and T+offset+1, so that at some
+  // offset the last request for Y loses bank 3 to the fill while the request
+  // for X waits behind it in the port's second entry. With `busy` the other
+  // engine also sends a request for Y at T+1, and its own request for X then
+  // waits in its second entry.
+  task automatic order_race(order_slots_t slots, int mode, bit row, bit busy, int offset,
+                            ref int met);
+    logic [23:0]     claimer;
+    logic [63:0]     beats[2];
+    logic [511:0]    data;
+    logic [511:0]    other_data;
+    logic [511:0]    old_row;
+    logic [511:0]    kept;
+    logic [511:0]    seen;
+    int              first;
+    int              other;
+    int              fetches;
+    bit              same_edge;
+    acquire_result_t answer;
+    read_result_t    result;
+    read_result_t    first_result;
+
+    first = mode == ORDER_RX_FIRST ? ENGINE_RX : ENGINE_TX;
+    other = 1 - first;
+
+    // fill of way 3 held at the host
+    claimer  = fresh_conn(slots.claim_set);
+    beats[0] = address_of(claimer, 0);
+    beats[1] = address_of(claimer, 1);
+    host.hold_r_address[beats[0]] = 1;
+    host.hold_r_address[beats[1]] = 1;
+    fetches = host.ar_count;
+    acquire(ENGINE_RX, claimer);
+    for (int waited = 0; host.ar_count < fetches + 2; waited++) begin
+      if (waited > 300) fail("the claim of way 3 was not fetched");
+      wait_cycles(1);
+    end
+    wait_cycles(host.r_delay_max + 4);
+
+    // requests pushed two edges ahead of T to T+2
+    old_row    = board.current_row(slots.x_conn, row);
+    kept       = board.current_row(slots.x_conn, !row);
+    data       = new_update(first, slots.x_conn, row);
+    other_data = new_update(other, slots.x_conn, row);
+    for (int step = 0; step < 20; step++) begin
+      @(negedge core_clk);
+      if (step == 8 + offset) begin
+        host.hold_r_address.delete(beats[0]);
+        host.hold_r_address.delete(beats[1]);
+      end
+      if (step == 8 && mode != ORDER_READS)
+        write_row(first, slots.y_handle, 0, new_update(first, slots.y_conn, 0));
+      if (step == 9) begin
+        if (mode == ORDER_READS) read(first, slots.y_handle);
+        else write_row(first, slots.y_handle, 1, new_update(first, slots.y_conn, 1));
+        if (busy && mode == ORDER_UPDATES)
+          write_row(other, slots.y_handle, 1, new_update(other, slots.y_conn, 1));
+        else if (busy)
+          read(other, slots.y_handle);
+      end
+      if (step == 10) begin
+        if (mode == ORDER_READS) read(first, slots.x_handle);
+        else write_row(first, slots.x_handle, row, data);
+        if (mode == ORDER_UPDATES) write_row(other, slots.x_handle, row, other_data);
+        else read(other, slots.x_handle);
+      end
+    end
+
+    wait_answer(ENGINE_RX, claimer, answer);
+    if (answer.error) fail("claim of way 3 answered with an error");
+    release_handle(ENGINE_RX, answer.handle);
+
+    // outcome for X
+    if (mode == ORDER_UPDATES) begin
+      wait_quiet();
+      wait_cycles(8);
+      same_edge = tx_agent.last_write_at == rx_agent.last_write_at;
+
+      // Updates of one row by both engines at different edges may land in
+      // either order, so the row is written once more before it is read.
+      if (!same_edge) begin
+        write_row(ENGINE_TX, slots.x_handle, row, new_update(ENGINE_TX, slots.x_conn, row));
+        wait_quiet();
+        wait_cycles(8);
+      end
+      read(offset & 1, slots.x_handle);
+      wait_read(offset & 1, result);
+      seen = row ? result.row1 : result.row0;
+      if (same_edge && seen != other_data)
+        fail($sformatf("updates of handle %h row %0d by both engines at one edge, offset %0d: %s",
+                       slots.x_handle, row, offset,
+                       seen == data ? "the TX data remains" : "neither remains"));
+    end else if (mode == ORDER_READS) begin
+      wait_read(ENGINE_TX, first_result);
+      wait_read(ENGINE_TX, first_result);
+      if (busy) wait_read(ENGINE_RX, result);
+      wait_read(ENGINE_RX, result);
+      wait_quiet();
+      same_edge = tx_agent.last_read_at == rx_agent.last_read_at;
+      if (same_edge && result.latency <= first_result.latency)
+        fail($sformatf("reads of handle %h by both engines at one edge, offset %0d: RX first row after %0d cycles, TX after %0d",
+                       slots.x_handle, offset, result.latency, first_result.latency));
+      if (same_edge && (result.row0 != first_result.row0 || result.row1 != first_result.row1))
+        fail($sformatf("reads of handle %h by both engines at one edge return different rows",
+                       slots.x_handle));
+    end else begin
+      if (busy) wait_read(other, result);
+      wait_read(other, result);
+      wait_quiet();
+      same_edge = first == ENGINE_TX ? tx_agent.last_write_at == rx_agent.last_read_at
+                                     : rx_agent.last_write_at == tx_agent.last_read_at;
+      seen = row ? result.row1 : result.row0;
+      if (same_edge && seen != data)
+        fail($sformatf("%s read of handle %h with the other engine's update of row %0d at one edge, offset %0d: %s row returned",
+                       other == ENGINE_TX ? "TX" : "RX", slots.x_handle, row, offset,
+                       seen == old_row ? "the old" : "another"));
+    end
+    if ((row ? result.row0 : result.row1) != kept)
+      fail($sformatf("row %0d of handle %h changed without an update", !row, slots.x_handle));
+    if (same_edge) met++;
+  endtask
+
+  task automatic test_order();
+    order_slots_t slots;
+    logic [8:0]   tx_keep[$];
+    logic [8:0]   rx_keep[$];
+    int           met;
+
+    program_base(64'h0000_0031_0000_0000);
+    order_setup(slots, tx_keep, rx_keep);
+
+    // every case at every offset of the fill
+    for (int mode = ORDER_UPDATES; mode <= ORDER_READS; mode++) begin
+      met = 0;
+      for (int row = 0; row < 2; row++) begin
+        for (int busy = 0; busy < 2; busy++) begin
+          for (int offset = -4; offset <= 6; offset++)
+            order_race(slots, mode, 1'(row), 1'(busy), offset, met);
+        end
+      end
+      if (met < 20)
+        fail($sformatf("the requests for X met at one edge in only %0d of 44 runs of case %0d",
+                       met, mode));
+    end
+
+    release_all(ENGINE_TX, tx_keep);
+    release_all(ENGINE_RX, rx_keep);
+    wait_quiet();
+    expect_status_idle();
+    reg_expect(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "after the order cases");
+  endtask
+
 
   // ==========================================================================
   // Run selection
@@ -3126,6 +3474,7 @@ module ctx_cache_tb;
       "resets":    test_resets();
       "registers": test_registers();
       "workload":  test_workload();
+      "order":     test_order();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

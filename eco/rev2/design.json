@@ -75,6 +75,7 @@
       "+test=resets",
       "+test=registers",
       "+test=workload",
+      "+test=order",
       "+test=stray",
       "+test=host_error"
     ]

@@ -18,7 +18,7 @@ diff -ruN a/model/ctx_model.py b/model/ctx_model.py
  
  STATISTICS = {
      REG_STAT_ACQ_HIT:    "acq_hit",
-@@ -382,8 +383,11 @@
+@@ -384,8 +385,11 @@
              self.fetch[arid] = FetchEntry()
              self._retry()
              return
@@ -31,7 +31,7 @@ diff -ruN a/model/ctx_model.py b/model/ctx_model.py
          if rresp == OKAY:
              self.bank[(entry.handle, entry.row)] = data
          self._row_done(arid, okay=(rresp == OKAY))
-@@ -416,9 +420,10 @@
+@@ -418,9 +422,10 @@
              slot.waiters = []
  
      def host_write_response(self, bid, bresp=OKAY):
@@ -183,7 +183,7 @@ diff -ruN a/model/test_ctx_model.py b/model/test_ctx_model.py
 diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
 --- a/rtl/control_regs.sv
 +++ b/rtl/control_regs.sv
-@@ -47,6 +47,7 @@
+@@ -48,6 +48,7 @@
    input  logic         ev_fill_error,
    input  logic         ev_wb_error,
    input  logic         ev_release_error,
@@ -191,7 +191,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
  
    // failed write-back entries (core_clk)
    input  logic [7:0]   wb_failed,
-@@ -55,7 +56,7 @@
+@@ -56,7 +57,7 @@
    output logic [7:0]   wb_clear_mask
  );
  
@@ -200,7 +200,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
  
    localparam logic [1:0]  OKAY   = 2'b00;
    localparam logic [1:0]  SLVERR = 2'b10;
-@@ -95,7 +96,7 @@
+@@ -96,7 +97,7 @@
    logic        command_req;
    logic        command_ack;
    logic        command_stat;
@@ -209,7 +209,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
    logic        command_wb;
    logic [7:0]  command_wb_mask;
  
-@@ -222,13 +223,13 @@
+@@ -231,13 +232,13 @@
      if (!ctl_rst_n) begin
        command_req     <= 1'b0;
        command_stat    <= 1'b0;
@@ -225,7 +225,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
        command_wb      <= write_word == WORD_WB_CLEAR;
        command_wb_mask <= write_bits[7:0];
      end else if (command_req && command_ack) begin
-@@ -247,7 +248,7 @@
+@@ -256,7 +257,7 @@
    logic [31:0] r_data;
    logic [1:0]  r_resp;
  
@@ -234,7 +234,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
    logic [5:0][31:0]  statistic;
    logic [31:0]       read_value;
    logic              read_mapped;
-@@ -262,7 +263,7 @@
+@@ -271,7 +272,7 @@
        WORD_STAT_CLEAR:  read_value = '0;
        WORD_CTX_BASE_LO: read_value = {ctx_base[31:7], 7'd0};
        WORD_CTX_BASE_HI: read_value = ctx_base[63:32];
@@ -243,7 +243,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
        WORD_WB_FAILED:   read_value = {24'd0, wb_failed};
        WORD_WB_CLEAR:    read_value = '0;
        default: begin
-@@ -345,15 +346,15 @@
+@@ -354,15 +355,15 @@
    // --------------------------------------------------------------------------
  
    // A new event wins over a clear in the same cycle
@@ -285,7 +285,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
  
    // fill and write-back read
    logic         fill_valid;
-@@ -646,7 +650,8 @@
+@@ -653,7 +657,8 @@
      .free_one         (tracker_free_one),
      .free_two         (tracker_free_two),
      .freed            (tracker_freed),
@@ -295,7 +295,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
    );
  
    writeback_unit u_writeback_unit (
-@@ -686,10 +691,12 @@
+@@ -693,10 +698,12 @@
      .b_valid         (b_valid),
      .b_id            (b_id),
      .b_error         (b_error),
@@ -308,7 +308,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
      .busy            (wb_busy)
    );
  
-@@ -747,7 +754,8 @@
+@@ -754,7 +761,8 @@
      .w_done        (w_done),
      .b_valid       (b_valid),
      .b_id          (b_id),
@@ -318,7 +318,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -953,6 +961,8 @@
+@@ -997,6 +1005,8 @@
    // Control registers
    // --------------------------------------------------------------------------
  
@@ -327,7 +327,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
    control_regs u_control_regs (
      .ctl_clk           (ctl_clk),
      .ctl_rst_n         (ctl_rst_n),
-@@ -990,6 +1000,7 @@
+@@ -1035,6 +1045,7 @@
      .ev_fill_error     (ev_fill_error),
      .ev_wb_error       (ev_wb_error),
      .ev_release_error  (ev_release_error),
@@ -462,7 +462,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // ==========================================================================
    // Run state
    // ==========================================================================
-@@ -3101,6 +3119,404 @@
+@@ -3449,6 +3467,404 @@
  
  
    // ==========================================================================
@@ -867,7 +867,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -3117,16 +3533,18 @@
+@@ -3465,17 +3881,19 @@
      power_on_reset();
  
      case (test_name)
@@ -880,6 +880,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
 -      "resets":    test_resets();
 -      "registers": test_registers();
 -      "workload":  test_workload();
+-      "order":     test_order();
 -      default:     fail($sformatf("unknown test %s", test_name));
 +      "basic":      test_basic();
 +      "evict":      test_evict();
@@ -890,6 +891,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
 +      "resets":     test_resets();
 +      "registers":  test_registers();
 +      "workload":   test_workload();
++      "order":      test_order();
 +      "stray":      test_stray();
 +      "host_error": test_host_error();
 +      default:      fail($sformatf("unknown test %s", test_name));
