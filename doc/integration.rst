@@ -52,9 +52,10 @@ The chip must follow these rules.
   are asserted together.
 * ``core_rst_n`` of one instance may be asserted at any time, alone. It never
   breaks a transaction on the host fabric.
-* ``ctl_rst_n`` may be asserted at any time, alone. It returns ``CTX_BASE``
-  to 0 and ``CONFIG.hint_enable`` to 1 while the core keeps running, so
-  software must program them again before further fetches.
+* ``ctl_rst_n`` may be asserted at any time, alone. It returns
+  ``CONFIG.hint_enable`` to 1 while the core keeps running, so software that
+  runs with hints off must write ``CONFIG`` again. ``CTX_BASE`` keeps its
+  value, because only ``host_rst_n`` clears it.
 * At power-up all three resets are asserted together, and they may be
   released in any order.
 
@@ -76,7 +77,8 @@ south   core_clk   625 ps    ``m_axi_``
 north   ctl_clk    1,250 ps  ``s_axil_``
 north   core_clk   50%       ``core_rst_n``, ``host_rst_n``
 north   ctl_clk    50%       ``ctl_rst_n``
-north   core_clk   50%       ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+north   core_clk   5 ns      ``scan_en``, in shift mode only
+north   core_clk   50%       ``scan_in[14:0]``, ``scan_out[14:0]``
 north   ctl_clk    50%       ``scan_in[15]``, ``scan_out[15]``
 west                         ``core_clk``, ``ctl_clk``
 ======  =========  ========  ===============================================
@@ -85,8 +87,11 @@ Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to
 drive 5 fF. In shift mode every port has a budget of 50% of 10 ns.
 
 The 16 scan chains are reached through ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. Chain 15 holds the ``ctl_clk`` registers. The chip holds
-``scan_en`` at 0 in functional mode.
+``scan_out[15:0]``. Chain 15 holds the ``ctl_clk`` registers. The chip must
+hold ``scan_en`` at 0 and static in functional mode, where its paths are not
+timed. In shift mode the block times ``scan_en`` from the port to every SE
+pin and every clock gate's test enable, for setup and hold, with its budget
+of 50% of 10 ns.
 
 5 Power
 =======

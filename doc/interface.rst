@@ -314,16 +314,18 @@ replayed until it can be served. An acquire waits in the following cases.
 * The victim is dirty and the write-back table is full.
 * The slot's count is 31, so one more reference would saturate it.
 
-The ``acq_req_ready`` output may be low in any cycle. It is low while the
-port's replay queue or response queue is full, which also happens when the
-engine holds ``acq_rsp_ready`` low.
+The ``acq_req_ready`` output may be low in any cycle. A port holds at most 8
+acquires whose responses the engine has not yet taken, and ``acq_req_ready``
+is low while it holds 8. An engine that holds ``acq_rsp_ready`` low can
+therefore fill its port.
 
 A waiting acquire is replayed only after a fill, a release, or a freed
-tracker or write-back entry, so waiting acquires never hold back an acquire
-that can be served. Every accepted acquire is answered, provided that the
-engines take their responses, release the references that they hold, and the
-host answers every request. An acquire for a set without a victim waits until a slot of that
-set becomes a victim, for example after a release.
+tracker or write-back entry, so waiting acquires take no lookup cycles from
+acquires that can be served. They count against the port's 8. Every accepted
+acquire is answered, provided that the engines take their responses, release
+the references that they hold, and the host answers every request. An acquire
+for a set without a victim waits until a slot of that set becomes a victim,
+for example after a release.
 
 4.4 Error responses
 -------------------
@@ -426,10 +428,15 @@ waiting, it serves them in the following order of priority:
 A request that loses waits at its port and competes again in the next cycle.
 The priority is fixed, so a read can wait for as long as requests of higher
 priority keep its bank busy in every cycle. Requests of one channel reach the
-bank in the order in which they were accepted. A row update never waits for a
-read of the same engine, while a read waits for every row update of the same
-engine and slot that was accepted before it or at the same edge. A row update and a read that are accepted at the same edge, with
-no other request for the bank, reach the bank in the same cycle.
+bank in the order in which they were accepted. The orders that section 8
+gives for requests of both engines accepted at one edge hold whatever the
+engines' earlier requests to other banks are doing, because the later request
+of such a pair is held at its port until the earlier one has been served. A
+row update never waits for a read of the same engine, while a read waits for
+every row update of the same engine and slot that was accepted before it or
+at the same edge. A row update and a read of one engine that are accepted at
+the same edge, with no other request for the bank, reach the bank in the same
+cycle.
 
 7 Host memory interface
 =======================
@@ -456,6 +463,10 @@ master commits to its address, and the master commits to at most two
 addresses behind the one that it presents on the AR channel. A beat for one
 of these before its AR transfer breaks the AXI4 rules, and its outcome is not
 specified.
+
+A fetch holds both of its entries until it ends (section 4.4). After a core
+reset, an entry whose read was committed before the reset is freed when its
+beat returns.
 
 A fetch of a connection is never issued while a write-back of the same
 connection is waiting for its B response or is held failed.
@@ -518,6 +529,8 @@ outcome is correct and a testbench must accept both.
      - The read returns the updated data.
    * - Row updates of one row by both engines, accepted at the same edge
      - TX is written first, so of the two the RX data remains.
+   * - Row updates of one row by both engines, accepted at different edges
+     - The order is free.
    * - Read, and a later row update of the same row by the same engine
        accepted before the read's row has been returned
      - The order is free.
@@ -592,10 +605,13 @@ The reset ``core_rst_n`` clears the core, the statistics counters and the
 ``ERROR`` flags. The core is every part of the block except the host
 interface and the control register block. The host interface is the fetch
 tracker's IDs, the write-back table and buffer, the W burst state and the
-AXI4 master. The reset ``host_rst_n`` clears the host interface together with
-everything that ``core_rst_n`` clears. The chip asserts ``host_rst_n`` only
-together with the host fabric's own reset. The reset ``ctl_rst_n`` clears the
-configuration registers and the AXI4-Lite slave.
+AXI4 master. The reset ``host_rst_n`` clears the host interface and
+``CTX_BASE`` together with everything that ``core_rst_n`` clears. The chip
+asserts ``host_rst_n`` only together with the host fabric's own reset. The
+reset ``ctl_rst_n`` clears ``CONFIG`` and the AXI4-Lite slave. ``CTX_BASE``
+keeps its value through a control or core reset, because every fetch and
+write-back forms its address from it, also one claimed before a control
+reset.
 
 The effect of each reset asserted alone is given in the following table.
 
@@ -618,14 +634,15 @@ The effect of each reset asserted alone is given in the following table.
        The host interface keeps working (section 9.2).
    * - ``host_rst_n``
      - 8 ``core_clk`` cycles
-     - The host interface and everything that ``core_rst_n`` clears.
+     - The host interface, ``CTX_BASE`` and everything that ``core_rst_n``
+       clears.
      - As for ``core_rst_n``, and every ``m_axi_`` ``valid`` and ``ready``
        output is 0.
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles (8 ``core_clk`` cycles)
-     - The configuration registers and the AXI4-Lite slave state. ``CONFIG`` and
-       ``CTX_BASE`` return to their reset values, which the core uses from
-       then on.
+     - ``CONFIG`` and the AXI4-Lite slave state. ``CONFIG`` returns to its
+       reset value, which the core uses from then on. ``CTX_BASE`` keeps its
+       value.
      - Every ``s_axil_`` ``valid`` and ``ready`` output is 0. Core traffic
        continues.
 
@@ -653,7 +670,9 @@ core reset alone. During and after such a reset it behaves as follows.
   AW and W, and its B response retires the entry or marks it failed as usual.
 * A write-back entry whose rows are not both in the buffer is deleted, and a
   half-filled buffer is emptied.
-* A fetch tracker entry whose read was not yet presented is freed.
+* A fetch tracker entry whose read the master has not committed to
+  (section 7.1) is freed. Committed reads are still presented, and their
+  beats are discarded.
 * R beats of reads presented before the reset are taken and discarded. They
   change no slot, flag or counter.
 * No ARID or AWID is reused until its response has returned.
@@ -673,11 +692,12 @@ clears it.
 ------------------
 
 Once a reset has ended, every ``ready`` output of the ports behind it is 1
-within 4 cycles of its clock, unless the port is full. A transfer offered in
-the first cycle after the reset ends is held by its source and is served
-normally. A core reset that ends while host interface work from before
-it is still outstanding does not delay hits, but a claim may wait for tracker
-entries that are still waiting for old R beats.
+at the fourth edge of its clock after the edge at which the reset ends, or
+earlier, unless the port is full. A transfer offered in the first cycle after
+the reset ends is held by its source and is served normally. A core reset
+that ends while host interface work from before it is still outstanding does
+not delay hits, but a claim may wait for tracker entries that are still
+waiting for old R beats.
 
 9.5 Commands across a control reset
 -----------------------------------
@@ -687,8 +707,9 @@ core. Each is passed as a level held until the core acknowledges it, and its
 B response is sent only after the core has taken it. A command is taken at
 most once. If ``ctl_rst_n`` is asserted before the B response, the command is
 either taken once or not at all. The acknowledgement does not wait for a core
-or host reset to end. A command taken during such a reset has no effect
-beyond what the reset itself does.
+or host reset to end. A ``STAT_CLEAR`` or ``ERROR`` write taken during such
+a reset has no effect beyond what the reset itself does. A ``WB_CLEAR`` taken
+during a core reset alone retires its failed entries.
 
 10 Registers
 ============
@@ -786,7 +807,7 @@ addresses. Bits not named read 0 and ignore writes.
      - ``STAT_WRITEBACK``
      - RO
      - 0
-     - Write-backs whose AW transfer has completed.
+     - Write-backs whose AW has been presented.
    * - 0x114
      - ``STAT_FILL_ERROR``
      - RO
@@ -831,10 +852,14 @@ reset is asserted are neither flagged nor counted.
 ``host_error`` is set at the second ``core_clk`` edge after the edge at which
 the stray transfer completes. A stray transfer that completes at an edge at
 which ``core_rst_n`` or ``host_rst_n`` is sampled low is not flagged, and one
-that completes at the edge at which the reset ends is. A write of 1 to a bit
-of ``ERROR`` clears it at the ``core_clk`` edge before the one at which
-``s_axil_bvalid`` rises for that write. A flag whose event sets it at that
-same edge stays set.
+that completes at the edge at which the reset ends is.
+
+A write of 1 to a bit of ``ERROR``, or to ``STAT_CLEAR``, takes effect at the
+``core_clk`` edge before the one at which ``s_axil_bvalid`` rises for that
+write. A flag whose event sets it at that same edge stays set. A ``WB_CLEAR``
+takes effect at the ``core_clk`` edge at which ``s_axil_bvalid`` rises for
+that write. It retires each named entry that is failed before that edge, also
+one that failed after the write was accepted.
 
 The resets that clear each group of registers are given in the following
 table.
@@ -842,15 +867,18 @@ table.
 ================================================  ========================================
 Registers                                         Cleared by
 ================================================  ========================================
-``CONFIG``, ``CTX_BASE_LO``, ``CTX_BASE_HI``      ``ctl_rst_n``
+``CONFIG``                                        ``ctl_rst_n``
+``CTX_BASE_LO``, ``CTX_BASE_HI``                  ``host_rst_n``
 ``ERROR``                                         ``core_rst_n``, ``host_rst_n``
 Statistics counters                               ``core_rst_n``, ``host_rst_n``, ``STAT_CLEAR``
 ``WB_FAILED``, ``WB_FAILED_CONN``                 ``host_rst_n``
 ================================================  ========================================
 
-Note that a control reset during traffic returns ``CTX_BASE`` to 0 and
-``hint_enable`` to 1 while the core keeps running. Software must program
-them again before the next fetch is allowed to start.
+Note that a control reset during traffic returns ``hint_enable`` to 1 while
+the core keeps running, so software that runs with hints off must write
+``CONFIG`` again. ``CTX_BASE`` is not written while ``ctl_rst_n`` is
+asserted, because the AXI4-Lite slave is in reset. Every fetch and write-back
+uses the base that software programmed.
 
 11 Latency and throughput
 =========================

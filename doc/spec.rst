@@ -117,16 +117,19 @@ the core area, so the core is sized as follows.
 The cell area is set from the synthesized netlist, and the outline is fixed
 at RTL freeze. The planning estimate was a core of about 210 um by 315 um, and
 the floorplan figures below are quoted at that size. The synthesized RTL of
-commit ``cc0ce97`` (12,834.2 um2 of cells) gives the frozen outline in the
-following table (run pass-1). A 2.16 um margin surrounds the core.
+commit ``cc0ce97`` (12,834.2 um2 of cells) gives the frozen core (run
+pass-1). The die around it has a height of exactly 1.5 times its width. Its
+margins are 1.512 um on the west and east, 2.16 um on the south and 3.24 um
+on the north, which keep the cell rows on the M2 track pattern and the north
+macro row on the M4 tracks. The outline is given in the following table.
 
 =============================  ====================
 Figure                         Value
 =============================  ====================
-Die                            228.096 x 339.120 um
-Die area                       77,351.9 um2
+Die                            226.800 x 340.200 um
+Die area                       77,157.4 um2
 Core                           223.776 x 334.800 um
-Utilization at floorplan       48.09%
+Utilization at floorplan       48.09% (pass-1), 47.89% (lay-1)
 =============================  ====================
 
 2.5 Cell count
@@ -198,6 +201,8 @@ Unit                       Count   Function
                                    selects registered at every macro.
 ``engine_read_port``       2       Read request register and response buffer.
 ``engine_write_port``      2       Row update request register.
+``engine_order``           6       Same-edge order against the other engine's port, two in each
+                                   read port and one in each write port.
 ``control_regs``           1       AXI4-Lite slave, registers, statistics and error flags.
 ``sram_256x128``           4 WAYS  Wrapper of ``fakeram_256x128``.
 ``sram_128x64``            2       Wrapper of ``fakeram7_128x64``.
@@ -282,8 +287,11 @@ R4     edge 4      Response valid, first edge at which row 0 can complete.
 
 A row update is registered at its port at edge 0, arbitrated in the same
 cycle as R1 and written at edge 1. An update and a read accepted at the same
-edge therefore meet at the bank arbiter, where the update wins. Each bank
-serves one row per cycle, in the priority order of the interface
+edge therefore meet at the bank arbiter, where the update wins. Across the
+engines, ``engine_order`` holds a request at its port until the other
+engine's request that it must follow, accepted at the same edge, has been
+served, because either can still sit behind a request for another bank. Each
+bank serves one row per cycle, in the priority order of the interface
 specification, section 6.3. Fill data is never held back, so the fill path
 writes a row within a fixed number of cycles of its R beat. The beat and its
 ID are registered at the handshake edge. The slot handle is looked up from the
@@ -500,9 +508,13 @@ cache interface specification, section 9.
 
 * ``core_rst_n`` clears the core and discards the cache contents, dirty rows
   included.
-* ``host_rst_n`` clears the host interface and the core. The chip asserts it
-  only together with the host fabric's own reset.
-* ``ctl_rst_n`` clears the configuration registers and the AXI4-Lite slave.
+* ``host_rst_n`` clears the host interface, ``CTX_BASE`` and the core. The
+  chip asserts it only together with the host fabric's own reset.
+* ``ctl_rst_n`` clears ``CONFIG`` and the AXI4-Lite slave.
+
+``CTX_BASE`` is held in ``ctl_clk`` registers but cleared by the registered
+``host_rst_n``, because the host interface forms every fetch and write-back
+address from it, also for work claimed before a control reset.
 
 The core logic uses ``core_rst_n`` combined with ``host_rst_n``. A reset may
 pass through at most two registers on its way to the logic, and every clock
@@ -511,6 +523,7 @@ see the reset. The minimum lengths follow from these rules.
 
 * With a core or host reset of 8 core cycles, every register behind it,
   gated ones included, is held from the fourth edge for at least seven edges.
+  ``CTX_BASE`` samples a host reset of that length at 4 control edges.
 * With a control reset of 4 control cycles, every command level is low after
   the third control edge. The core drops its acknowledge at the next core
   edge, so the handshake is idle while the control logic is still held in
@@ -527,6 +540,10 @@ There are 16 scan chains, with ports ``scan_en``, ``scan_in[15:0]`` and
 to 14 the core-domain registers, so no chain mixes clocks. The RTL declares
 the scan ports and ties ``scan_out`` low, and the chains are stitched in the
 flow. Every clock gate is an ICG cell whose test enable is ``scan_en``.
+
+In ``func`` the constraints hold ``scan_en`` at 0, so the chip must keep it
+static there. In ``shift`` it is timed from the port to every SE pin and
+every clock gate's test enable, with the port budget of 50% of 10 ns.
 
 9 Floorplan
 ===========
@@ -727,11 +744,12 @@ Engine (``tx_``, ``rx_``)    core_clk   1,250 ps  500 ps       710 ps
 Hints                        core_clk   1,250 ps  560 ps       650 ps
 Host AXI4                    core_clk   1,250 ps  625 ps       585 ps
 AXI4-Lite                    ctl_clk    2,500 ps  1,250 ps     1,210 ps
-Resets and scan              own        own       50%          half, less 40 ps
+Resets, scan in and out      own        own       50%          half, less 40 ps
 ===========================  =========  ========  ===========  =============
 
 The internal share is the period less the external budget and the 40 ps setup
-uncertainty. In ``shift`` every port has a budget of 50% of 10 ns.
+uncertainty. In ``shift`` every port has a budget of 50% of 10 ns, and
+``scan_en`` has its budget in ``shift`` only (section 8).
 
 10.3 Static IR drop
 -------------------

@@ -147,11 +147,16 @@ for the kit round (stage ``kit-parasitics``, 398 s) followed; the kit round
 that was started next was stopped within seconds at 17:46 UTC, before it
 saved anything, to land between runs.
 
-5 Not run yet
-=============
+5 End of the run
+================
 
-The kit round and its move, slew and finishing steps, the spare and fix
-rounds of the spare database, the revision's synthesis and the metal-only
-ECO, the four sign-offs and the own scripts, and the release comparison
-with ``runs/signoff.csv``. Stages that ran are not redone at a resume
-while their inputs' content is unchanged.
+The run ended after stage ``kit-parasitics``. Its build folder did not
+survive to the next session, which started on a new machine with empty
+caches, so the kit round and its move, slew and finishing steps, the spare
+and fix rounds of the spare database, the revision's synthesis, the
+metal-only ECO, the four sign-offs, the own scripts and the release
+comparison with ``runs/signoff.csv`` were not run. The RTL changed at
+``c237b0e`` (same-edge order across the engines, ``CTX_BASE`` cleared by
+``host_rst_n`` only) and the die became 226.800 um by 340.200 um, so the
+databases of this rebuild are not those of the current design. The current
+design is laid out in run lay-1.
