@@ -37,6 +37,7 @@ spare-1  4317109      sign-off [23]_   +1         0            +7    n/a       0
 meco-1a  rev2 [24]_   sign-off [25]_   -22        0.0          -6    n/a       0            118,445  17,323
 meco-1b  rev2 [24]_   sign-off [26]_   +0         0            +7    n/a       0            118,445  17,323
 meco-2   rev2 [24]_   sign-off [27]_   +1         0            +7    n/a       0            118,445  17,323
+lay-1    c237b0e      sign-off [28]_   -75        -6.5         -27   0         0            112,907  16,818
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -109,6 +110,14 @@ Cells and area are the placed standard cells, taps and fill aside.
    database's own path), worst slew 0.3184 ns at SS; 165 spares used, 0
    cells added, moved, removed or resized.
 
+.. [28] The design of ``c237b0e`` (same-edge order across the engines,
+   ``CTX_BASE`` out of the control reset, ``scan_en`` free in shift mode,
+   die of 226.800 x 340.200 um) laid out anew from synthesis to the first
+   routed database, and its sign-off timing before the closure round:
+   setup and hold as in the table at SS and FF in func mode; shift mode
+   misses setup at SS by 86 ps on ``scan_en``, which global placement had
+   buffered as a 4.9 ns chain. Cells exclude fill, decaps and taps.
+
 2 Records
 =========
 
@@ -123,5 +132,7 @@ step and its sign-off), ``eco-6.rst`` (the slew step, the kit-update
 database signed off, and the release run), and ``spare-1.rst`` (the spare
 database and the metal-only trials of release 1.1), ``meco-1.rst``
 (the first two routed metal-only ECOs of release 1.1), ``meco-2.rst``
-(the third, signed off), and ``rel-1.rst`` (the release rebuild of 1.1
-from an empty build folder, in progress).
+(the third, signed off), ``rel-1.rst`` (the release rebuild of 1.1
+from an empty build folder, ended after the pre-update database), and
+``lay-1.rst`` (the design of ``c237b0e`` laid out anew, to the first
+routed database).

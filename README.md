@@ -11,191 +11,160 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/eco-5.png)
+![Layout](runs/lay-1.png)
 
-*Run eco-5, the pre-update final database: standard cells as a density
-map, fill and taps left out, macros in blue, pins in red. North row banks 0
-and 1, south row banks 2 and 3, tag macros below the north gap. The gaps
-between the banks of each row are kept free of logic.*
+*Run lay-1, the first routed database of this commit's design on the die
+of 226.800 um by 340.200 um (before the closure round): standard cells as
+a density map, fill and taps left out, macros in blue, pins in red. North
+row banks 0 and 1, south row banks 2 and 3, tag macros below the north gap.
+The gaps between the banks of each row are kept free of logic.*
 
 ## Status
 
-**Release 1.0** is commit `555a07f`. Both databases are **signed off**:
-one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
-commit gave SIGNOFF PASS for `signoff/ctx_cache.toml` (the pre-update
-database) and for `signoff/ctx_cache_eco.toml` (the kit-update database),
-each with the release bars, the locked limits compared and the figures
-compared with `runs/signoff.csv`, and every own script passed on both
-(run eco-6, `runs/eco-6.rst`). `signoff/pending` is empty. `make views`
-built the hand-off views of both databases (`doc/integration.rst`). The
-kit update changed 187 of the 115,357 instances, 0.16%
-(`scripts/eco_compare.py`; sign-off's own count 0.1697%), none banned, with outline, pins, macros and logic unchanged.
+The design of this commit is **not signed off**. It is release 1.0's
+design with two RTL mends, `scan_en` timed in shift mode and a new die:
 
-**Release 1.1** is under way and not released. It adds `ERROR[3]`
-(`host_error`) for R beats and B responses that answer no request of the
-block, and reads version 2 (`0x43584302`) in `ID`, delivered as a
-metal-only ECO on spare cells of the tape-out database. What has landed:
+- Requests of both engines for one slot or row that are accepted at the
+  same edge keep the order of the interface specification, section 8, also
+  when the earlier one waits in its port's second entry behind a request
+  for another bank (`rtl/engine_order.sv`). Release 1.0 could serve the
+  other engine's request first, so an RX update could be overwritten by a
+  TX update of the same edge, and a read could miss the other engine's
+  update of the same edge.
+- `CTX_BASE` is cleared by `host_rst_n` only. In release 1.0 a control
+  reset alone cleared it, so fetches and write-backs of work claimed before
+  the reset went to host address `c * 128`.
+- The shift SDC leaves `scan_en` free with its budget of 50% of 10 ns, so
+  sign-off times the port to every SE pin and clock gate test enable. Both
+  release 1.0 mode SDCs held it by case analysis, so no mode timed it.
+- The die is 226.800 um by 340.200 um (height/width 1.500, 77,157.4 um2)
+  around the unchanged core of 223.776 um by 334.800 um. Release 1.0's die
+  of 228.096 um by 339.120 um has an aspect of 1.487 and missed
+  requirement 6.
 
-- The revision is one patch set over the RTL, testbench and reference
-  model (`eco/rev2/rev2.patch`, design file `eco/rev2/design.json`),
-  which `make rev2` applies to copies in `build/rev2`; `rtl/`, `tb/`,
-  `model/` and `design.json` are those of release 1.0. On the revision all
-  11 bench runs pass, coverage is 1,277 of 1,277 lines and 506 of 506
-  branches, mutants 30 of 30 and 20 of 20, and the model's 36 tests pass;
-  CI runs these beside the 1.0 checks (CI dry runs green at `4380226` in
-  1,318 s and at `74fccff` in 1,364 s).
-- Spare cells (`eco/spare_plan.py`, `eco/spare_edits.tcl`, `make spare`):
-  142 clusters of 20 gates and ties, 86 on a 20 um grid and 14 at each of
-  the control registers, fetch tracker, write-back unit and host master,
-  with 86 spare scan flops (4 on `ctl_clk`, chain 15), 319.1 um2 or 1.88% of
-  the standard-cell area (specification, section 12.1). The spare
-  database (flow variant `spare`, a spare round and a fix round on the
-  kit-update database) passed sign-off: SIGNOFF PASS for
-  `signoff/ctx_cache_spare.toml` at `230c3c1` with `--record` (29 groups;
-  setup +1.4 ps at SS, hold +7.2 ps at FF, IR 1.970%, 0 cells moved,
-  removed or resized, frozen outline, pins, pin order and logic with the
-  172 listed spare registers; run spare-1), and every own script passed
-  on it (scan shift through all 16 chains with the spare flops, reset,
-  clock insertion and skew equal to the kit-update database's within
-  0.2 ps, FF hold between the clocks +11.7 ps).
-- `make signoff` builds all four databases and runs the sign-off of all
-  four configurations and the own scripts on each (`make signoff-meco`
-  for the metal-only database alone); `make views VIEW_DB=meco` builds the
-  metal-only database's views with its change list (built at `b6f581d`,
-  every read-back passed; integration notes, section 7.1). `make signoff`
-  has not yet run the four configurations in one run.
-- The metal-only ECO (`eco/meco_diff.py`, `eco/meco_patch.py`,
-  `eco/meco_map.py`, `eco/meco_timing.tcl`, `eco/meco_route.tcl`, `make
-  meco`, flow variant `meco`) is **signed off** on the spare database:
-  SIGNOFF PASS for `signoff/ctx_cache_meco.toml` at `b6f581d` with
-  `--record` (29 groups; run meco-2), and every own script passed on it.
-  `eco/meco_diff.py` found 5 added and 3 changed registers; the third
-  mapping (commit `b6f581d`) put the patch on 165 of the 2,926 spares
-  (114 gates, 46 buffers, 5 flops), and the routing of its 295 touched
-  nets left 3 markers, which a second pass on the 5 nets they name
-  cleared, with no DRT-1231 stop. `scripts/meco_compare.py` and sign-off's
-  `frozen` group (outline, pins, pin order, `base_layers`) both found 0
-  cells added, removed, resized or moved and no wire changed below V1
-  (298 nets rerouted), so the change is metal-only. `equiv` passed against
-  the revision's synthesis, so `files.synth` is the revision's synthesised
-  netlist and no spliced netlist was needed; `rtl` and `gatesim` (the
-  revision's 11 bench runs, `stray` and `host_error` among them, on the
-  ECO netlist) passed. Setup at SS is +0.8 ps (the database's own
-  `tx_wr_handle[8]` path, +1.4 ps on the spare database), hold +22.8 /
-  +15.0 / +7.2 ps at SS / TT / FF, worst slew 0.3184 ns at SS (limit
-  0.32 ns, on a patch net), IR 1.970%, 127.1 mW. It took three routed
-  mappings (runs meco-1 and meco-2): the first missed setup by 21.9 ps and
-  hold at FF by 5.6 ps, the second the slew limit on one net (0.3244 ns),
-  and each following mapping added rules for the cause
-  (specification, section 12.2).
+The testbench has directed tests of both RTL cases, which fail on the
+release 1.0 RTL and pass on this one (see Verification below). Run lay-1
+(`runs/lay-1.rst`) laid the design out anew from synthesis to its first
+routed database, where sign-off's shift mode showed `scan_en` buffered as
+a 4.9 ns chain (see Open items), so the layout is to be built again once
+`scan_en` has a tree of its own. The figures in the table of targets below
+are those of release 1.0, whose RTL and die differ, except in the last
+column.
 
-The release run found every flow stage up to date in the build folder of
-the clean-checkout build of runs eco-4 to eco-6, by the content of each
-stage's inputs, and ran the two sign-offs and the own scripts; it did not
-rebuild the databases from an empty build folder in one run (about ten
-hours of flow on this machine).
+**Release 1.0** is commit `555a07f` (tag `v1.0`). One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit gave SIGNOFF
+PASS for `signoff/ctx_cache.toml` (the pre-update database) and for
+`signoff/ctx_cache_eco.toml` (the kit-update database), and every own script
+passed on both (run eco-6). The kit update changed 187 of the 115,357
+instances (0.16%), none banned, with outline, pins, macros and logic
+unchanged. Its RTL has the two defects above, its `scan_en` is timed in no
+mode, and its die misses the aspect of requirement 6.
 
-RTL freeze was declared at commit `7b94ab9`. Since then the RTL changed
-once, at commit `4317109`, for two reasons from run pass-2's sign-off: the
-write crossbar registers its selects at every data macro, and sixteen
-copies of WLAST select the WDATA rows. The frozen outline is a die of
-228.096 um by 339.120 um (die_area_um2 = 77,351.9, a locked goal) with a
-core of 223.776 um by 334.800 um, fixed in `flow/config.mk`.
+**Release 1.1** is not released. It adds `ERROR[3]` (`host_error`) for R
+beats and B responses that answer no request of the block, and reads version
+2 (`0x43584302`) in `ID`, as a metal-only ECO on spare cells of the
+kit-update database. The revision is one patch set over the RTL, testbench
+and reference model (`eco/rev2/rev2.patch`, design file
+`eco/rev2/design.json`), which `make rev2` applies to copies of `rtl/`,
+`tb/` and `model/` in `build/rev2`, so it carries the two RTL mends. On
+the revision (`make check-function-rev2 check-model-rev2` at `597664a`)
+all 12 bench runs pass, coverage is 100% of the lines and branches, the
+mutant draw caught 30 of 30 and 20 of 20, and the model's 37 tests pass. Its
+spare database (run spare-1) and metal-only database (runs meco-1 and
+meco-2) were signed off on release 1.0's layout, which the new die
+replaces, so both are to be built again on the new kit-update database by
+`make spare` and `make meco`.
 
-The pre-update database is built in five steps after the first detailed
-routing: the closure round (`flow/eco_round.tcl`, which moves the clock
-cells to SLVT, repairs on sign-off's parasitics and routes every net anew),
-the Vt-swap margin step for the kit update (`flow/eco_margin.tcl`), the
-finishing steps, the fix round (the same round on the finished database,
-with its own sign-off parasitics), and the same Vt-swap step on the fix
-round's routed database (flow variant `fixvt`), whose finished results are
-the pre-update final database in `build/flow/results/asap7/ctx_cache/fix`.
-The kit-update database is the same round again on the pre-update one
-(`make eco`, flow variant `kit`), then a move step for markers at new
-cells (flow variant `kitm`) and a slew step of Vt swaps (flow variant
-`kits`, `flow/eco_slew.tcl`). Each detailed routing runs in an openroad
-session of its own. The rounds give the nets that their repairs split or
-make a lumped capacitance merged into sign-off's SPEF before the hold
-repair, keep delay cells off port nets, leave clock nets alone, and clear
-leftover markers with `flow/eco_cleanup.tcl`. An incremental round that
-stops on DRT-1231 is retried twice with the stopping pins' nets added, then
-routed in full.
+The targets of the requirements are compared below with release 1.0's
+figures: the pre-update database from the build at commit `97b924f`,
+signed off with `runs/signoff.csv` at `85c3f4c` (run eco-5), and the
+kit-update database signed off at `f170194` (run eco-6). Timing is at SS
+(0.63 V, 100 C) with 5% OCV unless the row says otherwise. Both are of the
+RTL of commit `4317109`. Timing that involves the SRAM macros rests on
+their typical-only Liberty views and is an estimate. The last column gives
+what has been measured on the design of this commit.
 
-In the clean-checkout build the fix round's incremental routing stopped
-three times on DRT-1231 and ended in a full routing (run eco-4). Sign-off of
-that database met everything but setup at SS, -30.4 ps on 7 endpoints
-behind a hold delay cell at input `tx_wr_handle[8]`; the Vt step's 11 swaps
-(commit `97b924f`) closed it without moving a wire, and the database then
-passed sign-off with +25.1 ps of setup at SS and +4.9 ps of hold at FF
-(run eco-5). The kit-update database missed one slew pin at SS by
-0.8 ps in run eco-5; the slew step's three Vt swaps (commit `f170194`)
-took it to 0.2956 ns without moving a wire, and the database then passed
-sign-off (run eco-6).
-
-The targets of the requirements are compared below with the figures of
-both databases of the clean-checkout build: the pre-update database from
-the build at commit `97b924f`, signed off with `runs/signoff.csv` at
-`85c3f4c` (run eco-5), and the kit-update database from the kit round at
-`85c3f4c`, its move step at `bf6d9d9` and its slew step at `f170194`,
-signed off with `runs/signoff.csv` at `f170194` (run eco-6). The release
-run at `555a07f` read both databases' figures within sign-off's 2% of
-that record (run eco-6). Timing is at SS (0.63 V, 100 C) with 5% OCV unless the row says
-otherwise. Both are of the RTL of commit `4317109`. Timing that involves
-the SRAM macros rests on their typical-only Liberty views and is an
-estimate.
-
-| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) |
-|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) |
-| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF |
-| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) |
-| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) |
-| Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps |
-| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step |
-| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) |
-| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS |
-| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass |
-| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply |
-| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) |
-| Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW |
-| Hitting acquires per cycle | at least 0.99 | 1.00 (bench `+test=workload`, commit `4317109`) | same RTL |
-| Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL |
-| Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL |
-| First read row latency | at most 5 cycles | 4 (same run) | same RTL |
-| Outline aspect (height:width) | 1.5 | 1.50 (228.096 x 339.120 um die, frozen; run pass-3) | unchanged |
-| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) |
-| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist |
+| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) | This commit |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | -74.8 ps on 324 endpoints (first routed database, before the closure round; run lay-1, sign-off) |
+| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | -5.9 ps at TT, -27.3 ps at FF on 976 endpoints (same) |
+| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | not measured yet |
+| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | not measured yet |
+| Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | not measured yet |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | not measured yet |
+| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: -86.2 ps at SS on 20 SE pins (run lay-1, first routed database, sign-off); func: -4,464 ps at SS (`scripts/scan_enable.tcl`); both missed |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 41 pins over at SS, worst 0.395 ns (same) |
+| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | not measured yet |
+| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | not measured yet |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | not measured yet |
+| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply | not measured yet |
+| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) | not measured yet |
+| Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW | not measured yet |
+| Hitting acquires per cycle | at least 0.99 | 1.00 (bench `+test=workload`, commit `4317109`) | same RTL | not measured yet |
+| Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL | not measured yet |
+| Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
+| First read row latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
+| Outline aspect (height:width) | 1.5 | 1.487 (228.096 x 339.120 um die; missed) | same die | 1.500 (226.800 x 340.200 um die; run lay-1, `scripts/check_floorplan.py`) |
+| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.89% at floorplan (run lay-1) |
+| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist | 91,453 (run lay-1, synthesis) |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,600 flip-flops. The specification's size section
 gives the corrected figures and a count per unit.
 
-Verification on the RTL of commit `4317109` (`signoff run --only
-lock,design,bench,coverage,mutants`): all nine bench runs pass, they cover
-100% of the lines and 99.8% of the branches, and the mutant draw caught 30
-of 30 and 20 of 20 (bars 26 and 14). The RTL against its synthesized netlist
-is proved except two points of the fetch tracker's busy count, which rest
-on 20,000 random cycles. The two Murphi models passed on the RTL of
-`7b94ab9` (`make model`), and the RTL change does not touch the protocol.
-The reference model's 30 tests pass.
+Verification of the RTL of this commit (`signoff run --only
+lock,design,bench,coverage,mutants`, the bench's ten runs): every run
+passes, they cover 1,306 of 1,306 lines and 520 of 521 branches, and the
+mutant draw caught 30 of 30 and 20 of 20 (bars 26 and 14). The missed
+branch is the fetch tracker's R beat for an ID with no read outstanding,
+which only a faulty host sends. Run `order` makes requests of both engines
+for one slot meet at one edge while the first engine's port still holds an
+update of a slot whose bank is filling (176 races over both rows and the
+fill's timing), and run `resets` checks every host address through a
+control reset alone under a write-back and a fetch. On the RTL of release
+1.0 both fail: `updates of handle 01d row 0 by both engines at one edge,
+offset 0: the TX data remains` and `write-back sent with AWADDR
+000000004ad79800, expected 00000abc4ad79800`. The reference model's 31
+tests pass. Release 1.0's RTL against its synthesized netlist was proved
+except two points of the fetch tracker's busy count, which rest on 20,000
+random cycles; the two Murphi models passed on the RTL of `7b94ab9`
+(`make model`). Equivalence and the models have not been run on this RTL.
 
 ## Open items
 
-Release 1.1 is open:
+The design of this commit:
 
-- No release run of 1.1 has been made: `make signoff` has not run the
-  four configurations in one run, with `--release`, from an empty build
-  folder. The rebuild from an empty build folder that it will rest on
-  (run rel-1, started at `ba48c41`, checkout advanced to `aedff74`) has
-  run every stage from synthesis to the pre-update final database (the
-  closure round, its margin step, the fix round with its three DRT-1231
-  stops and full routing, its Vt step and finishing steps; stage times in
-  its record). That database is the same as the working build's, whose
-  sign-off gave release 1.0's figures (same `6_final.def` and `6_final.v`,
-  and the same repair, slack and marker lines in every round's log); it
-  has not been signed off in this rebuild yet. The kit round, the spare
-  and metal-only stages and the four sign-offs are still to run.
+- Its layout has not been completed. Run lay-1 laid it out from synthesis
+  to the first routed database (0 overflow, 0 router markers) and was
+  stopped before the closure round: sign-off's shift mode, which now times
+  `scan_en`, misses setup at SS by 86 ps on 20 SE pins, because global
+  placement's design repair buffered the net as a chain of about 33
+  `BUFx5` (4.9 ns from the port at SS), and the flow SDC's setup exception
+  on `scan_en` keeps every repair from seeing it. A buffer tree for
+  `scan_en`, built by a flow script after global placement, is not written
+  yet. After it, the closure and fix rounds, the kit-update ECO, the spare
+  and metal-only stages, the sign-off of all four configurations, the own
+  scripts and the views are still to run (about 20 hours of flow and
+  sign-off on this machine, by the stage times of run rel-1).
+- `scan_en` in functional mode: the integration notes of release 1.0 gave
+  it 50% of `core_clk`, which no mode timed. The notes now require it to be
+  static at 0 there, and only shift mode times it (50% of 10 ns). The
+  functional budget is missed: `scripts/scan_enable.tcl` read -4,464 ps at
+  SS on run lay-1's first routed database (the chain above), and -262 ps at
+  1.25 ns in run route-1 of release 1.0.
+- The locked limits file's comment on the outline still names release
+  1.0's die (228.096 um by 339.120 um). Its goal, a die area of at most
+  77,352 um2, holds for the die of 77,157.4 um2; the file is copied
+  unchanged.
+- The order run's variants in which the other engine's request waits in
+  its own second entry pass on the release 1.0 RTL as well; they exercise
+  the second-entry paths of the mend only. The `CTX_BASE` writes cut by a
+  control reset may take either value in the bench, so no test would fail
+  if the mend's `ctl_rst_n` term on those writes were removed.
+
+Release 1.1, on release 1.0's layout (runs spare-1, meco-1 and meco-2),
+whose databases the new die replaces:
+
 - The metal-only database's worst slew at SS is 1.6 ps under the limit,
   on a patch net (`spare_126_inv_1`, an `INVx1`, driving 69 um). The
   mapping's estimate (`eco/meco_timing.tcl`) read 0.2166 ns there, 32%
@@ -227,8 +196,10 @@ Release 1.1 is open:
 
 Release 1.0:
 
-- Every target of the requirements is met on both databases. The items
-  below are weaknesses and limits of what was run.
+- Both databases met every target that sign-off and the own scripts
+  check, but the die's aspect is 1.487 against 1.5, `scan_en` was timed
+  in no mode, and the RTL has the two defects mended in this commit. The
+  items below are weaknesses and limits of what was run.
 - The kit-update database's setup at SS is met by 1.4 ps only, and three
   of its pins stay between 0.304 and 0.308 ns of slew against 0.32 ns
   (the slew step's target is 5% under the limit; their drivers are
@@ -264,9 +235,9 @@ Release 1.0:
   advanced across commits with each stage redone when its inputs' content
   changed. The release run of `make signoff` at `555a07f` found every
   stage up to date and ran the sign-offs and own scripts only. The
-  rebuild from an empty build folder of run rel-1, resumed across
-  sessions, has remade the pre-update database byte for byte (same DEF
-  and netlist); the kit-update database has not been remade from empty.
+  rebuild from an empty build folder of run rel-1 remade the pre-update
+  database byte for byte (same DEF and netlist) and ended there; the
+  kit-update database was not remade from empty.
 - Incremental ECO routing of about 10,000 nets stopped on DRT-1231 on pins
   of untouched nets, which keep their wires but have no guides, once the
   router ripped them up in its repair iterations; adding each stopping
@@ -289,8 +260,8 @@ Release 1.0:
   windows are covered only by the router's and sign-off's routing checks.
 - A branch of the fetch tracker (an R beat for an ID with no read
   outstanding) is reached only by a faulty host, so branch coverage of the
-  1.0 RTL is 99.8%. The release 1.1 revision flags such beats, and its
-  testbench reaches every branch.
+  1.0 RTL is 99.8%, as is that of this commit. The release 1.1 revision
+  flags such beats, and its testbench reaches every branch.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
@@ -303,8 +274,9 @@ uses). It runs:
 - `python3 -m pytest model` (the Python reference model's tests),
 - the flow through global placement, with the checks that fail on an
   unconstrained endpoint, an unmatched constraint, an illegal macro or an
-  unconnected supply, and `scripts/check_floorplan.py` (utilization,
-  keep-outs, pin sides, macro orientation, scan chains, routing layers),
+  unconnected supply, and `scripts/check_floorplan.py` (the die's aspect,
+  utilization, keep-outs, pin sides, macro orientation, scan chains,
+  routing layers),
 - `signoff run --early` on the globally placed database,
 - each own check on its planted fault in `tests/cases/`, which must fail,
 - the same function checks and model tests on the release 1.1 revision
@@ -398,6 +370,9 @@ release rebuild from an empty build folder (run rel-1) started at
 `ba48c41` and was resumed at `7c3453d`, `b6f581d` and `aedff74`. The
 planted cases of the slew step's guards (in CI) and of the mapping's
 timing estimate (`make check-meco-timing`, run on the working build) were
-added at `b51a029` and `32cec11`. The CI dry run on a clean clone with an
-empty HOME passed at `32cec11` in 2,106 s (beside the closure round); the
-commits after it change only documents.
+added at `b51a029` and `32cec11`. Run lay-1, the layout of this design,
+runs from `c237b0e` in an empty build folder of its own; the verification
+figures above are of `597664a` (the RTL of `c237b0e` with the order and
+reset tests). The CI dry run on a clean clone with an empty HOME passed
+at `b08c0af` in 2,614 s, beside run lay-1's detailed routing; the commits
+after it change only documents and run records.
