@@ -73,7 +73,7 @@ flow-pdn: flow-taps
 # replaced by a copy to keep them where they are.
 flow-global-place: flow-pdn
 	$(FLOW_STAGE) global-place $(FLOW_RESULTS)/3_3_place_gp.odb \
-	  $(FLOW_STAMPS)/pdn.sha flow/scan_stitch.tcl flow/connect_supplies.tcl -- \
+	  $(FLOW_STAMPS)/pdn.sha flow/scan_stitch.tcl flow/scan_tree.tcl flow/connect_supplies.tcl -- \
 	  '$(ORFS) do-3_1_place_gp_skip_io \
 	   && cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb \
 	   && $(ORFS) do-3_3_place_gp'

@@ -213,6 +213,12 @@ utl::info FLW 913 "Stitched [llength $core_order] core_clk flops into $core_chai
   and [llength $control_flops] ctl_clk flops into chain $control_chain."
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+source $::env(BLOCK_ROOT)/flow/scan_tree.tcl
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 
