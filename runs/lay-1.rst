@@ -133,12 +133,34 @@ repair sees that delay, and in shift mode the 5 ns input budget leaves
 less than the chain. The functional budget that the integration notes of
 release 1.0 gave (50% of ``core_clk``) is missed by 4.46 ns.
 
-The fix is a buffer tree for ``scan_en`` built by a flow script after
-global placement, in the way the closing notes describe for an own clock
-trunk: the chain removed, the loads clustered by location, and a balanced
-tree of a few levels placed over them. Its shift-mode figure is to be
-measured on the next layout. The closure round was not started on this
-database, since the tree changes placement.
+The fix is a buffer tree for ``scan_en``, built by a flow script after
+global placement in the way the sign-off command's closing notes describe
+for an own clock trunk (``flow/scan_tree.tcl``, commit ``375461b``,
+sourced at the end of scan stitching). It removes every buffer behind the
+port buffer, splits the loads by location into quarters down to groups of
+at most 32, and places one ``BUFx4f`` on each group, one ``BUFx8`` on each
+four children above, and ``BUFx16f`` where a buffer spans more than 1,024
+loads. On this run's globally placed database it printed::
+
+  [INFO FLW-0923] Scan enable tree: 519 chain buffers removed, 1365 buffers for 19691 loads
+
+and a copy of ``scripts/scan_enable.tcl`` with ideal clocks and placement
+parasitics read the last SE pin 604 ps after the port at SS (the chain:
+4.9 ns)::
+
+  169.66  853.79 v scan_tree_buffer_1365/Y (BUFx16f_ASAP7_75t_L)
+  127.03  980.82 v scan_tree_buffer_682/Y (BUFx16f_ASAP7_75t_L)
+   75.11 1055.93 v scan_tree_buffer_511/Y (BUFx16f_ASAP7_75t_L)
+   60.08 1116.01 v scan_tree_buffer_510/Y (BUFx8_ASAP7_75t_L)
+   53.07 1169.08 v scan_tree_buffer_504/Y (BUFx8_ASAP7_75t_L)
+   53.76 1222.84 v scan_tree_buffer_501/Y (BUFx4f_ASAP7_75t_L)
+  FAIL  scan_en setup slack at SS in func mode -80.0 ps at u_rx_read_port.g_entry[2].stored[83]$_DFF_P_/SE
+
+so the shift budget of 5 ns would leave about 4.2 ns, while the
+functional 625 ps of release 1.0's notes would still be missed by 80 ps,
+most of it in the two top stages' long wires. The closure round was not
+started on this database, since the tree changes placement; the layout
+with the tree is the next run.
 
 6 Not run
 =========

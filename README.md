@@ -46,8 +46,9 @@ The testbench has directed tests of both RTL cases, which fail on the
 release 1.0 RTL and pass on this one (see Verification below). Run lay-1
 (`runs/lay-1.rst`) laid the design out anew from synthesis to its first
 routed database, where sign-off's shift mode showed `scan_en` buffered as
-a 4.9 ns chain (see Open items), so the layout is to be built again once
-`scan_en` has a tree of its own. The figures in the table of targets below
+a 4.9 ns chain (see Open items). `scan_en` now gets a buffer tree of its
+own after global placement (`flow/scan_tree.tcl`), and the layout is to be
+built again with it. The figures in the table of targets below
 are those of release 1.0, whose RTL and die differ, except in the last
 column.
 
@@ -140,9 +141,11 @@ The design of this commit:
   `scan_en`, misses setup at SS by 86 ps on 20 SE pins, because global
   placement's design repair buffered the net as a chain of about 33
   `BUFx5` (4.9 ns from the port at SS), and the flow SDC's setup exception
-  on `scan_en` keeps every repair from seeing it. A buffer tree for
-  `scan_en`, built by a flow script after global placement, is not written
-  yet. After it, the closure and fix rounds, the kit-update ECO, the spare
+  on `scan_en` keeps every repair from seeing it. `flow/scan_tree.tcl`
+  (commit `375461b`) replaces the chain by a balanced tree after global
+  placement (1,365 buffers, six stages; placement estimate 604 ps from the
+  port at SS against 4.9 ns), but no layout with it has been routed or
+  signed off yet. After it, the closure and fix rounds, the kit-update ECO, the spare
   and metal-only stages, the sign-off of all four configurations, the own
   scripts and the views are still to run (about 20 hours of flow and
   sign-off on this machine, by the stage times of run rel-1).
@@ -151,7 +154,8 @@ The design of this commit:
   static at 0 there, and only shift mode times it (50% of 10 ns). The
   functional budget is missed: `scripts/scan_enable.tcl` read -4,464 ps at
   SS on run lay-1's first routed database (the chain above), and -262 ps at
-  1.25 ns in run route-1 of release 1.0.
+  1.25 ns in run route-1 of release 1.0. With the tree the placement
+  estimate still misses it by 80 ps.
 - The locked limits file's comment on the outline still names release
   1.0's die (228.096 um by 339.120 um). Its goal, a die area of at most
   77,352 um2, holds for the die of 77,157.4 um2; the file is copied
