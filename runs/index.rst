@@ -38,6 +38,7 @@ meco-1a  rev2 [24]_   sign-off [25]_   -22        0.0          -6    n/a       0
 meco-1b  rev2 [24]_   sign-off [26]_   +0         0            +7    n/a       0            118,445  17,323
 meco-2   rev2 [24]_   sign-off [27]_   +1         0            +7    n/a       0            118,445  17,323
 lay-1    c237b0e      sign-off [28]_   -75        -6.5         -27   0         0            112,907  16,818
+lay-2    c237b0e      global route     n/a        n/a          n/a   0         n/a          n/a      n/a
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -135,4 +136,5 @@ database and the metal-only trials of release 1.1), ``meco-1.rst``
 (the third, signed off), ``rel-1.rst`` (the release rebuild of 1.1
 from an empty build folder, ended after the pre-update database), and
 ``lay-1.rst`` (the design of ``c237b0e`` laid out anew, to the first
-routed database).
+routed database), and ``lay-2.rst`` (the same with the ``scan_en`` tree of
+``375461b``, to global routing, in progress).

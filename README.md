@@ -144,9 +144,14 @@ The design of this commit:
   on `scan_en` keeps every repair from seeing it. `flow/scan_tree.tcl`
   (commit `375461b`) replaces the chain by a balanced tree after global
   placement (1,365 buffers, six stages; placement estimate 604 ps from the
-  port at SS against 4.9 ns), but no layout with it has been routed or
-  signed off yet. After it, the closure and fix rounds, the kit-update ECO, the spare
-  and metal-only stages, the sign-off of all four configurations, the own
+  port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) has taken it
+  through the clock tree and into global routing (no overflow). At the
+  clock tree the clock gates that the tree builder
+  clones take their test enables from one leaf net each, which repair then
+  buffered as a short chain (864 ps from the port to the worst pin at SS,
+  placement estimate). No layout with the tree has been routed or signed
+  off yet. After detailed routing, the closure and fix rounds, the
+  kit-update ECO, the spare and metal-only stages, the sign-off of all four configurations, the own
   scripts and the views are still to run (about 20 hours of flow and
   sign-off on this machine, by the stage times of run rel-1).
 - `scan_en` in functional mode: the integration notes of release 1.0 gave
@@ -377,6 +382,7 @@ timing estimate (`make check-meco-timing`, run on the working build) were
 added at `b51a029` and `32cec11`. Run lay-1, the layout of this design,
 runs from `c237b0e` in an empty build folder of its own; the verification
 figures above are of `597664a` (the RTL of `c237b0e` with the order and
-reset tests). The CI dry run on a clean clone with an empty HOME passed
-at `b08c0af` in 2,614 s, beside run lay-1's detailed routing; the commits
-after it change only documents and run records.
+reset tests). Run lay-2 continues that folder from `375461b`, which adds
+the `scan_en` tree. The CI dry run on a clean clone with an empty HOME
+passed at `375461b` in 2,516 s, beside run lay-2's placement and clock
+tree; the commits after it change only documents and run records.
