@@ -21,6 +21,7 @@ global-place      375461b   2026-12-28 03:53                         741
 resize            375461b   2026-12-28 03:55                          97
 detail-place      375461b   2026-12-28 03:56                          89
 cts               375461b   2026-12-28 04:07                         636
+global-route      375461b   2026-12-28 04:45                       2,283
 ================  ========  =================================  =========
 
 3 The tree through placement and clock tree
@@ -57,13 +58,16 @@ missed. Sign-off's figure needs the routed database.
 4 Global routing
 ================
 
-Global routing had no overflow, with about the usage of run lay-1::
+Global routing had no overflow, with about the usage of run lay-1, and its
+repair inserted 601 buffers in 340 nets::
 
   Total          8911783       4039678           45.33%             0 /  0 /  0
+  [INFO RSZ-0038] Inserted 601 buffers in 340 nets.
 
-The stage's repairs after global routing had not ended when the run was
-stopped at the end of the session, so the stage did not complete and is
-redone at the next start.
+``scripts/scan_enable.tcl`` on the globally routed database (placement
+parasitics) read the same figures as on the clock tree stage's, so the
+repair did not touch the tree. The run ended there, at the end of the
+session, before detailed routing.
 
 5 Not run
 =========
