@@ -145,7 +145,7 @@ The design of this commit:
   (commit `375461b`) replaces the chain by a balanced tree after global
   placement (1,365 buffers, six stages; placement estimate 604 ps from the
   port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) has taken it
-  through the clock tree and into global routing (no overflow). At the
+  through the clock tree and global routing (no overflow). At the
   clock tree the clock gates that the tree builder
   clones take their test enables from one leaf net each, which repair then
   buffered as a short chain (864 ps from the port to the worst pin at SS,
