@@ -22,7 +22,14 @@ resize            375461b   2026-12-28 03:55                          97
 detail-place      375461b   2026-12-28 03:56                          89
 cts               375461b   2026-12-28 04:07                         636
 global-route      375461b   2026-12-28 04:45                       2,283
+detail-route      5c6e410   2026-12-28 08:04                       8,919
+finish            5c6e410   2026-12-28 08:17                         780
+eco-parasitics    5c6e410   2026-12-28 08:29                         736
 ================  ========  =================================  =========
+
+The stages from detailed routing on ran in a later session from commit
+``5c6e410``, whose changes to ``375461b`` are documents only, so the
+stages before were found up to date.
 
 3 The tree through placement and clock tree
 ===========================================
@@ -66,12 +73,52 @@ repair inserted 601 buffers in 340 nets::
 
 ``scripts/scan_enable.tcl`` on the globally routed database (placement
 parasitics) read the same figures as on the clock tree stage's, so the
-repair did not touch the tree. The run ended there, at the end of the
-session, before detailed routing.
+repair did not touch the tree. The first session of the run ended there.
 
-5 Not run
-=========
+5 Detailed routing
+==================
 
-Everything after global routing: detailed routing, the closure and fix
-rounds, the kit-update ECO, the spare and metal-only stages and every
-sign-off.
+Detailed routing ran alone on eight threads and ended with no marker after
+eight iterations, at a peak of 23.9 GB (2:28:09)::
+
+  53059, 9383, 6735, 176, 2, 1, 1, 0
+  Total wire length = 2327118 um.
+
+Run lay-1's routing of the same design without the tree had 52,910
+markers after its first iteration and 2,326,029 um of wire. The picture
+(``runs/lay-2.png``, ``scripts/layout_image.py`` on the finished database)
+shows the same placement as lay-1's.
+
+6 scan_en on the first routed database
+======================================
+
+``scripts/scan_enable.tcl``, which times shift mode too since the commit
+of this section (``SCAN_MODE=shift``), on the finished database with sign-off's SS parasitics of
+stage eco-parasitics gave::
+
+  PASS  scan_en setup slack at SS in shift mode 3804.9 ps at u_rx_read_port.g_entry[2].u_gate.u_icg_leaf_11/SE
+  PASS  scan_en hold slack at SS in shift mode 309.5 ps at u_slot_controller.fill_set_hot[71]$_SDFF_PN0_/SE
+  FAIL  scan_en setup slack at SS in func mode -570.1 ps at u_rx_read_port.g_entry[2].u_gate.u_icg_leaf_11/SE
+  PASS  scan_en hold slack at SS in func mode 309.5 ps at u_slot_controller.fill_set_hot[71]$_SDFF_PN0_/SE
+
+The worst pin is again the test enable of a cloned clock gate, behind the
+chain of three wire buffers that repair added at the clock tree::
+
+  5000.00 5356.46 v input external delay
+     2.72 5359.18 v scan_en (in)
+    43.37 5402.55 v input1360/Y (BUFx8_ASAP7_75t_R)
+    70.66 5473.20 v wire49420/Y (BUFx16f_ASAP7_75t_R)
+    73.55 5546.76 v scan_tree_buffer_1365/Y (BUFx16f_ASAP7_75t_L)
+  ...
+    48.12 5845.88 v scan_tree_buffer_1112/Y (BUFx8_ASAP7_75t_L)
+    92.01 5937.89 v wire49623/Y (BUFx24_ASAP7_75t_R)
+   159.34 6097.23 v wire49622/Y (BUFx16f_ASAP7_75t_R)
+   170.11 6267.34 v wire49621/Y (BUFx16f_ASAP7_75t_R)
+    61.37 6328.71 v u_rx_read_port.g_entry[2].u_gate.u_icg_leaf_11/SE (ICGx4DC_ASAP7_75t_L)
+
+The port reaches the last pin 970 ps after its input delay (lay-1 without
+the tree: 4.9 ns), which leaves 3.8 ns of the shift budget. The functional
+budget of release 1.0's notes (625 ps) stays missed by 570 ps, of which the
+three wire buffers take 421 ps. These are figures of the own script on
+sign-off's parasitics, before the closure round. Sign-off's shift mode has
+not yet been run on a database of this layout.

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_enable.tcl    scan_en budget in functional mode
+# scan_enable.tcl    scan_en budget in functional or shift mode
 # ============================================================================
 
 proc stop {message} {
@@ -35,15 +35,23 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_db $::env(SCAN_DB)
 
 # ----------------------------------------------------------------------------
-# Functional mode with scan_en free
+# Mode with scan_en free
 # ----------------------------------------------------------------------------
+
+set mode [expr {[info exists ::env(SCAN_MODE)] ? $::env(SCAN_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  stop "SCAN_MODE must be func or shift"
+}
+set ::clock_tree_built 1
+read_sdc $root/constraints/ctx_cache_$mode.sdc
 
 # The functional SDC holds scan_en at 0 and gives it 50% of core_clk. The
 # case is lifted here so that the port's paths to the SE pins and the clock
-# gates' test enables are timed against that budget.
-set ::clock_tree_built 1
-read_sdc $root/constraints/ctx_cache_func.sdc
-unset_case_analysis [get_ports scan_en]
+# gates' test enables are timed against that budget. The shift SDC leaves
+# scan_en free with 50% of its 10 ns period.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 if {[info exists ::env(SCAN_SPEF)] && $::env(SCAN_SPEF) ne ""} {
   if {![file isfile $::env(SCAN_SPEF)]} {
@@ -69,7 +77,7 @@ foreach check {max min} {
   set slack [expr {[get_property [lindex $paths 0] slack] * 1.0}]
   set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
   set name [expr {$check eq "max" ? "setup" : "hold"}]
-  set text [format "scan_en %s slack at %s in func mode %.1f ps at %s" $name $corner $slack $endpoint]
+  set text [format "scan_en %s slack at %s in %s mode %.1f ps at %s" $name $corner $mode $slack $endpoint]
   if {$slack < 0} {
     puts "FAIL  $text"
     incr failures
