@@ -3251,44 +3251,64 @@ module ctx_cache_tb;
   localparam int ORDER_TX_FIRST = 1;
   localparam int ORDER_RX_FIRST = 2;
   localparam int ORDER_READS    = 3;
+  localparam int ORDER_BEHIND   = 4;
+
+  // requests ahead of X at T+1
+  localparam int BUSY_NONE = 0;
+  localparam int BUSY_Y    = 1;
+  localparam int BUSY_Z    = 2;
+  localparam int BUSY_W    = 3;
+  localparam int BUSY_Z_W  = 4;
 
   typedef struct {
     logic [23:0] y_conn;
     logic [8:0]  y_handle;
     logic [23:0] x_conn;
     logic [8:0]  x_handle;
-    int          claim_set;
+    logic [8:0]  z_handle;
+    logic [8:0]  w_handle;
+    int          claim_set[2];
   } order_slots_t;
 
-  // Y in way 3 and X in way 0, both held by both engines, and a set whose
-  // only victim is way 3, so that each claim there fills bank 3
+  // Y in way 3, X in way 0 and Z in way 1, held by both engines, W in way 2,
+  // held by TX, and two sets whose only victim is way 3, so that each claim
+  // there fills bank 3
   task automatic order_setup(output order_slots_t slots, ref logic [8:0] tx_keep[$],
                              ref logic [8:0] rx_keep[$]);
     logic [23:0] conns[$];
     logic [8:0]  handles[$];
     logic [8:0]  handle;
+    logic [23:0] z_conn;
 
     fill_set(ENGINE_TX, 13, WAYS, conns, handles);
     fill_set(ENGINE_TX, 29, WAYS, conns, handles);
     foreach (handles[i]) begin
       if (handles[i] == make_handle(3, 13)) slots.y_conn = conns[i];
       if (handles[i] == make_handle(0, 29)) slots.x_conn = conns[i];
+      if (handles[i] == make_handle(1, 13)) z_conn = conns[i];
       tx_keep.push_back(handles[i]);
     end
-    slots.y_handle  = make_handle(3, 13);
-    slots.x_handle  = make_handle(0, 29);
-    slots.claim_set = 45;
+    slots.y_handle     = make_handle(3, 13);
+    slots.x_handle     = make_handle(0, 29);
+    slots.z_handle     = make_handle(1, 13);
+    slots.w_handle     = make_handle(2, 13);
+    slots.claim_set[0] = 45;
+    slots.claim_set[1] = 61;
     acquire_wait(ENGINE_RX, slots.y_conn, handle);
     rx_keep.push_back(handle);
     acquire_wait(ENGINE_RX, slots.x_conn, handle);
     rx_keep.push_back(handle);
+    acquire_wait(ENGINE_RX, z_conn, handle);
+    rx_keep.push_back(handle);
 
-    conns.delete();
-    handles.delete();
-    fill_set(ENGINE_TX, slots.claim_set, WAYS, conns, handles);
-    foreach (handles[i]) begin
-      if (way_of(handles[i]) == 3) release_handle(ENGINE_TX, handles[i]);
-      else tx_keep.push_back(handles[i]);
+    foreach (slots.claim_set[c]) begin
+      conns.delete();
+      handles.delete();
+      fill_set(ENGINE_TX, slots.claim_set[c], WAYS, conns, handles);
+      foreach (handles[i]) begin
+        if (way_of(handles[i]) == 3) release_handle(ENGINE_TX, handles[i]);
+        else tx_keep.push_back(handles[i]);
+      end
     end
     wait_quiet();
   endtask
@@ -3297,13 +3317,22 @@ module ctx_cache_tb;
   // where the other engine's request for X is taken too. The R beats of a
   // claim of way 3 are taken at T+offset and T+offset+1, so that at some
   // offset the last request for Y loses bank 3 to the fill while the request
-  // for X waits behind it in the port's second entry. With `busy` the other
+  // for X waits behind it in the port's second entry. With BUSY_Y the other
   // engine also sends a request for Y at T+1, and its own request for X then
-  // waits in its second entry.
-  task automatic order_race(order_slots_t slots, int mode, bit row, bit busy, int offset,
+  // waits in its second entry. BUSY_Z sends a read of Z instead, which leaves
+  // bank 1 while Y still waits, so that the other request for X reaches the
+  // head of its port first and must wait there.
+  //
+  // In the case BEHIND, TX updates Y at T and X at T+1, and both engines read
+  // X at T+2. Two claims keep bank 3 busy for four cycles, so that the update
+  // of X can still sit in the write port's second entry when the TX read of X
+  // reaches the head of its port, where it must wait for that update. TX
+  // reads W at T+1 with BUSY_W and BUSY_Z_W, and RX reads Z with BUSY_Z and
+  // BUSY_Z_W.
+  task automatic order_race(order_slots_t slots, int mode, bit row, int busy, int offset,
                             ref int met);
-    logic [23:0]     claimer;
-    logic [63:0]     beats[2];
+    logic [23:0]     claimer[2];
+    logic [63:0]     beats[$];
     logic [511:0]    data;
     logic [511:0]    other_data;
     logic [511:0]    old_row;
@@ -3311,6 +3340,7 @@ module ctx_cache_tb;
     logic [511:0]    seen;
     int              first;
     int              other;
+    int              claims;
     int              fetches;
     bit              same_edge;
     acquire_result_t answer;
@@ -3320,15 +3350,17 @@ module ctx_cache_tb;
     first = mode == ORDER_RX_FIRST ? ENGINE_RX : ENGINE_TX;
     other = 1 - first;
 
-    // fill of way 3 held at the host
-    claimer  = fresh_conn(slots.claim_set);
-    beats[0] = address_of(claimer, 0);
-    beats[1] = address_of(claimer, 1);
-    host.hold_r_address[beats[0]] = 1;
-    host.hold_r_address[beats[1]] = 1;
+    // fills of way 3 held at the host
+    claims  = mode == ORDER_BEHIND ? 2 : 1;
     fetches = host.ar_count;
-    acquire(ENGINE_RX, claimer);
-    for (int waited = 0; host.ar_count < fetches + 2; waited++) begin
+    for (int c = 0; c < claims; c++) begin
+      claimer[c] = fresh_conn(slots.claim_set[c]);
+      beats.push_back(address_of(claimer[c], 0));
+      beats.push_back(address_of(claimer[c], 1));
+      acquire(ENGINE_RX, claimer[c]);
+    end
+    foreach (beats[i]) host.hold_r_address[beats[i]] = 1;
+    for (int waited = 0; host.ar_count < fetches + beats.size(); waited++) begin
       if (waited > 300) fail("the claim of way 3 was not fetched");
       wait_cycles(1);
     end
@@ -3342,30 +3374,34 @@ module ctx_cache_tb;
     for (int step = 0; step < 20; step++) begin
       @(negedge core_clk);
       if (step == 8 + offset) begin
-        host.hold_r_address.delete(beats[0]);
-        host.hold_r_address.delete(beats[1]);
+        foreach (beats[i]) host.hold_r_address.delete(beats[i]);
       end
       if (step == 8 && mode != ORDER_READS)
         write_row(first, slots.y_handle, 0, new_update(first, slots.y_conn, 0));
       if (step == 9) begin
         if (mode == ORDER_READS) read(first, slots.y_handle);
+        else if (mode == ORDER_BEHIND) write_row(first, slots.x_handle, row, data);
         else write_row(first, slots.y_handle, 1, new_update(first, slots.y_conn, 1));
-        if (busy && mode == ORDER_UPDATES)
+        if (busy == BUSY_Y && mode == ORDER_UPDATES)
           write_row(other, slots.y_handle, 1, new_update(other, slots.y_conn, 1));
-        else if (busy)
+        else if (busy == BUSY_Y)
           read(other, slots.y_handle);
+        if (busy == BUSY_Z || busy == BUSY_Z_W) read(other, slots.z_handle);
+        if (busy == BUSY_W || busy == BUSY_Z_W) read(first, slots.w_handle);
       end
       if (step == 10) begin
-        if (mode == ORDER_READS) read(first, slots.x_handle);
+        if (mode == ORDER_READS || mode == ORDER_BEHIND) read(first, slots.x_handle);
         else write_row(first, slots.x_handle, row, data);
         if (mode == ORDER_UPDATES) write_row(other, slots.x_handle, row, other_data);
         else read(other, slots.x_handle);
       end
     end
 
-    wait_answer(ENGINE_RX, claimer, answer);
-    if (answer.error) fail("claim of way 3 answered with an error");
-    release_handle(ENGINE_RX, answer.handle);
+    for (int c = 0; c < claims; c++) begin
+      wait_answer(ENGINE_RX, claimer[c], answer);
+      if (answer.error) fail("claim of way 3 answered with an error");
+      release_handle(ENGINE_RX, answer.handle);
+    end
 
     // outcome for X
     if (mode == ORDER_UPDATES) begin
@@ -3387,10 +3423,14 @@ module ctx_cache_tb;
         fail($sformatf("updates of handle %h row %0d by both engines at one edge, offset %0d: %s",
                        slots.x_handle, row, offset,
                        seen == data ? "the TX data remains" : "neither remains"));
-    end else if (mode == ORDER_READS) begin
+    end else if (mode == ORDER_READS || mode == ORDER_BEHIND) begin
+
+      // The TX update of X comes before both reads, so they return the same
+      // rows in the case BEHIND as well.
+      if (mode == ORDER_READS || busy == BUSY_W || busy == BUSY_Z_W)
+        wait_read(ENGINE_TX, first_result);
       wait_read(ENGINE_TX, first_result);
-      wait_read(ENGINE_TX, first_result);
-      if (busy) wait_read(ENGINE_RX, result);
+      if (busy != BUSY_NONE && busy != BUSY_W) wait_read(ENGINE_RX, result);
       wait_read(ENGINE_RX, result);
       wait_quiet();
       same_edge = tx_agent.last_read_at == rx_agent.last_read_at;
@@ -3401,7 +3441,7 @@ module ctx_cache_tb;
         fail($sformatf("reads of handle %h by both engines at one edge return different rows",
                        slots.x_handle));
     end else begin
-      if (busy) wait_read(other, result);
+      if (busy != BUSY_NONE) wait_read(other, result);
       wait_read(other, result);
       wait_quiet();
       same_edge = first == ENGINE_TX ? tx_agent.last_write_at == rx_agent.last_read_at
@@ -3415,29 +3455,48 @@ module ctx_cache_tb;
     if ((row ? result.row0 : result.row1) != kept)
       fail($sformatf("row %0d of handle %h changed without an update", !row, slots.x_handle));
     if (same_edge) met++;
+    if (board.trace)
+      $display("%0d order case %0d row %0d busy %0d offset %0d: met %0d, first rows after %0d and %0d cycles",
+               cycle, mode, row, busy, offset, same_edge, first_result.latency, result.latency);
   endtask
+
+  // Earlier requests of each case. The case UPDATES has no BUSY_Z, because an
+  // RX update of Z would have to lose bank 1 at T+2 while the one fill path
+  // takes bank 3 from Y.
+  function automatic bit order_busy_used(int mode, int busy);
+    case (mode)
+      ORDER_UPDATES: return busy <= BUSY_Y;
+      ORDER_BEHIND:  return busy != BUSY_Y;
+      default:       return busy <= BUSY_Z;
+    endcase
+  endfunction
 
   task automatic test_order();
     order_slots_t slots;
     logic [8:0]   tx_keep[$];
     logic [8:0]   rx_keep[$];
     int           met;
+    int           runs;
 
     program_base(64'h0000_0031_0000_0000);
     order_setup(slots, tx_keep, rx_keep);
 
     // every case at every offset of the fill
-    for (int mode = ORDER_UPDATES; mode <= ORDER_READS; mode++) begin
-      met = 0;
+    for (int mode = ORDER_UPDATES; mode <= ORDER_BEHIND; mode++) begin
+      met  = 0;
+      runs = 0;
       for (int row = 0; row < 2; row++) begin
-        for (int busy = 0; busy < 2; busy++) begin
-          for (int offset = -4; offset <= 6; offset++)
-            order_race(slots, mode, 1'(row), 1'(busy), offset, met);
+        for (int busy = BUSY_NONE; busy <= BUSY_Z_W; busy++) begin
+          if (!order_busy_used(mode, busy)) continue;
+          for (int offset = -4; offset <= 6; offset++) begin
+            order_race(slots, mode, 1'(row), busy, offset, met);
+            runs++;
+          end
         end
       end
-      if (met < 20)
-        fail($sformatf("the requests for X met at one edge in only %0d of 44 runs of case %0d",
-                       met, mode));
+      if (met < runs * 5 / 11)
+        fail($sformatf("the requests for X met at one edge in only %0d of %0d runs of case %0d",
+                       met, runs, mode));
     end
 
     release_all(ENGINE_TX, tx_keep);

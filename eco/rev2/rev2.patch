@@ -462,7 +462,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // ==========================================================================
    // Run state
    // ==========================================================================
-@@ -3449,6 +3467,404 @@
+@@ -3508,6 +3526,404 @@
  
  
    // ==========================================================================
@@ -867,7 +867,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -3465,17 +3881,19 @@
+@@ -3524,17 +3940,19 @@
      power_on_reset();
  
      case (test_name)
