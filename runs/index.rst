@@ -137,4 +137,5 @@ database and the metal-only trials of release 1.1), ``meco-1.rst``
 from an empty build folder, ended after the pre-update database), and
 ``lay-1.rst`` (the design of ``c237b0e`` laid out anew, to the first
 routed database), and ``lay-2.rst`` (the same with the ``scan_en`` tree of
-``375461b``, to global routing, in progress).
+``375461b``, in progress), and ``order-1.rst`` (hand mutants of the
+same-edge order against the bench's run ``order``).

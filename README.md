@@ -11,11 +11,12 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/lay-1.png)
+![Layout](runs/lay-2.png)
 
-*Run lay-1, the first routed database of this commit's design on the die
-of 226.800 um by 340.200 um (before the closure round): standard cells as
-a density map, fill and taps left out, macros in blue, pins in red. North
+*Run lay-2, the first routed database of this commit's design on the die
+of 226.800 um by 340.200 um, with the `scan_en` tree (before the closure
+round): standard cells as a density map, fill and taps left out, macros in
+blue, pins in red. North
 row banks 0 and 1, south row banks 2 and 3, tag macros below the north gap.
 The gaps between the banks of each row are kept free of logic.*
 
@@ -47,8 +48,9 @@ release 1.0 RTL and pass on this one (see Verification below). Run lay-1
 (`runs/lay-1.rst`) laid the design out anew from synthesis to its first
 routed database, where sign-off's shift mode showed `scan_en` buffered as
 a 4.9 ns chain (see Open items). `scan_en` now gets a buffer tree of its
-own after global placement (`flow/scan_tree.tcl`), and the layout is to be
-built again with it. The figures in the table of targets below
+own after global placement (`flow/scan_tree.tcl`). Run lay-2
+(`runs/lay-2.rst`) has laid the design out with it to the first routed
+database and into the closure round. The figures in the table of targets below
 are those of release 1.0, whose RTL and die differ, except in the last
 column.
 
@@ -120,16 +122,23 @@ mutant draw caught 30 of 30 and 20 of 20 (bars 26 and 14). The missed
 branch is the fetch tracker's R beat for an ID with no read outstanding,
 which only a faulty host sends. Run `order` makes requests of both engines
 for one slot meet at one edge while the first engine's port still holds an
-update of a slot whose bank is filling (176 races over both rows and the
-fill's timing), and run `resets` checks every host address through a
+update of a slot whose bank is filling, or while the TX read waits for
+TX's own update in its write port's second entry, with and without an
+earlier read of another bank by either engine (330 races over both rows
+and the fill's timing). Of 18 hand mutants of `rtl/engine_order.sv` it
+kills all but one, which is equivalent (run order-1, `runs/order-1.rst`).
+Run `resets` checks every host address through a
 control reset alone under a write-back and a fetch. On the RTL of release
 1.0 both fail: `updates of handle 01d row 0 by both engines at one edge,
 offset 0: the TX data remains` and `write-back sent with AWADDR
 000000004ad79800, expected 00000abc4ad79800`. The reference model's 31
 tests pass. Release 1.0's RTL against its synthesized netlist was proved
 except two points of the fetch tracker's busy count, which rest on 20,000
-random cycles; the two Murphi models passed on the RTL of `7b94ab9`
-(`make model`). Equivalence and the models have not been run on this RTL.
+random cycles. The two Murphi models (`make model`, unchanged since
+`7b94ab9`) passed again at `ddddbf2`: 2,292,889 and 785,550 states, no
+error. They model neither the engines' same-edge order nor `CTX_BASE`.
+Equivalence of this RTL against its netlist has not been run; sign-off's
+`equiv` group runs it on the final databases.
 
 ## Open items
 
@@ -165,9 +174,10 @@ The design of this commit:
   1.0's die (228.096 um by 339.120 um). Its goal, a die area of at most
   77,352 um2, holds for the die of 77,157.4 um2; the file is copied
   unchanged.
-- The order run's variants in which the other engine's request waits in
-  its own second entry pass on the release 1.0 RTL as well; they exercise
-  the second-entry paths of the mend only. The `CTX_BASE` writes cut by a
+- Run `order` kills two of the hand mutants (N05 and N12 of run order-1)
+  in the cases of an update and a read at one fill offset only, and races
+  no TX read held by spent read credit, since the specification gives no
+  credit depth. The `CTX_BASE` writes cut by a
   control reset may take either value in the bench, so no test would fail
   if the mend's `ctl_rst_n` term on those writes were removed.
 
