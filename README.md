@@ -70,7 +70,7 @@ kit-update database. The revision is one patch set over the RTL, testbench
 and reference model (`eco/rev2/rev2.patch`, design file
 `eco/rev2/design.json`), which `make rev2` applies to copies of `rtl/`,
 `tb/` and `model/` in `build/rev2`, so it carries the two RTL mends. On
-the revision (`make check-function-rev2 check-model-rev2` at `597664a`)
+the revision (its function checks and model tests at `1b6cd31`)
 all 12 bench runs pass, coverage is 100% of the lines and branches, the
 mutant draw caught 30 of 30 and 20 of 20, and the model's 37 tests pass. Its
 spare database (run spare-1) and metal-only database (runs meco-1 and
@@ -95,7 +95,7 @@ what has been measured on the design of this commit.
 | Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | not measured yet |
 | Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | not measured yet |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | not measured yet |
-| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: -86.2 ps at SS on 20 SE pins (run lay-1, first routed database, sign-off); func: -4,464 ps at SS (`scripts/scan_enable.tcl`); both missed |
+| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,804.9 ps at SS (run lay-2, first routed database, `scripts/scan_enable.tcl` on sign-off's parasitics; sign-off read -86.2 ps on run lay-1 without the tree); func: -570.1 ps at SS (same), missed |
 | Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 41 pins over at SS, worst 0.395 ns (same) |
 | SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | not measured yet |
 | Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | not measured yet |
@@ -153,23 +153,28 @@ The design of this commit:
   on `scan_en` keeps every repair from seeing it. `flow/scan_tree.tcl`
   (commit `375461b`) replaces the chain by a balanced tree after global
   placement (1,365 buffers, six stages; placement estimate 604 ps from the
-  port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) has taken it
-  through the clock tree and global routing (no overflow). At the
-  clock tree the clock gates that the tree builder
-  clones take their test enables from one leaf net each, which repair then
-  buffered as a short chain (864 ps from the port to the worst pin at SS,
-  placement estimate). No layout with the tree has been routed or signed
-  off yet. After detailed routing, the closure and fix rounds, the
-  kit-update ECO, the spare and metal-only stages, the sign-off of all four configurations, the own
-  scripts and the views are still to run (about 20 hours of flow and
-  sign-off on this machine, by the stage times of run rel-1).
+  port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) has routed
+  the layout with the tree: no overflow, and 0 router markers after eight
+  iterations. On its first routed database, with sign-off's parasitics,
+  `scripts/scan_enable.tcl` reads +3,804.9 ps of setup slack at SS in
+  shift mode (970 ps from the port to the last pin). The worst pin is the
+  test enable of a clock gate that the tree builder cloned. The clones
+  take their test enables from one leaf net each, which repair buffered as
+  a chain of three (421 ps). Sign-off's shift mode has not been run on a
+  database of this layout. The closure round (flow variant `eco`) was
+  running at the end of this commit's session. It, the fix round, the
+  kit-update ECO, the spare and metal-only stages, the sign-off of all
+  four configurations, the own scripts and the views are still to run
+  (about 18 hours of flow and sign-off on this machine, by the stage
+  times of runs rel-1 and lay-2).
 - `scan_en` in functional mode: the integration notes of release 1.0 gave
   it 50% of `core_clk`, which no mode timed. The notes now require it to be
   static at 0 there, and only shift mode times it (50% of 10 ns). The
   functional budget is missed: `scripts/scan_enable.tcl` read -4,464 ps at
   SS on run lay-1's first routed database (the chain above), and -262 ps at
-  1.25 ns in run route-1 of release 1.0. With the tree the placement
-  estimate still misses it by 80 ps.
+  1.25 ns in run route-1 of release 1.0. With the tree it reads -570.1 ps
+  on run lay-2's first routed database, 421 ps of it in the cloned clock
+  gates' chain and most of the rest in the tree's two top stages.
 - The locked limits file's comment on the outline still names release
   1.0's die (228.096 um by 339.120 um). Its goal, a die area of at most
   77,352 um2, holds for the die of 77,157.4 um2; the file is copied
@@ -391,8 +396,9 @@ planted cases of the slew step's guards (in CI) and of the mapping's
 timing estimate (`make check-meco-timing`, run on the working build) were
 added at `b51a029` and `32cec11`. Run lay-1, the layout of this design,
 runs from `c237b0e` in an empty build folder of its own; the verification
-figures above are of `597664a` (the RTL of `c237b0e` with the order and
+figures above are of `1b6cd31` (the RTL of `c237b0e` with the order and
 reset tests). Run lay-2 continues that folder from `375461b`, which adds
-the `scan_en` tree. The CI dry run on a clean clone with an empty HOME
-passed at `375461b` in 2,516 s, beside run lay-2's placement and clock
-tree; the commits after it change only documents and run records.
+the `scan_en` tree, with detailed routing and the stages after it from
+`5c6e410` (the same flow inputs). Run order-1 is of `1b6cd31`. The CI dry run on a clean clone with an
+empty HOME passed at `1b6cd31` in 2,855 s, beside run lay-2's closure
+round; the commits after it change only documents and run records.
