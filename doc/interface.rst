@@ -434,7 +434,7 @@ engines' earlier requests to other banks are doing, because the later request
 of such a pair is held at its port until the earlier one has been served. A
 row update never waits for a read of the same engine, while a read waits for
 every row update of the same engine and slot that was accepted before it or
-at the same edge. A row update and a read of one engine that are accepted at
+at the same edge, also while that update is held for the other engine. A row update and a read of one engine that are accepted at
 the same edge, with no other request for the bank, reach the bank in the same
 cycle.
 

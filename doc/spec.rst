@@ -290,7 +290,10 @@ cycle as R1 and written at edge 1. An update and a read accepted at the same
 edge therefore meet at the bank arbiter, where the update wins. Across the
 engines, ``engine_order`` holds a request at its port until the other
 engine's request that it must follow, accepted at the same edge, has been
-served, because either can still sit behind a request for another bank. Each
+served, because either can still sit behind a request for another bank. A
+read also waits while its own engine's write port holds an update of its
+slot in this way, since the update would otherwise not reach the bank ahead
+of it. Each
 bank serves one row per cycle, in the priority order of the interface
 specification, section 6.3. Fill data is never held back, so the fill path
 writes a row within a fixed number of cycles of its R beat. The beat and its

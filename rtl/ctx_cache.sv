@@ -349,6 +349,8 @@ module ctx_cache #(
   logic         tx_write_next_valid;
   logic [8:0]   tx_write_next_handle;
   logic         tx_write_next_after_read;
+  logic         tx_write_head_held;
+  logic [8:0]   tx_write_head_handle;
   logic         rx_read_head_valid;
   logic [8:0]   rx_read_head_handle;
   logic         rx_read_head_done;
@@ -357,6 +359,8 @@ module ctx_cache #(
   logic         rx_write_next_valid;
   logic [8:0]   rx_write_next_handle;
   logic         rx_write_next_after_read;
+  logic         rx_write_head_held;
+  logic [8:0]   rx_write_head_handle;
 
   logic         tx_wr_to_next;
   logic         tx_wr_leave;
@@ -784,6 +788,8 @@ module ctx_cache #(
     .write_next_valid      (tx_write_next_valid),
     .write_next_handle     (tx_write_next_handle),
     .write_next_after_read (tx_write_next_after_read),
+    .write_head_held       (tx_write_head_held),
+    .write_head_handle     (tx_write_head_handle),
     .other_write_accept    (rx_wr_accept),
     .other_write_handle    (rx_wr_handle),
     .other_write_to_next   (rx_wr_to_next),
@@ -824,6 +830,8 @@ module ctx_cache #(
     .write_next_valid      (tx_write_next_valid),
     .write_next_handle     (tx_write_next_handle),
     .write_next_after_read (tx_write_next_after_read),
+    .write_head_held       (tx_write_head_held),
+    .write_head_handle     (tx_write_head_handle),
     // TX updates are written ahead of RX updates and wait for none
     .other_accept          (1'b0),
     .other_handle          (9'd0),
@@ -863,6 +871,8 @@ module ctx_cache #(
     .write_next_valid      (rx_write_next_valid),
     .write_next_handle     (rx_write_next_handle),
     .write_next_after_read (rx_write_next_after_read),
+    .write_head_held       (rx_write_head_held),
+    .write_head_handle     (rx_write_head_handle),
     .other_write_accept    (tx_wr_accept),
     .other_write_handle    (tx_wr_handle),
     .other_write_to_next   (tx_wr_to_next),
@@ -903,6 +913,8 @@ module ctx_cache #(
     .write_next_valid      (rx_write_next_valid),
     .write_next_handle     (rx_write_next_handle),
     .write_next_after_read (rx_write_next_after_read),
+    .write_head_held       (rx_write_head_held),
+    .write_head_handle     (rx_write_head_handle),
     .other_accept          (tx_wr_accept),
     .other_handle          (tx_wr_handle),
     .other_row             (tx_wr_row),

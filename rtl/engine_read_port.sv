@@ -31,6 +31,8 @@ module engine_read_port #(
   input  logic            write_next_valid,
   input  logic [8:0]      write_next_handle,
   input  logic            write_next_after_read,
+  input  logic            write_head_held,
+  input  logic [8:0]      write_head_handle,
 
   // same-edge order against the other engine's updates and reads
   input  logic            other_write_accept,
@@ -193,12 +195,18 @@ module engine_read_port #(
   // --------------------------------------------------------------------------
 
   // A write of the same slot still in the write port's second entry was
-  // accepted no later than this read, unless it is flagged as younger.
+  // accepted no later than this read, unless it is flagged as younger. The
+  // write port's head entry is offered at the same time as this read and
+  // wins the bank, except while the order against the other engine holds
+  // it. A held head update of the slot then holds the read as well, whatever
+  // its age, because a read may return an update of its engine that was
+  // accepted after it.
   logic       blocked;
   logic       credit;
   logic [2:0] credit_used;
 
-  assign blocked = write_next_valid && write_next_handle == head_handle && !write_next_after_read;
+  assign blocked = (write_next_valid && write_next_handle == head_handle && !write_next_after_read)
+                || (write_head_held && write_head_handle == head_handle);
   assign credit  = credit_used < 3'(DEPTH);
 
   assign bank_request = head_valid && credit && !blocked && !write_hold && !read_hold;

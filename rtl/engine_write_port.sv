@@ -30,6 +30,8 @@ module engine_write_port #(
   output logic            write_next_valid,
   output logic [8:0]      write_next_handle,
   output logic            write_next_after_read,
+  output logic            write_head_held,
+  output logic [8:0]      write_head_handle,
 
   // same-edge order against the other engine's updates
   input  logic            other_accept,
@@ -291,6 +293,8 @@ module engine_write_port #(
   assign write_next_valid      = next_valid;
   assign write_next_handle     = next_handle;
   assign write_next_after_read = next_after_head;
+  assign write_head_held       = head_valid && hold;
+  assign write_head_handle     = head_handle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -114,7 +114,7 @@ figure = "bench_read_first_row_cycles"
 max    = 5
 
 # ---------------------------------------------------------------------------
-# Outline, frozen with the RTL: 228.096 x 339.120 um die at 48% utilization
+# Outline: 226.800 x 340.200 um die (height 1.5 times the width) at 48% utilization
 # ---------------------------------------------------------------------------
 
 [[goal]]

@@ -3252,6 +3252,7 @@ module ctx_cache_tb;
   localparam int ORDER_RX_FIRST = 2;
   localparam int ORDER_READS    = 3;
   localparam int ORDER_BEHIND   = 4;
+  localparam int ORDER_OWN_READ = 5;
 
   // requests ahead of X at T+1
   localparam int BUSY_NONE = 0;
@@ -3329,8 +3330,12 @@ module ctx_cache_tb;
   // reaches the head of its port, where it must wait for that update. TX
   // reads W at T+1 with BUSY_W and BUSY_Z_W, and RX reads Z with BUSY_Z and
   // BUSY_Z_W.
+  //
+  // The case OWN_READ is the case UPDATES with an RX read of X at T+2+lag.
+  // RX's update of X, held at its port until TX's update of X has been
+  // written, comes before that read, so the read returns it.
   task automatic order_race(order_slots_t slots, int mode, bit row, int busy, int offset,
-                            ref int met);
+                            int lag, ref int met);
     logic [23:0]     claimer[2];
     logic [63:0]     beats[$];
     logic [511:0]    data;
@@ -3382,7 +3387,7 @@ module ctx_cache_tb;
         if (mode == ORDER_READS) read(first, slots.y_handle);
         else if (mode == ORDER_BEHIND) write_row(first, slots.x_handle, row, data);
         else write_row(first, slots.y_handle, 1, new_update(first, slots.y_conn, 1));
-        if (busy == BUSY_Y && mode == ORDER_UPDATES)
+        if (busy == BUSY_Y && (mode == ORDER_UPDATES || mode == ORDER_OWN_READ))
           write_row(other, slots.y_handle, 1, new_update(other, slots.y_conn, 1));
         else if (busy == BUSY_Y)
           read(other, slots.y_handle);
@@ -3392,9 +3397,11 @@ module ctx_cache_tb;
       if (step == 10) begin
         if (mode == ORDER_READS || mode == ORDER_BEHIND) read(first, slots.x_handle);
         else write_row(first, slots.x_handle, row, data);
-        if (mode == ORDER_UPDATES) write_row(other, slots.x_handle, row, other_data);
+        if (mode == ORDER_UPDATES || mode == ORDER_OWN_READ)
+          write_row(other, slots.x_handle, row, other_data);
         else read(other, slots.x_handle);
       end
+      if (step == 10 + lag && mode == ORDER_OWN_READ) read(ENGINE_RX, slots.x_handle);
     end
 
     for (int c = 0; c < claims; c++) begin
@@ -3423,6 +3430,20 @@ module ctx_cache_tb;
         fail($sformatf("updates of handle %h row %0d by both engines at one edge, offset %0d: %s",
                        slots.x_handle, row, offset,
                        seen == data ? "the TX data remains" : "neither remains"));
+    end else if (mode == ORDER_OWN_READ) begin
+      wait_read(ENGINE_RX, result);
+      wait_quiet();
+      same_edge = tx_agent.last_write_at == rx_agent.last_write_at;
+      if (rx_agent.last_read_at < rx_agent.last_write_at)
+        fail($sformatf("RX read of handle %h accepted before RX's update, lag %0d, offset %0d",
+                       slots.x_handle, lag, offset));
+      seen = row ? result.row1 : result.row0;
+
+      // With the updates at different edges either may be written last.
+      if (seen != other_data && (same_edge || seen != data))
+        fail($sformatf("RX read of handle %h after RX's update of row %0d, updates at %s, lag %0d, offset %0d: %s row returned",
+                       slots.x_handle, row, same_edge ? "one edge" : "two edges", lag, offset,
+                       seen == data ? "the TX" : seen == old_row ? "the old" : "another"));
     end else if (mode == ORDER_READS || mode == ORDER_BEHIND) begin
 
       // The TX update of X comes before both reads, so they return the same
@@ -3456,8 +3477,8 @@ module ctx_cache_tb;
       fail($sformatf("row %0d of handle %h changed without an update", !row, slots.x_handle));
     if (same_edge) met++;
     if (board.trace)
-      $display("%0d order case %0d row %0d busy %0d offset %0d: met %0d, first rows after %0d and %0d cycles",
-               cycle, mode, row, busy, offset, same_edge, first_result.latency, result.latency);
+      $display("%0d order case %0d row %0d busy %0d offset %0d lag %0d: met %0d, first rows after %0d and %0d cycles",
+               cycle, mode, row, busy, offset, lag, same_edge, first_result.latency, result.latency);
   endtask
 
   // Earlier requests of each case. The case UPDATES has no BUSY_Z, because an
@@ -3465,7 +3486,8 @@ module ctx_cache_tb;
   // takes bank 3 from Y.
   function automatic bit order_busy_used(int mode, int busy);
     case (mode)
-      ORDER_UPDATES: return busy <= BUSY_Y;
+      ORDER_UPDATES,
+      ORDER_OWN_READ: return busy <= BUSY_Y;
       ORDER_BEHIND:  return busy != BUSY_Y;
       default:       return busy <= BUSY_Z;
     endcase
@@ -3482,15 +3504,17 @@ module ctx_cache_tb;
     order_setup(slots, tx_keep, rx_keep);
 
     // every case at every offset of the fill
-    for (int mode = ORDER_UPDATES; mode <= ORDER_BEHIND; mode++) begin
+    for (int mode = ORDER_UPDATES; mode <= ORDER_OWN_READ; mode++) begin
       met  = 0;
       runs = 0;
       for (int row = 0; row < 2; row++) begin
         for (int busy = BUSY_NONE; busy <= BUSY_Z_W; busy++) begin
           if (!order_busy_used(mode, busy)) continue;
-          for (int offset = -4; offset <= 6; offset++) begin
-            order_race(slots, mode, 1'(row), busy, offset, met);
-            runs++;
+          for (int lag = 0; lag <= (mode == ORDER_OWN_READ ? 2 : 0); lag++) begin
+            for (int offset = -4; offset <= 6; offset++) begin
+              order_race(slots, mode, 1'(row), busy, offset, lag, met);
+              runs++;
+            end
           end
         end
       end

@@ -285,7 +285,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
  
    // fill and write-back read
    logic         fill_valid;
-@@ -653,7 +657,8 @@
+@@ -657,7 +661,8 @@
      .free_one         (tracker_free_one),
      .free_two         (tracker_free_two),
      .freed            (tracker_freed),
@@ -295,7 +295,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
    );
  
    writeback_unit u_writeback_unit (
-@@ -693,10 +698,12 @@
+@@ -697,10 +702,12 @@
      .b_valid         (b_valid),
      .b_id            (b_id),
      .b_error         (b_error),
@@ -308,7 +308,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
      .busy            (wb_busy)
    );
  
-@@ -754,7 +761,8 @@
+@@ -758,7 +765,8 @@
      .w_done        (w_done),
      .b_valid       (b_valid),
      .b_id          (b_id),
@@ -318,7 +318,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -997,6 +1005,8 @@
+@@ -1009,6 +1017,8 @@
    // Control registers
    // --------------------------------------------------------------------------
  
@@ -327,7 +327,7 @@ diff -ruN a/rtl/ctx_cache.sv b/rtl/ctx_cache.sv
    control_regs u_control_regs (
      .ctl_clk           (ctl_clk),
      .ctl_rst_n         (ctl_rst_n),
-@@ -1035,6 +1045,7 @@
+@@ -1047,6 +1057,7 @@
      .ev_fill_error     (ev_fill_error),
      .ev_wb_error       (ev_wb_error),
      .ev_release_error  (ev_release_error),
@@ -462,7 +462,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // ==========================================================================
    // Run state
    // ==========================================================================
-@@ -3508,6 +3526,404 @@
+@@ -3532,6 +3550,404 @@
  
  
    // ==========================================================================
@@ -867,7 +867,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -3524,17 +3940,19 @@
+@@ -3548,17 +3964,19 @@
      power_on_reset();
  
      case (test_name)
