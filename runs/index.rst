@@ -38,7 +38,7 @@ meco-1a  rev2 [24]_   sign-off [25]_   -22        0.0          -6    n/a       0
 meco-1b  rev2 [24]_   sign-off [26]_   +0         0            +7    n/a       0            118,445  17,323
 meco-2   rev2 [24]_   sign-off [27]_   +1         0            +7    n/a       0            118,445  17,323
 lay-1    c237b0e      sign-off [28]_   -75        -6.5         -27   0         0            112,907  16,818
-lay-2    c237b0e      global route     n/a        n/a          n/a   0         n/a          n/a      n/a
+lay-2    c237b0e      ECO route [29]_  +22 [18]_  0            +5    0         0            n/a      n/a
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -118,6 +118,9 @@ Cells and area are the placed standard cells, taps and fill aside.
    setup and hold as in the table at SS and FF in func mode; shift mode
    misses setup at SS by 86 ps on ``scan_en``, which global placement had
    buffered as a 4.9 ns chain. Cells exclude fill, decaps and taps.
+.. [29] The design of ``c237b0e`` with the ``scan_en`` tree of ``375461b``:
+   closure round on the first routed database, every net routed anew (0
+   markers). Stopped there, because ``51d6ead`` changes the RTL.
 
 2 Records
 =========
@@ -137,5 +140,6 @@ database and the metal-only trials of release 1.1), ``meco-1.rst``
 from an empty build folder, ended after the pre-update database), and
 ``lay-1.rst`` (the design of ``c237b0e`` laid out anew, to the first
 routed database), and ``lay-2.rst`` (the same with the ``scan_en`` tree of
-``375461b``, in progress), and ``order-1.rst`` (hand mutants of the
+``375461b``, to the closure round), ``lay-3.rst`` (the design of
+``51d6ead`` laid out anew, in progress), and ``order-1.rst`` (hand mutants of the
 same-edge order against the bench's run ``order``).

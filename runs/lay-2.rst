@@ -1,6 +1,6 @@
-=========================================================
-Run lay-2: the layout with the scan_en tree, in progress
-=========================================================
+============================================================================
+Run lay-2: the layout with the scan_en tree, stopped after the closure round
+============================================================================
 
 1 Run
 =====
@@ -25,6 +25,7 @@ global-route      375461b   2026-12-28 04:45                       2,283
 detail-route      5c6e410   2026-12-28 08:04                       8,919
 finish            5c6e410   2026-12-28 08:17                         780
 eco-parasitics    5c6e410   2026-12-28 08:29                         736
+eco               5c6e410   2026-12-28 10:55                       8,774
 ================  ========  =================================  =========
 
 The stages from detailed routing on ran in a later session from commit
@@ -122,3 +123,33 @@ budget of release 1.0's notes (625 ps) stays missed by 570 ps, of which the
 three wire buffers take 421 ps. These are figures of the own script on
 sign-off's parasitics, before the closure round. Sign-off's shift mode has
 not yet been run on a database of this layout.
+
+7 Closure round
+===============
+
+Stage ``eco`` (the closure round) ran on eight threads. Its repair, on
+sign-off's parasitics of stage eco-parasitics with lumped parasitics on the
+nets it changed, printed::
+
+  worst slack max -81.9
+  worst slack min -50.5
+  [INFO RSZ-0038] Inserted 563 buffers in 495 nets.
+  [INFO RSZ-0051] Resized 53 instances: 1 up, 0 up match, 0 down, 52 VT
+  worst slack max 21.9
+  [INFO RSZ-0032] Inserted 1981 hold buffers.
+  worst slack max 21.9
+  worst slack min 5.0
+
+These are the round's own estimates, not sign-off figures. Its full
+routing ended with no marker after eight iterations (55,336, 9,609, 6,980,
+227, 8, 2, 2, 0; 2,333,478 um of wire, 2:00:21 elapsed, peak 31.1 GB), and
+the round printed ``eco: round done in 8634 s``.
+
+8 End of the run
+================
+
+The run stopped after the closure round. The RTL of ``51d6ead`` changes
+``engine_read_port`` and ``engine_write_port``, so this database no longer
+carries the design, and run lay-3 lays the new RTL out from synthesis. No
+stage after the closure round ran on this layout, and it was not signed
+off.

@@ -31,7 +31,9 @@ design with two RTL mends, `scan_en` timed in shift mode and a new die:
   for another bank (`rtl/engine_order.sv`). Release 1.0 could serve the
   other engine's request first, so an RX update could be overwritten by a
   TX update of the same edge, and a read could miss the other engine's
-  update of the same edge.
+  update of the same edge. A read also waits while its own engine's write
+  port holds an update of its slot for that order, so it never passes an
+  update of its engine accepted before it or at the same edge.
 - `CTX_BASE` is cleared by `host_rst_n` only. In release 1.0 a control
   reset alone cleared it, so fetches and write-backs of work claimed before
   the reset went to host address `c * 128`.
@@ -43,14 +45,16 @@ design with two RTL mends, `scan_en` timed in shift mode and a new die:
   of 228.096 um by 339.120 um has an aspect of 1.487 and missed
   requirement 6.
 
-The testbench has directed tests of both RTL cases, which fail on the
-release 1.0 RTL and pass on this one (see Verification below). Run lay-1
+The testbench has directed tests of the RTL cases, which fail on the RTL
+before each mend and pass on this one (see Verification below). Run lay-1
 (`runs/lay-1.rst`) laid the design out anew from synthesis to its first
 routed database, where sign-off's shift mode showed `scan_en` buffered as
 a 4.9 ns chain (see Open items). `scan_en` now gets a buffer tree of its
 own after global placement (`flow/scan_tree.tcl`). Run lay-2
-(`runs/lay-2.rst`) has laid the design out with it to the first routed
-database and into the closure round. The figures in the table of targets below
+(`runs/lay-2.rst`) laid the design out with it to the first routed
+database and through the closure round. Commit `51d6ead` then changed the
+RTL of the order once more, and run lay-3 (`runs/lay-3.rst`) lays the
+design of this commit out anew from synthesis. The figures in the table of targets below
 are those of release 1.0, whose RTL and die differ, except in the last
 column.
 
@@ -69,9 +73,9 @@ beats and B responses that answer no request of the block, and reads version
 kit-update database. The revision is one patch set over the RTL, testbench
 and reference model (`eco/rev2/rev2.patch`, design file
 `eco/rev2/design.json`), which `make rev2` applies to copies of `rtl/`,
-`tb/` and `model/` in `build/rev2`, so it carries the two RTL mends. On
-the revision (its function checks and model tests at `1b6cd31`)
-all 12 bench runs pass, coverage is 100% of the lines and branches, the
+`tb/` and `model/` in `build/rev2`, so it carries the RTL mends. On
+the revision (its function checks and model tests at `51d6ead`)
+all 12 bench runs pass, coverage is 100% of the lines (1,318) and branches (525), the
 mutant draw caught 30 of 30 and 20 of 20, and the model's 37 tests pass. Its
 spare database (run spare-1) and metal-only database (runs meco-1 and
 meco-2) were signed off on release 1.0's layout, which the new die
@@ -125,8 +129,13 @@ for one slot meet at one edge while the first engine's port still holds an
 update of a slot whose bank is filling, or while the TX read waits for
 TX's own update in its write port's second entry, with and without an
 earlier read of another bank by either engine (330 races over both rows
-and the fill's timing). Of 18 hand mutants of `rtl/engine_order.sv` it
-kills all but one, which is equivalent (run order-1, `runs/order-1.rst`).
+and the fill's timing). Its case `OWN_READ` adds an RX read of the slot
+zero to two edges after the same-edge updates, while RX's update is held
+for TX's (132 races). On the RTL of `1b6cd31`, where such a read passed
+RX's held update, the run fails: `RX read of handle 01d (connection
+0c4526) row 0 returns a stale row`. Of 18 hand mutants of
+`rtl/engine_order.sv` (on the RTL of `1b6cd31`) the run kills all but
+one, which is equivalent (run order-1, `runs/order-1.rst`).
 Run `resets` checks every host address through a
 control reset alone under a write-back and a fetch. On the RTL of release
 1.0 both fail: `updates of handle 01d row 0 by both engines at one edge,
@@ -153,20 +162,21 @@ The design of this commit:
   on `scan_en` keeps every repair from seeing it. `flow/scan_tree.tcl`
   (commit `375461b`) replaces the chain by a balanced tree after global
   placement (1,365 buffers, six stages; placement estimate 604 ps from the
-  port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) has routed
-  the layout with the tree: no overflow, and 0 router markers after eight
-  iterations. On its first routed database, with sign-off's parasitics,
+  port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) routed the
+  layout with the tree (no overflow, 0 router markers after eight
+  iterations) and ran its closure round (0 markers), on the RTL before
+  `51d6ead`. On its first routed database, with sign-off's parasitics,
   `scripts/scan_enable.tcl` reads +3,804.9 ps of setup slack at SS in
   shift mode (970 ps from the port to the last pin). The worst pin is the
   test enable of a clock gate that the tree builder cloned. The clones
   take their test enables from one leaf net each, which repair buffered as
-  a chain of three (421 ps). Sign-off's shift mode has not been run on a
-  database of this layout. The closure round (flow variant `eco`) was
-  running at the end of this commit's session. It, the fix round, the
-  kit-update ECO, the spare and metal-only stages, the sign-off of all
-  four configurations, the own scripts and the views are still to run
-  (about 18 hours of flow and sign-off on this machine, by the stage
-  times of runs rel-1 and lay-2).
+  a chain of three (421 ps). Run lay-3 (`runs/lay-3.rst`) lays out the RTL
+  of `51d6ead` from synthesis: global routing had no overflow, and
+  detailed routing was running at the end of this commit's session. The
+  closure and fix rounds, the kit-update ECO, the spare and metal-only
+  stages, the sign-off of all four configurations, the own scripts and
+  the views are still to run (about 24 hours of flow and sign-off on this
+  machine, by the stage times of runs rel-1, lay-2 and lay-3).
 - `scan_en` in functional mode: the integration notes of release 1.0 gave
   it 50% of `core_clk`, which no mode timed. The notes now require it to be
   static at 0 there, and only shift mode times it (50% of 10 ns). The
@@ -175,10 +185,6 @@ The design of this commit:
   1.25 ns in run route-1 of release 1.0. With the tree it reads -570.1 ps
   on run lay-2's first routed database, 421 ps of it in the cloned clock
   gates' chain and most of the rest in the tree's two top stages.
-- The locked limits file's comment on the outline still names release
-  1.0's die (228.096 um by 339.120 um). Its goal, a die area of at most
-  77,352 um2, holds for the die of 77,157.4 um2; the file is copied
-  unchanged.
 - Run `order` kills two of the hand mutants (N05 and N12 of run order-1)
   in the cases of an update and a read at one fill offset only, and races
   no TX read held by spent read credit, since the specification gives no
@@ -394,11 +400,13 @@ release rebuild from an empty build folder (run rel-1) started at
 `ba48c41` and was resumed at `7c3453d`, `b6f581d` and `aedff74`. The
 planted cases of the slew step's guards (in CI) and of the mapping's
 timing estimate (`make check-meco-timing`, run on the working build) were
-added at `b51a029` and `32cec11`. Run lay-1, the layout of this design,
-runs from `c237b0e` in an empty build folder of its own; the verification
-figures above are of `1b6cd31` (the RTL of `c237b0e` with the order and
-reset tests). Run lay-2 continues that folder from `375461b`, which adds
-the `scan_en` tree, with detailed routing and the stages after it from
-`5c6e410` (the same flow inputs). Run order-1 is of `1b6cd31`. The CI dry run on a clean clone with an
-empty HOME passed at `1b6cd31` in 2,855 s, beside run lay-2's closure
-round; the commits after it change only documents and run records.
+added at `b51a029` and `32cec11`. Run lay-1
+ran from `c237b0e` in an empty build folder of its own. Run lay-2
+continued that folder from `375461b`, which adds the `scan_en` tree, with
+detailed routing and the stages after it from `5c6e410` (the same flow
+inputs). Run lay-3, the layout of this commit's design, continues the
+folder from `51d6ead`. The verification figures above are of `51d6ead`
+(CI dry run); run order-1 is of `1b6cd31`. The CI dry run on a clean
+clone with an empty HOME passed at `51d6ead` in 3,324 s, beside run
+lay-3's synthesis to global routing; the commits after it change only
+documents and run records.
