@@ -3333,7 +3333,9 @@ module ctx_cache_tb;
   //
   // The case OWN_READ is the case UPDATES with an RX read of X at T+2+lag.
   // RX's update of X, held at its port until TX's update of X has been
-  // written, comes before that read, so the read returns it.
+  // written, comes before that read, so the read returns it. With BUSY_Z,
+  // RX also updates Z at T+3, which waits in RX's second entry behind the
+  // held update of X.
   task automatic order_race(order_slots_t slots, int mode, bit row, int busy, int offset,
                             int lag, ref int met);
     logic [23:0]     claimer[2];
@@ -3348,6 +3350,8 @@ module ctx_cache_tb;
     int              claims;
     int              fetches;
     bit              same_edge;
+    longint          tx_x_at;
+    longint          rx_x_at;
     acquire_result_t answer;
     read_result_t    result;
     read_result_t    first_result;
@@ -3391,7 +3395,8 @@ module ctx_cache_tb;
           write_row(other, slots.y_handle, 1, new_update(other, slots.y_conn, 1));
         else if (busy == BUSY_Y)
           read(other, slots.y_handle);
-        if (busy == BUSY_Z || busy == BUSY_Z_W) read(other, slots.z_handle);
+        if ((busy == BUSY_Z || busy == BUSY_Z_W) && mode != ORDER_OWN_READ)
+          read(other, slots.z_handle);
         if (busy == BUSY_W || busy == BUSY_Z_W) read(first, slots.w_handle);
       end
       if (step == 10) begin
@@ -3402,6 +3407,15 @@ module ctx_cache_tb;
         else read(other, slots.x_handle);
       end
       if (step == 10 + lag && mode == ORDER_OWN_READ) read(ENGINE_RX, slots.x_handle);
+      if (step == 11 && mode == ORDER_OWN_READ && busy == BUSY_Z)
+        write_row(ENGINE_RX, slots.z_handle, 0,
+                  new_update(ENGINE_RX, board.handle_conn[slots.z_handle], 0));
+
+      // edges at which the updates of X were taken, before RX's update of Z
+      if (step == 12) begin
+        tx_x_at = tx_agent.last_write_at;
+        rx_x_at = rx_agent.last_write_at;
+      end
     end
 
     for (int c = 0; c < claims; c++) begin
@@ -3433,8 +3447,12 @@ module ctx_cache_tb;
     end else if (mode == ORDER_OWN_READ) begin
       wait_read(ENGINE_RX, result);
       wait_quiet();
-      same_edge = tx_agent.last_write_at == rx_agent.last_write_at;
-      if (rx_agent.last_read_at < rx_agent.last_write_at)
+      if (busy != BUSY_Z) begin
+        tx_x_at = tx_agent.last_write_at;
+        rx_x_at = rx_agent.last_write_at;
+      end
+      same_edge = tx_x_at == rx_x_at;
+      if (rx_agent.last_read_at < rx_x_at)
         fail($sformatf("RX read of handle %h accepted before RX's update, lag %0d, offset %0d",
                        slots.x_handle, lag, offset));
       seen = row ? result.row1 : result.row0;
@@ -3486,8 +3504,8 @@ module ctx_cache_tb;
   // takes bank 3 from Y.
   function automatic bit order_busy_used(int mode, int busy);
     case (mode)
-      ORDER_UPDATES,
-      ORDER_OWN_READ: return busy <= BUSY_Y;
+      ORDER_UPDATES:  return busy <= BUSY_Y;
+      ORDER_OWN_READ: return busy <= BUSY_Z;
       ORDER_BEHIND:  return busy != BUSY_Y;
       default:       return busy <= BUSY_Z;
     endcase

@@ -462,7 +462,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // ==========================================================================
    // Run state
    // ==========================================================================
-@@ -3532,6 +3550,404 @@
+@@ -3550,6 +3568,404 @@
  
  
    // ==========================================================================
@@ -867,7 +867,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -3548,17 +3964,19 @@
+@@ -3566,17 +3982,19 @@
      power_on_reset();
  
      case (test_name)

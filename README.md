@@ -131,11 +131,14 @@ TX's own update in its write port's second entry, with and without an
 earlier read of another bank by either engine (330 races over both rows
 and the fill's timing). Its case `OWN_READ` adds an RX read of the slot
 zero to two edges after the same-edge updates, while RX's update is held
-for TX's (132 races). On the RTL of `1b6cd31`, where such a read passed
+for TX's, with and without a later RX update of another slot in RX's
+second entry (198 races). On the RTL of `1b6cd31`, where such a read passed
 RX's held update, the run fails: `RX read of handle 01d (connection
 0c4526) row 0 returns a stale row`. Of 18 hand mutants of
 `rtl/engine_order.sv` (on the RTL of `1b6cd31`) the run kills all but
-one, which is equivalent (run order-1, `runs/order-1.rst`).
+one, which is equivalent (run order-1, `runs/order-1.rst`), and it kills
+the three hand mutants of the read's wait for a held update (run order-2,
+`runs/order-2.rst`).
 Run `resets` checks every host address through a
 control reset alone under a write-back and a fetch. On the RTL of release
 1.0 both fail: `updates of handle 01d row 0 by both engines at one edge,
