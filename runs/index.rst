@@ -39,6 +39,7 @@ meco-1b  rev2 [24]_   sign-off [26]_   +0         0            +7    n/a       0
 meco-2   rev2 [24]_   sign-off [27]_   +1         0            +7    n/a       0            118,445  17,323
 lay-1    c237b0e      sign-off [28]_   -75        -6.5         -27   0         0            112,907  16,818
 lay-2    c237b0e      ECO route [29]_  +22 [18]_  0            +5    0         0            n/a      n/a
+lay-3    51d6ead      sign-off [30]_   -69        -0.9         -28   0         0            n/a      n/a
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -121,6 +122,11 @@ Cells and area are the placed standard cells, taps and fill aside.
 .. [29] The design of ``c237b0e`` with the ``scan_en`` tree of ``375461b``:
    closure round on the first routed database, every net routed anew (0
    markers). Stopped there, because ``51d6ead`` changes the RTL.
+.. [30] The design of ``51d6ead`` (a read also waits for a held update of
+   its engine) laid out anew from synthesis to the first routed database,
+   and its sign-off timing before the closure round, as for lay-1. Shift
+   mode meets setup at SS (+3,839.7 ps on ``scan_en``). Cells and area were
+   not counted.
 
 2 Records
 =========

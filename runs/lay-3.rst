@@ -34,11 +34,15 @@ resize            51d6ead   2026-12-28 15:58                         139
 detail-place      51d6ead   2026-12-28 16:00                         119
 cts               51d6ead   2026-12-28 16:16                         987
 global-route      51d6ead   2026-12-28 16:58                       2,518
+detail-route      51d6ead   2026-12-28 19:13                       8,062
+finish            51d6ead   2026-12-28 19:25                         707
+eco-parasitics    51d6ead   2026-12-28 19:36                         668
 ================  ========  =================================  =========
 
-A CI dry run (51 min) and the testbench shared the machine with synthesis
+A CI dry run (55 min) and the testbench shared the machine with synthesis
 to global routing, which is why those stages took longer than in run
-lay-2.
+lay-2, and a second CI dry run and the hand mutants of run order-2 shared
+it with detailed routing.
 
 3 Synthesis and placement
 =========================
@@ -71,3 +75,80 @@ fullest layers), and its repair inserted 464 buffers in 262 nets::
 
   Total          8912084       3908009           43.85%             0 /  0 /  0
   [INFO RSZ-0038] Inserted 464 buffers in 262 nets.
+
+5 Detailed routing
+==================
+
+Detailed routing ran on eight threads and ended with no marker after
+seven iterations, at a peak of 24.3 GB (2:13:51)::
+
+  53173, 9540, 7247, 220, 12, 5, 0
+  Total wire length = 2252978 um.
+
+Run lay-2's routing had 53,059 markers after its first iteration, needed
+eight iterations and laid 2,327,118 um of wire. The picture (``runs/lay-3.png``,
+``scripts/layout_image.py`` on the finished database) shows the placement
+of runs lay-1 and lay-2.
+
+6 scan_en on the first routed database
+======================================
+
+``scripts/scan_enable.tcl`` (``SCAN_MODE=shift`` and ``func``) on the
+finished database with sign-off's SS parasitics of stage eco-parasitics
+gave::
+
+  PASS  scan_en setup slack at SS in shift mode 3848.7 ps at u_rx_read_port.g_entry[2].u_gate.u_icg/SE
+  PASS  scan_en hold slack at SS in shift mode 280.4 ps at u_rx_read_port.rd_rsp_valid$_SDFF_PN0_/SE
+  FAIL  scan_en setup slack at SS in func mode -526.3 ps at u_rx_read_port.g_entry[2].u_gate.u_icg/SE
+  PASS  scan_en hold slack at SS in func mode 280.4 ps at u_rx_read_port.rd_rsp_valid$_SDFF_PN0_/SE
+
+The port reaches the worst pin 925 ps after its input delay. The worst pin
+is again the test enable of a clock gate of the RX response buffer, at the
+end of a chain of three buffers that repair added on one leaf net of the
+tree (``load_slew47883`` to ``load_slew47885``, 355 ps, 261 ps of slew at
+the pin)::
+
+    41.34 1452.42 v scan_tree_buffer_657/Y (BUFx10_ASAP7_75t_L)
+    64.73 1517.15 v load_slew47885/Y (BUFx24_ASAP7_75t_R)
+   144.53 1661.68 v load_slew47884/Y (BUFx16f_ASAP7_75t_R)
+   145.63 1807.30 v load_slew47883/Y (BUFx16f_ASAP7_75t_R)
+    86.60 1893.90 v u_rx_read_port.g_entry[2].u_gate.u_icg/SE (ICGx4DC_ASAP7_75t_L)
+
+The shift budget of 5 ns is met with 3.8 ns to spare; the functional
+budget of release 1.0's notes (625 ps), which the notes no longer give,
+stays missed by 526 ps. These are figures of the own script before the
+closure round.
+
+7 Sign-off timing before the closure round
+==========================================
+
+``signoff run signoff/ctx_cache.toml -D variant=base --only
+parasitics,slack,clocks,electrical -j 8`` on the finished database passed
+``parasitics`` and gave::
+
+  fail setup/func/SS: -0.069423 ns (at least 0), u_slot_controller.claim_valid$_SDFF_PN0_/QN to u_slot_controller.result_action[2]$_DFF_P_/D; 57 of 42351 endpoints miss, by 0.9411 ns in all
+  fail hold/func/SS: -0.002979 ns (at least 0), u_rx_read_port.g_entry[1].stored[265]$_DFF_P_/QN to u_rx_read_port.g_entry[1].stored[230]$_DFF_P_/SI; 2 of 42351 endpoints miss, by 0.005822 ns in all
+  fail hold/func/TT: -0.018574 ns (at least 0), ...; 58 of 42351 endpoints miss, by 0.4036 ns in all
+  fail hold/func/FF: -0.028082 ns (at least 0), u_slot_controller.release_set_read[126]$_SDFF_PN0_/QN to u_slot_controller.release_set_read[91]$_SDFF_PN0_/SI; 608 of 42351 endpoints miss, by 2.697 ns in all
+  fail slew/func/SS: 25 pins over; worst _092286_/C1 0.3808 ns (at most 0.32), _093470_/C1 0.3796 ns (at most 0.32)
+
+Shift mode showed the same hold and slew misses and met setup at every
+corner. Its worst setup path at SS is ``scan_en`` to the test enable of
+``u_rx_read_port.g_entry[2].u_gate.u_icg``, with a slack of +3.8397 ns
+(``timing/shift/SS/setup.rpt``), within 9 ps of the own script's figure
+of section 6.
+
+The functional misses are of the kind that the closure and fix rounds
+repair (run lay-1's first routed database: -74.8 ps of setup on 324
+endpoints, -27.3 ps of hold at FF on 976). The group ``clocks`` was still
+running its audit when the session's time for the run ran out, and was
+stopped without a result; run lay-1 passed it (16 of 16) on the same
+clock tree code.
+
+8 State
+=======
+
+The run stops here, after stage eco-parasitics. The closure round (flow
+variant ``eco``), the fix round, the kit-update ECO, the spare and
+metal-only stages and the sign-off of every configuration are its next
+stages.

@@ -11,9 +11,9 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/lay-2.png)
+![Layout](runs/lay-3.png)
 
-*Run lay-2, the first routed database of this commit's design on the die
+*Run lay-3, the first routed database of this commit's design on the die
 of 226.800 um by 340.200 um, with the `scan_en` tree (before the closure
 round): standard cells as a density map, fill and taps left out, macros in
 blue, pins in red. North
@@ -74,7 +74,7 @@ kit-update database. The revision is one patch set over the RTL, testbench
 and reference model (`eco/rev2/rev2.patch`, design file
 `eco/rev2/design.json`), which `make rev2` applies to copies of `rtl/`,
 `tb/` and `model/` in `build/rev2`, so it carries the RTL mends. On
-the revision (its function checks and model tests at `51d6ead`)
+the revision (its function checks and model tests at `658a161`)
 all 12 bench runs pass, coverage is 100% of the lines (1,318) and branches (525), the
 mutant draw caught 30 of 30 and 20 of 20, and the model's 37 tests pass. Its
 spare database (run spare-1) and metal-only database (runs meco-1 and
@@ -93,14 +93,14 @@ what has been measured on the design of this commit.
 
 | Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) | This commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | -74.8 ps on 324 endpoints (first routed database, before the closure round; run lay-1, sign-off) |
-| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | -5.9 ps at TT, -27.3 ps at FF on 976 endpoints (same) |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | -69.4 ps on 57 endpoints (first routed database, before the closure round; run lay-3, sign-off) |
+| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | -3.0 ps at SS, -18.6 ps at TT, -28.1 ps at FF on 608 endpoints (same) |
 | Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | not measured yet |
 | Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | not measured yet |
 | Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | not measured yet |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | not measured yet |
-| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,804.9 ps at SS (run lay-2, first routed database, `scripts/scan_enable.tcl` on sign-off's parasitics; sign-off read -86.2 ps on run lay-1 without the tree); func: -570.1 ps at SS (same), missed |
-| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 41 pins over at SS, worst 0.395 ns (same) |
+| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,839.7 ps at SS (sign-off, run lay-3, first routed database, before the closure round; run lay-1 without the tree read -86.2 ps); func: -526.3 ps at SS (`scripts/scan_enable.tcl` on the same database and parasitics), missed |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 25 pins over at SS, worst 0.381 ns (run lay-3, sign-off, before the closure round) |
 | SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | not measured yet |
 | Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | not measured yet |
 | Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | not measured yet |
@@ -111,9 +111,9 @@ what has been measured on the design of this commit.
 | Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL | not measured yet |
 | Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
 | First read row latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
-| Outline aspect (height:width) | 1.5 | 1.487 (228.096 x 339.120 um die; missed) | same die | 1.500 (226.800 x 340.200 um die; run lay-1, `scripts/check_floorplan.py`) |
-| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.89% at floorplan (run lay-1) |
-| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist | 91,453 (run lay-1, synthesis) |
+| Outline aspect (height:width) | 1.5 | 1.487 (228.096 x 339.120 um die; missed) | same die | 1.500 (226.800 x 340.200 um die; run lay-3, `scripts/check_floorplan.py`) |
+| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.96% at floorplan (run lay-3) |
+| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist | 91,534 (run lay-3, synthesis) |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,600 flip-flops. The specification's size section
@@ -174,20 +174,24 @@ The design of this commit:
   test enable of a clock gate that the tree builder cloned. The clones
   take their test enables from one leaf net each, which repair buffered as
   a chain of three (421 ps). Run lay-3 (`runs/lay-3.rst`) lays out the RTL
-  of `51d6ead` from synthesis: global routing had no overflow, and
-  detailed routing was running at the end of this commit's session. The
-  closure and fix rounds, the kit-update ECO, the spare and metal-only
+  of `51d6ead` from synthesis to its first routed database: no overflow,
+  0 router markers after seven iterations. Sign-off before the closure
+  round meets shift-mode setup (+3,839.7 ps at SS on `scan_en`) and misses
+  func setup by 69.4 ps on 57 endpoints, hold at FF by 28.1 ps on 608 and
+  slew on 25 pins, which the closure and fix rounds are for; its `clocks`
+  group was stopped unfinished. The closure and fix rounds, the kit-update ECO, the spare and metal-only
   stages, the sign-off of all four configurations, the own scripts and
-  the views are still to run (about 24 hours of flow and sign-off on this
+  the views are still to run (about 21 hours of flow and sign-off on this
   machine, by the stage times of runs rel-1, lay-2 and lay-3).
 - `scan_en` in functional mode: the integration notes of release 1.0 gave
   it 50% of `core_clk`, which no mode timed. The notes now require it to be
   static at 0 there, and only shift mode times it (50% of 10 ns). The
   functional budget is missed: `scripts/scan_enable.tcl` read -4,464 ps at
   SS on run lay-1's first routed database (the chain above), and -262 ps at
-  1.25 ns in run route-1 of release 1.0. With the tree it reads -570.1 ps
-  on run lay-2's first routed database, 421 ps of it in the cloned clock
-  gates' chain and most of the rest in the tree's two top stages.
+  1.25 ns in run route-1 of release 1.0. With the tree it reads -526.3 ps
+  on run lay-3's first routed database, 355 ps of it in a chain of three
+  buffers that repair added on the leaf net of the RX response buffer's
+  clock gates, and most of the rest in the tree's two top stages.
 - Run `order` kills two of the hand mutants (N05 and N12 of run order-1)
   in the cases of an update and a read at one fill offset only, and races
   no TX read held by spent read credit, since the specification gives no
@@ -408,8 +412,9 @@ ran from `c237b0e` in an empty build folder of its own. Run lay-2
 continued that folder from `375461b`, which adds the `scan_en` tree, with
 detailed routing and the stages after it from `5c6e410` (the same flow
 inputs). Run lay-3, the layout of this commit's design, continues the
-folder from `51d6ead`. The verification figures above are of `51d6ead`
-(CI dry run); run order-1 is of `1b6cd31`. The CI dry run on a clean
-clone with an empty HOME passed at `51d6ead` in 3,324 s, beside run
-lay-3's synthesis to global routing; the commits after it change only
-documents and run records.
+folder from `51d6ead`. The verification figures above are of `658a161`
+(CI dry run), whose RTL is that of `51d6ead`; run order-1 is of
+`1b6cd31`, run order-2 of `51d6ead` and `658a161`. The CI dry run on a
+clean clone with an empty HOME passed at `658a161` in 2,676 s, beside run
+lay-3's detailed routing; the commits after it change only documents and
+run records.
