@@ -140,10 +140,10 @@ of section 6.
 
 The functional misses are of the kind that the closure and fix rounds
 repair (run lay-1's first routed database: -74.8 ps of setup on 324
-endpoints, -27.3 ps of hold at FF on 976). The group ``clocks`` was still
-running its audit when the session's time for the run ran out, and was
-stopped without a result; run lay-1 passed it (16 of 16) on the same
-clock tree code.
+endpoints, -27.3 ps of hold at FF on 976). The group ``clocks`` had not
+ended after 61 minutes (two single-thread OpenSTA audits of func mode were
+still running) and was stopped without a result, to land between runs;
+run lay-1 passed it (16 of 16) on the same clock tree code.
 
 8 State
 =======
