@@ -653,8 +653,10 @@ the reset ends, because the reset can pass through up to two registers on its
 way to the logic. A transfer can still complete at edges 1 to 4. A request
 that was accepted before the reset ends, and has not been answered, is
 abandoned. It gets no response, and an engine or register master must treat
-it as void. After a core reset, an engine holds no reference and
-no handle.
+it as void. A register write for which ``s_axil_bvalid`` has risen has
+already taken effect, however, even if the reset ends it before the B
+handshake (section 10.2). After a core reset, an engine holds no reference
+and no handle.
 
 9.2 Host interface through a core reset
 ---------------------------------------
@@ -876,9 +878,11 @@ Statistics counters                               ``core_rst_n``, ``host_rst_n``
 
 Note that a control reset during traffic returns ``hint_enable`` to 1 while
 the core keeps running, so software that runs with hints off must write
-``CONFIG`` again. ``CTX_BASE`` is not written while ``ctl_rst_n`` is
-asserted, because the AXI4-Lite slave is in reset. Every fetch and write-back
-uses the base that software programmed.
+``CONFIG`` again. A write of ``CTX_BASE_LO`` or ``CTX_BASE_HI`` takes effect
+at the ``ctl_clk`` edge at which ``s_axil_bvalid`` rises for that write. A
+write that a control reset abandons before its B response is raised leaves the
+register unchanged, and one abandoned after that edge keeps its new value.
+Every fetch and write-back uses the base that software programmed.
 
 11 Latency and throughput
 =========================

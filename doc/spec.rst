@@ -517,7 +517,10 @@ cache interface specification, section 9.
 
 ``CTX_BASE`` is held in ``ctl_clk`` registers but cleared by the registered
 ``host_rst_n``, because the host interface forms every fetch and write-back
-address from it, also for work claimed before a control reset.
+address from it, also for work claimed before a control reset. Its write
+enable includes ``ctl_rst_n``, so that a write is taken at the edge at which
+``s_axil_bvalid`` rises for it and not at an edge at which the slave is in
+reset with the write's AW and W still held.
 
 The core logic uses ``core_rst_n`` combined with ``host_rst_n``. A reset may
 pass through at most two registers on its way to the logic, and every clock

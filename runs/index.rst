@@ -148,5 +148,6 @@ from an empty build folder, ended after the pre-update database), and
 routed database), and ``lay-2.rst`` (the same with the ``scan_en`` tree of
 ``375461b``, to the closure round), ``lay-3.rst`` (the design of
 ``51d6ead`` laid out anew, in progress), ``order-1.rst`` (hand mutants of the
-same-edge order against the bench's run ``order``), and ``order-2.rst``
-(hand mutants of the read's wait for a held update).
+same-edge order against the bench's run ``order``), ``order-2.rst``
+(hand mutants of the read's wait for a held update), and ``resets-1.rst``
+(a ``CTX_BASE`` write abandoned by a control reset).

@@ -2689,8 +2689,9 @@ module ctx_cache_tb;
   endtask
 
   // ctl_rst_n in each cycle of a CTX_BASE_HI write
-  task automatic base_write_across_reset(logic [31:0] value, int offset);
+  task automatic base_write_across_reset(logic [31:0] value, int offset, ref int cut_before_b);
     logic [31:0]      earlier;
+    logic [31:0]      expected;
     logic [31:0]      after;
     register_result_t result;
 
@@ -2700,12 +2701,11 @@ module ctx_cache_tb;
     pulse_ctl_reset(4);
     wait_register(result);
     reg_read(REG_CTX_BASE_HI, after);
-    if (!result.aborted && after != value)
-      fail($sformatf("CTX_BASE_HI write of %h answered OKAY but the register reads %h", value,
-                     after));
-    if (after != value && after != earlier)
-      fail($sformatf("CTX_BASE_HI reads %h after a write of %h cut by a control reset (was %h)",
-                     after, value, earlier));
+    expected = result.b_raised ? value : earlier;
+    if (!result.b_raised) cut_before_b++;
+    if (after != expected)
+      fail($sformatf("CTX_BASE_HI reads %h after a write of %h cut by a control reset at offset %0d (B %s), expected %h",
+                     after, value, offset, result.b_raised ? "raised" : "not raised", expected));
   endtask
 
   function automatic int entry_of(logic [23:0] conn, logic [23:0] entry_conns[8]);
@@ -2725,6 +2725,7 @@ module ctx_cache_tb;
     logic [23:0]  entry_conns[8];
     logic [31:0]  data;
     int           entry;
+    int           cut_before_b;
 
     traffic              = default_traffic();
     traffic.register_pct = 5;
@@ -2826,8 +2827,12 @@ module ctx_cache_tb;
     reg_expect(REG_CTX_BASE_HI, 32'h0000_0ABC, 32'hFFFF_FFFF, "after a control reset");
 
     // ctl_rst_n in each cycle of a CTX_BASE write
+    cut_before_b = 0;
     for (int offset = 0; offset < 10; offset++)
-      base_write_across_reset(32'h0000_0ABC ^ (32'(offset + 1) << 12), offset);
+      base_write_across_reset(32'h0000_0ABC ^ (32'(offset + 1) << 12), offset, cut_before_b);
+    if (cut_before_b == 0 || cut_before_b == 10)
+      fail($sformatf("%0d of 10 CTX_BASE_HI writes were cut before B, expected some but not all",
+                     cut_before_b));
 
     // only a host reset clears CTX_BASE
     pulse_host_reset(8);

@@ -141,6 +141,7 @@ package ctx_cache_tb_pkg;
 
   typedef struct {
     bit          aborted;
+    bit          b_raised;
     logic [31:0] data;
     logic [1:0]  resp;
     longint      cycle;

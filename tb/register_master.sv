@@ -52,6 +52,7 @@ module register_master
   bit     busy        = 0;
   bit     aw_done     = 0;
   bit     w_done      = 0;
+  bit     b_seen      = 0;
   int     reset_edges = 0;
 
   operation_t current;
@@ -109,13 +110,16 @@ module register_master
       if (reset_edges >= 4 && (awready || wready || bvalid || arready || rvalid))
         fail("s_axil valid or ready output high during control reset");
       // An access that the slave had begun to take is void. One that was
-      // only offered stays offered.
+      // only offered stays offered. A write also records whether its B was
+      // raised, since a write whose B was raised has taken effect.
+      if (busy && current.write && bvalid) b_seen = 1;
       if (busy && (aw_done || w_done)) begin
         register_result_t aborted;
-        aborted.aborted = 1;
-        aborted.data    = '0;
-        aborted.resp    = '0;
-        aborted.cycle   = cycle;
+        aborted.aborted  = 1;
+        aborted.b_raised = b_seen;
+        aborted.data     = '0;
+        aborted.resp     = '0;
+        aborted.cycle    = cycle;
         results.push_back(aborted);
         busy = 0;
       end
@@ -127,6 +131,7 @@ module register_master
         busy    = 1;
         aw_done = 0;
         w_done  = 0;
+        b_seen  = 0;
       end
       if (busy) begin
         drive();
@@ -165,13 +170,15 @@ module register_master
     if (busy && current.write) begin
       if (awvalid && awready) aw_done = 1;
       if (wvalid && wready) w_done = 1;
+      if (bvalid) b_seen = 1;
       if (bvalid && bready) begin
         if (!aw_done || !w_done)
           fail("B response before both AW and W were taken");
-        result.aborted = 0;
-        result.data    = '0;
-        result.resp    = bresp;
-        result.cycle   = cycle;
+        result.aborted  = 0;
+        result.b_raised = 1;
+        result.data     = '0;
+        result.resp     = bresp;
+        result.cycle    = cycle;
         results.push_back(result);
         busy = 0;
       end
@@ -180,10 +187,11 @@ module register_master
       if (rvalid && rready) begin
         if (!aw_done)
           fail("R response before AR was taken");
-        result.aborted = 0;
-        result.data    = rdata;
-        result.resp    = rresp;
-        result.cycle   = cycle;
+        result.aborted  = 0;
+        result.b_raised = 0;
+        result.data     = rdata;
+        result.resp     = rresp;
+        result.cycle    = cycle;
         results.push_back(result);
         busy = 0;
       end
@@ -194,6 +202,7 @@ module register_master
       busy      = 1;
       aw_done   = 0;
       w_done    = 0;
+      b_seen    = 0;
     end
 
     if (!busy) begin

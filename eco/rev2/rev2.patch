@@ -462,7 +462,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // ==========================================================================
    // Run state
    // ==========================================================================
-@@ -3550,6 +3568,404 @@
+@@ -3555,6 +3573,404 @@
  
  
    // ==========================================================================
@@ -867,7 +867,7 @@ diff -ruN a/tb/ctx_cache_tb.sv b/tb/ctx_cache_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -3566,17 +3982,19 @@
+@@ -3571,17 +3987,19 @@
      power_on_reset();
  
      case (test_name)

@@ -140,7 +140,12 @@ one, which is equivalent (run order-1, `runs/order-1.rst`), and it kills
 the three hand mutants of the read's wait for a held update (run order-2,
 `runs/order-2.rst`).
 Run `resets` checks every host address through a
-control reset alone under a write-back and a fetch. On the RTL of release
+control reset alone under a write-back and a fetch. It also cuts a
+`CTX_BASE_HI` write by a control reset in each of its cycles and expects
+the new value exactly when B was raised for the write (interface
+specification, section 10.2), which kills the mutant that drops the
+`ctl_rst_n` term from the register's write enable (run resets-1,
+`runs/resets-1.rst`). On the RTL of release
 1.0 both fail: `updates of handle 01d row 0 by both engines at one edge,
 offset 0: the TX data remains` and `write-back sent with AWADDR
 000000004ad79800, expected 00000abc4ad79800`. The reference model's 31
@@ -195,9 +200,9 @@ The design of this commit:
 - Run `order` kills two of the hand mutants (N05 and N12 of run order-1)
   in the cases of an update and a read at one fill offset only, and races
   no TX read held by spent read credit, since the specification gives no
-  credit depth. The `CTX_BASE` writes cut by a
-  control reset may take either value in the bench, so no test would fail
-  if the mend's `ctl_rst_n` term on those writes were removed.
+  credit depth. Of the `CTX_BASE` writes cut by a control reset, only one
+  offset reaches the edge that the write enable's `ctl_rst_n` term guards,
+  and only `CTX_BASE_HI` is swept (run resets-1).
 
 Release 1.1, on release 1.0's layout (runs spare-1, meco-1 and meco-2),
 whose databases the new die replaces:
