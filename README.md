@@ -74,7 +74,7 @@ kit-update database. The revision is one patch set over the RTL, testbench
 and reference model (`eco/rev2/rev2.patch`, design file
 `eco/rev2/design.json`), which `make rev2` applies to copies of `rtl/`,
 `tb/` and `model/` in `build/rev2`, so it carries the RTL mends. On
-the revision (its function checks and model tests at `658a161`)
+the revision (its function checks and model tests at `5f514eb`)
 all 12 bench runs pass, coverage is 100% of the lines (1,318) and branches (525), the
 mutant draw caught 30 of 30 and 20 of 20, and the model's 37 tests pass. Its
 spare database (run spare-1) and metal-only database (runs meco-1 and
@@ -417,9 +417,9 @@ ran from `c237b0e` in an empty build folder of its own. Run lay-2
 continued that folder from `375461b`, which adds the `scan_en` tree, with
 detailed routing and the stages after it from `5c6e410` (the same flow
 inputs). Run lay-3, the layout of this commit's design, continues the
-folder from `51d6ead`. The verification figures above are of `658a161`
+folder from `51d6ead`. The verification figures above are of `5f514eb`
 (CI dry run), whose RTL is that of `51d6ead`; run order-1 is of
-`1b6cd31`, run order-2 of `51d6ead` and `658a161`. The CI dry run on a
-clean clone with an empty HOME passed at `658a161` in 2,676 s, beside run
-lay-3's detailed routing; the commits after it change only documents and
-run records.
+`1b6cd31`, run order-2 of `51d6ead` and `658a161`, run resets-1 of
+`5f514eb`. The CI dry run on a clean clone with an empty HOME passed at
+`5f514eb` in 2,606 s, beside run lay-3's closure round; the commits after
+it change only documents and run records.
