@@ -159,9 +159,7 @@ eco_round_steps = { { $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_N
 # advises, the round is run again in a new session with every net of that
 # pin's instance added to the nets it reroutes (flow/eco_retry_nets.py,
 # through the router report that the round reads). After two such retries
-# the round routes in full. The fix round of run eco-4 stopped so after
-# 771 s on u_tag_lookup.a3_tags[7]/SE, and a full routing would have moved
-# every net that its hold repair had timed.
+# the round routes in full. The kit and spare rounds use them.
 # $(call eco_incremental_steps,ORFS command,flow variant,router report,round variables)
 ECO_RETRY_FILES := flow/eco_retry_nets.py
 eco_log     = $(FLOW_BUILD)/logs/asap7/ctx_cache/$(1)
@@ -257,6 +255,11 @@ flow-eco-finish: flow-eco-margin
 # margin made 1,815 cells and 17,021 nets to reroute, and its incremental
 # routing stopped on DRT-1231. The fix and kit rounds therefore repair hold
 # to 8 ps and slew and capacitance with a 10% margin.
+# The fix round routes every net anew on its kept guides. Its incremental
+# routing stopped on DRT-1231 in runs eco-4 and rel-1 (three stops each, the
+# retries included) and in run lay-3 after 4,069 s, in the router's second
+# iteration, and each retry costs up to an hour before the full routing
+# that ends the round anyway.
 ROUND_HOLD_MARGIN := 8
 ROUND_SLEW_MARGIN := 10
 
@@ -275,8 +278,8 @@ flow-fix: flow-fix-parasitics
 	  'mkdir -p $(FLOW_FIX) \
 	   && cp $(FLOW_ECO)/6_final.odb $(FLOW_FIX)/eco_in.odb \
 	   && cp $(FLOW_ECO)/6_final.sdc $(FLOW_FIX)/eco_in.sdc \
-	   && $(call eco_incremental_steps,$(ORFS_FIX) $(ECO_FINISH_VT),fix,\
-	        $(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt,\
+	   && $(call eco_round_steps,$(ORFS_FIX) $(ECO_FINISH_VT),fix,full,\
+	        ECO_DRC_REPORT=$(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt \
 	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_SPEF="slow $(CURDIR)/$(FIX_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(FIX_EXTRACT)/parasitics/FF.spef")'
 

@@ -145,6 +145,52 @@ ended after 61 minutes (two single-thread OpenSTA audits of func mode were
 still running) and was stopped without a result, to land between runs;
 run lay-1 passed it (16 of 16) on the same clock tree code.
 
+8 Closure round
+===============
+
+The chain was resumed at ``7bba579``, whose flow inputs are those of
+``51d6ead`` (``make final JOBS=8``): every stage up to eco-parasitics was
+found up to date, and the closure round (flow variant ``eco``) ran on the
+finished database with sign-off's parasitics of section 7.
+
+===============  ========  ================  =========
+Stage            Commit    Ended (UTC)       Seconds
+===============  ========  ================  =========
+eco              7bba579   2026-12-29 00:05      8,169
+eco-margin       7bba579   2026-12-29 00:18        789
+eco-finish       7bba579   2026-12-29 00:30        703
+===============  ========  ================  =========
+
+The round's estimate started at the sign-off figures (-69.4 ps of setup,
+-28.1 ps of hold). The swap of 1,784 clock cells to SLVT took setup to
+-29.8 ps on 51 endpoints before repair. Design repair mended 479 slew
+violations with 543 buffers, setup repair ended at +20.6 ps, and hold
+repair inserted 1,133 buffers::
+
+  [INFO RSZ-0032] Inserted 1133 hold buffers.
+  worst slack max 20.6
+  worst slack min 5.0
+  eco: 1676 new cells, 5 resized or moved, 1823 Vt swaps in place
+  eco: full routing: 102214 nets lose their wires, 0 trunk layer rules back to default width
+
+Every net was routed again on its kept guides. Detailed routing took
+7,403 s and ended with no marker after six iterations (54,853, 10,017,
+7,094, 229, 2, 0), at a peak of 30.8 GB (router's report) and 2,250,713 um
+of wire, so the cleanup passes had nothing to do. Run lay-2's round took
+8,774 s and eight iterations.
+
+The margin step times setup at SS with the kit update's raised
+capacitance and hold at FF with the stock rules, in the flow's own
+sessions::
+
+  margin: slow setup before: WNS -47.8 ps, TNS -427.1 ps, 34 endpoints failing
+  margin: 41 Vt swaps, SLVT 2.02% of the cells before, 2.05% after
+  margin: slow setup after:  WNS 20.6 ps, TNS 0.0 ps, 0 endpoints failing
+  margin: fast hold after:   WNS -1.3 ps, TNS -1.3 ps, 1 endpoints failing
+
+These are the flow's estimates. Sign-off's figures on the round's database
+come from the parasitics that the fix round reads (section 9).
+
 8 State
 =======
 
