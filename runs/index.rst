@@ -40,6 +40,7 @@ meco-2   rev2 [24]_   sign-off [27]_   +1         0            +7    n/a       0
 lay-1    c237b0e      sign-off [28]_   -75        -6.5         -27   0         0            112,907  16,818
 lay-2    c237b0e      ECO route [29]_  +22 [18]_  0            +5    0         0            n/a      n/a
 lay-3    51d6ead      sign-off [30]_   -69        -0.9         -28   0         0            n/a      n/a
+lay-3 c  51d6ead      ECO route [31]_  +21 [18]_  0            +5    n/a       0            n/a      n/a
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -127,6 +128,10 @@ Cells and area are the placed standard cells, taps and fill aside.
    and its sign-off timing before the closure round, as for lay-1. Shift
    mode meets setup at SS (+3,839.7 ps on ``scan_en``). Cells and area were
    not counted.
+.. [31] Closure round of run lay-3 (flow of ``7bba579``): every net routed
+   anew, 0 markers after six iterations. Its fix round started on
+   sign-off's parasitics of the round's database (+44.3 ps setup, -1.3 ps
+   hold in the round's session) and routes in full from ``6e19326``.
 
 2 Records
 =========

@@ -191,10 +191,41 @@ sessions::
 These are the flow's estimates. Sign-off's figures on the round's database
 come from the parasitics that the fix round reads (section 9).
 
-8 State
-=======
+9 Fix round
+===========
 
-The run stops here, after stage eco-parasitics. The closure round (flow
-variant ``eco``), the fix round, the kit-update ECO, the spare and
-metal-only stages and the sign-off of every configuration are its next
-stages.
+Stage fix-parasitics extracted the closure round's finished database with
+sign-off's own parasitics (744 s). On them the fix round's session read
++44.3 ps of setup and -1.3 ps of hold, and its repairs, at the round's
+margins of 10% slew and 8 ps hold, gave::
+
+  [INFO RSZ-0034] Found 113 slew violations.
+  [INFO RSZ-0038] Inserted 36 buffers in 92 nets.
+  [INFO RSZ-0046] Found 1242 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1222 hold buffers.
+  worst slack max 44.3
+  worst slack min 8.0
+  eco: 1258 new cells, 104 resized or moved, 0 Vt swaps in place
+  eco: 9159 neighbour nets added, 11847 nets to reroute
+
+The round's incremental routing of those 11,847 nets (flow of ``7bba579``)
+stopped on DRT-1231 after 4,069 s, in the router's second iteration
+(50,556 and 2,709 markers after the first two)::
+
+  [ERROR DRT-1231] Pin u_tx_read_port.g_entry\[0\].stored\[197\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_slot_controller.buffered_set_hot\[90\]$_SDFF_PN0_/D does not have access point
+
+Both pins belong to nets that the round had not touched. The fix rounds of
+runs eco-4 and rel-1 stopped in the same way three times each, retries
+included, and then routed in full. The first retry was stopped, and
+``6e19326`` makes the fix round route every net anew on its kept guides,
+as the closure round does. The stage was started again from its input at
+that commit and repeats the same repair before the routing.
+
+10 State
+========
+
+The fix round's full routing was running when this record was written.
+The fix round's Vt step and finishing steps, the kit-update ECO, the spare
+and metal-only stages, and the sign-off of every configuration with the
+own scripts and views are its next stages.

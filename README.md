@@ -54,7 +54,9 @@ own after global placement (`flow/scan_tree.tcl`). Run lay-2
 (`runs/lay-2.rst`) laid the design out with it to the first routed
 database and through the closure round. Commit `51d6ead` then changed the
 RTL of the order once more, and run lay-3 (`runs/lay-3.rst`) lays the
-design of this commit out anew from synthesis. The figures in the table of targets below
+design of this commit out anew from synthesis. Its closure round has
+routed every net anew with no router marker, and its fix round was
+running at this commit. The figures in the table of targets below
 are those of release 1.0, whose RTL and die differ, except in the last
 column.
 
@@ -184,10 +186,17 @@ The design of this commit:
   round meets shift-mode setup (+3,839.7 ps at SS on `scan_en`) and misses
   func setup by 69.4 ps on 57 endpoints, hold at FF by 28.1 ps on 608 and
   slew on 25 pins, which the closure and fix rounds are for; its `clocks`
-  group was stopped unfinished. The closure and fix rounds, the kit-update ECO, the spare and metal-only
-  stages, the sign-off of all four configurations, the own scripts and
-  the views are still to run (about 21 hours of flow and sign-off on this
-  machine, by the stage times of runs rel-1, lay-2 and lay-3).
+  group was stopped unfinished. The closure round (8,169 s) ended with no
+  router marker after six iterations; its repair estimate on sign-off's
+  parasitics moved setup from -69.4 to +20.6 ps and hold from -28.1 to
+  +5.0 ps. On sign-off's parasitics of the round's database the fix round's
+  session read +44.3 ps of setup and -1.3 ps of hold, and its repair added
+  1,222 hold buffers. Its incremental routing stopped on DRT-1231 after
+  4,069 s, as in runs eco-4 and rel-1, so the fix round now routes in full
+  (`6e19326`). The fix round, the kit-update ECO, the spare and
+  metal-only stages, the sign-off of all four configurations, the own
+  scripts and the views are still to run (about 17 hours of flow and
+  sign-off on this machine, by the stage times of runs rel-1 and lay-3).
 - `scan_en` in functional mode: the integration notes of release 1.0 gave
   it 50% of `core_clk`, which no mode timed. The notes now require it to be
   static at 0 there, and only shift mode times it (50% of 10 ns). The
@@ -417,7 +426,8 @@ ran from `c237b0e` in an empty build folder of its own. Run lay-2
 continued that folder from `375461b`, which adds the `scan_en` tree, with
 detailed routing and the stages after it from `5c6e410` (the same flow
 inputs). Run lay-3, the layout of this commit's design, continues the
-folder from `51d6ead`. The verification figures above are of `5f514eb`
+folder from `51d6ead`, with its closure round and fix parasitics at
+`7bba579` (the same flow inputs) and its fix round from `6e19326`. The verification figures above are of `5f514eb`
 (CI dry run), whose RTL is that of `51d6ead`; run order-1 is of
 `1b6cd31`, run order-2 of `51d6ead` and `658a161`, run resets-1 of
 `5f514eb`. The CI dry run on a clean clone with an empty HOME passed at
