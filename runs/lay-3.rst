@@ -177,7 +177,9 @@ Every net was routed again on its kept guides. Detailed routing took
 7,403 s and ended with no marker after six iterations (54,853, 10,017,
 7,094, 229, 2, 0), at a peak of 30.8 GB (router's report) and 2,250,713 um
 of wire, so the cleanup passes had nothing to do. Run lay-2's round took
-8,774 s and eight iterations.
+8,774 s and eight iterations. The picture of the round's finished database
+(``runs/lay-3-eco.png``, ``scripts/layout_image.py``) shows the placement
+of section 5 with the round's cells added.
 
 The margin step times setup at SS with the kit update's raised
 capacitance and hold at FF with the stock rules, in the flow's own
