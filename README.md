@@ -431,5 +431,6 @@ folder from `51d6ead`, with its closure round and fix parasitics at
 (CI dry run), whose RTL is that of `51d6ead`; run order-1 is of
 `1b6cd31`, run order-2 of `51d6ead` and `658a161`, run resets-1 of
 `5f514eb`. The CI dry run on a clean clone with an empty HOME passed at
-`5f514eb` in 2,606 s, beside run lay-3's closure round; the commits after
-it change only documents and run records.
+`5f514eb` in 2,606 s, beside run lay-3's closure round, and at `6e19326`
+in 2,625 s, beside its fix round; the commits after it change only
+documents and run records.
