@@ -185,6 +185,15 @@ eco_incremental_steps = { rm -f $(call eco_log,$(2))/5_4_eco_retry*.log $(call e
 # router's third iteration, each restart costing about 30 minutes.
 ECO_ROUTE := full
 
+# The closure round repairs hold to 12 ps, not to the layout's 5 ps. Run
+# lay-3's round repaired to 5 ps at FF, and after its full routing the fix
+# round read -1.3 ps on sign-off's parasitics of the round's database, a
+# loss of 6.3 ps; run eco-2's fix round lost 8.9 ps (5 ps to -3.9 ps) on a
+# scan link whose capture clock net was rerouted. 12 ps covers the larger
+# loss with 3 ps to spare, so that the round's database can pass sign-off
+# without the fix round's second full routing (about two hours).
+CLOSURE_HOLD_MARGIN := 12
+
 # The round's database is renamed 5_4_eco.odb, so that the margin step
 # always starts from it and writes the 5_route.odb that the finishing steps
 # read.
@@ -195,7 +204,7 @@ flow-eco: flow-eco-parasitics
 	   && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/eco_in.odb \
 	   && cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/eco_in.sdc \
 	   && $(call eco_round_steps,$(ORFS_ECO),eco,$(ECO_ROUTE),\
-	        ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef") \
+	        HOLD_SLACK_MARGIN=$(CLOSURE_HOLD_MARGIN) ECO_SPEF="slow $(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef") \
 	   && mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_4_eco.odb \
 	   && mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_4_eco.sdc'
 
