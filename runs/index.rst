@@ -41,6 +41,7 @@ lay-1    c237b0e      sign-off [28]_   -75        -6.5         -27   0         0
 lay-2    c237b0e      ECO route [29]_  +22 [18]_  0            +5    0         0            n/a      n/a
 lay-3    51d6ead      sign-off [30]_   -69        -0.9         -28   0         0            n/a      n/a
 lay-3 c  51d6ead      ECO route [31]_  +21 [18]_  0            +5    n/a       0            n/a      n/a
+lay-4 c  51d6ead      sign-off [32]_   +47        0            +7    0         0            116,877  17,215
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -132,6 +133,13 @@ Cells and area are the placed standard cells, taps and fill aside.
    anew, 0 markers after six iterations. Its fix round started on
    sign-off's parasitics of the round's database (+44.3 ps setup, -1.3 ps
    hold in the round's session) and routes in full from ``6e19326``.
+.. [32] Run lay-4: the design of ``51d6ead`` laid out again from synthesis
+   in an empty build folder (the same figures as lay-3 through detailed
+   routing), closure round with hold repaired to 12 ps (``f508bf8``), and
+   sign-off of the round's database: slack met at every corner and mode
+   (hold +6.6 ps at FF); ``electrical`` failed (279 pins over the slew limit
+   at SS) and ``ir`` failed (VSS 2.0179%); ``clocks`` was stopped
+   unfinished. Cells and area are ``scripts/cell_mix.py``'s count.
 
 2 Records
 =========
@@ -152,7 +160,9 @@ from an empty build folder, ended after the pre-update database), and
 ``lay-1.rst`` (the design of ``c237b0e`` laid out anew, to the first
 routed database), and ``lay-2.rst`` (the same with the ``scan_en`` tree of
 ``375461b``, to the closure round), ``lay-3.rst`` (the design of
-``51d6ead`` laid out anew, in progress), ``order-1.rst`` (hand mutants of the
+``51d6ead`` laid out anew, to the closure round), ``lay-4.rst`` (the same
+again from synthesis, closure round at 12 ps of hold, its sign-off and the
+fix round), ``order-1.rst`` (hand mutants of the
 same-edge order against the bench's run ``order``), ``order-2.rst``
 (hand mutants of the read's wait for a held update), and ``resets-1.rst``
 (a ``CTX_BASE`` write abandoned by a control reset).

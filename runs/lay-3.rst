@@ -227,7 +227,7 @@ that commit and repeats the same repair before the routing.
 10 State
 ========
 
-The fix round's full routing was running when this record was written.
-The fix round's Vt step and finishing steps, the kit-update ECO, the spare
-and metal-only stages, and the sign-off of every configuration with the
-own scripts and views are its next stages.
+The fix round's full routing was running when the machine's work period
+ended, which stopped it, and the build folder was not there in the next
+period, so the round has no result. Run lay-4 (``runs/lay-4.rst``) lays the
+same design out again from synthesis.
