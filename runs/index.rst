@@ -42,6 +42,7 @@ lay-2    c237b0e      ECO route [29]_  +22 [18]_  0            +5    0         0
 lay-3    51d6ead      sign-off [30]_   -69        -0.9         -28   0         0            n/a      n/a
 lay-3 c  51d6ead      ECO route [31]_  +21 [18]_  0            +5    n/a       0            n/a      n/a
 lay-4 c  51d6ead      sign-off [32]_   +47        0            +7    0         0            116,877  17,215
+lay-4 f  51d6ead      sign-off [33]_   +49        0            +6    n/a       0            116,931  17,221
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -140,6 +141,12 @@ Cells and area are the placed standard cells, taps and fill aside.
    (hold +6.6 ps at FF); ``electrical`` failed (279 pins over the slew limit
    at SS) and ``ir`` failed (VSS 2.0179%); ``clocks`` was stopped
    unfinished. Cells and area are ``scripts/cell_mix.py``'s count.
+.. [33] The fix round of run lay-4 on the closure round's database (flow of
+   ``f508bf8``): every net routed anew, 0 markers; sign-off of the
+   pre-update final database: slack met at every corner and mode (hold
+   +6.0 ps at FF); ``electrical`` failed (4 pins over the slew limit at SS,
+   0.3406 ns) and ``ir`` failed (VSS 2.016%). Cells and area are
+   ``scripts/cell_mix.py``'s count.
 
 2 Records
 =========

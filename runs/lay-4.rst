@@ -7,15 +7,19 @@ Run lay-4: the design of 51d6ead from synthesis, closure to 12 ps
 
 This run lays out the design of run lay-3 (RTL of ``51d6ead``, die of
 226.800 um by 340.200 um, ``scan_en`` tree) again from synthesis, in an
-empty build folder, from a clone of the repository at ``6544760``
-(``make flow-eco-parasitics JOBS=12 FLOW_THREADS=12``), and continues it at
+empty build folder, from a clone of the repository at ``6544760`` (``make
+flow-eco-parasitics JOBS=12 FLOW_THREADS=12``), and continues it at
 ``f508bf8`` with the closure round, its margin step and its finishing steps
-(``make flow-eco-finish``, the same thread count). ``f508bf8`` changes one
-thing against lay-3: the closure round repairs hold to 12 ps
-(``CLOSURE_HOLD_MARGIN`` in ``flow/flow.mk``) in place of the layout's
-5 ps, so that its database can pass sign-off without the fix round's second
-full routing. The machine ran nothing else but one CI dry run, beside global
-routing and the first 12 minutes of detailed routing. The stage log ``build/flow/stamps/history.tsv`` gives the times
+(``make flow-eco-finish``, the same thread count), and then with the fix
+round, its Vt step and its finishing steps (``make flow-fix-finish``).
+``f508bf8`` changes one thing against lay-3: the closure round repairs hold
+to 12 ps (``CLOSURE_HOLD_MARGIN`` in ``flow/flow.mk``) in place of the
+layout's 5 ps, so that its database can pass sign-off without the fix
+round's second full routing. Beside the flow, the machine ran one CI dry
+run (during global routing and the first 12 minutes of detailed routing),
+the sign-off run of section 5 (beside the fix round's first 25 minutes),
+the sign-off run of section 7, and the own scripts and probes of both
+sections. The stage log ``build/flow/stamps/history.tsv`` gives the times
 below.
 
 2 Stages run
@@ -41,6 +45,9 @@ eco               f508bf8   2026-12-29 17:25      3,628
 eco-margin        f508bf8   2026-12-29 17:37        678
 eco-finish        f508bf8   2026-12-29 17:47        628
 fix-parasitics    f508bf8   2026-12-29 18:17        539
+fix               f508bf8   2026-12-29 19:12      3,297
+fix-margin        f508bf8   2026-12-29 19:21        550
+fix-finish        f508bf8   2026-12-29 19:30        536
 ================  ========  ================  =========
 
 3 Same database as run lay-3 through detailed routing
@@ -149,7 +156,12 @@ found the nearest VSS strap on M5 4.4 um west of the buffer (x = 74.35 um):
 the core grid's strap at about x = 79.8 um is missing, inside the macro
 grid's 2 um halo, and the macro grid's M5 straps start at x = 83.0 um. The
 power grid's own comment wants the trunk buffers within 3 um of a strap.
-Release 1.0 read 1.929% on VSS at a trunk buffer. Neither repair round
+The trunk builder (``flow/cts_pre.tcl``) places every buffer of a node at
+the node's point, one for each eight loads, and legalization stacked the
+seven ``BUFx24`` of node ``4_1`` (``core_clk_trunk_4_1_0_0`` to
+``4_1_1_1``, about 19 to 20 uW each) in seven rows at x = 77.976 to
+79.596 um, y = 42.93 to 45.09 um. Release 1.0 read 1.929% on VSS at a
+trunk buffer. Neither repair round
 moves the trunk; a grid or trunk change reruns the layout from the power
 grid or the clock tree.
 
@@ -171,11 +183,74 @@ hold on them, and its repairs, at 10% slew margin and 8 ps hold, gave::
   eco: 54 new cells, 115 resized or moved, 0 Vt swaps in place
   eco: full routing: 119429 nets lose their wires, 0 trunk layer rules back to default width
 
-7 State
+Every net was routed again on its kept guides: no marker after six
+iterations (55,669, 10,007, 7,108, 164, 1, 0) in 2,887 s, at a peak of
+31.8 GB, with 2,256,848 um of wire; the stage took 3,297 s. Its Vt step
+(stage fix-margin, the flow's extraction)::
+
+  margin: slow setup before: WNS 17.8 ps, TNS 0.0 ps, 0 endpoints failing
+  margin: fast hold before:  WNS 6.4 ps, TNS 0.0 ps, 0 endpoints failing
+  margin: 3 Vt swaps, SLVT 1.91% of the cells before, 1.91% after
+  margin: slow setup after:  WNS 21.7 ps, TNS 0.0 ps, 0 endpoints failing
+  margin: fast hold after:   WNS 6.4 ps, TNS 0.0 ps, 0 endpoints failing
+
+The finishing steps took 536 s. ``scripts/cell_mix.py`` on the finished
+database: 116,931 cells, SLVT 1.91% (2,235), 33.29% of the core less
+macros. The database still holds 245 ``wire*`` instances of ``HB``
+masters, 108 of them driving more than 50 um of wire (the probe of
+section 5): the design repair changed only those over its margin. The
+picture ``runs/lay-4.png`` (``scripts/layout_image.py``) is of this
+database.
+
+7 Sign-off of the fix round's database
+======================================
+
+``signoff run signoff/ctx_cache.toml -j 12 --out build/signoff/fix`` on the
+pre-update final database (flow variant ``fix``), with the own scan shift,
+reset and cell-mix scripts beside it. Slack met every corner and mode, the
+capacitance misses and all but four slew pins are gone, and the drop on
+VSS stays over its limit::
+
+  FAIL  electrical   11 of 13 items passed, 787 s
+          fail slew/func/SS: 4 pins over; worst place39547/A 0.3406 ns (at most 0.32), place39546/A 0.3405 ns (at most 0.32)
+          fail slew/shift/SS: 4 pins over; worst place39547/A 0.3406 ns (at most 0.32), place39546/A 0.3405 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 796 s
+  FAIL  ir           1 of 2 items passed, 1204 s
+          fail drop/VSS: 2.016 % (at most 2), 12.7 mV at core_clk_trunk_4_1_1_1 (78.786, 43.2)
+  PASS  drc          3 of 3 items passed, 1231 s
+
+The worst paths of ``timing/func/*/setup.rpt`` and ``hold.rpt``: setup
++48.5 ps at SS, hold +25.1, +16.4 and +6.0 ps at SS, TT and FF. The
+groups size, placement, structure, bench, design, equiv, crossings,
+coverage, mutants, grid, lvs, macros, gatesim, parasitics, corners, power
+and rtl passed. The four slew pins are the loads of two nets: two of them
+(``place39547/A``, ``place39546/A``) are on ``net39545``, which the
+placement repair's ``place39548`` (``BUFx5``, RVT) drives over 170.7 um of
+wire (probe of the database with ``odb``); ``_094270_/B2`` and
+``_095454_/B2`` were not traced. They are 20.6 ps over the limit. The
+slew step of the kit round (``flow/eco_slew.tcl``, Vt swaps of the driver
+in place) is made for such pins; it did not run here, since the drop on
+VSS fails the database whatever it gives. The groups ``routing`` and
+``clocks`` had not ended when this record was written. The own scripts::
+
+  PASS  SLVT 1.91% of cells (2235 of 116931), limit 25.0%
+  PASS  all 19659 flops are on a chain
+  reset_xsim: 0 failures over edges 9 to 41, 38 s
+
+The pre-update database of this layout is therefore not signed off. Its
+two misses have causes in the flow found above: the hold repair's
+``HB1xp67`` long-wire repeaters, of which the fix round's design repair
+mended those over its 10% margin, and a clock trunk node of seven
+``BUFx24`` stacked 4.4 um from the nearest VSS strap.
+
+8 State
 =======
 
-The fix round's full routing was running when this record was written.
-The fix round's Vt step and finishing steps and the sign-off of its
-database come next; the kit-update ECO, the spare and metal-only stages,
-the sign-off of those three configurations and the views have not run on
-this layout.
+This run's databases are in the build folder of the machine's work period
+in which it ran, and the next period starts without it. Nothing after the
+pre-update database ran on this layout: the kit-update ECO, the spare and
+metal-only stages, their sign-off and the views. The drop on VSS is not
+mended by any round of the flow, since none moves the trunk; the next
+layout needs a trunk that spreads a node's buffers or puts them on a
+strap, or a grid that keeps its straps in the macro halos, from the clock
+tree or the power grid on.

@@ -11,9 +11,9 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/lay-4-eco.png)
+![Layout](runs/lay-4.png)
 
-*Run lay-4, the closure round's finished database of this commit's design
+*Run lay-4, the fix round's finished database of this commit's design
 on the die of 226.800 um by 340.200 um, with the `scan_en` tree:
 standard cells as a density map, fill and taps left out, macros in blue,
 pins in red. North row banks 0 and 1, south row banks 2 and 3, tag macros
@@ -57,9 +57,10 @@ RTL of the order once more. Run lay-3 (`runs/lay-3.rst`) laid the
 design of this commit out anew from synthesis through its closure round,
 and run lay-4 (`runs/lay-4.rst`) laid it out again from synthesis in an
 empty build folder, with the closure round's hold repair at 12 ps
-(`f508bf8`), and signed off the round's database: setup and hold met at
-every corner, but 279 pins over the slew limit at SS and a VSS drop of
-2.0179% fail it (see Open items). The figures in the table of targets below
+(`f508bf8`), and the fix round after it. Sign-off of the fix round's
+database (the pre-update final database) meets setup and hold at every
+corner, but four pins over the slew limit at SS and a VSS drop of 2.016%
+fail it (see Open items). The figures in the table of targets below
 are those of release 1.0, whose RTL and die differ, except in the last
 column.
 
@@ -98,17 +99,17 @@ what has been measured on the design of this commit.
 
 | Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) | This commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | +47.0 ps (closure round's database, run lay-4, sign-off); -69.4 ps on 57 endpoints on the first routed database (run lay-3) |
-| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | +26.1 ps at SS, +16.7 ps at TT, +6.6 ps at FF (closure round's database, run lay-4, sign-off) |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | +48.5 ps (pre-update database of run lay-4, sign-off); -69.4 ps on 57 endpoints on the first routed database (run lay-3) |
+| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | +25.1 ps at SS, +16.4 ps at TT, +6.0 ps at FF (pre-update database of run lay-4, sign-off) |
 | Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | not measured yet |
 | Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | not measured yet |
 | Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | not measured yet |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | not measured yet |
 | `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,839.7 ps at SS (sign-off, run lay-3, first routed database, before the closure round; run lay-1 without the tree read -86.2 ps); func: -526.3 ps at SS (`scripts/scan_enable.tcl` on the same database and parasitics), missed |
-| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 279 pins over the slew limit at SS (worst 0.5797 ns, limit 0.32), 52 at TT, 2 at FF; 30 to 31 pins over the capacitance limit (worst 33.46 fF, limit 23.04) (closure round's database, run lay-4, sign-off); the two worst nets driven by `HB1xp67` long-wire repeaters that the round's hold repair made (359 such `wire*` delay cells) |
-| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | 2.00% (2,343 of 116,877 cells; closure round's database, run lay-4, `scripts/cell_mix.py`) |
-| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | 2.0179% on VSS at a core clock trunk buffer, missed; VDD within the limit (closure round's database, run lay-4, sign-off) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router markers; `routing`, `drc` (161 of 805 windows) and `lvs` passed (closure round's database, run lay-4, sign-off) |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 4 pins over the slew limit at SS, worst 0.3406 ns (limit 0.32), the loads of two nets, one of them 170.7 um from a `BUFx5`; 0 at TT and FF; 0 pins over the capacitance limit (pre-update database of run lay-4, sign-off); missed. The closure round's database had 279 pins over at SS, behind `HB1xp67` long-wire repeaters of its hold repair |
+| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | 1.91% (2,235 of 116,931 cells; pre-update database of run lay-4, `scripts/cell_mix.py`) |
+| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | 2.016% on VSS at the core clock trunk buffer `core_clk_trunk_4_1_1_1`, missed; VDD within the limit (pre-update database of run lay-4, sign-off) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router markers; `drc` (161 of 805 windows) and `lvs` passed (pre-update database of run lay-4, sign-off); `routing` not ended at this commit (passed on the closure round's database) |
 | Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply | not measured yet |
 | Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) | not measured yet |
 | Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW | not measured yet |
@@ -117,7 +118,7 @@ what has been measured on the design of this commit.
 | Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
 | First read row latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
 | Outline aspect (height:width) | 1.5 | 1.487 (228.096 x 339.120 um die; missed) | same die | 1.500 (226.800 x 340.200 um die; run lay-3, `scripts/check_floorplan.py`) |
-| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.96% at floorplan (runs lay-3 and lay-4); 33.28% of the core less macros on the closure round's database (run lay-4, `scripts/cell_mix.py`) |
+| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.96% at floorplan (runs lay-3 and lay-4); 33.29% of the core less macros on the pre-update database (run lay-4, `scripts/cell_mix.py`) |
 | Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist | 91,534 (runs lay-3 and lay-4, synthesis) |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
@@ -201,14 +202,23 @@ The design of this commit:
   M5, whose neighbour falls inside the macro grid's halo). Its `clocks`
   group was stopped unfinished to leave memory to the fix round's routing.
   The fix round then repaired 126 slew violations (41 buffers, 115 cells
-  resized) and 13 hold endpoints, and routed every net anew; see the run
-  record for its state. The IR drop is not mended by either round: the
-  trunk or the grid must change, which reruns the layout from the clock
-  tree or the power grid. The kit-update ECO, the spare and metal-only
+  resized) and 13 hold endpoints, and routed every net anew (0 markers).
+  Sign-off of its database, the pre-update final database, met setup
+  (+48.5 ps at SS) and hold (+6.0 ps at FF) and passed every group that
+  ended by this commit but `electrical` (4 pins 20.6 ps over the slew limit
+  at SS, on two nets, one of them 170.7 um of wire behind a `BUFx5`) and
+  `ir` (VSS 2.016%); `routing` and `clocks` had not ended. The drop comes
+  from the trunk node whose seven `BUFx24` (about 140 uW) legalization
+  stacked in seven rows beside the missing strap, and no repair round moves
+  the trunk: the next layout needs a trunk that spreads or aligns a node's
+  buffers, or a grid with its straps kept in the macro halos, which reruns
+  it from the clock tree or the power grid. The four slew pins are of the
+  kind that the kit round's slew step (`flow/eco_slew.tcl`, Vt swaps in
+  place) mends; it was not run on this database. The kit-update ECO, the spare and metal-only
   stages, the sign-off of all four configurations, the own scripts and the
   views are still to run. On this machine the chain from synthesis to the
   pre-update database took 3 h 16 min in run lay-4 (to the closure round's
-  finished database, twelve threads) plus about 1 h 40 min for a fix round;
+  finished database, twelve threads) plus 1 h 22 min for the fix round;
   with the kit-update, spare and metal-only stages and four sign-offs (run
   rel-1 and eco-6 times) it takes longer than the machine's eight-hour
   work period, and run lay-3's build folder did not outlast one.
@@ -445,8 +455,8 @@ folder from `51d6ead`, with its closure round and fix parasitics at
 `7bba579` (the same flow inputs) and its fix round from `6e19326`,
 unfinished. Run lay-4 ran in an empty build folder from `6544760`
 (synthesis to the first routed database's parasitics) and `f508bf8`
-(closure round, its sign-off, the own scan, reset and cell-mix scripts,
-and the fix round). The verification figures above are of `5f514eb`
+(closure round and fix round, the sign-off of each database, and the own
+scan, reset and cell-mix scripts on each). The verification figures above are of `5f514eb`
 (CI dry run), whose RTL is that of `51d6ead`; run order-1 is of
 `1b6cd31`, run order-2 of `51d6ead` and `658a161`, run resets-1 of
 `5f514eb`. The CI dry run on a clean clone with an empty HOME passed at
