@@ -230,8 +230,9 @@ wire (probe of the database with ``odb``); ``_094270_/B2`` and
 ``_095454_/B2`` were not traced. They are 20.6 ps over the limit. The
 slew step of the kit round (``flow/eco_slew.tcl``, Vt swaps of the driver
 in place) is made for such pins; it did not run here, since the drop on
-VSS fails the database whatever it gives. The groups ``routing`` and
-``clocks`` had not ended when this record was written. The own scripts::
+VSS fails the database whatever it gives. The group ``routing`` passed
+(5 of 5, 1,554 s); ``clocks`` had not ended when this record was written.
+The own scripts::
 
   PASS  SLVT 1.91% of cells (2235 of 116931), limit 25.0%
   PASS  all 19659 flops are on a chain

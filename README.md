@@ -109,7 +109,7 @@ what has been measured on the design of this commit.
 | Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 4 pins over the slew limit at SS, worst 0.3406 ns (limit 0.32), the loads of two nets, one of them 170.7 um from a `BUFx5`; 0 at TT and FF; 0 pins over the capacitance limit (pre-update database of run lay-4, sign-off); missed. The closure round's database had 279 pins over at SS, behind `HB1xp67` long-wire repeaters of its hold repair |
 | SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | 1.91% (2,235 of 116,931 cells; pre-update database of run lay-4, `scripts/cell_mix.py`) |
 | Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | 2.016% on VSS at the core clock trunk buffer `core_clk_trunk_4_1_1_1`, missed; VDD within the limit (pre-update database of run lay-4, sign-off) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router markers; `drc` (161 of 805 windows) and `lvs` passed (pre-update database of run lay-4, sign-off); `routing` not ended at this commit (passed on the closure round's database) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router markers; `routing`, `drc` (161 of 805 windows) and `lvs` passed (pre-update database of run lay-4, sign-off) |
 | Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply | not measured yet |
 | Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) | not measured yet |
 | Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW | not measured yet |
@@ -207,7 +207,7 @@ The design of this commit:
   (+48.5 ps at SS) and hold (+6.0 ps at FF) and passed every group that
   ended by this commit but `electrical` (4 pins 20.6 ps over the slew limit
   at SS, on two nets, one of them 170.7 um of wire behind a `BUFx5`) and
-  `ir` (VSS 2.016%); `routing` and `clocks` had not ended. The drop comes
+  `ir` (VSS 2.016%); `clocks` had not ended. The drop comes
   from the trunk node whose seven `BUFx24` (about 140 uW) legalization
   stacked in seven rows beside the missing strap, and no repair round moves
   the trunk: the next layout needs a trunk that spreads or aligns a node's
