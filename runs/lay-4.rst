@@ -230,9 +230,22 @@ wire (probe of the database with ``odb``); ``_094270_/B2`` and
 ``_095454_/B2`` were not traced. They are 20.6 ps over the limit. The
 slew step of the kit round (``flow/eco_slew.tcl``, Vt swaps of the driver
 in place) is made for such pins; it did not run here, since the drop on
-VSS fails the database whatever it gives. The group ``routing`` passed
-(5 of 5, 1,554 s); ``clocks`` had not ended when this record was written.
-The own scripts::
+VSS fails the database whatever it gives. The groups ``routing`` (5 of 5,
+1,554 s), ``clocks`` (16 of 16, 3,093 s), ``constrained`` and ``sdc``
+passed, and the run ended::
+
+  FAIL  record       16 of 18 items passed, 0 s
+          fail exceptions: 1, recorded as 2 (within 0.02)
+          fail timed_endpoints: 1.0868e+05, recorded as 88192 (within 1.76e+03)
+  SIGNOFF FAIL ctx_cache (not signed off): 25 passed; failed: ir, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` compares with ``runs/signoff.csv``, recorded on release 1.0's
+database, whose shift SDC held ``scan_en`` by case analysis; this layout
+times it (one exception fewer, more endpoints), so the file is to be
+recorded again on the first database of this layout that passes.
+``scripts/clock_tree.tcl`` on sign-off's parasitics passed at every corner
+and mode: core clock insertion 336.1 ps and skew 65.9 ps at SS, control
+clock 300.5 ps and 29.7 ps. The other own scripts::
 
   PASS  SLVT 1.91% of cells (2235 of 116931), limit 25.0%
   PASS  all 19659 flops are on a chain

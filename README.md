@@ -101,8 +101,8 @@ what has been measured on the design of this commit.
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | +48.5 ps (pre-update database of run lay-4, sign-off); -69.4 ps on 57 endpoints on the first routed database (run lay-3) |
 | Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | +25.1 ps at SS, +16.4 ps at TT, +6.0 ps at FF (pre-update database of run lay-4, sign-off) |
-| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | not measured yet |
-| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | not measured yet |
+| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | core 336.1 ps, control 300.5 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode; pre-update database of run lay-4) |
+| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | core 65.9 ps, control 29.7 ps at SS (own script, same database) |
 | Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | not measured yet |
 | Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | not measured yet |
 | `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,839.7 ps at SS (sign-off, run lay-3, first routed database, before the closure round; run lay-1 without the tree read -86.2 ps); func: -526.3 ps at SS (`scripts/scan_enable.tcl` on the same database and parasitics), missed |
@@ -207,7 +207,7 @@ The design of this commit:
   (+48.5 ps at SS) and hold (+6.0 ps at FF) and passed every group that
   ended by this commit but `electrical` (4 pins 20.6 ps over the slew limit
   at SS, on two nets, one of them 170.7 um of wire behind a `BUFx5`) and
-  `ir` (VSS 2.016%); `clocks` had not ended. The drop comes
+  `ir` (VSS 2.016%), and `record`, whose figures are release 1.0's (this layout times `scan_en`: more endpoints, one exception fewer); `clocks` passed. The drop comes
   from the trunk node whose seven `BUFx24` (about 140 uW) legalization
   stacked in seven rows beside the missing strap, and no repair round moves
   the trunk: the next layout needs a trunk that spreads or aligns a node's
