@@ -81,8 +81,8 @@ include flow/flow.mk
 early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-FINAL_DB   := $(FLOW_FIX)/6_final.odb
-FINAL_SPEF := $(FLOW_FIX)/6_final.spef
+FINAL_DB   := $(FLOW_PRE)/6_final.odb
+FINAL_SPEF := $(FLOW_PRE)/6_final.spef
 OWN        := build/own
 SIGNOFF_OUT := build/signoff/ctx_cache
 

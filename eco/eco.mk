@@ -38,16 +38,16 @@ ORFS_KIT     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/layer_rc.tcl \
                RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns_kit.rules
 
-# The round starts from a database with SLVT clock cells, so like the fix
+# The round starts from a database with SLVT clock cells, so like the margin
 # round it loads all three Vt flavours with the database.
 KIT_FINISH_VT := $(ECO_FINISH_VT)
 
 .PHONY: eco flow-kit-parasitics flow-kit flow-kit-finish
 
-flow-kit-parasitics: flow-fix-finish kit-update
+flow-kit-parasitics: flow-pre-finish kit-update
 	$(FLOW_STAGE) kit-parasitics $(KIT_EXTRACT)/parasitics/SS.spef \
-	  $(FLOW_STAMPS)/fix-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
-	  'signoff run $(KIT_CONFIG) -D database=fix --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
+	  $(FLOW_STAMPS)/pre-finish.sha $(KIT_FILES) $(KIT_CONFIG) signoff/ctx_cache.limits.toml -- \
+	  'signoff run $(KIT_CONFIG) -D database=pre --only parasitics -j $(FLOW_THREADS) --out $(KIT_EXTRACT)'
 
 # The kit round reroutes only what it touches. A stop on DRT-1231 retries it
 # with the stopping pins' nets added (flow/flow.mk, eco_incremental_steps).
@@ -56,10 +56,10 @@ flow-kit: flow-kit-parasitics
 	  $(FLOW_STAMPS)/kit-parasitics.sha $(FLOW_LAYOUT) $(ECO_ROUND_FILES) $(ECO_RETRY_FILES) \
 	  eco/kit_edits.tcl eco/kit_repair.tcl -- \
 	  'mkdir -p $(FLOW_KIT) \
-	   && cp $(FLOW_FIX)/6_final.odb $(FLOW_KIT)/eco_in.odb \
-	   && cp $(FLOW_FIX)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
+	   && cp $(FLOW_PRE)/6_final.odb $(FLOW_KIT)/eco_in.odb \
+	   && cp $(FLOW_PRE)/6_final.sdc $(FLOW_KIT)/eco_in.sdc \
 	   && $(call eco_incremental_steps,$(ORFS_KIT) $(KIT_FINISH_VT),kit,\
-	        $(FLOW_BUILD)/reports/asap7/ctx_cache/fix/5_route_drc.rpt,\
+	        $(FLOW_BUILD)/reports/asap7/ctx_cache/eco/5_route_drc.rpt,\
 	        HOLD_SLACK_MARGIN=$(ROUND_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ROUND_SLEW_MARGIN) \
 	        ECO_EDITS_TCL=$(CURDIR)/eco/kit_edits.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	        ECO_SPEF="slow $(CURDIR)/$(KIT_EXTRACT)/parasitics/SS.spef fast $(CURDIR)/$(KIT_EXTRACT)/parasitics/FF.spef")'
@@ -82,7 +82,7 @@ flow-kit-move: flow-kit
 	   && cp $(FLOW_KIT)/5_route.odb $(FLOW_KIT)/5_route.sdc $(FLOW_KITM)/ \
 	   && cp $(KIT_REPORTS)/5_route_drc.rpt $(KITM_REPORTS)/ \
 	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_move.tcl RUN_LOG_NAME_STEM=5_5_move \
-	        ECO_MOVE_BEFORE=$(FLOW_FIX)/6_final.odb \
+	        ECO_MOVE_BEFORE=$(FLOW_PRE)/6_final.odb \
 	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_5_cleanup_1 ECO_CLEANUP_PASS=1 \
 	   && $(ORFS_KITM) run RUN_SCRIPT=$(CURDIR)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_5_cleanup_2 ECO_CLEANUP_PASS=2'
 

@@ -89,6 +89,64 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# M5 supply straps as {x_center y_min y_max}, in database units, for each
+# supply. Trunk buffers stand on a strap pair, because their current runs
+# along the M1 and M2 rails to the nearest M2-M5 vias: in run lay-4 the
+# seven BUFx24 of node 4_1 stood 4.4 um from the nearest VSS strap, whose
+# neighbour falls inside a macro halo, and sign-off read 2.016% of VSS
+# drop at them against 2%.
+set ::m5_straps [dict create VDD {} VSS {}]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDX] >= [$wire getDY]} {
+        continue
+      }
+      dict lappend ::m5_straps $supply \
+        [list [expr {([$wire xMin] + [$wire xMax]) / 2.0}] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+foreach supply {VDD VSS} {
+  if {[llength [dict get $::m5_straps $supply]] == 0} {
+    error "cts_pre: no M5 strap of $supply found in the power grid"
+  }
+}
+
+# The x of the supply's strap nearest to x that passes y and lies clear of
+# every macro and its halo, or {} if there is none.
+proc nearest_strap {supply x y} {
+  set best {}
+  foreach strap [dict get $::m5_straps $supply] {
+    lassign $strap sx y0 y1
+    if {$y < $y0 || $y > $y1 || [inside_macro $sx $y] ne ""} {
+      continue
+    }
+    if {$best eq "" || abs($sx - $x) < abs($best - $x)} {
+      set best $sx
+    }
+  }
+  return $best
+}
+
+# A trunk buffer is centred on the middle of the VSS strap nearest to its
+# node and that strap's VDD partner (0.192 um apart), so that legalization
+# stacks a node's buffers over the pair.
+proc place_on_strap {inst x y} {
+  lassign [clear_of_macros $x $y] x y
+  set vss [nearest_strap VSS $x $y]
+  if {$vss ne ""} {
+    set vdd [nearest_strap VDD $vss $y]
+    set x $vss
+    if {$vdd ne "" && abs($vdd - $vss) < [[ord::get_db_block] getDbUnitsPerMicron]} {
+      set x [expr {($vss + $vdd) / 2.0}]
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -374,7 +432,7 @@ foreach level $buffered {
         set net [clock_net $name]
         [$buffer findITerm Y] connect $net
         connect_loads $net [lmap load $group {lindex $load 0}]
-        place_at $buffer $x $y
+        place_on_strap $buffer $x $y
         dict lappend parent_loads $index [$buffer findITerm A]
         lappend trunk_nets $net
         incr nodes
@@ -448,7 +506,7 @@ foreach group [split_sinks $control_taps $half 1e9] {
   connect_loads $net [lmap tap $group {lindex $tap 0}]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $control_net
-  place_at $buffer $x $y
+  place_on_strap $buffer $x $y
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr branch
 }

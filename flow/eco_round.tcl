@@ -106,6 +106,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BLOCK_ROOT)/flow/read_slvt.tcl
 source $::env(BLOCK_ROOT)/flow/clock_vt.tcl
 
+# The SLVT Liberty comes in after the dont-use list above, so the list is
+# applied again to bar the SLVT twins of its cells too. Without this the
+# closure round of run lay-4 was free to use HB1xp67_ASAP7_75t_SL, and its
+# database held 359 HB delay cells named wire*, the long-wire repeaters of
+# a repair, 226 of them driving over 50 um (279 slew misses at sign-off).
+set_dont_use $::env(DONT_USE_CELLS)
+
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
 }
@@ -129,17 +136,21 @@ report_worst_slack -max -digits 1
 # wire on the loads left at a split net's driver. 0.2 fF/um is the
 # platform's signal wire capacitance (0.173) with the kit update's 15%.
 source $::env(BLOCK_ROOT)/flow/eco_lumped.tcl
-set lumped {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-    continue
+proc lump_changed_nets {signatures} {
+  set lumped {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      lappend lumped $net
+    }
   }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    lappend lumped $net
+  if {[llength $lumped] == 0} {
+    return 0
   }
-}
-if {[llength $lumped] > 0} {
+  set results $::env(RESULTS_DIR)
   set written [eco_lumped_spef $results/eco_lumped.spef $lumped 0.0002]
   foreach {corner file} $::env(ECO_SPEF) {
     set merged $results/eco_merged_$corner.spef
@@ -148,6 +159,22 @@ if {[llength $lumped] > 0} {
     file delete $merged
   }
   round_log "[llength $lumped] nets changed or made by the repairs, $written of them with lumped parasitics"
+  return [llength $lumped]
+}
+
+# Delay cells that stand as long-wire repeaters: HB masters on instances
+# that a repair named wire*.
+proc hb_repeaters {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match wire* [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[lump_changed_nets $signatures] > 0} {
   report_worst_slack -min -digits 1
   # The new nets had no wire before, so setup is repaired again on them.
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
@@ -177,7 +204,22 @@ if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) 
   set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 }
 round_log "[llength $port_nets] port nets closed to the hold repair, setup margin $hold_setup_margin ps"
+round_log "[hb_repeaters] HB delay cells stand as long-wire repeaters before the hold repair"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $hold_setup_margin -verbose
+round_log "[hb_repeaters] HB delay cells stand as long-wire repeaters after the hold repair"
+
+# The nets that the hold repair made get lumped wires too, and the design
+# repair runs again with the HB cells barred, so that a long wire that the
+# hold repair left behind a delay cell gets a buffer that can drive it
+# (the fix round of run lay-4 still found 126 slew misses, and its
+# database kept 108 HB repeaters of over 50 um). The hold repair then runs
+# once more with the HB cells barred, for what the design repair sped up.
+lump_changed_nets $signatures
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+round_log "[hb_repeaters] HB delay cells stand as long-wire repeaters after the second design repair"
+report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $hold_setup_margin -verbose
 foreach net $port_nets {
   $net setDoNotTouch 0

@@ -2,11 +2,13 @@
 # eco_slew.tcl    Vt swaps on the drivers of slew misses at the raised RC
 # ============================================================================
 
-# Run by eco/eco.mk (stage kit-slew) on the kit round's routed database,
-# after its move step, with the parasitics that scripts/cap_whatif.tcl
-# extracted from it with the kit update's raised M2 to M5 rules. Those rules
-# have one process corner, so the same SPEF serves slow and fast, as at the
-# kit-update sign-off, whose corners all read the raised rules.
+# Run by flow/flow.mk (stage eco-slew) on the closure round's database after
+# its margin step, and by eco/eco.mk (stage kit-slew) on the kit round's
+# routed database after its move step, each with the parasitics that
+# scripts/cap_whatif.tcl extracted from it with the kit update's raised M2
+# to M5 rules. Those rules have one process corner, so the kit step reads
+# the same SPEF at slow and fast, as at the kit-update sign-off, whose
+# corners all read the raised rules.
 #
 # A cell pin whose slew at slow is over the Liberty limit less the step's
 # margin has its net's driver swapped to the next faster Vt of the same
@@ -71,10 +73,18 @@ set spef $::env(SLEW_SPEF)
 if {![file isfile $spef]} {
   error "slew: $spef does not exist"
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# The pre-update database's step (stage eco-slew) reads the stock rules'
+# extraction at fast, SLEW_SPEF_FAST, as the margin step does for hold.
+set spef_fast $spef
+if {[info exists ::env(SLEW_SPEF_FAST)] && $::env(SLEW_SPEF_FAST) ne ""} {
+  set spef_fast $::env(SLEW_SPEF_FAST)
+  if {![file isfile $spef_fast]} {
+    error "slew: $spef_fast does not exist"
+  }
 }
-slew_log "slow and fast parasitics from $spef"
+read_spef -corner slow $spef
+read_spef -corner fast $spef_fast
+slew_log "slow parasitics from $spef, fast from $spef_fast"
 
 # ----------------------------------------------------------------------------
 # Timing figures

@@ -2,9 +2,9 @@
 # views.mk    Hand-off views of the final databases
 # ============================================================================
 
-# fix is the pre-update final database, kit the kit-update database (release
+# pre is the pre-update final database, kit the kit-update database (release
 # 1.0), meco the metal-only ECO on the spare database (release 1.1)
-VIEW_DB      ?= fix kit meco
+VIEW_DB      ?= pre kit meco
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_THREADS ?= 3
@@ -12,7 +12,7 @@ VIEW_TCL     := openroad -exit -no_init -threads $(VIEW_THREADS)
 VIEW_STA     := sta -exit -no_init -no_splash -threads $(VIEW_THREADS)
 VIEW_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-VIEW_SPEF_fix := build/signoff/ctx_cache/parasitics
+VIEW_SPEF_pre := build/signoff/ctx_cache/parasitics
 VIEW_SPEF_kit := build/signoff/ctx_cache_eco/parasitics
 VIEW_SPEF_meco := build/signoff/ctx_cache_meco/parasitics
 
@@ -20,7 +20,7 @@ VIEW_SPEF_meco := build/signoff/ctx_cache_meco/parasitics
 
 # One database at a time, so that two model sessions never share the memory
 views:
-	$(foreach database,$(VIEW_DB),$(if $(VIEW_SPEF_$(database)),,$(error VIEW_DB names fix, kit or meco, not $(database))))
+	$(foreach database,$(VIEW_DB),$(if $(VIEW_SPEF_$(database)),,$(error VIEW_DB names pre, kit or meco, not $(database))))
 	for database in $(VIEW_DB); do \
 	  $(VIEW_MAKE) view-check VIEW_DB=$$database || exit 1; \
 	done
@@ -69,10 +69,10 @@ $(VIEW_OUT)/ctx_cache.lef $(VIEW_OUT)/ctx_cache.v &: $(VIEW_INPUT)/6_final.odb s
 	  || { tail -20 $(VIEW_OUT)/logs/layout.log; rm -f $(VIEW_OUT)/ctx_cache.lef $(VIEW_OUT)/ctx_cache.v; exit 1; }
 	grep "^PASS" $(VIEW_OUT)/logs/layout.log
 
-$(VIEW_OUT)/eco_changes.rst: $(VIEW_INPUT)/6_final.odb build/flow/results/asap7/ctx_cache/fix/6_final.odb \
+$(VIEW_OUT)/eco_changes.rst: $(VIEW_INPUT)/6_final.odb build/flow/results/asap7/ctx_cache/pre/6_final.odb \
                              scripts/eco_compare.py $(KIT_DIR)/banned.txt
 	mkdir -p $(VIEW_OUT)/logs
-	openroad -python -exit -no_init scripts/eco_compare.py build/flow/results/asap7/ctx_cache/fix/6_final.odb $< \
+	openroad -python -exit -no_init scripts/eco_compare.py build/flow/results/asap7/ctx_cache/pre/6_final.odb $< \
 	  --banned $(KIT_DIR)/banned.txt --out $@ > $(VIEW_OUT)/logs/eco_changes.log 2>&1 \
 	  || { tail -20 $(VIEW_OUT)/logs/eco_changes.log; rm -f $@; exit 1; }
 	grep "^PASS\|^FAIL" $(VIEW_OUT)/logs/eco_changes.log

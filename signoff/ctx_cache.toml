@@ -10,11 +10,11 @@ patience = 4
 # second core_clk edge, so paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# The signed-off database is that of the fix round. The closure round reads
-# the parasitics of the database before it with -D variant=base, and the fix
-# round those of the closure round's with -D variant=eco.
+# The signed-off database is the pre-update final database (the closure
+# round's, after its Vt steps). The closure round reads the parasitics of
+# the database before it with -D variant=base.
 [vars]
-variant = "fix"
+variant = "pre"
 
 [files]
 synth = "build/flow/results/asap7/ctx_cache/base/1_2_yosys.v"

@@ -13,7 +13,7 @@ related_clocks = [["core_clk", "ctl_clk"]]
 # The RTL is unchanged by the update, so the synthesized netlist is the
 # pre-update one.
 # The ECO round reads the raised-RC parasitics of the pre-update database,
-# with -D database=fix.
+# with -D database=pre.
 [vars]
 database = "kit"
 
@@ -45,7 +45,7 @@ rcx  = "build/kit/rcx_patterns_kit.rules"
 # The outline, the pins and their order, and the logic (sizes, buffers and
 # like swaps only) stay those of the pre-update database.
 [frozen]
-start  = "build/flow/results/asap7/ctx_cache/fix/6_final.odb"
+start  = "build/flow/results/asap7/ctx_cache/pre/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "logic"]
 # Placement is not kept here: a cell that the repair resizes to another
 # footprint moves when it is legalized (output2077 and wire58644 to
