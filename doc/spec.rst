@@ -855,7 +855,7 @@ the die. In all, 86 spare flip-flops are added: 82 on ``core_clk`` and 4 on
 Spare inputs are tied low through the cluster's ``TIELOx1``, outputs are
 left open, and every spare is dont_touch. Because the spare round
 rerouted leaf clock nets and scan links, a fix round on sign-off's
-parasitics of its result follows, as for the pre-update database.
+parasitics of its result follows.
 
 12.2 Metal-only changes
 -----------------------

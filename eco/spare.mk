@@ -22,7 +22,7 @@ SPARE_DB          = $(FLOW_SPARE)/6_final.odb
 
 # The rounds keep the kit update's RC and banned masters. They repair setup,
 # slew and capacitance only below the limits, so that no existing cell is
-# resized and moved for margin, and hold to the fix round's 8 ps. The
+# resized and moved for margin, and hold to ROUND_HOLD_MARGIN (8 ps). The
 # tape-out database has +1.4 ps of setup at SS with the raised RC and three
 # pins at 0.304 to 0.308 ns against 0.32 ns; with the rounds' 10% slew
 # margin the first spare round resized wire56749 from HB1xp67 to BUFx2 and

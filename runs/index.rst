@@ -43,6 +43,7 @@ lay-3    51d6ead      sign-off [30]_   -69        -0.9         -28   0         0
 lay-3 c  51d6ead      ECO route [31]_  +21 [18]_  0            +5    n/a       0            n/a      n/a
 lay-4 c  51d6ead      sign-off [32]_   +47        0            +7    0         0            116,877  17,215
 lay-4 f  51d6ead      sign-off [33]_   +49        0            +6    n/a       0            116,931  17,221
+lay-5    51d6ead      sign-off [34]_   +38        0            +7    0         0            117,600  17,288
 =======  ===========  ===============  =========  ===========  ====  ========  ===========  =======  ==========
 
 Cells and area are the placed standard cells, taps and fill aside.
@@ -147,6 +148,12 @@ Cells and area are the placed standard cells, taps and fill aside.
    +6.0 ps at FF); ``electrical`` failed (4 pins over the slew limit at SS,
    0.3406 ns) and ``ir`` failed (VSS 2.016%). Cells and area are
    ``scripts/cell_mix.py``'s count.
+.. [34] Run lay-5: the design of ``51d6ead`` from synthesis with the trunk
+   buffers on the M5 straps and the closure round's second design repair
+   (``a92d060``), closure round, margin and slew steps, no fix round;
+   SIGNOFF PASS for the pre-update final database, recorded in
+   ``runs/signoff.csv``. Cells are ``scripts/cell_mix.py``'s count, area
+   sign-off's cell area.
 
 2 Records
 =========

@@ -3,18 +3,18 @@ ctx_cache,bench_acquire_hit_cycles,4
 ctx_cache,bench_hit_acquires_per_cycle,1
 ctx_cache,bench_read_first_row_cycles,4
 ctx_cache,bench_rows_per_bank_cycle,1
-ctx_cache,cell_area_um2,16988.1
+ctx_cache,cell_area_um2,17287.5
 ctx_cache,core_area_um2,74920.2
-ctx_cache,die_area_um2,77351.9
+ctx_cache,die_area_um2,77157.4
 ctx_cache,excepted_endpoints,0
-ctx_cache,exceptions,2
-ctx_cache,hold_slack_ns,0.004905
+ctx_cache,exceptions,1
+ctx_cache,hold_slack_ns,0.007167
 ctx_cache,period_ns,1.25
-ctx_cache,power_mw,125.991
-ctx_cache,setup_slack_ns,0.025107
-ctx_cache,synth_cells,91310
-ctx_cache,timed_endpoints,88192
-ctx_cache,wire_length_um,2.24978e+06
+ctx_cache,power_mw,125.957
+ctx_cache,setup_slack_ns,0.038353
+ctx_cache,synth_cells,91516
+ctx_cache,timed_endpoints,108680
+ctx_cache,wire_length_um,2.26934e+06
 ctx_cache_eco,bench_acquire_hit_cycles,4
 ctx_cache_eco,bench_hit_acquires_per_cycle,1
 ctx_cache_eco,bench_read_first_row_cycles,4

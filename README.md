@@ -11,18 +11,20 @@ ways of 128 sets (512 slots) in 16 `fakeram_256x128` macros, with the tags in
 two `fakeram7_128x64` macros. The block is built flat in ASAP7 for an
 800 MHz core clock and a 400 MHz control clock (AXI4-Lite registers).
 
-![Layout](runs/lay-4.png)
+![Layout](runs/lay-5.png)
 
-*Run lay-4, the fix round's finished database of this commit's design
-on the die of 226.800 um by 340.200 um, with the `scan_en` tree:
-standard cells as a density map, fill and taps left out, macros in blue,
-pins in red. North row banks 0 and 1, south row banks 2 and 3, tag macros
-below the north gap. The gaps between the banks of each row are kept free
-of logic.*
+*Run lay-5, the pre-update final database of this commit's design on
+the die of 226.800 um by 340.200 um, with the `scan_en` tree: standard
+cells as a density map, fill and taps left out, macros in blue, pins in
+red. North row banks 0 and 1, south row banks 2 and 3, tag macros below
+the north gap. The gaps between the banks of each row are kept free of
+logic.*
 
 ## Status
 
-The design of this commit is **not signed off**. It is release 1.0's
+The pre-update final database of this commit's design is **signed off**
+(SIGNOFF PASS, run lay-5); its kit-update, spare and metal-only databases
+are not built, so the design is not released. It is release 1.0's
 design with two RTL mends, `scan_en` timed in shift mode and a new die:
 
 - Requests of both engines for one slot or row that are accepted at the
@@ -46,23 +48,18 @@ design with two RTL mends, `scan_en` timed in shift mode and a new die:
   requirement 6.
 
 The testbench has directed tests of the RTL cases, which fail on the RTL
-before each mend and pass on this one (see Verification below). Run lay-1
-(`runs/lay-1.rst`) laid the design out anew from synthesis to its first
-routed database, where sign-off's shift mode showed `scan_en` buffered as
-a 4.9 ns chain (see Open items). `scan_en` now gets a buffer tree of its
-own after global placement (`flow/scan_tree.tcl`). Run lay-2
-(`runs/lay-2.rst`) laid the design out with it to the first routed
-database and through the closure round. Commit `51d6ead` then changed the
-RTL of the order once more. Run lay-3 (`runs/lay-3.rst`) laid the
-design of this commit out anew from synthesis through its closure round,
-and run lay-4 (`runs/lay-4.rst`) laid it out again from synthesis in an
-empty build folder, with the closure round's hold repair at 12 ps
-(`f508bf8`), and the fix round after it. Sign-off of the fix round's
-database (the pre-update final database) meets setup and hold at every
-corner, but four pins over the slew limit at SS and a VSS drop of 2.016%
-fail it (see Open items). The figures in the table of targets below
-are those of release 1.0, whose RTL and die differ, except in the last
-column.
+before each mend and pass on this one (see Verification below). Run lay-5
+(`runs/lay-5.rst`) laid the design out from synthesis to the pre-update
+final database in an empty build folder (`make final`, 3 h 4 min on twelve
+threads): the clock trunk's buffers stand on the M5 straps, the closure
+round repairs slew again after its hold repair, and Vt-swap steps for the
+kit update's margin and for slew follow it. `signoff run
+signoff/ctx_cache.toml --record` gave SIGNOFF PASS on that database, and
+`runs/signoff.csv` holds its figures; the own scripts and the hand-off
+views (`make views VIEW_DB=pre`) passed on it. The kit-update ECO, the
+spare and metal-only stages, their sign-off and views have not run on this
+layout (see Open items). The figures in the table of targets below are
+those of release 1.0, whose RTL and die differ, except in the last column.
 
 **Release 1.0** is commit `555a07f` (tag `v1.0`). One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit gave SIGNOFF
@@ -97,29 +94,29 @@ RTL of commit `4317109`. Timing that involves the SRAM macros rests on
 their typical-only Liberty views and is an estimate. The last column gives
 what has been measured on the design of this commit.
 
-| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) | This commit |
+| Target | Limit | Pre-update database (eco-5) | Kit-update database (eco-6) | This commit (pre-update database, run lay-5) |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | +48.5 ps (pre-update database of run lay-4, sign-off); -69.4 ps on 57 endpoints on the first routed database (run lay-3) |
-| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | +25.1 ps at SS, +16.4 ps at TT, +6.0 ps at FF (pre-update database of run lay-4, sign-off) |
-| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | core 336.1 ps, control 300.5 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode; pre-update database of run lay-4) |
-| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | core 65.9 ps, control 29.7 ps at SS (own script, same database) |
-| Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | not measured yet |
-| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | not measured yet |
-| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,839.7 ps at SS (sign-off, run lay-3, first routed database, before the closure round; run lay-1 without the tree read -86.2 ps); func: -526.3 ps at SS (`scripts/scan_enable.tcl` on the same database and parasitics), missed |
-| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 4 pins over the slew limit at SS, worst 0.3406 ns (limit 0.32), the loads of two nets, one of them 170.7 um from a `BUFx5`; 0 at TT and FF; 0 pins over the capacitance limit (pre-update database of run lay-4, sign-off); missed. The closure round's database had 279 pins over at SS, behind `HB1xp67` long-wire repeaters of its hold repair |
-| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | 1.91% (2,235 of 116,931 cells; pre-update database of run lay-4, `scripts/cell_mix.py`) |
-| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | 2.016% on VSS at the core clock trunk buffer `core_clk_trunk_4_1_1_1`, missed; VDD within the limit (pre-update database of run lay-4, sign-off) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router markers; `routing`, `drc` (161 of 805 windows) and `lvs` passed (pre-update database of run lay-4, sign-off) |
-| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply | not measured yet |
-| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) | not measured yet |
-| Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW | not measured yet |
-| Hitting acquires per cycle | at least 0.99 | 1.00 (bench `+test=workload`, commit `4317109`) | same RTL | not measured yet |
-| Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL | not measured yet |
-| Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
-| First read row latency | at most 5 cycles | 4 (same run) | same RTL | not measured yet |
-| Outline aspect (height:width) | 1.5 | 1.487 (228.096 x 339.120 um die; missed) | same die | 1.500 (226.800 x 340.200 um die; run lay-3, `scripts/check_floorplan.py`) |
-| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.96% at floorplan (runs lay-3 and lay-4); 33.29% of the core less macros on the pre-update database (run lay-4, `scripts/cell_mix.py`) |
-| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist | 91,534 (runs lay-3 and lay-4, synthesis) |
+| Core clock, setup at SS | 1.25 ns, slack >= 0 | +25.1 ps (sign-off, every endpoint; before the Vt step -30.4 ps on 7) | +1.4 ps (sign-off; `tx_wr_handle[8]` to `select_tx`) | +38.4 ps (pre-update database of run lay-5, sign-off); -50.8 ps on its first routed database (sign-off's parasitics, read by the closure round) |
+| Hold at SS, TT and FF | slack >= 0 | +22.6 ps at SS, +13.2 ps at TT, +4.9 ps at FF | +22.3 ps at SS, +14.9 ps at TT, +8.0 ps at FF | +25.5 ps at SS, +17.0 ps at TT, +7.5 ps at FF in the func mode's reports; 7.2 ps is the worst hold slack of sign-off's recorded figures (pre-update database of run lay-5) |
+| Clock insertion delay | core 350 ps, control 420 ps | core 329.9 ps, control 307.1 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode) | core 341.0 ps, control 316.9 ps at SS (own script, every corner and mode) | core 332.6 ps, control 307.0 ps at SS (`scripts/clock_tree.tcl` on sign-off's SPEF, every corner and mode; pre-update database of run lay-5) |
+| Clock skew | 80 ps | core 57.2 ps, control 63.7 ps at SS (own script) | core 60.4 ps, control 68.9 ps at SS (own script) | core 63.2 ps, control 31.0 ps at SS (own script, same database) |
+| Clock-pin slew at TT | 60 ps | 47.2 ps (sign-off); 50.2 ps with M2-M5 capacitance 15% up (`make own-margin`) | 50.2 ps (sign-off) | `clocks` passed (sign-off, same database); 55.0 ps with M2-M5 capacitance 15% up (`make own-margin`) |
+| Port budgets | engine 500, hints 560, AXI4 625, AXI4-Lite 1,250 ps | in the SDC; met within the setup and hold rows (output setup +81.6 ps, output hold +31.5 ps) | in the SDC; output setup +50.9 ps, output hold +34.6 ps | in the SDC; met within the setup and hold rows (sign-off, pre-update database of run lay-5) |
+| `scan_en` budget | 50% of 10 ns in shift (integration notes: 50% of `core_clk` in func in release 1.0) | not timed (held by case analysis in both modes) | not timed | shift: +3,843.2 ps at SS (sign-off, pre-update database of run lay-5); func: -526.3 ps at SS (`scripts/scan_enable.tcl` on run lay-3's first routed database), missed |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 0.294 ns (limit 0.32) | 0 pins over at SS, TT and FF; worst slew 0.3074 ns at FF (limit 0.32); run eco-5 had 1 pin at 0.3208 ns before the slew step | 0 pins over at SS, TT and FF; worst slew 0.2958 ns at SS (limit 0.32; pre-update database of run lay-5, sign-off) |
+| SLVT share | at most 25% of cells | 1.92% (2,211 of 115,357 cells) | 1.89% (2,186 of 115,502 cells; run eco-6) | 1.70% (2,005 of 117,600 cells; pre-update database of run lay-5, `scripts/cell_mix.py`) |
+| Static IR drop | 2% per rail | 1.935% on VDD, 1.929% on VSS, at two core clock trunk buffers | 1.968% on VDD, 1.961% on VSS | 1.71% on VDD, 1.79% on VSS, at two core clock taps (pre-update database of run lay-5, sign-off) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router violations, 0 shorts, 0 opens; DRC deck 0 markers on 157 of 782 windows; LVS pass | 0 router markers; `routing`, `drc` (161 windows) and `lvs` passed (pre-update database of run lay-5, sign-off) |
+| Kit-update margin | plan: setup >= 0 at SS with M2-M5 capacitance 15% up | +2.6 ps; FF hold +4.2 ps in the same what-if (`make own-margin`) | does not apply | +10.0 ps; FF hold +7.9 ps in the same what-if (`make own-margin`, pre-update database of run lay-5) |
+| Kit update ECO | no banned cell, < 5% changed | does not apply | 0 banned; 187 of 115,357 instances changed (0.16%; sign-off's figure 0.1697%); outline, pins, pin order, macros and logic unchanged (`scripts/eco_compare.py`, sign-off's frozen group) | not run on this layout |
+| Power at SS | none set | 126.0 mW with the bench's workload | 127.0 mW | 126.0 mW (sign-off, pre-update database of run lay-5) |
+| Hitting acquires per cycle | at least 0.99 | 1.00 (bench `+test=workload`, commit `4317109`) | same RTL | 1.00 (sign-off's bench, run lay-5) |
+| Rows per bank per cycle | at least 0.99 | 1.00 (same run) | same RTL | 1.00 (same run) |
+| Hit acquire latency | at most 5 cycles | 4 (same run) | same RTL | 4 (same run) |
+| First read row latency | at most 5 cycles | 4 (same run) | same RTL | 4 (same run) |
+| Outline aspect (height:width) | 1.5 | 1.487 (228.096 x 339.120 um die; missed) | same die | 1.500 (226.800 x 340.200 um die; `scripts/check_floorplan.py`) |
+| Starting utilization | 48% | 48.09% at floorplan (run pass-3); 32.84% of the core less macros at the end (`scripts/cell_mix.py`) | 32.87% of the core less macros (`scripts/cell_mix.py`) | 47.96% at floorplan; 33.42% of the core less macros on the pre-update database of run lay-5 (`scripts/cell_mix.py`) |
+| Synthesized cells | planned 52,000 | 91,310 (sign-off's count) | same netlist | 91,534 (synthesis; 91,516 by sign-off's count, run lay-5) |
 
 The synthesized size is 1.8 times the planned 52,000 cells with `WAYS = 4`,
 mostly because of about 19,600 flip-flops. The specification's size section
@@ -167,66 +164,32 @@ Equivalence of this RTL against its netlist has not been run; sign-off's
 
 The design of this commit:
 
-- Its layout has not been completed. Run lay-1 laid it out from synthesis
-  to the first routed database (0 overflow, 0 router markers) and was
-  stopped before the closure round: sign-off's shift mode, which now times
-  `scan_en`, misses setup at SS by 86 ps on 20 SE pins, because global
-  placement's design repair buffered the net as a chain of about 33
-  `BUFx5` (4.9 ns from the port at SS), and the flow SDC's setup exception
-  on `scan_en` keeps every repair from seeing it. `flow/scan_tree.tcl`
-  (commit `375461b`) replaces the chain by a balanced tree after global
-  placement (1,365 buffers, six stages; placement estimate 604 ps from the
-  port at SS against 4.9 ns). Run lay-2 (`runs/lay-2.rst`) routed the
-  layout with the tree (no overflow, 0 router markers after eight
-  iterations) and ran its closure round (0 markers), on the RTL before
-  `51d6ead`. On its first routed database, with sign-off's parasitics,
-  `scripts/scan_enable.tcl` reads +3,804.9 ps of setup slack at SS in
-  shift mode (970 ps from the port to the last pin). The worst pin is the
-  test enable of a clock gate that the tree builder cloned. The clones
-  take their test enables from one leaf net each, which repair buffered as
-  a chain of three (421 ps). Run lay-3 (`runs/lay-3.rst`) laid out the RTL
-  of `51d6ead` from synthesis through its closure round; its build folder
-  did not survive to the next session, so its fix round has no result.
-  Run lay-4 (`runs/lay-4.rst`) laid the same design out again from
-  synthesis in an empty build folder on twelve threads, with the same
-  figures through detailed routing (91,534 cells, 0 overflow, 0 markers,
-  2,252,978 um), and ran the closure round with its hold repair at 12 ps
-  (`f508bf8`; 3,841 hold buffers, full routing with 0 markers). Sign-off of
-  the round's database met setup (+47.0 ps at SS) and hold (+6.6 ps at FF)
-  at every corner and passed every group that ended except two:
-  `electrical` (279 pins over the slew limit at SS, worst 0.5797 ns, and
-  30 over the capacitance limit; the two worst nets are driven by
-  `HB1xp67` delay cells that the hold repair made long-wire repeaters,
-  154 um each) and `ir` (VSS 2.0179% against 2%, at the core clock trunk
-  buffer `core_clk_trunk_4_1_1_1`, 4.4 um from the nearest VSS strap on
-  M5, whose neighbour falls inside the macro grid's halo). Its `clocks`
-  group was stopped unfinished to leave memory to the fix round's routing.
-  The fix round then repaired 126 slew violations (41 buffers, 115 cells
-  resized) and 13 hold endpoints, and routed every net anew (0 markers).
-  Sign-off of its database, the pre-update final database, met setup
-  (+48.5 ps at SS) and hold (+6.0 ps at FF) and passed every group that
-  ended by this commit but `electrical` (4 pins 20.6 ps over the slew limit
-  at SS, on two nets, one of them 170.7 um of wire behind a `BUFx5`) and
-  `ir` (VSS 2.016%), and `record`, whose figures are release 1.0's (this layout times `scan_en`: more endpoints, one exception fewer); `clocks` passed. The drop comes
-  from the trunk node whose seven `BUFx24` (about 140 uW) legalization
-  stacked in seven rows beside the missing strap, and no repair round moves
-  the trunk: the next layout needs a trunk that spreads or aligns a node's
-  buffers, or a grid with its straps kept in the macro halos, which reruns
-  it from the clock tree or the power grid. The four slew pins are of the
-  kind that the kit round's slew step (`flow/eco_slew.tcl`, Vt swaps in
-  place) mends; it was not run on this database. The kit-update ECO, the spare and metal-only
-  stages, the sign-off of all four configurations, the own scripts and the
-  views are still to run. On this machine the chain from synthesis to the
-  pre-update database took 3 h 16 min in run lay-4 (to the closure round's
-  finished database, twelve threads) plus 1 h 22 min for the fix round;
-  with the kit-update, spare and metal-only stages and four sign-offs (run
-  rel-1 and eco-6 times) it takes longer than the machine's eight-hour
-  work period, and run lay-3's build folder did not outlast one.
+- Its kit-update, spare and metal-only databases have not been built on
+  this layout, so none of them is signed off, nor do they have views, and
+  the release 1.0 figures of `runs/signoff.csv` (`ctx_cache_eco` rows)
+  stay until the kit-update database of this layout is signed off. Run
+  lay-5 built and signed off the pre-update final database from
+  synthesis in 3 h 4 min plus 45 min of sign-off on twelve threads. By the
+  times of run eco-5 the kit chain takes about 2 h 40 min more (extraction
+  with the raised rules, round, cleanup passes, move step, finishing
+  steps) and the spare and metal-only chains about 3 h with their
+  sign-offs, so the whole chain is longer than the machine's eight-hour
+  work period, and no build folder has outlasted one (runs lay-3 and
+  lay-4). Until a work period can run it from synthesis to the end, the
+  design of this commit has no release, and the RTL defects of release
+  1.0 mended here stay in release 1.0's databases.
+- The pre-update database's margins are small in three places: hold at
+  FF (7.5 ps in the func reports, 7.2 ps in the recorded figures); the
+  slew step left 8 pins over its 304 ps target with the kit update's
+  raised rules (sign-off, with the stock rules, reads 0.2958 ns at worst,
+  limit 0.32); and the VSS drop is 1.79% at the core clock taps of
+  region 12, which are not placed on the straps (run lay-5).
 - `scan_en` in functional mode: the integration notes of release 1.0 gave
   it 50% of `core_clk`, which no mode timed. The notes now require it to be
   static at 0 there, and only shift mode times it (50% of 10 ns). The
   functional budget is missed: `scripts/scan_enable.tcl` read -4,464 ps at
-  SS on run lay-1's first routed database (the chain above), and -262 ps at
+  SS on run lay-1's first routed database (a chain of about 33 `BUFx5`
+  that global placement's repair built before `flow/scan_tree.tcl`), and -262 ps at
   1.25 ns in run route-1 of release 1.0. With the tree it reads -526.3 ps
   on run lay-3's first routed database, 355 ps of it in a chain of three
   buffers that repair added on the leaf net of the RX response buffer's
@@ -364,11 +327,11 @@ Other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place` | the flow through detailed placement, with its checks |
-| `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the fix round (flow variant `fix`), the same Vt-swap step on it (flow variant `fixvt`), and the finishing steps and GDS of the pre-update final database (copied to `fix`) |
+| `make final` | clock tree, routing, the closure round (flow variant `eco`, on sign-off's parasitics of the database before it), the Vt-swap margin step, the Vt-swap slew step (flow variant `ecos`), and the finishing steps and GDS of the pre-update final database (copied to `pre`). The fix round that followed the closure round up to run lay-4 is in `flow/fix_round.mk`, which the build does not include; it ran at `f508bf8` |
 | `make eco` | the kit-update ECO: banned masters and raised M2-M5 RC from the installed kit (`scripts/kit_update.py`), the routed ECO round as flow variant `kit`, the move step for markers at new cells (`flow/eco_move.tcl`, flow variant `kitm`), the slew step of Vt swaps (`flow/eco_slew.tcl`, flow variant `kits`), and the finishing steps (copied to `kit`) |
 | `make signoff` | all four databases from a clean checkout, `signoff run --record` on `signoff/ctx_cache.toml`, `signoff/ctx_cache_eco.toml`, `signoff/ctx_cache_spare.toml` and `signoff/ctx_cache_meco.toml`, and the own scripts on each: scan shift, four-state reset simulation, clock insertion and skew at every corner and mode, Vt mix and utilization, the kit-update margin of the pre-update database, and `scripts/eco_compare.py`; `make signoff SIGNOFF_FLAGS=--release` is the release run, which compares the figures with `runs/signoff.csv` instead of recording them |
 | `make signoff-eco` | sign-off of the kit-update database alone and `scripts/eco_compare.py` |
-| `make views` | the hand-off views of the pre-update, kit-update and metal-only ECO databases into `build/views/` (`VIEW_DB=fix`, `kit` or `meco` for one; `meco` ships its change list) |
+| `make views` | the hand-off views of the pre-update, kit-update and metal-only ECO databases into `build/views/` (`VIEW_DB=pre`, `kit` or `meco` for one; `meco` ships its change list) |
 | `make rev2`, `make check-function-rev2`, `make check-model-rev2` | release 1.1: the revision's patched copies under `build/rev2`, and its function checks and model tests (both in CI) |
 | `make spare` | release 1.1: the spare database from the kit-update one: plan (`eco/spare_plan.py`), spare round (flow variant `sparer`), fix round on its sign-off parasitics (`sparefix`), finishing steps (copied to `spare`) |
 | `make signoff-spare` | sign-off of `signoff/ctx_cache_spare.toml` and the own scripts on the spare database |
@@ -456,11 +419,17 @@ folder from `51d6ead`, with its closure round and fix parasitics at
 unfinished. Run lay-4 ran in an empty build folder from `6544760`
 (synthesis to the first routed database's parasitics) and `f508bf8`
 (closure round and fix round, the sign-off of each database, and the own
-scan, reset and cell-mix scripts on each). The verification figures above are of `5f514eb`
+scan, reset and cell-mix scripts on each). Run lay-5 ran in an empty build folder from
+`25839df` (synthesis to global placement, the flow changes of `a92d060`
+uncommitted, which touch none of those stages' inputs) and `a92d060`
+(resize to the pre-update final database, its sign-off with `--record`,
+the own scripts and the views); the last column of the table of targets
+gives its figures. The verification figures above are of `5f514eb`
 (CI dry run), whose RTL is that of `51d6ead`; run order-1 is of
 `1b6cd31`, run order-2 of `51d6ead` and `658a161`, run resets-1 of
 `5f514eb`. The CI dry run on a clean clone with an empty HOME passed at
 `5f514eb` in 2,606 s, beside run lay-3's closure round, at `6e19326`
 in 2,625 s, beside its fix round, and at `f508bf8` in 1,871 s, beside run
-lay-4's global and detailed routing; the commits after it change only documents and
-run records.
+lay-4's global and detailed routing, and at `a92d060` in 2,070 s, beside run
+lay-5's detailed routing; the commits after it change only documents, run
+records and `runs/signoff.csv`.
